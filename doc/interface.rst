@@ -11,8 +11,8 @@ remote-PHY receiver. Each port delivers two real 12-bit samples per core clock
 (204.8 MS/s at 102.4 MHz) and receives them back, cleaned, five clocks later.
 This document gives everything that is seen at the top-level ports and
 registers, and the arithmetic that the reference model reproduces bit for bit.
-The floorplan, clocking and implementation are described in the design
-specification (``doc/specification.rst``).
+The floorplan, clocking and implementation are given in the Pimpernel-UIC
+design specification.
 
 1. Notation
 ===========

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ============================================================================
+
+==============================
+Pimpernel-UIC design review
+==============================
+
+The plan was reviewed before design work by reviewers who took no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan against the requirements added R13 to R16. Every finding below holds
+for the plan as first written, and the design carries its fix. The last column
+names the testbench run (``+test=NAME`` of the top-level testbench) or the
+script that covers it, and the state of that coverage at the last run.
+
+1. Serious findings
+===================
+
+The serious findings are listed below.
+
+==== ======================================= ====================================== ===============================================
+ID   Failing case                            Fix                                    Covered by
+==== ======================================= ====================================== ===============================================
+R1   The split reads power-bank words that   The first refresh of a port after      ``det_first``: detector enabled in the first
+     were never written. The average of an   reset, after ``det_enable`` is set and clock after reset, first assignment of every
+     unknown word is X in simulation and     after memory BIST stores the power     port against the model, no X on any output.
+     near 2^32 in silicon, so notches sit    instead of the average.                ``workload`` from reset.
+     on wrong bins for about 80 refreshes.
+R2   A 0 shifted into a reset               Every reset synchronizer is bypassed   Scan shift simulation on the final netlist
+     synchronizer's second stage resets the under ``test_mode``.                   (not yet run: scan is inserted in the full
+     ring domain in mid-shift.                                                      pass).
+R3   With ``rst_n`` low alone, the ring     A core-in-reset flag in the ring       ``rst_core``: core reset in mid ring frame,
+     node accepts a write to the core and   domain. Frames for the core are        error response, no late write, access in the
+     performs it after release.             answered with an error and never       first ring clock after release.
+                                            performed later.
+R4   Memory BIST started during traffic     Synchronized start, engine and         ``mbist``: BIST through the TAP during traffic,
+     changes ``BIST_EN`` while the capture  capture writers stopped, functional    status of all nine memories, twiddle reload,
+     writer holds ``A_MEN`` at 1, and the   enables 0 for a clock on each side of  cancellation again.
+     twiddle table is zero afterwards.      the change, engine left disabled.
+R5   Split butterfly 0 pairs bin 0 with     Split butterfly 0 reads Z[0] and       ``tone_nyquist``: a tone at 51.2 MHz is found
+     bin 512, so a tone at 51.2 MHz         Z[256] and writes bins 0 and 256.      and cancelled. Model self-check of bins 0
+     (bin 256) is never computed.                                                   and 256.
+R6   A ring reset released in mid-frame     After release the node ignores input   ``rst_ring``: release in mid-frame, no
+     makes the parser take a data byte as   until ``ring_rx_valid`` has been low.  spurious write, access in the first clock
+     a header.                                                                      after the input went low.
+R7   Supply reaches the middle lanes only   Free TopMetal1 slots in every lane     Top-level IR drop for both workloads with the
+     over 2.4 mm of TopMetal2.              under the tap positions and            taps as sources (not yet run: full pass).
+                                            full-height TopMetal1 trunks.
+R8   Nothing at the boundary shows which    ``scan_clk_out`` forwards lane 3's     ``shift`` and ``capture_shift`` on RTL. Scan
+     core edge in four samples              shift clock; scan ports are timed      shift simulation on the final netlist (not
+     ``scan_in``.                           against it.                            yet run).
+R13  The predictor's one-clock              The predictor takes its taps from      ``wanted_channel``: one QPSK channel at
+     decorrelation delay predicts a wanted  errors 33 to 36 samples old (161 ns),  30 MHz and no ingress loses less than 0.5 dB.
+     6.4 MHz channel almost as well as a    past the first zero of the channel's   Model self-check against a one-clock delay.
+     tone, so LMS cancels it.               envelope correlation. Latency is
+                                            unchanged.
+R14  After an at-speed capture the shift    The phase counter is held at 0 while   ``capture_shift`` on RTL. The netlist scan
+     can restart at phase 2, so top group   ``scan_en`` is 0, and ``scan_en``      simulation with load, capture and unload is
+     2 overwrites a captured bit before     falls only after a phase-3 edge.       planned with the full pass.
+     lane 1 takes it.
+R15  The plan leaves open whether the       The capture writer stores the          ``tone_hold``: one tone over four refreshes
+     capture holds samples before or after  DC-free samples, before notch          keeps its notch and stays cancelled.
+     cancellation. After cancellation the   subtraction.
+     tone's average decays, the notch is
+     released and the tone returns.
+R16  Two tones of similar power swap notch  A channel keeps its bin, weight and    ``tone_pair``: two equal tones with noise over
+     channels when noise reorders them,     phase while its tone stays among the   three refreshes, no swap. Model self-check over
+     and both return until the weights      peaks. Only new peaks go to free       ten refreshes.
+     adapt again.                           channels, which are cleared.
+==== ======================================= ====================================== ===============================================
+
+2. Minor findings
+=================
+
+The minor findings are listed below.
+
+==== ======================================= ====================================== ===============================================
+ID   Failing case                            Fix                                    Covered by
+==== ======================================= ====================================== ===============================================
+R9   The 2:1 select of port A or B data     The rule on the read-data register     Slow-corner timing of the read-data registers
+     for BIST sits in front of the lane's   allows this one select.                in every mode (placed timing now, sign-off in
+     read-data register.                                                            the full pass).
+R10  In capture mode the ring registers run In test modes the ring ports are       Sign-off ``sdc`` and ``constrained`` checks in
+     on the core clock while the ring port  timed against the clock that reaches   shift and capture modes (early run in CI).
+     delays name ``ring_clk``.              the ring registers.
+R11  The unit estimates give 16,500 cells,  The estimates are synthesized cells.   Cell counts at first synthesis and placement,
+     not 18,000, and the first outline 49%  ``NOTCH_CHANNELS`` and the outline     and the floorplan script in CI.
+     utilization.                           follow the first synthesis and
+                                            placement.
+R12  A capture request just after a core    Completion flags per block, cleared    ``rst_core``: core reset in mid traffic, the
+     reset finds no complete block.         by reset; a request waits for a        detector's request in the first clock after
+                                            complete block.                        release.
+==== ======================================= ====================================== ===============================================

@@ -1,0 +1,252 @@
+.. ============================================================================
+.. specification.rst : design specification with floorplan and clocking
+.. ============================================================================
+
+==================================
+Pimpernel-UIC design specification
+==================================
+
+Pimpernel-UIC is the upstream ingress canceller of a remote-PHY node
+receiver. It sits between the ADC front end and the channel bank. Four ports
+each take real 12-bit samples at 204.8 MS/s, two per core clock, and return
+them five clocks later with narrowband ingress removed. A time-shared spectrum
+detector finds the ingress tones of each port and assigns them to adaptive
+notch channels, and a four-tap predictor removes what the notches leave. The
+block is built in IHP SG13G2 at 102.4 MHz and signed off at slow (1.08 V,
+125 C) and fast (1.32 V, -40 C). Ports, registers and arithmetic are
+specified in the Pimpernel-UIC interface specification.
+
+1. Levels and units
+===================
+
+The design has two levels. The lane is hardened once and placed four times.
+
+============ =================== ========= ================ ===========================
+Level        Kind                Instances Memories         Cells (estimate)
+============ =================== ========= ================ ===========================
+``uic_lane`` hardened partition  4         1 two-port       18,000 each as placed
+``uic_top``  top level           1         5 single-port    16,000 of its own
+============ =================== ========= ================ ===========================
+
+The number of notch channels per port, ``NOTCH_CHANNELS`` in the package
+``uic_pkg``, sets the lane's size. A hardened block takes no parameter
+override, so the constant is fixed for the whole build. It is set from the
+first synthesis and placement so that a placed lane comes nearest 18,000
+cells (section 9).
+
+The lane contains the following units.
+
+====================== ============================================================
+Module                 Function
+====================== ============================================================
+``uic_lane_input``     port register, DC removal by a leaky mean
+``uic_notch``          one notch channel: NCO, sine table, complex weight, LMS
+``uic_sine_table``     quarter-wave sine table of the NCO (generated)
+``uic_predictor``      four-tap sign-data LMS predictor with a 33-sample delay
+``uic_capture``        capture writer, two blocks of 512 pairs with lock
+``uic_sram_2p1024x32`` capture SRAM wrapper, BIST pattern, read-data register
+``uic_lane_ctrl``      double-buffered settings from the top
+``uic_lane_output``    saturation to 12 bits, output register
+====================== ============================================================
+
+The top contains the following units beside the four lanes.
+
+====================== ============================================================
+Module                 Function
+====================== ============================================================
+``uic_fft``            1,024-point real FFT as a 512-point complex FFT, real split
+``uic_power``          bin power, leaky average, peak tracking
+``uic_assign``         notch assignment, lane settings writes
+``uic_trim``           decision-error power and step trim per port
+``uic_ring_node``      register ring protocol and core handshake
+``uic_regs``           control and status registers, memory windows
+``uic_tap``            IEEE 1149.1 controller, IDCODE, BYPASS, BIST access
+``uic_mbist``          March C- on all nine SRAMs
+``uic_clkctl``         shift phase counter, root clock gates, reset synchronizers
+====================== ============================================================
+
+2. Lane pipeline
+================
+
+A lane is a straight pipeline at the core clock, registered at every stage
+boundary. The top adds no register between its pins and a lane, so the
+pin-to-pin latency is the lane's own 5 clocks, against the 9 that the channel
+bank allows.
+
+====== ========================================================================
+Stage  Operation
+====== ========================================================================
+1      input register
+2      DC removal; the capture writer takes this pair
+3      notch subtraction, with estimates computed one clock ahead
+4      predictor subtraction, from errors 33 to 36 samples old
+5      saturation and output register
+====== ========================================================================
+
+The notch update loop is the critical path of every lane. It is registered
+after each multiply and never holds a multiply and an accumulate in one
+register stage: error, products, scaled sum, weight. The error of one clock
+therefore reaches the weight three clocks later, against the allowed five.
+
+3. Spectrum detector
+====================
+
+The detector serves the ports in the order 0, 1, 2, 3. The cycle budget of
+one refresh is given below.
+
+========================================================= ========
+Step                                                      Clocks
+========================================================= ========
+load 512 words from the lane's capture SRAM, bit-reversed 512
+nine radix-2 stages of 256 butterflies, 2 clocks each     4,608
+pipeline drain at each stage turn                         about 80
+real split, power average and peak tracking               512
+notch assignment and lane settings writes                 about 16
+total per port                                            about 5,730
+limit                                                     6,000
+========================================================= ========
+
+Each working bank sees at most one access per clock: the source bank is read
+once per clock and the destination bank written once per clock. The split
+reads only the last destination bank. Each power bank does one read and one
+write every two clocks, because split butterfly k produces bins k and 512-k,
+which lie in different banks.
+
+4. Memories
+===========
+
+All nine SRAMs are IHP macros with BIST ports, each behind a wrapper. The
+read data of every macro is registered by a flop beside its output pins, with
+no logic in front of it except the lane's 2:1 select between ports A and B,
+because the slow-corner access time (7.4 ns for 1,024 words) leaves under
+1.6 ns of the period. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+=================== =================================== ===== ===== ==================================
+Memory              Macro                               Count Level Use
+=================== =================================== ===== ===== ==================================
+capture             RM_IHPSG13_2P_1024x32_c2_bm_bist    4     lane  port A capture writer, port B top
+working banks       RM_IHPSG13_1P_512x32_c2_bm_bist     2     top   FFT ping-pong
+twiddle table       RM_IHPSG13_1P_256x32_c2_bm_bist     1     top   W1024^k, k = 0 to 255
+power banks         RM_IHPSG13_1P_1024x32_c2_bm_bist    2     top   averaged bin power
+=================== =================================== ===== ===== ==================================
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are named alike in every mode's constraints.
+
+===================================== ============================== =========== =======================
+Clock                                 Source                         Period (ns) Relation
+===================================== ============================== =========== =======================
+``core_clk``                          port ``clk``, west edge        9.765625    master
+``shift_clk0`` to ``shift_clk3``      lane root clock gates          39.0625     generated, shift only
+``shift_clk_top0`` to ``shift_clk_top3`` top group root clock gates  39.0625     generated, shift only
+``ring_clk``                          port ``ring_clk``, north edge  40          asynchronous
+``tck``                               port ``tck``, north edge       80          asynchronous
+===================================== ============================== =========== =======================
+
+A lane has one clock port ``clk``. It carries ``core_clk`` in the modes func,
+capture and mbist, and ``shift_clk`` (39.0625 ns, high for 4.8828 ns) in
+shift mode.
+
+5.2 Staggered shift
+-------------------
+
+Scan shift runs at 25.6 MHz from the core clock. A two-bit phase counter in
+``uic_clkctl`` enables the root clock gate of lane k on core edge k of every
+four, so no two lanes shift on the same core edge and each edge carries one
+lane and a quarter of the top. Each gated clock is a generated clock with
+``-edges {2k+1 2k+2 2k+9}``. The counter is reset by ``rst_n`` and held at 0
+while ``scan_en`` is 0, so that shifting after a capture always resumes at
+phase 0. The phase counter and the TAP are the only registers outside the
+scan chains.
+
+Chain j runs from ``scan_in[j]`` through lane 3, top group 3, lane 2, top
+group 2, lane 1, top group 1, lane 0 and top group 0 to ``scan_out[j]``.
+Every crossing is either on the same core edge or into a partition that
+shifted one core period earlier, in which case the receiver samples before
+the sender changes. The same-edge crossings between a lane and the top are the
+fast-corner hold risk, because the two clock trees are built separately.
+
+5.3 Modes
+---------
+
+The timing modes are listed below.
+
+========= ============= =========== ============================ ===================
+Mode      ``test_mode`` ``scan_en`` Clocks timed                 Purpose
+========= ============= =========== ============================ ===================
+func      0             0           core, ring, tck              operation
+shift     1             1           core, eight shift clocks,    scan load and unload
+                                    tck
+capture   1             0           core, tck                    at-speed capture
+mbist     0             0           core, ring, tck              SRAMs on BIST ports
+========= ============= =========== ============================ ===================
+
+In the test modes the ring-domain registers are clocked from top group 2
+through a clock multiplexer that ``test_mode`` selects, and the ring ports are
+timed against that clock. The functional clock gates have their test enable
+tied to ``scan_en``.
+
+5.4 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+the top, then passed to each lane through one register beside its port.
+``ring_rst_n`` resets the ring node alone and ``trst_n`` the TAP alone. Every
+reset synchronizer is bypassed under ``test_mode``. The effect of each reset
+is given in the interface specification, section 11.
+
+6. Floorplan
+============
+
+The samples enter and leave on the west edge, and a lane's only other
+traffic is with the top's detector. The four lanes are therefore stacked
+north to south along the west edge, lane 0 at the north, with the top's logic
+and its five SRAMs east of them. A short, wide die keeps the north and south
+supply taps close to every cell.
+
+Each lane has its sample ports on its west edge in bit order and every other
+port, the clock included, on its east edge, so the top's clock tree stays in
+the top region. The lane's SRAM lies at its east end beside the top region.
+The die pins interleave the four ports bit by bit, so each lane's buses run
+along the whole west edge in the 40 um west channel, which carries about 100
+vertical wires at its middle. This channel is the top's main congestion risk.
+
+The figures of the floorplan are given in section 9 with the run that made
+them.
+
+7. Power grid
+=============
+
+Power is one supply, ``VDD`` and ``VSS``. It enters through five taps per rail
+on TopMetal2 along the north edge and five along the south edge, spread
+evenly and alternating. TopMetal2 is horizontal and carries supply only, so
+current flows north to south only on TopMetal1.
+
+A lane has Metal1 rails, horizontal Metal5 stripes that also cross its SRAM's
+Metal4 supply pins, and vertical TopMetal1 stripes that are its supply pins.
+Its TopMetal1 leaves one slot free under each tap position. The top runs its
+own full-height TopMetal1 trunks through these slots from the north taps to
+the south taps, so the lane stack does not cut the north-south path. The top
+also has Metal1 rails and TopMetal1 stripes in its own region, Metal5 stripes
+over its SRAMs, and TopMetal2 stripes over the whole die.
+
+The drop limit is 2% per rail at 1.25 times each workload's power, which is
+1.6% at the workload's own power. The top is allowed 0.9% and a lane 0.7%.
+
+8. Partition budgets
+====================
+
+The lane's port budgets are derived from the top's paths in the constraints
+section of the integration notes. Every lane input from the top is registered
+at the lane's edge and every lane output comes from a register, so each
+crossing is a register-to-register path through one channel.
+
+9. Figures
+==========
+
+Figures are entered with the run that made them (``runs/``).
