@@ -119,7 +119,10 @@ The estimate of the tone and the error of the pair are::
     e_i     = sat13(d_i - sum over c of est_c,i)
 
 ``e`` is the output of the notch stage and the input of the predictor. A
-disabled channel contributes no estimate and holds ``w`` at 0.
+disabled channel contributes no estimate and holds ``w`` at 0. A pair takes
+its reference from the phase held during the clock in which it is on
+``adc_data``. Pairs with ``adc_valid`` low update neither ``m`` nor any weight,
+but the phases advance and the predictor's delay line shifts.
 
 The weight update, once per clock from both samples of a valid pair, is::
 
@@ -214,8 +217,11 @@ Address  Name                  Fields                                         Re
 0x9      ``DC_CFG``            [3:0] DC removal shift                         0x00A
 ======== ===================== ============================================== =========
 
-At an apply, a channel whose clear bit is set starts from ``phi = 0`` and
-``w = 0``. A channel for bin b runs at ``inc = b << 14``.
+An apply acts at the next edge. The pair sampled by that edge still uses the
+old settings. At an apply, a channel whose clear bit is set starts from
+``phi = 0`` and ``w = 0``, and weight steps still in its pipeline are dropped.
+A channel for bin b runs at ``inc = b << 14``. A disabled channel is written
+with ``NOTCH_INC`` of 0.
 
 6. Spectrum detector
 ====================
@@ -241,7 +247,10 @@ and, once it completes one, goes on to the other unless that one is locked,
 in which case it writes the same block again. A request from the detector
 locks the newest complete block until the request ends, so a block under
 read is never written. After a core reset no block is complete, and a request
-waits until one is, at most 512 valid pairs later.
+waits until one is, at most 512 valid pairs later. Blocks therefore start at
+multiples of 512 valid pairs after reset. The lane settings, the predictor's
+enable among them, change only at a refresh, so the predictor runs only while
+the detector is enabled.
 
 6.3 FFT
 -------
@@ -296,21 +305,24 @@ Peaks are taken from the new averages of bins 1 to 511 in the order in which
 the split produces them (0, 256, 1, 511, 2, 510, ... 255, 257). A bin is a
 candidate when its average exceeds ``THRESHOLD``. The detector keeps a list of
 at most ``NOTCH_CHANNELS`` peaks, ordered by average. For each candidate
-bin b with average a:
+bin b with average a (a candidate's average is strictly greater than the
+threshold, and within 2 bins means a distance of at most 2):
 
 1. If a listed peak lies within 2 bins of b, the candidate replaces the first
    such peak when a is larger, and is dropped otherwise.
 2. Otherwise, it is inserted when the list is not full or a is larger than the
    smallest listed average, which then leaves the list.
 
-Ties keep the earlier entry. After the last bin the list is assigned to the
+Ties keep the earlier entry: a new or replacing entry goes after entries of
+equal average. After the last bin the list is assigned to the
 port's notch channels, strongest first:
 
 1. A channel that is assigned to bin c keeps its bin, its weight and its phase
    while an unused peak lies within 2 bins of c. The first such peak, in list
    order, is then used.
-2. The remaining peaks go to the remaining channels in channel order. A channel
-   that gets a new bin is cleared (section 5.2).
+2. The remaining peaks go to the remaining channels in channel order. Every
+   channel given a peak in this step is cleared (section 5.2), even if the
+   peak lies on its old bin.
 3. A channel without a peak is disabled and cleared.
 
 The detector then writes every settings word of the lane and applies them.
@@ -324,8 +336,10 @@ For each port the top accumulates ``(err * err) >> 12`` over 256 feedback
 words of that port. At the 256th word it compares the mean (the sum ``>> 8``)
 with ``TRIM_HI`` and ``TRIM_LO``. Above ``TRIM_HI`` the port's notch step shift
 falls by one, down to ``TRIM_CFG.min``. Below ``TRIM_LO`` it rises by one, up to
-``TRIM_CFG.max``. The step is reset to ``TRIM_CFG.init`` and takes effect at
-the port's next refresh.
+``TRIM_CFG.max``. The comparisons are strict, and the sum restarts after each
+256th word. Each port's step takes ``TRIM_CFG.init`` at reset and whenever
+``det_enable`` is set, and a new step takes effect at the port's next
+refresh.
 
 7. Register ring
 ================
@@ -360,6 +374,13 @@ write, the data written). The response starts once the access has finished
 and no forwarded frame is in progress. The ring master keeps one request to
 this node outstanding at a time. A request that arrives while a response is
 pending or being sent is dropped.
+
+A response starts only when both the ring input and the ring output are idle,
+so the gap between frames is kept. A frame whose header arrives while a
+response is on the output, or in the clock after its last byte, is dropped
+whole, frames for other nodes included. A frame for another node that ends
+early is forwarded as it arrives, and bytes after the seventh of a request are
+ignored. The data of an error response to a read is 0.
 
 The response carries the error command when the register address is not
 decoded, when a write targets a read-only register, or when the core is in
@@ -403,7 +424,9 @@ Address  Name             Acc  Fields                                           
 0x0800   ``POWER``        RO   [10:9] port, [8:0] bin: average power                    undefined
 ======== ================ ==== ====================================================== ============
 
-A write of any value to ``REFRESH_MAX`` clears it. The predictor and DC
+A write of any value to ``REFRESH_MAX`` succeeds and clears it. ``ASSIGN``
+words of channels from ``NOTCH_CHANNELS`` up are not decoded. A BIST start
+clears ``det_enable`` even when a write to ``CTRL`` falls in the same clock. The predictor and DC
 fields of ``CTRL`` reach the lanes at each port's next refresh. A refresh is
 the interval between two consecutive spectrum completions. The first one
 after ``det_enable`` is set runs from the start of its block load.
@@ -431,6 +454,13 @@ MBIST_STAT  1001   11 bits: [0] running, [1] done, [10:2] fail of memory 0 to 8
 BYPASS      1111   1 bit
 =========== ====== ============================================================
 
+The TAP has no tristate output, so ``tdo`` is 0 outside Shift-IR and
+Shift-DR. Instructions and Update-DR take effect on the rising edge of ``tck``
+that leaves the Update state. ``MBIST_CTRL`` captures 0. In ``MBIST_STAT`` the
+fail field reads 0 until done has been seen in the ``tck`` domain, and then
+holds the flags taken at that edge. The start request crosses into the core
+as a toggle that the core reset clears, so a test reset never starts BIST.
+
 Memories 0 to 3 are the capture memories of lanes 0 to 3, 4 and 5 the FFT
 working banks, 6 the twiddle table and 7 and 8 the power banks.
 
@@ -444,7 +474,11 @@ runs March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) on all
 nine memories side by side, each over its own address range, lowers
 ``BIST_EN`` and releases the functional enables one clock after that. The
 final read element of each capture memory runs through port B, the others
-through port A. A start while BIST is running is ignored. Every memory's
+through port A. The address sequence is shared, with the upper address bits
+held at 0 and the accesses suppressed beyond a smaller memory's range. Each
+run takes about 10,250 clocks. Done and the fail flags are cleared at the
+start and set together when the functional enables are released. A start
+while BIST is running, or in the clock of that release, is ignored. Every memory's
 contents are lost. After BIST no capture block is complete and every port's
 next refresh is a first refresh.
 

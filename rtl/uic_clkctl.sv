@@ -85,13 +85,17 @@ module uic_clkctl (
 
   // one release flop per lane keeps each partition's reset tree separate
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    logic release_q;
+
     always_ff @(posedge group_clk[lane] or negedge rst_n) begin
       if (!rst_n) begin
-        lane_reset[lane] <= 1'b0;
+        release_q <= 1'b0;
       end else begin
-        lane_reset[lane] <= core_rst_n;
+        release_q <= core_rst_n;
       end
     end
+
+    assign lane_reset[lane] = release_q;
   end
 
   assign lane_rst_n = test_mode ? {4{rst_n}} : lane_reset;
