@@ -94,7 +94,7 @@ keeps seeing the ingress that the notches remove.
 3.3 Notch channels
 ------------------
 
-Each port has ``NOTCH_CHANNELS`` notch channels (2 in this build). Channel c
+Each port has ``NOTCH_CHANNELS`` notch channels (1 in this build). Channel c
 holds a 24-bit phase ``phi``, a 24-bit increment ``inc`` and a complex weight
 ``w = wr + j wi`` of two 25-bit signed registers with 12 fraction bits. The
 phase advances in every clock::
@@ -119,9 +119,9 @@ The estimate of the tone and the error of the pair are::
     e_i     = sat13(d_i - sum over c of est_c,i)
 
 ``e`` is the output of the notch stage and the input of the predictor. A
-disabled channel contributes no estimate and holds ``w`` at 0. A pair takes
-its reference from the phase held during the clock in which it is on
-``adc_data``. Pairs with ``adc_valid`` low update neither ``m`` nor any weight,
+disabled channel contributes no estimate and holds ``w`` at 0, and its phase
+keeps running. With ``phi`` after edge j written phi(j), the pair sampled at
+the lane's input on edge k takes its reference from phi(k-2). Pairs with ``adc_valid`` low update neither ``m`` nor any weight,
 but the phases advance and the predictor's delay line shifts.
 
 The weight update, once per clock from both samples of a valid pair, is::
@@ -217,9 +217,15 @@ Address  Name                  Fields                                         Re
 0x9      ``DC_CFG``            [3:0] DC removal shift                         0x00A
 ======== ===================== ============================================== =========
 
-An apply acts at the next edge. The pair sampled by that edge still uses the
-old settings. At an apply, a channel whose clear bit is set starts from
-``phi = 0`` and ``w = 0``, and weight steps still in its pipeline are dropped.
+An apply sampled at the lane's edge a takes effect at edge a+1, and a write
+in the same clock as the apply is included. The new DC shift and notch
+enables first act on the pair sampled at edge a+1. At an apply, a channel
+whose clear bit is set starts from ``phi = 0`` and ``w = 0`` at edge a+1,
+and weight steps still in its pipeline are dropped. The first pair whose
+sample 0 uses phase 0 is therefore the pair sampled at edge a+3. The clear bit
+stays in the shadow register, so every apply with it set clears the channel
+again. Writes to addresses of absent channels and to 0xA to 0xF are
+ignored.
 A channel for bin b runs at ``inc = b << 14``. A disabled channel is written
 with ``NOTCH_INC`` of 0.
 
@@ -242,11 +248,15 @@ first refresh.
 
 Each lane's capture writer stores every valid DC-free pair in its capture
 memory, which holds two blocks of 512 pairs. A block is complete once all its
-512 words have been written. The writer fills the block that is not locked,
-and, once it completes one, goes on to the other unless that one is locked,
-in which case it writes the same block again. A request from the detector
-locks the newest complete block until the request ends, so a block under
-read is never written. After a core reset no block is complete, and a request
+512 words have been written, and it loses that flag when the writer starts to
+fill it again, so at most one block is complete at a time. The writer fills
+the block that is not locked, and, once it completes one, goes on to the
+other unless that one is locked, in which case it writes the same block
+again. A request from the detector locks the complete block until the request
+ends, so a block under read is never written. The grant follows the request
+by one clock when a complete block exists, and otherwise three clocks after
+the edge that samples the block's 512th pair. Reads are accepted only while
+the grant is high. A BIST hold clears the lock, the grant and both flags. After a core reset no block is complete, and a request
 waits until one is, at most 512 valid pairs later. Blocks therefore start at
 multiples of 512 valid pairs after reset. The lane settings, the predictor's
 enable among them, change only at a refresh, so the predictor runs only while
@@ -303,7 +313,10 @@ On every later refresh::
 
 Peaks are taken from the new averages of bins 1 to 511 in the order in which
 the split produces them (0, 256, 1, 511, 2, 510, ... 255, 257). A bin is a
-candidate when its average exceeds ``THRESHOLD``. The detector keeps a list of
+candidate when its average exceeds ``THRESHOLD``. In the list, the average of
+a bin that is assigned to one of the port's channels counts twice. This
+hysteresis of 3 dB keeps a channel on its tone while another tone of similar
+power competes for it, which matters most with one channel per port. The detector keeps a list of
 at most ``NOTCH_CHANNELS`` peaks, ordered by average. For each candidate
 bin b with average a (a candidate's average is strictly greater than the
 threshold, and within 2 bins means a distance of at most 2):
@@ -407,7 +420,7 @@ Registers are 32 bits wide and addressed by word. Unused bits read as 0.
 ======== ================ ==== ====================================================== ============
 Address  Name             Acc  Fields                                                 Reset
 ======== ================ ==== ====================================================== ============
-0x0000   ``ID``           RO   [31:8] 0x554943, [7:0] ``NOTCH_CHANNELS``               0x55494302
+0x0000   ``ID``           RO   [31:8] 0x554943, [7:0] ``NOTCH_CHANNELS``               0x55494301
 0x0001   ``CTRL``         RW   [0] det_enable, [1] pred_enable, [7:4] pred_step,      0x00000A80
                                [11:8] dc_shift
 0x0002   ``STATUS``       RO   [0] engine busy, [1] BIST running, [2] BIST done,       0

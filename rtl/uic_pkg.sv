@@ -4,7 +4,7 @@
 package uic_pkg;
 
   // sizing
-  localparam int NOTCH_CHANNELS = 2;
+  localparam int NOTCH_CHANNELS = 1;
 
   // sample path widths
   localparam int SAMPLE_WIDTH   = 12;
