@@ -222,7 +222,12 @@ in the same clock as the apply is included. The new DC shift and notch
 enables first act on the pair sampled at edge a+1. At an apply, a channel
 whose clear bit is set starts from ``phi = 0`` and ``w = 0`` at edge a+1,
 and weight steps still in its pipeline are dropped. The first pair whose
-sample 0 uses phase 0 is therefore the pair sampled at edge a+3. The clear bit
+sample 0 uses phase 0 is therefore the pair sampled at edge a+3. An error registered at edge a+1, which used the
+old phase, still updates the cleared weight. A weight step counts only if the
+channel is enabled in the clock after its error is registered. A new
+``PRED_CFG`` acts one pair earlier than the notch settings, on the pair
+sampled at edge a, and a predictor update counts only if the predictor is
+enabled in the clock after its residual is registered. The clear bit
 stays in the shadow register, so every apply with it set clears the channel
 again. Writes to addresses of absent channels and to 0xA to 0xF are
 ignored.
@@ -256,7 +261,8 @@ again. A request from the detector locks the complete block until the request
 ends, so a block under read is never written. The grant follows the request
 by one clock when a complete block exists, and otherwise three clocks after
 the edge that samples the block's 512th pair. Reads are accepted only while
-the grant is high. A BIST hold clears the lock, the grant and both flags. After a core reset no block is complete, and a request
+the grant is high. A BIST hold clears the lock, the grant and both flags, and writing restarts
+with the pair sampled one edge before the edge that samples ``bist_hold`` low. After a core reset no block is complete, and a request
 waits until one is, at most 512 valid pairs later. Blocks therefore start at
 multiples of 512 valid pairs after reset. The lane settings, the predictor's
 enable among them, change only at a refresh, so the predictor runs only while
@@ -314,7 +320,8 @@ On every later refresh::
 Peaks are taken from the new averages of bins 1 to 511 in the order in which
 the split produces them (0, 256, 1, 511, 2, 510, ... 255, 257). A bin is a
 candidate when its average exceeds ``THRESHOLD``. In the list, the average of
-a bin that is assigned to one of the port's channels counts twice. This
+a bin that is assigned to one of the port's channels (that exact bin, not its
+neighbours) counts twice in every comparison, ties included. This
 hysteresis of 3 dB keeps a channel on its tone while another tone of similar
 power competes for it, which matters most with one channel per port. The detector keeps a list of
 at most ``NOTCH_CHANNELS`` peaks, ordered by average. For each candidate

@@ -145,8 +145,10 @@ def test_notch_loop_delay():
     lane = model.Lane()
     lane.configure([(model.NOTCH_INC, bin_b << 14), (model.NOTCH_CFG, step | 1 << 4 | 1 << 5)])
 
-    # an idle pair carries the apply edge, so the stream starts at phase 0
-    cleaned = lane.run([0] + words, [False] + [True] * len(words))[1:]
+    # The apply is sampled with the first idle pair, and the pair sampled
+    # three edges later is the first one at phase 0.
+    idle = 3
+    cleaned = lane.run([0] * idle + words, [False] * idle + [True] * len(words))[idle:]
     expected = behavioural_notch(model.remove_dc(words), bin_b << 14, step)
     assert np.array_equal(np.clip(expected, -2048, 2047), samples_of(cleaned))
 
@@ -183,22 +185,34 @@ def test_peak_guard_and_ties():
     assert peaks == [(100, 500), (300, 500)]
 
 
-def test_tone_pair_keeps_channels():
+def test_peak_hysteresis():
+    averages = np.zeros(model.BINS, dtype=np.int64)
+    averages[[100, 300, 400]] = [500, 300, 90]
+    assert model.find_peaks(averages, 100, 1, [300]) == [(300, 600)]
+    assert model.find_peaks(averages, 100, 1, [299]) == [(100, 500)]
+
+    # a held bin below the threshold stays out, whatever its doubled value
+    assert model.find_peaks(averages, 100, 2, [400]) == [(100, 500), (300, 300)]
+
+
+def test_tone_pair_keeps_channel():
     stimulus = PortStimulus(tones=[[100, 350.0, 0.0], [300, 350.0, 1.0]], noise=[3, 0x7777])
-    blocks = block_of(stimulus, 10)
-    detector = model.Detector(TABLE)
+    blocks = block_of(stimulus, 11)
+    detector = model.Detector(TABLE, channels=1)
     first = detector.refresh(0, blocks[0])
-    assert sorted(first.assigned) == [100, 300]
-    assert first.cleared == [True, True]
-    swaps = 0
+    kept = first.assigned[0]
+    assert kept in (100, 300)
+    assert first.cleared == [True]
+    other = 400 - kept
+    overtaken = 0
     for block in blocks[1:]:
         result = detector.refresh(0, block)
-        assert result.assigned == first.assigned
-        assert result.cleared == [False, False]
-        swaps += result.peaks[0][0] != first.assigned[0]
+        assert result.assigned == [kept]
+        assert result.cleared == [False]
+        overtaken += int(result.averages[other] > result.averages[kept])
 
-    # this noise seed makes the stronger tone change, so the keep rule is exercised
-    assert swaps > 0
+    # the other tone's average passes the kept one, so the hysteresis is exercised
+    assert overtaken > 0
 
 
 # -----------------------------------------------------------------------------

@@ -4,7 +4,6 @@
 import math
 import pathlib
 import re
-from collections import deque
 
 import numpy as np
 
@@ -194,16 +193,265 @@ class LaneSettings:
 
 
 # -----------------------------------------------------------------------------
+# Notch channel
+# -----------------------------------------------------------------------------
+PHASE_MASK       = 0xFFFFFF
+REFERENCE_STAGES = 4
+
+
+class NotchChannel:
+    """Registers of one channel, named after the edge that loads them.
+
+    With t the edge that registers the error pair, the error products are
+    loaded at t+1, the scaled step at t+2 and the weight at t+3. The
+    reference of the pair sampled at edge k is looked up from phi(k-2) and
+    held in a four-stage line until its error products are formed.
+    """
+
+    def __init__(self):
+        self.phase = 0
+        self.reference = [(0, 0, 0, 0)] * REFERENCE_STAGES
+        self.estimate_products = (0, 0, 0, 0)
+        self.estimate = (0, 0)
+        self.product_valid = False
+        self.error_products = (0, 0, 0, 0)
+        self.scaled_valid = False
+        self.scaled = (0, 0)
+        self.weight_re = 0
+        self.weight_im = 0
+
+    def clock(self, increment, step, enable, clear, error_valid, error):
+        cosine0, sine0, cosine1, sine1 = self.reference[0]
+        late_cosine0, late_sine0, late_cosine1, late_sine1 = self.reference[-1]
+        error0, error1 = error
+
+        # estimate of edge u, products at u-2 and sum at u-1
+        coarse_re = self.weight_re >> 12
+        coarse_im = self.weight_im >> 12
+        estimate_products = (coarse_re * cosine0, coarse_im * sine0,
+                             coarse_re * cosine1, coarse_im * sine1)
+        estimate = (0, 0)
+        if enable:
+            product_re0, product_im0, product_re1, product_im1 = self.estimate_products
+            estimate = ((product_re0 - product_im0) >> 9, (product_re1 - product_im1) >> 9)
+
+        # weight step
+        error_products = (error0 * late_cosine0, error1 * late_cosine1,
+                          error0 * late_sine0, error1 * late_sine1)
+        product_valid = error_valid and enable and not clear
+        grad_re0, grad_re1, grad_im0, grad_im1 = self.error_products
+        scaled = ((grad_re0 + grad_re1) >> step, (grad_im0 + grad_im1) >> step)
+        scaled_valid = self.product_valid and not clear
+
+        # weight
+        weight_re = self.weight_re
+        weight_im = self.weight_im
+        if clear or not enable:
+            weight_re = 0
+            weight_im = 0
+        elif self.scaled_valid:
+            weight_re = sat(weight_re + self.scaled[0], 25)
+            weight_im = sat(weight_im - self.scaled[1], 25)
+
+        # oscillator and reference line
+        phase1 = (self.phase + increment) & PHASE_MASK
+        looked_up = (COSINE9[self.phase >> 15], SINE9[self.phase >> 15],
+                     COSINE9[phase1 >> 15], SINE9[phase1 >> 15])
+        phase = 0 if clear else (self.phase + 2 * increment) & PHASE_MASK
+
+        self.phase = phase
+        self.reference = [looked_up] + self.reference[:-1]
+        self.estimate_products = estimate_products
+        self.estimate = estimate
+        self.product_valid = product_valid
+        self.error_products = error_products
+        self.scaled_valid = scaled_valid
+        self.scaled = scaled
+        self.weight_re = weight_re
+        self.weight_im = weight_im
+
+
+# -----------------------------------------------------------------------------
+# Predictor
+# -----------------------------------------------------------------------------
+LINE_PAIRS  = 16
+SIGN_STAGES = 3
+
+
+class Predictor:
+    """Sign-data LMS predictor on the error pairs of the notch stage.
+
+    Entry j of the line holds the error pair of j + 3 edges before the
+    error register, so the products loaded at edge u-2 read samples 33 to
+    36 back from each sample of the pair whose residual edge u registers.
+    The line shifts in every clock, valid or not.
+    """
+
+    def __init__(self):
+        self.line = [(0, 0)] * LINE_PAIRS
+        self.products = ((0,) * PREDICTOR_TAPS, (0,) * PREDICTOR_TAPS)
+        self.signs = [((False,) * PREDICTOR_TAPS, (False,) * PREDICTOR_TAPS)] * SIGN_STAGES
+        self.prediction = (0, 0)
+        self.residual_valid = False
+        self.residual = (0, 0)
+        self.update_valid = False
+        self.update = (0,) * PREDICTOR_TAPS
+        self.weight = [0] * PREDICTOR_TAPS
+
+    def taps(self):
+        line = self.line
+        taps0 = (line[14][1], line[14][0], line[15][1], line[15][0])
+        taps1 = (line[13][0], line[14][1], line[14][0], line[15][1])
+        return taps0, taps1
+
+    def clock(self, step, enable, error_valid, error):
+        taps0, taps1 = self.taps()
+
+        # products at u-2, sum at u-1
+        coefficient = [w >> 6 for w in self.weight]
+        products = (tuple(coefficient[k] * taps0[k] for k in range(PREDICTOR_TAPS)),
+                    tuple(coefficient[k] * taps1[k] for k in range(PREDICTOR_TAPS)))
+        signs = (tuple(x < 0 for x in taps0), tuple(x < 0 for x in taps1))
+        prediction = (0, 0)
+        if enable:
+            prediction = (sum(self.products[0]) >> 12, sum(self.products[1]) >> 12)
+
+        # residual at u
+        residual = (sat(error[0] - self.prediction[0], 14), sat(error[1] - self.prediction[1], 14))
+
+        # update at u+1, weight at u+2
+        late0, late1 = self.signs[-1]
+        output0, output1 = self.residual
+        update = tuple(((-output0 if late0[k] else output0) + (-output1 if late1[k] else output1)) >> step
+                       for k in range(PREDICTOR_TAPS))
+        weight = list(self.weight)
+        if not enable:
+            weight = [0] * PREDICTOR_TAPS
+        elif self.update_valid:
+            weight = [sat(weight[k] + self.update[k], 20) for k in range(PREDICTOR_TAPS)]
+
+        self.update_valid = self.residual_valid and enable
+        self.update = update
+        self.weight = weight
+        self.residual_valid = error_valid
+        self.residual = residual
+        self.prediction = prediction
+        self.products = products
+        self.signs = [signs] + self.signs[:-1]
+        self.line = [tuple(error)] + self.line[:-1]
+
+
+# -----------------------------------------------------------------------------
+# Capture writer and memory
+# -----------------------------------------------------------------------------
+class Capture:
+    """Capture writer, block lock and the two-port memory behind it.
+
+    clock() takes the DC-free pair of stage 2, the detector's read port and
+    the registered memory-test signals, and returns cap_grant, cap_rd_valid
+    and cap_rd_data as loaded by the edge. Read data leave two edges after
+    the edge that samples cap_rd_en.
+    """
+
+    def __init__(self):
+        self.memory = [0] * (2 * BLOCK_PAIRS)
+        self.request = False
+        self.request_read = False
+        self.request_address = 0
+        self.grant = False
+        self.lock_block = 0
+        self.complete = 0
+        self.write_block = 0
+        self.write_pointer = 0
+        self.port_a_out = 0
+        self.port_b_out = 0
+        self.read_pending = False
+        self.select_a = False
+        self.read_data = 0
+        self.read_valid = False
+
+    def clock(self, free_valid, free, cap_req, cap_rd_en, cap_rd_addr, test):
+        hold, bist_en, bist_port, bist_we, bist_re, bist_addr, bist_data = test
+
+        # lock
+        lock = False
+        lock_block = self.lock_block
+        if self.request and self.grant:
+            lock = True
+        elif self.request and self.complete:
+            lock = True
+            lock_block = self.complete >> 1
+        other_locked = lock and lock_block != self.write_block
+
+        # memory ports, functional or test
+        read_enable = self.request_read and self.grant and not hold
+        write_enable = free_valid and not hold
+        port_a_out = self.port_a_out
+        port_b_out = self.port_b_out
+        if bist_en:
+            if bist_we:
+                self.memory[bist_addr] = 0xFFFFFFFF if bist_data else 0
+            if bist_re and bist_port:
+                port_b_out = self.memory[bist_addr]
+            elif bist_re:
+                port_a_out = self.memory[bist_addr]
+            read_pending = bist_re
+        else:
+            if read_enable:
+                port_b_out = self.memory[self.lock_block << 9 | self.request_address]
+            if write_enable:
+                self.memory[self.write_block << 9 | self.write_pointer] = \
+                    (free[1] & 0xFFF) << 12 | (free[0] & 0xFFF)
+            read_pending = read_enable
+        select_a = self.select_a
+        if bist_en and bist_re:
+            select_a = not bist_port
+        elif read_enable:
+            select_a = False
+
+        self.read_data = self.port_a_out if self.select_a else self.port_b_out
+        self.read_valid = self.read_pending
+        self.read_pending = read_pending
+        self.select_a = select_a
+        self.port_a_out = port_a_out
+        self.port_b_out = port_b_out
+
+        # writer
+        if hold:
+            self.write_block = 0
+            self.write_pointer = 0
+            self.complete = 0
+        elif free_valid:
+            if self.write_pointer == BLOCK_PAIRS - 1 and not other_locked:
+                self.complete = 2 if self.write_block else 1
+                self.write_block ^= 1
+            self.write_pointer = (self.write_pointer + 1) % BLOCK_PAIRS
+
+        self.grant = lock and not hold
+        self.lock_block = 0 if hold else lock_block
+        self.request = bool(cap_req)
+        self.request_read = bool(cap_rd_en)
+        self.request_address = cap_rd_addr & 0x1FF
+        return self.grant, self.read_valid, self.read_data
+
+
+# -----------------------------------------------------------------------------
 # Lane
 # -----------------------------------------------------------------------------
-class Lane:
-    """One port, clocked once per pair.
+TEST_IDLE = (False, False, False, False, False, 0, False)
 
-    clock() models one rising edge of clk and returns (cln_data, cln_valid)
-    as registered by that edge. The pair given to the call is sampled by
-    the same edge, so it leaves after the fifth call counting this one.
-    apply() acts at the next edge, so the pair sampled by that edge still
-    takes its reference and estimate from the old settings.
+
+class Lane:
+    """One port, clocked once per rising edge of clk.
+
+    clock() takes the inputs sampled by the edge and returns cln_data and
+    cln_valid as registered by it, so a pair leaves on the fifth call
+    counting the one that samples it. write() and apply() drive ctl_wr and
+    ctl_apply for the next call. Several writes may be given for one call,
+    which the hardware bus cannot do, and all of them join that call's
+    apply. The capture and memory-test inputs are the attributes cap_req,
+    cap_rd_en, cap_rd_addr and test, and the capture outputs are left in
+    cap_grant, cap_rd_valid and cap_rd_data.
     """
 
     def __init__(self, channels=NOTCH_CHANNELS):
@@ -214,60 +462,40 @@ class Lane:
         channels = self.channels
         self.shadow = LaneSettings(channels)
         self.active = LaneSettings(channels)
-        self.apply_pending = False
+        self.writes = []
+        self.apply_next = False
+        self.bus_writes = []
+        self.bus_apply = False
 
-        # DC removal
+        self.port_valid = False
+        self.port = (0, 0)
         self.dc_estimate = 0
-
-        # notch state
-        self.phase = [0] * channels
-        self.weight_re = [0] * channels
-        self.weight_im = [0] * channels
-
-        # predictor state
-        self.taps = [0] * PREDICTOR_TAPS
-        self.errors = deque([0] * 40, maxlen=40)
-
-        # input stage, estimate products
-        self.s1_valid = False
-        self.s1_samples = (0, 0)
-        self.s1_reference = [(0, 0, 0, 0)] * channels
-        self.s1_estimate_products = [(0, 0, 0, 0)] * channels
-
-        # DC-free pair, estimate, prediction products
-        self.s2_valid = False
-        self.s2_free = (0, 0)
-        self.s2_reference = [(0, 0, 0, 0)] * channels
-        self.s2_estimate = [(0, 0)] * channels
-        self.s2_prediction_products = ((0,) * PREDICTOR_TAPS, (0,) * PREDICTOR_TAPS)
-        self.s2_signs = ((1,) * PREDICTOR_TAPS, (1,) * PREDICTOR_TAPS)
-
-        # error pair, prediction
-        self.s3_valid = False
-        self.s3_error = (0, 0)
-        self.s3_reference = [(0, 0, 0, 0)] * channels
-        self.s3_prediction = (0, 0)
-        self.s3_signs = ((1,) * PREDICTOR_TAPS, (1,) * PREDICTOR_TAPS)
-
-        # predictor output, error products
-        self.s4_valid = False
-        self.s4_output = (0, 0)
-        self.s4_signs = ((1,) * PREDICTOR_TAPS, (1,) * PREDICTOR_TAPS)
-        self.s4_error_products = [(0, 0, 0, 0)] * channels
-
-        # output register, weight steps, tap steps
+        self.free_valid = False
+        self.free = (0, 0)
+        self.error_valid = False
+        self.error = (0, 0)
         self.cln_valid = False
         self.cln_data = 0
-        self.s5_valid = False
-        self.s5_weight_step = [(0, 0)] * channels
-        self.s5_tap_step = (0,) * PREDICTOR_TAPS
+
+        self.notch = [NotchChannel() for _ in range(channels)]
+        self.predictor = Predictor()
+        self.capture = Capture()
+
+        self.cap_req = False
+        self.cap_rd_en = False
+        self.cap_rd_addr = 0
+        self.test = TEST_IDLE
+        self.test_registered = TEST_IDLE
+        self.cap_grant = False
+        self.cap_rd_valid = False
+        self.cap_rd_data = 0
 
     # settings bus
     def write(self, address, data):
-        self.shadow.write(address, data)
+        self.writes.append((address, data))
 
     def apply(self):
-        self.apply_pending = True
+        self.apply_next = True
 
     def configure(self, words):
         for address, data in words:
@@ -277,160 +505,62 @@ class Lane:
     # one rising edge
     def clock(self, adc_data, adc_valid):
         active = self.active
-        channels = self.channels
+        predictor = self.predictor
 
-        # weights, from the steps registered at the previous edge
-        weight_re = list(self.weight_re)
-        weight_im = list(self.weight_im)
-        for c in range(channels):
-            if not active.notch_enable[c]:
-                weight_re[c] = 0
-                weight_im[c] = 0
-            elif self.s5_valid:
-                step_re, step_im = self.s5_weight_step[c]
-                weight_re[c] = sat(weight_re[c] + step_re, 25)
-                weight_im[c] = sat(weight_im[c] + step_im, 25)
+        # settings from the bus registers of the previous edge
+        shadow = self.shadow.copy()
+        for address, data in self.bus_writes:
+            shadow.write(address, data)
+        clear = [self.bus_apply and shadow.notch_clear[c] for c in range(self.channels)]
 
-        taps = list(self.taps)
-        if not active.predictor_enable:
-            taps = [0] * PREDICTOR_TAPS
-        elif self.s5_valid:
-            taps = [sat(taps[k] + self.s5_tap_step[k], 20) for k in range(PREDICTOR_TAPS)]
+        # output, stage 5
+        residual0, residual1 = predictor.residual
+        cln_valid = predictor.residual_valid
+        cln_data = pack_pair(sat(residual0, 12), sat(residual1, 12))
 
-        # weight and tap steps
-        weight_step = []
-        for c in range(channels):
-            product_c0, product_c1, product_s0, product_s1 = self.s4_error_products[c]
-            step_re = (product_c0 + product_c1) >> active.notch_step[c]
-            step_im = -((product_s0 + product_s1) >> active.notch_step[c])
-            weight_step.append((step_re, step_im))
-        output0, output1 = self.s4_output
-        signs0, signs1 = self.s4_signs
-        tap_step = tuple((output0 * signs0[k] + output1 * signs1[k]) >> active.predictor_step
-                         for k in range(PREDICTOR_TAPS))
+        # predictor, stage 4
+        predictor.clock(active.predictor_step, active.predictor_enable, self.error_valid, self.error)
 
-        # output register
-        cln_valid = self.s4_valid
-        cln_data = pack_pair(sat(output0, 12), sat(output1, 12))
+        # notch subtraction, stage 3
+        estimate0 = sum(channel.estimate[0] for channel in self.notch)
+        estimate1 = sum(channel.estimate[1] for channel in self.notch)
+        error_valid = self.free_valid
+        error = (sat(self.free[0] - estimate0, 13), sat(self.free[1] - estimate1, 13))
+        for c, channel in enumerate(self.notch):
+            channel.clock(active.increment[c], active.notch_step[c], active.notch_enable[c],
+                          clear[c], self.error_valid, self.error)
 
-        # predictor output, error products
-        error0, error1 = self.s3_error
-        prediction0, prediction1 = self.s3_prediction
-        output = (sat(error0 - prediction0, 14), sat(error1 - prediction1, 14))
-        error_products = []
-        for c in range(channels):
-            cosine0, sine0, cosine1, sine1 = self.s3_reference[c]
-            error_products.append((error0 * cosine0, error1 * cosine1, error0 * sine0, error1 * sine1))
+        # capture
+        self.cap_grant, self.cap_rd_valid, self.cap_rd_data = self.capture.clock(
+            self.free_valid, self.free, self.cap_req, self.cap_rd_en, self.cap_rd_addr,
+            self.test_registered)
+        self.test_registered = self.test
 
-        # error pair
-        free0, free1 = self.s2_free
-        estimate0 = 0
-        estimate1 = 0
-        for c in range(channels):
-            estimate0 += self.s2_estimate[c][0]
-            estimate1 += self.s2_estimate[c][1]
-        error = (sat(free0 - estimate0, 13), sat(free1 - estimate1, 13))
-        products0, products1 = self.s2_prediction_products
-        prediction = (sum(products0) >> 12, sum(products1) >> 12)
-
-        # DC-free pair, estimate
-        sample0, sample1 = self.s1_samples
+        # DC removal, stage 2
+        sample0, sample1 = self.port
         offset = self.dc_estimate >> 12
         free = (sat(sample0 - offset, 12), sat(sample1 - offset, 12))
-        dc_estimate = self.dc_estimate
-        if self.s1_valid:
-            dc_estimate = wrap(dc_estimate + ((((sample0 + sample1) << 11) - dc_estimate) >> active.dc_shift), 24)
-        estimate = []
-        for c in range(channels):
-            product_c0, product_s0, product_c1, product_s1 = self.s1_estimate_products[c]
-            estimate.append(((product_c0 - product_s0) >> 9, (product_c1 - product_s1) >> 9))
-
-        # While pair j is sampled, the newest error held is sample 1 of pair
-        # j - 2 (index 2j - 3), so tap k of sample i lies 30 - i + k entries back.
-        history = self.errors
-        signs = []
-        products = []
-        for i in range(2):
-            back = PREDICTOR_DELAY - 3 - i
-            inputs = [history[-1 - back - k] for k in range(PREDICTOR_TAPS)]
-            signs.append(tuple(sign(x) for x in inputs))
-            if active.predictor_enable:
-                products.append(tuple((self.taps[k] >> 6) * inputs[k] for k in range(PREDICTOR_TAPS)))
-            else:
-                products.append((0,) * PREDICTOR_TAPS)
-
-        # input stage, reference and estimate products
-        adc0, adc1 = unpack_pair(adc_data)
-        reference = []
-        estimate_products = []
-        for c in range(channels):
-            phase0 = self.phase[c]
-            phase1 = (phase0 + active.increment[c]) & 0xFFFFFF
-            cosine0 = COSINE9[phase0 >> 15]
-            sine0 = SINE9[phase0 >> 15]
-            cosine1 = COSINE9[phase1 >> 15]
-            sine1 = SINE9[phase1 >> 15]
-            reference.append((cosine0, sine0, cosine1, sine1))
-            if active.notch_enable[c]:
-                coarse_re = self.weight_re[c] >> 12
-                coarse_im = self.weight_im[c] >> 12
-                estimate_products.append((coarse_re * cosine0, coarse_im * sine0,
-                                          coarse_re * cosine1, coarse_im * sine1))
-            else:
-                estimate_products.append((0, 0, 0, 0))
-        phase = [(self.phase[c] + 2 * active.increment[c]) & 0xFFFFFF for c in range(channels)]
+        if self.port_valid:
+            step = (((sample0 + sample1) << 11) - self.dc_estimate) >> active.dc_shift
+            self.dc_estimate = wrap(self.dc_estimate + step, 24)
 
         # register update
-        self.weight_re = weight_re
-        self.weight_im = weight_im
-        self.taps = taps
-        self.s5_valid = self.s4_valid
-        self.s5_weight_step = weight_step
-        self.s5_tap_step = tap_step
         self.cln_valid = cln_valid
         self.cln_data = cln_data
-        self.s4_valid = self.s3_valid
-        self.s4_output = output
-        self.s4_signs = self.s3_signs
-        self.s4_error_products = error_products
-        self.s3_valid = self.s2_valid
-        self.s3_error = error
-        self.s3_reference = self.s2_reference
-        self.s3_prediction = prediction
-        self.s3_signs = self.s2_signs
-        self.errors.append(error[0])
-        self.errors.append(error[1])
-        self.s2_valid = self.s1_valid
-        self.s2_free = free
-        self.s2_reference = self.s1_reference
-        self.s2_estimate = estimate
-        self.s2_prediction_products = (products[0], products[1])
-        self.s2_signs = (signs[0], signs[1])
-        self.dc_estimate = dc_estimate
-        self.s1_valid = bool(adc_valid)
-        self.s1_samples = (adc0, adc1)
-        self.s1_reference = reference
-        self.s1_estimate_products = estimate_products
-        self.phase = phase
+        self.error_valid = error_valid
+        self.error = error
+        self.free_valid = self.port_valid
+        self.free = free
+        self.port_valid = bool(adc_valid)
+        self.port = unpack_pair(adc_data)
 
-        # Clear also drops the steps of the channel that are in flight, so the
-        # weight starts from 0 and not from an update made at the old phase.
-        if self.apply_pending:
-            self.apply_pending = False
-            self.active = self.shadow.copy()
-            for c in range(channels):
-                if self.active.notch_clear[c]:
-                    self.phase[c] = 0
-                    self.weight_re[c] = 0
-                    self.weight_im[c] = 0
-                    self.s4_error_products[c] = (0, 0, 0, 0)
-                    self.s5_weight_step[c] = (0, 0)
-                if not self.active.notch_enable[c]:
-                    self.weight_re[c] = 0
-                    self.weight_im[c] = 0
-            if not self.active.predictor_enable:
-                self.taps = [0] * PREDICTOR_TAPS
-
+        if self.bus_apply:
+            self.active = shadow.copy()
+        self.shadow = shadow
+        self.bus_writes = self.writes
+        self.bus_apply = self.apply_next
+        self.writes = []
+        self.apply_next = False
         return self.cln_data, self.cln_valid
 
     def run(self, words, valid=None):
@@ -560,13 +690,18 @@ def _insert_peak(peaks, bin_b, average):
     peaks.insert(position, (bin_b, average))
 
 
-def find_peaks(averages, threshold, size=NOTCH_CHANNELS):
-    """Peak list [(bin, average), ...], strongest first."""
+def find_peaks(averages, threshold, size=NOTCH_CHANNELS, assigned=()):
+    """Peak list [(bin, ranking), ...], strongest first.
+
+    The ranking is the average, doubled for a bin that one of the port's
+    channels holds, while the threshold test uses the average itself.
+    """
+    held = {bin_b for bin_b in assigned if bin_b is not None}
     peaks = []
     for bin_b in PEAK_ORDER:
-        average = int(averages[bin_b])
-        if average <= threshold:
+        if int(averages[bin_b]) <= threshold:
             continue
+        average = int(averages[bin_b]) << int(bin_b in held)
         near = None
         for index, (listed_bin, _) in enumerate(peaks):
             if abs(listed_bin - bin_b) <= PEAK_GUARD:
@@ -700,7 +835,7 @@ class Detector:
             averages = previous + ((block_power_p - previous) >> 3)
         self.averages[port] = averages
 
-        peaks = find_peaks(averages, self.threshold, self.channels)
+        peaks = find_peaks(averages, self.threshold, self.channels, self.assigned[port])
         assigned, cleared = assign_channels(self.assigned[port], peaks)
         self.assigned[port] = assigned
         words = self.settings_words(port, assigned, cleared)

@@ -4,45 +4,49 @@
 module uic_power
   import uic_pkg::*;
 (
-  input  logic                                       clk,
-  input  logic                                       rst_n,
+  input  logic                                          clk,
+  input  logic                                          rst_n,
 
   // control
-  input  logic                                       det_enable,
-  input  logic                                       bist_hold,
-  input  logic [31:0]                                threshold,
+  input  logic                                          det_enable,
+  input  logic                                          bist_hold,
+  input  logic [31:0]                                   threshold,
+
+  // current notch assignment
+  input  logic [3:0][NOTCH_CHANNELS-1:0]                assign_valid,
+  input  logic [3:0][NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0] assign_bin,
 
   // bin stream
-  input  logic                                       bin_valid,
-  input  logic                                       bin_last,
-  input  logic [1:0]                                 bin_port,
-  input  logic [BIN_WIDTH-1:0]                       bin_index,
-  input  logic signed [17:0]                         bin_re,
-  input  logic signed [17:0]                         bin_im,
+  input  logic                                          bin_valid,
+  input  logic                                          bin_last,
+  input  logic [1:0]                                    bin_port,
+  input  logic [BIN_WIDTH-1:0]                          bin_index,
+  input  logic signed [17:0]                            bin_re,
+  input  logic signed [17:0]                            bin_im,
 
   // power banks
-  output logic [1:0]                                 pb_men,
-  output logic [1:0]                                 pb_wen,
-  output logic [1:0]                                 pb_ren,
-  output logic [1:0][9:0]                            pb_addr,
-  output logic [1:0][31:0]                           pb_din,
-  input  logic [1:0][31:0]                           pb_rdata,
+  output logic [1:0]                                    pb_men,
+  output logic [1:0]                                    pb_wen,
+  output logic [1:0]                                    pb_ren,
+  output logic [1:0][9:0]                               pb_addr,
+  output logic [1:0][31:0]                              pb_din,
+  input  logic [1:0][31:0]                              pb_rdata,
 
   // host window, power half merged with the twiddle half
-  input  logic                                       host_req,
-  input  logic                                       host_sel,
-  input  logic [10:0]                                host_addr,
-  input  logic                                       tw_host_ack,
-  input  logic [31:0]                                tw_host_rdata,
-  output logic                                       host_ack,
-  output logic [31:0]                                host_rdata,
+  input  logic                                          host_req,
+  input  logic                                          host_sel,
+  input  logic [10:0]                                   host_addr,
+  input  logic                                          tw_host_ack,
+  input  logic [31:0]                                   tw_host_rdata,
+  output logic                                          host_ack,
+  output logic [31:0]                                   host_rdata,
 
   // averages and peaks
-  output logic [3:0]                                 port_valid,
-  output logic                                       peak_done,
-  output logic [1:0]                                 peak_port,
-  output logic [NOTCH_CHANNELS-1:0]                  peak_valid,
-  output logic [NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0]   peak_bin
+  output logic [3:0]                                    port_valid,
+  output logic                                          peak_done,
+  output logic [1:0]                                    peak_port,
+  output logic [NOTCH_CHANNELS-1:0]                     peak_valid,
+  output logic [NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0]      peak_bin
 );
 
   // ---------------------------------------------------------------------------
@@ -123,6 +127,8 @@ module uic_power
   logic [34:0]        average_sum;
   logic [31:0]        average_next;
   logic [31:0]        average;
+  logic               held_next;
+  logic               held;
 
   assign first_refresh      = ~port_valid[slot_update.port];
   assign stored             = pb_rdata[slot_update.index[8]];
@@ -131,13 +137,26 @@ module uic_power
   assign average_sum        = {stored, 3'b000} + 35'(power) - 35'(stored);
   assign average_next       = first_refresh ? power : 32'(average_sum >> 3);
 
+  // bin held by one of the port's channels
+  always_comb begin
+    held_next = 1'b0;
+    for (int channel = 0; channel < NOTCH_CHANNELS; channel++) begin
+      if (assign_valid[slot_update.port][channel] &&
+          assign_bin[slot_update.port][channel] == slot_update.index) begin
+        held_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_peak <= '0;
       average   <= '0;
+      held      <= 1'b0;
     end else begin
       slot_peak <= run ? slot_update : '0;
       average   <= average_next;
+      held      <= held_next;
     end
   end
 
@@ -216,10 +235,10 @@ module uic_power
   // ---------------------------------------------------------------------------
   logic [NOTCH_CHANNELS-1:0]                 list_valid;
   logic [NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0]  list_bin;
-  logic [NOTCH_CHANNELS-1:0][31:0]           list_average;
+  logic [NOTCH_CHANNELS-1:0][32:0]           list_average;
   logic [NOTCH_CHANNELS-1:0]                 next_valid;
   logic [NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0]  next_bin;
-  logic [NOTCH_CHANNELS-1:0][31:0]           next_average;
+  logic [NOTCH_CHANNELS-1:0][32:0]           next_average;
   logic [NOTCH_CHANNELS-1:0]                 near;
   logic [NOTCH_CHANNELS-1:0]                 larger;
   logic [NOTCH_CHANNELS-1:0]                 ahead;
@@ -231,8 +250,12 @@ module uic_power
   int                                        ahead_count;
   int                                        source;
   logic signed [BIN_WIDTH:0]                 distance;
+  logic [32:0]                               ranking;
 
+  // A held bin ranks at twice its average, a 3 dB hysteresis against a
+  // competing tone. The threshold still sees the average itself.
   assign candidate = slot_peak.valid & (slot_peak.index != '0) & (average > threshold);
+  assign ranking   = held ? {average, 1'b0} : {1'b0, average};
 
   // The list is sorted, so the entries that stay ahead of the candidate form
   // a prefix and an evicted entry always lies behind it. One comparison per
@@ -241,7 +264,7 @@ module uic_power
     for (int entry = 0; entry < NOTCH_CHANNELS; entry++) begin
       distance      = $signed({1'b0, list_bin[entry]}) - $signed({1'b0, slot_peak.index});
       near[entry]   = list_valid[entry] & (distance <= GUARD) & (distance >= -GUARD);
-      larger[entry] = average > list_average[entry];
+      larger[entry] = ranking > list_average[entry];
       ahead[entry]  = list_valid[entry] & ~larger[entry];
     end
 
@@ -287,7 +310,7 @@ module uic_power
       if (entry == ahead_count) begin
         next_valid[entry]   = 1'b1;
         next_bin[entry]     = slot_peak.index;
-        next_average[entry] = average;
+        next_average[entry] = ranking;
       end else begin
         next_valid[entry]   = list_valid[source];
         next_bin[entry]     = list_bin[source];

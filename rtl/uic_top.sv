@@ -510,6 +510,8 @@ module uic_top
     .det_enable    (det_enable),
     .bist_hold     (bist_hold),
     .threshold     (threshold),
+    .assign_valid  (assign_valid),
+    .assign_bin    (assign_bin),
     .bin_valid     (bin_valid),
     .bin_last      (bin_last),
     .bin_port      (bin_port),
