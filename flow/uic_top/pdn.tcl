@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl : top supply grid, lane trunks and edge taps
+# -----------------------------------------------------------------------------
+source $::env(TOP_FLOORPLAN_DIR)/power.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# TopMetal1 stripes alternate every fifth of the tap pitch from the first tap,
+# so that each tap position east of the lanes carries a stripe of its own
+# net. They start east of the lanes, which keep TopMetal1 for their own use.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "uic_lane"} {
+    lappend lanes $inst
+  }
+}
+set lanes_east [expr {[[[lindex $lanes 0] getBBox] xMax] / double($dbu)}]
+set lane_x     [expr {[[[lindex $lanes 0] getBBox] xMin] / double($dbu)}]
+
+set spacing [expr {$top_tap_pitch / 5.0}]
+set first   [lindex $top_taps 1]
+while {$first < $lanes_east + $spacing} {
+  set first [expr {$first + 2 * $spacing}]
+}
+set tm1_offset [expr {$first - [$core xMin] / double($dbu)}]
+set tm1_count  [expr {int(([$core xMax] / double($dbu) - $first - $spacing) / (2 * $spacing)) + 1}]
+
+# TopMetal2 carries supply only. Its stripes stay clear of the tap pads at
+# the north and south ends of the core.
+set tm2_width   10.0
+set tm2_spacing 20.0
+set tm2_pitch   60.0
+set tm2_offset  [expr {$top_tap_size + $tm2_spacing}]
+set tm2_height  [expr {([$core dy] / double($dbu)) - 2 * $tm2_offset}]
+set tm2_count   [expr {int(($tm2_height - 2 * $tm2_width - $tm2_spacing) / $tm2_pitch) + 1}]
+
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_trunk_width \
+  -spacing [expr {$spacing - $top_trunk_width}] -pitch [expr {2 * $spacing}] -offset $tm1_offset \
+  -number_of_straps $tm1_count -starts_with POWER
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
+  -pitch $tm2_pitch -offset $tm2_offset -number_of_straps $tm2_count
+
+# The rows of the west channel hold the port buffers. A narrow pair of their
+# own joins their rails, since the grid generator would otherwise repair the
+# channel with full-width straps and take its TopMetal1 tracks.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 8.0 \
+  -offset [expr {($lane_x - [$core xMin] / double($dbu)) / 2 - 2.0}] -number_of_straps 1 -starts_with POWER
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# Lane grid
+# -----------------------------------------------------------------------------
+# The lane's TopMetal1 stripes are its supply pins and reach TopMetal2 by vias
+# alone. Trunks run through the lane's slots, one net every tap pitch.
+
+define_pdn_grid -name lane_grid -macro -cells uic_lane -voltage_domains CORE \
+  -grid_over_boundary -halo {0 0 0 0}
+set first_slot [lindex $top_taps 1]
+set first_net  [lindex $top_taps 0]
+add_pdn_stripe -grid lane_grid -layer TopMetal1 -width $top_trunk_width \
+  -spacing [expr {$top_tap_pitch - $top_trunk_width}] -pitch [expr {2 * $top_tap_pitch}] \
+  -offset [expr {$first_slot - $lane_x}] \
+  -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# SRAM grid
+# -----------------------------------------------------------------------------
+# Turned to face the logic, the SRAMs' Metal4 supply pins run east to west.
+# TopMetal1 stripes cross them and drop onto them through Metal5.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE \
+  -orient {R90 R270 MXR90 MYR90} -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid sram_grid -layer TopMetal1 -width 4.0 -spacing 7.0 -pitch 22.0 -offset 2.0
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Trunks and taps
+# -----------------------------------------------------------------------------
+# The grids above leave each trunk in pieces at the lane channels. A trunk is
+# laid over the whole height at every tap position, with a TopMetal2 tap pad
+# at each end, and a second pass of the grid generator adds the vias where
+# the trunks meet TopMetal2.
+set tm1        [[ord::get_db_tech] findLayer TopMetal1]
+set tm2        [[ord::get_db_tech] findLayer TopMetal2]
+set half_trunk [expr {round($top_trunk_width * $dbu / 2)}]
+set half_pad   [expr {round($top_tap_size * $dbu / 2)}]
+set pad_south  [expr {[$die yMin] + 2 * $half_pad}]
+set pad_north  [expr {[$die yMax] - 2 * $half_pad}]
+
+foreach {net x} $top_taps {
+  set wire   [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set centre [expr {round($x * $dbu)}]
+  odb::dbSBox_create $wire $tm1 [expr {$centre - $half_trunk}] [$die yMin] \
+    [expr {$centre + $half_trunk}] [$die yMax] STRIPE
+  odb::dbSBox_create $wire $tm2 [expr {$centre - $half_pad}] [$die yMin] \
+    [expr {$centre + $half_pad}] $pad_south STRIPE
+  odb::dbSBox_create $wire $tm2 [expr {$centre - $half_pad}] $pad_north \
+    [expr {$centre + $half_pad}] [$die yMax] STRIPE
+}
+
+pdngen -reset
+define_pdn_grid -name taps -existing
+add_pdn_connect -grid taps -layers {TopMetal1 TopMetal2}
+pdngen

@@ -1,0 +1,127 @@
+# -----------------------------------------------------------------------------
+# top.mk : top-level targets, synthesis to placement
+# -----------------------------------------------------------------------------
+TOP_CONFIG    = flow/uic_top/config.mk
+TOP_BUILD     = build/uic_top
+TOP_RESULTS   = $(TOP_BUILD)/results
+TOP_REPORTS   = $(TOP_BUILD)/reports
+TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
+TOP_STAMPS    = $(TOP_BUILD)/stamps
+LANE_ABSTRACT = build/uic_lane/abstract
+LANE_PLACED   = build/uic_lane/results/3_place.odb
+LANE_PLAN     = build/uic_lane/floorplan/floorplan.json
+LANE_VIEWS    = $(LANE_ABSTRACT)/uic_lane.lef $(LANE_ABSTRACT)/uic_lane_slow.lib $(LANE_ABSTRACT)/uic_lane_fast.lib
+
+TOP_RTL      := $(shell python3 flow/uic_top/sources.py) rtl/uic_lane.sv
+TOP_SDC       = constraints/uic_top_flow.sdc
+LANE_SDC      = constraints/uic_lane_func.sdc
+TOP_HOOKS     = $(wildcard flow/uic_top/*.tcl)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(TOP_CONFIG) \
+             NUM_CORES=$(NUM_CORES) \
+             WORK_HOME=$(TOP_BUILD) \
+             RESULTS_DIR=$(TOP_RESULTS) \
+             REPORTS_DIR=$(TOP_REPORTS) \
+             LOG_DIR=$(TOP_BUILD)/logs \
+             OBJECTS_DIR=$(TOP_BUILD)/objects
+
+TOP_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: top-synth lane-abstract top-floorplan top-place top-report .top-always
+
+# A stamp is rewritten only when the content of its inputs or settings
+# changes, so a stage reruns on new content and never on a new date alone.
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(2) > $(TOP_STAMPS)/$(1).inputs
+	@{ cat $(TOP_STAMPS)/$(1).inputs; echo "$(3)"; } | sha256sum > $(TOP_STAMPS)/$(1).new
+	@if cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; then rm $(TOP_STAMPS)/$(1).new; \
+	 else mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis, lanes as black boxes
+# -----------------------------------------------------------------------------
+top-synth: $(TOP_RESULTS)/1_synth.v
+
+$(TOP_STAMPS)/synth.sha: .top-always
+	$(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG),$(NUM_CORES))
+
+# The lane enters synthesis as its port list alone, so that its instances
+# carry no parameters of its body.
+$(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_BUILD)/objects
+	{ sed -n '/^module uic_lane/,/^);/p' rtl/uic_lane.sv; echo endmodule; } > $(TOP_BUILD)/objects/uic_lane_blackbox.sv
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# -----------------------------------------------------------------------------
+# Lane views from the placed lane
+# -----------------------------------------------------------------------------
+# Each Liberty view is written in a session with its corner alone, since with
+# both corners loaded the fast view takes the slow clock-to-output.
+lane-abstract: $(LANE_ABSTRACT)/uic_lane.lef
+
+$(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_PLACED)
+	$(call top_stamp,lane_abstract,$(LANE_PLACED) $(LANE_SDC) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
+
+$(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
+	@mkdir -p $(LANE_ABSTRACT)
+	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) LANE_CORNER=slow LANE_ABSTRACT=$(LANE_ABSTRACT) \
+	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/slow.log
+	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) LANE_CORNER=fast LANE_ABSTRACT=$(LANE_ABSTRACT) \
+	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/fast.log
+
+# -----------------------------------------------------------------------------
+# Floorplan: generated outline, lanes, SRAM column, pins, grid, scan flops
+# -----------------------------------------------------------------------------
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_STAMPS)/plan.sha: .top-always $(TOP_RESULTS)/1_synth.v $(LANE_ABSTRACT)/uic_lane.lef
+	$(call top_stamp,plan,$(TOP_RESULTS)/1_synth.v $(LANE_ABSTRACT)/uic_lane.lef $(LANE_PLAN) flow/top_floorplan.py,)
+
+$(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/plan.sha
+	python3 flow/top_floorplan.py $(TOP_RESULTS)/1_synth.v --lane-lef $(LANE_ABSTRACT)/uic_lane.lef \
+	  --lane-plan $(LANE_PLAN) --out $(TOP_FLOORPLAN)
+
+$(TOP_STAMPS)/floorplan.sha: .top-always $(TOP_FLOORPLAN)/floorplan.mk
+	$(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TOP_FLOORPLAN)/floorplan.mk $(TOP_FLOORPLAN)/*.tcl \
+	  $(LANE_VIEWS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS),$(NUM_CORES))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(TOP_ORFS) do-1_synth do-floorplan
+
+# -----------------------------------------------------------------------------
+# Placement and scan stitching
+# -----------------------------------------------------------------------------
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_STAMPS)/place.sha: .top-always $(TOP_RESULTS)/2_floorplan.odb
+	$(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_HOOKS),$(NUM_CORES))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(TOP_ORFS) do-place
+
+# -----------------------------------------------------------------------------
+# Placed timing per mode, channels and congestion
+# -----------------------------------------------------------------------------
+TOP_SRAMS      = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+TOP_LIBS_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                 $(LANE_ABSTRACT)/uic_lane_slow.lib
+TOP_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+                 $(LANE_ABSTRACT)/uic_lane_fast.lib
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_REPORTS)
+	TOP_DB=$< TOP_REPORT=$(TOP_REPORTS)/placed $(TOP_OPENROAD) flow/uic_top/report_place.tcl \
+	  2>&1 | tee $(TOP_REPORTS)/placed.log
+	@for corner in slow fast; do \
+	  for mode in func shift capture mbist; do \
+	    REPORT_ODB=$< REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=constraints/uic_top_$$mode.sdc \
+	    REPORT_LIBS_SLOW="$(TOP_LIBS_slow)" REPORT_LIBS_FAST="$(TOP_LIBS_fast)" \
+	    $(TOP_OPENROAD) flow/report_modes.tcl | grep '^mode ' || exit 1; \
+	  done; \
+	done | tee $(TOP_REPORTS)/modes.txt
