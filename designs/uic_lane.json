@@ -45,6 +45,9 @@
       "rtl/uic_sram_1p256x32.sv",
       "rtl/uic_sram_1p1024x32.sv",
       "rtl/uic_top.sv",
+      "tb/uic_tb_pkg.sv",
+      "tb/uic_tb_ring.sv",
+      "tb/uic_tb_tap.sv",
       "tb/uic_tb.sv"
     ],
     "inc": [],
@@ -65,7 +68,7 @@
       "+test=det_first",
       "+test=tone_nyquist",
       "+test=wanted_channel",
-      "+test=tone_pair"
+      "+test=tone_hold"
     ]
   },
   "macros": [

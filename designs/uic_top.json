@@ -67,6 +67,9 @@
   "bench": {
     "top": "uic_tb",
     "files": [
+      "tb/uic_tb_pkg.sv",
+      "tb/uic_tb_ring.sv",
+      "tb/uic_tb_tap.sv",
       "tb/uic_tb.sv"
     ],
     "inc": [],
@@ -86,7 +89,7 @@
       "+test=det_first",
       "+test=tone_nyquist",
       "+test=wanted_channel",
-      "+test=tone_pair"
+      "+test=tone_hold"
     ]
   },
   "macros": [

@@ -26,9 +26,18 @@ sdc  = ["constraints/uic_lane_capture.sdc"]
 name = "mbist"
 sdc  = ["constraints/uic_lane_mbist.sdc"]
 
-# Memories
+# Memories: the lane's own, then the top's, which the top-level testbench needs
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # Bit-exact lane bench against the reference model
 [[extra_bench]]

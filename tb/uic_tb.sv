@@ -1,0 +1,1542 @@
+// -----------------------------------------------------------------------------
+// uic_tb.sv : self-checking top-level testbench of uic_top
+// -----------------------------------------------------------------------------
+module uic_tb;
+  import uic_pkg::NOTCH_CHANNELS;
+  import uic_tb_pkg::*;
+
+  localparam int  HISTORY        = 65536;
+  localparam int  SLOTS          = 16;
+  localparam int  REFRESH_LIMIT  = 6000;
+  localparam int  POLL_CLOCKS    = 400;
+  localparam real SUPPRESSION_DB = 30.0;
+  localparam real CHANNEL_DB     = 0.5;
+  localparam real MODEL_DB       = 40.0;
+
+  localparam logic [31:0] ID_VALUE = {24'h55_4943, 8'(NOTCH_CHANNELS)};
+
+  // ---------------------------------------------------------------------------
+  // Pins
+  // ---------------------------------------------------------------------------
+  logic        clk;
+  logic        rst_n;
+  logic [23:0] adc_data  [PORTS];
+  logic        adc_valid [PORTS];
+  logic [23:0] cln_data  [PORTS];
+  logic        cln_valid [PORTS];
+  logic [15:0] fb_data;
+  logic        fb_valid;
+  logic        fb_ready;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [7:0]  ring_rx_data;
+  logic        ring_rx_valid;
+  logic [7:0]  ring_tx_data;
+  logic        ring_tx_valid;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        trst_n;
+  logic        tdo;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        scan_clk_out;
+
+  // ---------------------------------------------------------------------------
+  // Design and agents
+  // ---------------------------------------------------------------------------
+  uic_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .adc_data_0    (adc_data[0]),
+    .adc_data_1    (adc_data[1]),
+    .adc_data_2    (adc_data[2]),
+    .adc_data_3    (adc_data[3]),
+    .adc_valid_0   (adc_valid[0]),
+    .adc_valid_1   (adc_valid[1]),
+    .adc_valid_2   (adc_valid[2]),
+    .adc_valid_3   (adc_valid[3]),
+    .cln_data_0    (cln_data[0]),
+    .cln_data_1    (cln_data[1]),
+    .cln_data_2    (cln_data[2]),
+    .cln_data_3    (cln_data[3]),
+    .cln_valid_0   (cln_valid[0]),
+    .cln_valid_1   (cln_valid[1]),
+    .cln_valid_2   (cln_valid[2]),
+    .cln_valid_3   (cln_valid[3]),
+    .fb_data       (fb_data),
+    .fb_valid      (fb_valid),
+    .fb_ready      (fb_ready),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_rx_data  (ring_rx_data),
+    .ring_rx_valid (ring_rx_valid),
+    .ring_tx_data  (ring_tx_data),
+    .ring_tx_valid (ring_tx_valid),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .trst_n        (trst_n),
+    .tdo           (tdo),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_clk_out  (scan_clk_out)
+  );
+
+  uic_tb_ring ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rx_data    (ring_rx_data),
+    .rx_valid   (ring_rx_valid),
+    .tx_data    (ring_tx_data),
+    .tx_valid   (ring_tx_valid)
+  );
+
+  uic_tb_tap tap (
+    .tck    (tck),
+    .tdo    (tdo),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  real           period_ns;
+  realtime       core_half;
+  realtime       core_quarter;
+  scenario_t     scene;
+  int            edge_count;
+  int            quiet_edges;
+  bit            reported [string];
+
+  // sample streams
+  stream_state_t stream       [PORTS];
+  bit            stream_on    [PORTS];
+  bit            started      [PORTS];
+  int            pair_count   [PORTS];
+  int            first_edge   [PORTS];
+  int            latency      [PORTS];
+  bit            slot_valid   [PORTS][SLOTS];
+  int            slot_index   [PORTS][SLOTS];
+  logic [23:0]   input_pairs  [PORTS][HISTORY];
+  logic [23:0]   output_pairs [PORTS][HISTORY];
+  int            output_stamp [PORTS][HISTORY];
+  int            last_output  [PORTS];
+  bit            feedback_on;
+
+  // bit-exact comparison
+  logic [23:0]   expected_cln [PORTS * CLN_PAIRS];
+  bit            compare_on;
+  int            compared     [PORTS];
+  int            mismatches   [PORTS];
+
+  // Model words: first refresh at 4 p + c, after three refreshes at
+  // 16 + 4 p + c, and flags at 32 + p (order fixed, assignment kept).
+  logic [31:0]   expected_assign [ASSIGN_WORDS];
+  logic [31:0]   expected_power  [POWER_WORDS];
+  bit            power_ports     [PORTS];
+  logic [31:0]   assign_now    [PORTS][NOTCH_CHANNELS];
+  logic [31:0]   first_seen    [PORTS][NOTCH_CHANNELS];
+  bit            port_assigned [PORTS];
+  int            refresh_base;
+  int            next_report;
+  bit            tracking;
+  bit            traffic_stop;
+
+  // measurements
+  real           model_db     [PORTS][int];
+  real           tone_level   [PORTS][MAX_TONES];
+  real           worst_db     [PORTS][MAX_TONES];
+  int            windows      [PORTS];
+  real           mean_level   [PORTS];
+  real           power_out    [PORTS];
+  real           power_in     [PORTS];
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  // ring and test clocks, offset against clk
+  initial begin
+    ring_clk = 1'b0;
+    #3.3ns;
+    forever #20ns ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    #11.7ns;
+    forever #40ns tck = ~tck;
+  end
+
+  task automatic core_clock();
+    clk = 1'b0;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(core_half);
+      /* verilator lint_on ZERODLY */
+      clk = ~clk;
+    end
+  endtask
+
+  task automatic clocks(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic quarter_delay();
+    /* verilator lint_off ZERODLY */
+    #(core_quarter);
+    /* verilator lint_on ZERODLY */
+  endtask
+
+  initial begin
+    edge_count = 0;
+    forever begin
+      @(posedge clk);
+      edge_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+  function automatic void fail_once(input string key, input string message);
+    if (reported.exists(key))
+      return;
+    reported[key] = 1'b1;
+    fail(message);
+  endfunction
+
+  task automatic finish_run();
+    if (ring.pending() != 0)
+      fail($sformatf("%0d unexpected frames left on the ring output", ring.pending()));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+    wait (1'b0);
+  endtask
+
+  function automatic int watchdog_clocks(input string name);
+    case (name)
+      "passthrough", "rst_tap":      return 20_000;
+      "shift", "capture_shift":      return 5_000;
+      "workload", "tone_hold":       return 200_000;
+      "mbist":                       return 200_000;
+      default:                       return 120_000;
+    endcase
+  endfunction
+
+  task automatic watchdog(input int limit);
+    clocks(limit);
+    $display("BENCH FAIL %s: watchdog expired after %0d core clocks", test_name, limit);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample path
+  // ---------------------------------------------------------------------------
+  function automatic void record_output(input int p, input int index, input logic [23:0] data);
+    output_pairs[p][index % HISTORY] = data;
+    output_stamp[p][index % HISTORY] = index;
+    last_output[p]                   = index;
+
+    if (compare_on && index < CLN_PAIRS) begin
+      if (data !== expected_cln[p * CLN_PAIRS + index]) begin
+        mismatches[p]++;
+        if (mismatches[p] <= 4)
+          fail($sformatf("port %0d pair %0d: cln_data 0x%06h, model 0x%06h", p, index, data,
+                         expected_cln[p * CLN_PAIRS + index]));
+      end
+      compared[p]++;
+    end
+  endfunction
+
+  function automatic void check_port(input int p);
+    int slot;
+    bit expected_valid;
+
+    if (!started[p]) begin
+      if (cln_valid[p] === 1'b1)
+        fail_once($sformatf("early_%0d", p), $sformatf("cln_valid_%0d high before any pair was sampled", p));
+      return;
+    end
+
+    // latency from the first pair of the stream
+    if (latency[p] == 0) begin
+      if (cln_valid[p] !== 1'b1) begin
+        if (edge_count - first_edge[p] + 1 > 12)
+          fail_once($sformatf("silent_%0d", p),
+                    $sformatf("port %0d: no cleaned pair within 12 clocks of the first pair (section 3.1)", p));
+        return;
+      end
+      latency[p] = edge_count - first_edge[p] + 1;
+      if (latency[p] != LATENCY)
+        fail($sformatf("port %0d: latency %0d clocks, section 3.1 gives %0d", p, latency[p], LATENCY));
+      if (latency[p] < 1 || latency[p] >= SLOTS)
+        latency[p] = LATENCY;
+    end
+
+    // valid follows adc_valid; right after a core reset a pair may be missing
+    slot           = (edge_count - latency[p] + 1) % SLOTS;
+    expected_valid = slot_valid[p][slot];
+    if (cln_valid[p] === 1'b1 && !expected_valid)
+      fail_once($sformatf("extra_%0d", p),
+                $sformatf("port %0d: cln_valid high %0d clocks after a clock without adc_valid (section 3.1)",
+                          p, latency[p]));
+    else if (cln_valid[p] !== 1'b1 && expected_valid && quiet_edges >= latency[p] + 4)
+      fail_once($sformatf("missing_%0d", p),
+                $sformatf("port %0d: cln_valid low %0d clocks after a valid pair (section 3.1)", p, latency[p]));
+
+    if (cln_valid[p] === 1'b1 && expected_valid)
+      record_output(p, slot_index[p][slot], cln_data[p]);
+  endfunction
+
+  function automatic void check_pins();
+    for (int p = 0; p < PORTS; p++)
+      if ($isunknown(cln_data[p]) || $isunknown(cln_valid[p]))
+        fail_once($sformatf("unknown_%0d", p), $sformatf("cln_data_%0d or cln_valid_%0d is unknown", p, p));
+    if ($isunknown(fb_ready))
+      fail_once("unknown_fb", "fb_ready is unknown");
+    if ($isunknown(scan_clk_out))
+      fail_once("unknown_scan_clk", "scan_clk_out is unknown");
+
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++)
+        if (cln_valid[p] !== 1'b0 || cln_data[p] !== '0)
+          fail_once($sformatf("reset_%0d", p), $sformatf("cln_*_%0d not 0 in core reset (section 3.1)", p));
+      if (fb_ready !== 1'b0)
+        fail_once("reset_fb", "fb_ready not 0 in core reset (section 4)");
+    end else if (!test_mode && quiet_edges > 4 && fb_ready !== 1'b1) begin
+      fail_once("fb_ready", "fb_ready low outside core reset (section 4)");
+    end
+  endfunction
+
+  function automatic void drive_port(input int p);
+    int s0;
+    int s1;
+    int     slot;
+
+    slot = (edge_count + 1) % SLOTS;
+    if (!stream_on[p]) begin
+      adc_data[p]         = '0;
+      adc_valid[p]        = 1'b0;
+      slot_valid[p][slot] = 1'b0;
+      return;
+    end
+
+    s0 = next_sample(scene.port[p], stream[p]);
+    s1 = next_sample(scene.port[p], stream[p]);
+    adc_data[p]  = {s1[11:0], s0[11:0]};
+    adc_valid[p] = 1'b1;
+    input_pairs[p][pair_count[p] % HISTORY] = adc_data[p];
+    slot_valid[p][slot] = 1'b1;
+    slot_index[p][slot] = pair_count[p];
+    if (!started[p]) begin
+      started[p]    = 1'b1;
+      first_edge[p] = edge_count + 1;
+    end
+    pair_count[p]++;
+  endfunction
+
+  // Error spans per port put the mean error power of port 0 under TRIM_LO,
+  // of port 1 over TRIM_HI and of ports 2 and 3 between them.
+  function automatic void drive_feedback();
+    int port;
+    int span;
+    int error;
+
+    if (!feedback_on) begin
+      fb_valid = 1'b0;
+      fb_data  = '0;
+      return;
+    end
+    port     = int'($urandom_range(3));
+    span     = port == 0 ? 127 : port == 1 ? 4095 : 2047;
+    error    = int'($urandom_range(2 * span)) - span;
+    fb_valid = $urandom_range(3) != 0;
+    fb_data  = {2'(port), 14'(error)};
+  endfunction
+
+  initial begin
+    quiet_edges = 0;
+    forever begin
+      @(negedge clk);
+      quiet_edges = !rst_n ? 0 : quiet_edges + 1;
+      check_pins();
+      if (rst_n)
+        for (int p = 0; p < PORTS; p++)
+          check_port(p);
+      for (int p = 0; p < PORTS; p++)
+        drive_port(p);
+      drive_feedback();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream control
+  // ---------------------------------------------------------------------------
+  // The first frame waits four ring clocks after ring_rst_n rises, which
+  // covers a release synchronizer in the node.
+  task automatic power_on();
+    rst_n = 1'b0;
+    clocks(48);
+    #1ns;
+    rst_n = 1'b1;
+    ring.release_reset();
+    tap.release_reset();
+    repeat (4) @(posedge ring_clk);
+    clocks(8);
+  endtask
+
+  task automatic start_streams();
+    @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      stream[p]    = stream_start(scene.port[p]);
+      stream_on[p] = 1'b1;
+    end
+  endtask
+
+  task automatic stop_streams();
+    @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      stream_on[p] = 1'b0;
+    clocks(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    bit          ok;
+    logic [31:0] echo;
+
+    ring.access(CMD_WRITE, address, data, ok, echo);
+    if (!ok)
+      fail($sformatf("write of 0x%08h to register 0x%04h answered with an error", data, address));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit ok;
+
+    ring.access(CMD_READ, address, '0, ok, data);
+    if (!ok)
+      fail($sformatf("read of register 0x%04h answered with an error", address));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string reason);
+    logic [31:0] value;
+
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (%s)", address, value, expected, reason));
+  endtask
+
+  task automatic expect_error(input logic [1:0] command, input logic [15:0] address, input string reason);
+    bit          ok;
+    logic [31:0] data;
+
+    ring.access(command, address, 32'h5A5A_A5A5, ok, data);
+    if (ok)
+      fail($sformatf("%s of register 0x%04h answered with success, %s (section 7.2)",
+                     command == CMD_READ ? "read" : "write", address, reason));
+    else if (command == CMD_READ && data !== '0)
+      fail($sformatf("error response to a read of 0x%04h carries 0x%08h, not 0 (section 7.2)", address, data));
+  endtask
+
+  task automatic check_register_map();
+    expect_register(REG_ID, ID_VALUE, "section 8");
+    expect_register(REG_CTRL, CTRL_RESET, "reset value, section 8");
+    expect_register(REG_STATUS, 32'h0, "reset value, section 8");
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, "reset value, section 8");
+    expect_register(REG_TRIM_CFG, TRIM_CFG_RESET, "reset value, section 8");
+    expect_register(REG_TRIM_HI, TRIM_HI_RESET, "reset value, section 8");
+    expect_register(REG_TRIM_LO, TRIM_LO_RESET, "reset value, section 8");
+    expect_register(REG_REFRESH_MAX, 32'h0, "reset value, section 8");
+    expect_register(REG_REFRESH_CNT, 32'h0, "reset value, section 8");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(REG_STEP + 16'(p), 32'h4, "reset value, section 8");
+      for (int c = 0; c < NOTCH_CHANNELS; c++)
+        expect_register(REG_ASSIGN + 16'(4 * p + c), 32'h0, "reset value, section 8");
+    end
+
+    // read and write back, unused bits read as 0
+    write_register(REG_THRESHOLD, 32'hC3A5_5A3C);
+    expect_register(REG_THRESHOLD, 32'hC3A5_5A3C, "readback");
+    write_register(REG_TRIM_CFG, 32'hFFFF_F5A3);
+    expect_register(REG_TRIM_CFG, 32'h0000_05A3, "unused bits read as 0, section 8");
+    write_register(REG_TRIM_LO, 32'hFFFF_3C5A);
+    expect_register(REG_TRIM_LO, 32'h0000_3C5A, "unused bits read as 0, section 8");
+    write_register(REG_CTRL, 32'hFFFF_F05E);
+    expect_register(REG_CTRL, 32'h0000_0052, "unused bits read as 0, section 8");
+    write_register(REG_CTRL, 32'h0000_05A2);
+    write_register(REG_TRIM_HI, 32'h0000_A55A);
+    expect_register(REG_THRESHOLD, 32'hC3A5_5A3C, "second readback");
+    expect_register(REG_TRIM_CFG, 32'h0000_05A3, "second readback");
+    expect_register(REG_TRIM_LO, 32'h0000_3C5A, "second readback");
+    expect_register(REG_TRIM_HI, 32'h0000_A55A, "readback");
+    expect_register(REG_CTRL, 32'h0000_05A2, "readback");
+
+    // The lanes never see these values, because det_enable stays 0.
+    write_register(REG_CTRL, CTRL_RESET);
+    write_register(REG_THRESHOLD, THRESHOLD_RESET);
+    write_register(REG_TRIM_CFG, TRIM_CFG_RESET);
+    write_register(REG_TRIM_HI, TRIM_HI_RESET);
+    write_register(REG_TRIM_LO, TRIM_LO_RESET);
+
+    expect_error(CMD_READ, 16'h0007, "address not decoded");
+    expect_error(CMD_READ, 16'h0200, "address not decoded");
+    expect_error(CMD_READ, REG_ASSIGN + 16'(NOTCH_CHANNELS), "no such notch channel");
+    expect_error(CMD_WRITE, REG_ID, "register is read-only");
+    expect_error(CMD_WRITE, REG_REFRESH_CNT, "register is read-only");
+    expect_register(REG_ID, ID_VALUE, "a refused write changes nothing");
+  endtask
+
+  task automatic write_settings();
+    if (scene.threshold != THRESHOLD_RESET)
+      write_register(REG_THRESHOLD, scene.threshold);
+    if (scene.trim_cfg != TRIM_CFG_RESET)
+      write_register(REG_TRIM_CFG, scene.trim_cfg);
+    if (scene.trim_hi != TRIM_HI_RESET)
+      write_register(REG_TRIM_HI, scene.trim_hi);
+    if (scene.trim_lo != TRIM_LO_RESET)
+      write_register(REG_TRIM_LO, scene.trim_lo);
+  endtask
+
+  task automatic load_twiddles();
+    for (int k = 0; k < 256; k++)
+      write_register(REG_TWIDDLE + 16'(k), twiddle(k));
+  endtask
+
+  task automatic check_twiddles(input int count);
+    int k;
+
+    for (int i = 0; i < count; i++) begin
+      k = (i * 97 + 13) % 256;
+      expect_register(REG_TWIDDLE + 16'(k), twiddle(k), "TW readback, section 8");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expected files
+  // ---------------------------------------------------------------------------
+  function automatic bit file_exists(input string name);
+    int fd;
+
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic require_file(input string name);
+    if (!file_exists(name)) begin
+      fail($sformatf("expected file %s is missing", name));
+      finish_run();
+    end
+  endtask
+
+  task automatic load_expected_assign();
+    string name;
+
+    name = {"tests/cases/", test_name, "_assign.hex"};
+    require_file(name);
+    $readmemh(name, expected_assign);
+    load_suppression();
+  endtask
+
+  task automatic load_expected_power(input bit [PORTS-1:0] ports);
+    string name;
+
+    name = {"tests/cases/", test_name, "_power.hex"};
+    require_file(name);
+    $readmemh(name, expected_power);
+    for (int p = 0; p < PORTS; p++)
+      power_ports[p] = ports[p];
+  endtask
+
+  task automatic load_expected_cln();
+    string name;
+
+    for (int p = 0; p < PORTS; p++) begin
+      name = $sformatf("tests/cases/%s_cln_p%0d.hex", test_name, p);
+      require_file(name);
+      $readmemh(name, expected_cln, p * CLN_PAIRS, p * CLN_PAIRS + CLN_PAIRS - 1);
+    end
+    compare_on = 1'b1;
+  endtask
+
+  task automatic check_twiddle_file();
+    logic [31:0] table_words [256];
+
+    require_file("tests/cases/twiddle.hex");
+    $readmemh("tests/cases/twiddle.hex", table_words);
+    for (int k = 0; k < 256; k++)
+      if (table_words[k] !== twiddle(k)) begin
+        fail($sformatf("TW[%0d] 0x%08h differs from the model table 0x%08h", k, twiddle(k), table_words[k]));
+        break;
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Notch assignments
+  // ---------------------------------------------------------------------------
+  function automatic bit order_fixed(input int p);
+    return expected_assign[32 + p][0];
+  endfunction
+
+  function automatic bit assignment_kept(input int p);
+    return expected_assign[32 + p][1];
+  endfunction
+
+  function automatic string bins_text(input logic [31:0] word [NOTCH_CHANNELS]);
+    string text;
+
+    text = "";
+    for (int c = 0; c < NOTCH_CHANNELS; c++)
+      text = {text, word[c][31] ? $sformatf(" %0d", word[c][8:0]) : " -"};
+    return {"{", text, " }"};
+  endfunction
+
+  function automatic string expected_text(input int offset, input int p);
+    logic [31:0] word [NOTCH_CHANNELS];
+
+    for (int c = 0; c < NOTCH_CHANNELS; c++)
+      word[c] = expected_assign[offset + 4 * p + c];
+    return bins_text(word);
+  endfunction
+
+  // The channel order is compared only where the model finds it
+  // independent of the captured block.
+  function automatic bit assignment_matches(input int offset, input int p);
+    logic [31:0] expected;
+    bit          used [NOTCH_CHANNELS];
+    bit          found;
+    int          valid_count;
+
+    if (order_fixed(p)) begin
+      for (int c = 0; c < NOTCH_CHANNELS; c++) begin
+        expected = expected_assign[offset + 4 * p + c];
+        if (expected[31] != assign_now[p][c][31])
+          return 1'b0;
+        if (expected[31] && expected[8:0] != assign_now[p][c][8:0])
+          return 1'b0;
+      end
+      return 1'b1;
+    end
+
+    valid_count = 0;
+    for (int c = 0; c < NOTCH_CHANNELS; c++) begin
+      used[c] = 1'b0;
+      if (assign_now[p][c][31])
+        valid_count++;
+    end
+    for (int c = 0; c < NOTCH_CHANNELS; c++) begin
+      expected = expected_assign[offset + 4 * p + c];
+      if (!expected[31])
+        continue;
+      valid_count--;
+      found = 1'b0;
+      for (int k = 0; k < NOTCH_CHANNELS && !found; k++)
+        if (!used[k] && assign_now[p][k][31] && assign_now[p][k][8:0] == expected[8:0]) begin
+          used[k] = 1'b1;
+          found   = 1'b1;
+        end
+      if (!found)
+        return 1'b0;
+    end
+    return valid_count == 0;
+  endfunction
+
+  // A tone must be cancelled where the lane model takes it down by at least
+  // MODEL_DB, whether by its notch or by the predictor.
+  function automatic bit must_cancel(input int p, input int bin);
+    return model_db[p].exists(bin) && model_db[p][bin] >= MODEL_DB;
+  endfunction
+
+  task automatic load_suppression();
+    string name;
+    string line;
+    string run;
+    string kind;
+    int    fd;
+    int    port;
+    int    count;
+    int    tones;
+    real   bin;
+    real   level_in;
+    real   level_out;
+    real   level_db;
+
+    name = "tests/cases/suppression.txt";
+    require_file(name);
+    fd    = $fopen(name, "r");
+    count = 0;
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %d %s %f %f %f %f", run, port, kind, bin, level_in, level_out, level_db) != 7)
+        continue;
+      if (run != test_name || kind != "tone" || port < 0 || port >= PORTS)
+        continue;
+      model_db[port][$rtoi(bin)] = level_db;
+      count++;
+    end
+    $fclose(fd);
+    tones = 0;
+    for (int p = 0; p < PORTS; p++)
+      tones += scene.port[p].tones;
+    if (count != tones)
+      fail($sformatf("%s lists %0d tones of run %s, the scenario has %0d", name, count, test_name, tones));
+  endtask
+
+  function automatic bit bin_assigned(input int p, input int bin);
+    for (int c = 0; c < NOTCH_CHANNELS; c++)
+      if (assign_now[p][c][31] && int'(assign_now[p][c][8:0]) == bin)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Entries are {port and bin, least, greatest} over the model's trial blocks.
+  task automatic check_first_power(input int p);
+    logic [31:0] value;
+
+    int checked;
+
+    checked = 0;
+    for (int e = 0; e < POWER_WORDS; e += 3) begin
+      if (int'(expected_power[e][10:9]) != p)
+        continue;
+      read_register(REG_POWER + 16'(expected_power[e][10:0]), value);
+      checked++;
+      if (value < expected_power[e + 1] || value > expected_power[e + 2])
+        fail($sformatf("port %0d bin %0d: first average %0d outside the model's %0d to %0d (sections 6.3, 6.4)", p,
+                       expected_power[e][8:0], value, expected_power[e + 1], expected_power[e + 2]));
+    end
+    $display("port %0d: %0d first averages read back", p, checked);
+  endtask
+
+  task automatic read_assignment(input int p);
+    for (int c = 0; c < NOTCH_CHANNELS; c++)
+      read_register(REG_ASSIGN + 16'(4 * p + c), assign_now[p][c]);
+  endtask
+
+  // Refresh r of port p is counted at base + 4 r + p + 1. Its ASSIGN words
+  // are read once the next port's refresh has also completed, which leaves
+  // a whole refresh of margin before they can change again.
+  task automatic check_refresh(input int p, input int r);
+    bit moved;
+
+    read_assignment(p);
+    if (r == 0) begin
+      if (!assignment_matches(0, p))
+        fail($sformatf("port %0d first assignment %s, model %s (section 6.5)", p, bins_text(assign_now[p]),
+                       expected_text(0, p)));
+      first_seen[p]    = assign_now[p];
+      port_assigned[p] = 1'b1;
+      $display("port %0d refresh 1: bins %s", p, bins_text(assign_now[p]));
+      if (power_ports[p])
+        check_first_power(p);
+      return;
+    end
+
+    moved = 1'b0;
+    for (int c = 0; c < NOTCH_CHANNELS; c++)
+      if (assign_now[p][c] !== first_seen[p][c])
+        moved = 1'b1;
+    if (moved && assignment_kept(p))
+      fail_once($sformatf("moved_%0d", p),
+                $sformatf("port %0d assignment changed from %s to %s at refresh %0d (section 6.5)", p,
+                          bins_text(first_seen[p]), bins_text(assign_now[p]), r + 1));
+    if (r >= 2 && !assignment_matches(16, p))
+      fail_once($sformatf("later_%0d", p),
+                $sformatf("port %0d assignment %s after refresh %0d, model %s (section 6.5)", p,
+                          bins_text(assign_now[p]), r + 1, expected_text(16, p)));
+  endtask
+
+  task automatic restart_follow(input int base);
+    refresh_base = base;
+    next_report  = 2;
+    for (int p = 0; p < PORTS; p++)
+      port_assigned[p] = 1'b0;
+  endtask
+
+  task automatic start_detection();
+    logic [31:0] count;
+
+    read_register(REG_REFRESH_CNT, count);
+    restart_follow(int'(count));
+    write_register(REG_CTRL, scene.ctrl);
+  endtask
+
+  task automatic follow_refreshes(input int last);
+    logic [31:0] count;
+    int          done;
+    int          progress;
+    int          progress_edge;
+
+    progress      = -1;
+    progress_edge = edge_count;
+    while (next_report <= last) begin
+      read_register(REG_REFRESH_CNT, count);
+      done = int'(count) - refresh_base;
+      if (done != progress) begin
+        progress      = done;
+        progress_edge = edge_count;
+      end
+
+      while (next_report <= done && next_report <= last) begin
+        check_refresh((next_report - 2) % PORTS, (next_report - 2) / PORTS);
+        next_report++;
+      end
+      if (next_report > last)
+        break;
+
+      if (edge_count - progress_edge > REFRESH_LIMIT + 2 * WINDOW_PAIRS) begin
+        fail($sformatf("REFRESH_CNT stayed at %0d for %0d clocks, a refresh takes at most %0d (section 6.1)",
+                       count, edge_count - progress_edge, REFRESH_LIMIT));
+        finish_run();
+      end
+      clocks(POLL_CLOCKS);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output measurements over 512 pairs aligned to the 32-sample symbol grid
+  // ---------------------------------------------------------------------------
+  task automatic measure(input int p, output bit complete);
+    int     start;
+    int     waited;
+    int     slot;
+    int     y;
+    int     x;
+    real    n;
+    real    angle;
+    real    sum_out;
+    real    sum_in;
+    real    square_out;
+    real    square_in;
+    real    cosine_sum [MAX_TONES];
+    real    sine_sum   [MAX_TONES];
+
+    complete = 1'b0;
+    start    = ((last_output[p] + 16) / 16) * 16;
+    waited   = 0;
+    while (last_output[p] < start + WINDOW_PAIRS - 1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * WINDOW_PAIRS) begin
+        fail($sformatf("port %0d: cleaned pairs stopped at pair %0d", p, last_output[p]));
+        return;
+      end
+    end
+
+    sum_out    = 0.0;
+    sum_in     = 0.0;
+    square_out = 0.0;
+    square_in  = 0.0;
+    for (int i = 0; i < MAX_TONES; i++) begin
+      cosine_sum[i] = 0.0;
+      sine_sum[i]   = 0.0;
+    end
+
+    for (int m = start; m < start + WINDOW_PAIRS; m++) begin
+      slot = m % HISTORY;
+      if (output_stamp[p][slot] != m) begin
+        fail($sformatf("port %0d: pair %0d missing from the cleaned stream", p, m));
+        return;
+      end
+      for (int s = 0; s < 2; s++) begin
+        y           = int'($signed(output_pairs[p][slot][12 * s +: 12]));
+        x           = int'($signed(input_pairs[p][slot][12 * s +: 12]));
+        n           = real'(2 * m + s);
+        sum_out    += real'(y);
+        sum_in     += real'(x);
+        square_out += real'(y) * real'(y);
+        square_in  += real'(x) * real'(x);
+        for (int i = 0; i < scene.port[p].tones; i++) begin
+          angle          = 2.0 * PI * scene.port[p].tone_bin[i] * n / 1024.0;
+          cosine_sum[i] += real'(y) * $cos(angle);
+          sine_sum[i]   += real'(y) * $sin(angle);
+        end
+      end
+    end
+
+    for (int i = 0; i < scene.port[p].tones; i++)
+      tone_level[p][i] = 2.0 / 1024.0 * $sqrt(cosine_sum[i] * cosine_sum[i] + sine_sum[i] * sine_sum[i]);
+    mean_level[p] = sum_out / 1024.0;
+    power_out[p]  = square_out / 1024.0 - mean_level[p] * mean_level[p];
+    power_in[p]   = square_in / 1024.0 - (sum_in / 1024.0) * (sum_in / 1024.0);
+    complete      = 1'b1;
+  endtask
+
+  function automatic real suppression_db(input int p, input int i);
+    if (tone_level[p][i] <= 0.0)
+      return 200.0;
+    return 20.0 * $log10(scene.port[p].tone_amplitude[i] / tone_level[p][i]);
+  endfunction
+
+  task automatic check_cancellation(input int p, input string when, input bit verbose);
+    bit    complete;
+    real   level_db;
+    int    bin;
+    string text;
+
+    measure(p, complete);
+    if (!complete)
+      return;
+    windows[p]++;
+    text = "";
+    for (int i = 0; i < scene.port[p].tones; i++) begin
+      bin = $rtoi(scene.port[p].tone_bin[i]);
+      if (!must_cancel(p, bin))
+        continue;
+      level_db = suppression_db(p, i);
+      if (level_db < worst_db[p][i])
+        worst_db[p][i] = level_db;
+      text = {text, $sformatf("  bin %0d %.1f dB", bin, level_db)};
+      if (level_db < SUPPRESSION_DB)
+        fail_once($sformatf("tone_%0d_%0d", p, i),
+                  $sformatf("port %0d tone at bin %0d only %.1f dB down %s, %.0f dB required", p, bin, level_db,
+                            when, SUPPRESSION_DB));
+    end
+    if (verbose)
+      $display("port %0d %s:%s", p, when, text);
+  endtask
+
+  task automatic check_dc(input int p);
+    real allowed;
+
+    if (scene.port[p].dc == 0)
+      return;
+    allowed = $itor(scene.port[p].dc < 0 ? -scene.port[p].dc : scene.port[p].dc) * $pow(10.0, -SUPPRESSION_DB / 20.0);
+    $display("port %0d: output mean %.2f with input offset %0d", p, mean_level[p], scene.port[p].dc);
+    if (mean_level[p] > allowed || mean_level[p] < -allowed)
+      fail($sformatf("port %0d: output mean %.2f, offset %0d not removed by %.0f dB (section 3.2)", p,
+                     mean_level[p], scene.port[p].dc, SUPPRESSION_DB));
+  endtask
+
+  task automatic check_channel_power(input int p, input int count);
+    bit  complete;
+    real total_in;
+    real total_out;
+    real ratio_db;
+
+    total_in  = 0.0;
+    total_out = 0.0;
+    for (int w = 0; w < count; w++) begin
+      measure(p, complete);
+      if (!complete)
+        return;
+      total_in  += power_in[p];
+      total_out += power_out[p];
+    end
+    ratio_db = 10.0 * $log10(total_out / total_in);
+    $display("port %0d: channel power %.2f dB from input to output", p, ratio_db);
+    if (ratio_db > CHANNEL_DB || ratio_db < -CHANNEL_DB)
+      fail($sformatf("port %0d: wanted channel power changed by %.2f dB, limit %.1f dB (section 3.4)", p,
+                     ratio_db, CHANNEL_DB));
+  endtask
+
+  task automatic track_cancellation(input int p);
+    while (tracking && !port_assigned[p])
+      clocks(64);
+    clocks(2 * WINDOW_PAIRS);
+    while (tracking)
+      check_cancellation(p, "while tracking", 1'b0);
+  endtask
+
+  task automatic report_worst();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < scene.port[p].tones; i++)
+        if (must_cancel(p, $rtoi(scene.port[p].tone_bin[i])))
+          $display("port %0d bin %0d: worst %.1f dB over %0d windows", p, $rtoi(scene.port[p].tone_bin[i]),
+                   worst_db[p][i], windows[p]);
+  endtask
+
+  task automatic check_all_ports(input string when);
+    fork
+      check_cancellation(0, when, 1'b1);
+      check_cancellation(1, when, 1'b1);
+      check_cancellation(2, when, 1'b1);
+      check_cancellation(3, when, 1'b1);
+    join
+  endtask
+
+  task automatic wait_compared();
+    int     waited;
+
+    waited = 0;
+    for (int p = 0; p < PORTS; p++)
+      while (compared[p] < CLN_PAIRS) begin
+        clocks(64);
+        waited += 64;
+        if (waited > 4 * CLN_PAIRS) begin
+          fail($sformatf("port %0d: only %0d of %0d cleaned pairs compared", p, compared[p], CLN_PAIRS));
+          return;
+        end
+      end
+  endtask
+
+  task automatic report_compared();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d pairs compared, %0d differ", p, compared[p], mismatches[p]);
+      if (mismatches[p] > 4)
+        fail($sformatf("port %0d: %0d of %0d pairs differ from the model", p, mismatches[p], compared[p]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scan
+  // ---------------------------------------------------------------------------
+  // Edge e counts from the first core edge with scan_en high. Lane 3's
+  // clock, and so scan_clk_out, runs on every fourth edge, and scan_out
+  // comes from top group 0, which moves only on the phase-0 edges.
+  task automatic scan_shift(input int rounds);
+    logic [7:0] previous;
+
+    for (int e = 1; e <= 4 * rounds; e++) begin
+      previous = scan_out;
+      @(posedge clk);
+      quarter_delay();
+      if (scan_clk_out !== (e % 4 == 0))
+        fail_once($sformatf("scan_clk_%0d", e % 4),
+                  $sformatf("scan_clk_out %b after shift edge %0d, pulses belong on every fourth edge (section 12)",
+                            scan_clk_out, e));
+      if (scan_out !== previous && e % 4 != 1)
+        fail_once("scan_out_phase",
+                  $sformatf("scan_out changed on shift edge %0d, phase %0d instead of phase 0 (section 12)", e,
+                            (e - 1) % 4));
+      for (int p = 0; p < PORTS; p++)
+        if (cln_valid[p] !== 1'b0)
+          fail_once($sformatf("scan_valid_%0d", p), $sformatf("cln_valid_%0d high during scan shift", p));
+      if (ring_tx_valid !== 1'b0)
+        fail_once("scan_ring", "ring_tx_valid high during scan shift");
+
+      @(negedge clk);
+      quarter_delay();
+      if (scan_clk_out !== 1'b0)
+        fail_once("scan_clk_low", $sformatf("scan_clk_out high in the low phase of clk after edge %0d", e));
+      if (e % 4 == 0)
+        scan_in = 8'($urandom);
+    end
+  endtask
+
+  task automatic scan_begin();
+    @(negedge clk);
+    quarter_delay();
+    scan_in = 8'($urandom);
+    scan_en = 1'b1;
+  endtask
+
+  task automatic scan_capture(input int pulses);
+    scan_en = 1'b0;
+    repeat (pulses) begin
+      @(posedge clk);
+      @(negedge clk);
+    end
+    quarter_delay();
+    scan_en = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    logic [31:0] status;
+    logic [31:0] refresh_max;
+    logic [3:0]  step;
+    int          worst_latency;
+
+    load_expected_assign();
+    check_twiddle_file();
+    power_on();
+    start_streams();
+    feedback_on = 1'b1;
+    write_settings();
+    load_twiddles();
+    start_detection();
+    check_twiddles(16);
+    follow_refreshes(10);
+    check_all_ports("after two rounds");
+
+    read_register(REG_STATUS, status);
+    if (status[7:4] != 4'hF)
+      fail($sformatf("STATUS 0x%08h, every port should have a valid average (section 8)", status));
+    read_register(REG_REFRESH_MAX, refresh_max);
+
+    worst_latency = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (latency[p] > worst_latency)
+        worst_latency = latency[p];
+    $display("FIGURE refresh_cycles %0d", refresh_max);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (refresh_max == 0 || refresh_max > REFRESH_LIMIT)
+      fail($sformatf("REFRESH_MAX %0d, a refresh takes at most %0d clocks (section 6.1)", refresh_max,
+                     REFRESH_LIMIT));
+
+    // step trim against the feedback spans
+    for (int p = 0; p < PORTS; p++) begin
+      step = p == 0 ? scene.trim_cfg[11:8] : p == 1 ? scene.trim_cfg[7:4] : scene.trim_cfg[3:0];
+      expect_register(REG_STEP + 16'(p), 32'(step), "step trim, section 6.6");
+    end
+
+    // stop the detector, then clear REFRESH_MAX
+    write_register(REG_CTRL, scene.ctrl & ~32'h1);
+    clocks(64);
+    read_register(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h, engine still busy after det_enable was cleared (section 6.1)", status));
+    write_register(REG_REFRESH_MAX, 32'h0);
+    expect_register(REG_REFRESH_MAX, 32'h0, "a write clears it, section 8");
+  endtask
+
+  // The second pass follows a core reset in mid-stream and must repeat the
+  // first, so that no lane register escapes the reset.
+  task automatic run_passthrough();
+    load_expected_cln();
+    power_on();
+    start_streams();
+    check_register_map();
+    wait_compared();
+    report_compared();
+
+    @(posedge clk);
+    rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      stream_on[p]   = 1'b0;
+      started[p]     = 1'b0;
+      pair_count[p]  = 0;
+      latency[p]     = 0;
+      last_output[p] = -1;
+      compared[p]    = 0;
+      mismatches[p]  = 0;
+    end
+    repeat (6) @(posedge ring_clk);
+    #1ns;
+    rst_n = 1'b1;
+    clocks(8);
+    start_streams();
+    wait_compared();
+    stop_streams();
+    report_compared();
+  endtask
+
+  task automatic run_shift();
+    power_on();
+    scan_begin();
+    scan_shift(64);
+  endtask
+
+  task automatic run_capture_shift();
+    int pulses [3] = '{2, 1, 3};
+
+    power_on();
+    scan_begin();
+    scan_shift(8);
+    foreach (pulses[i]) begin
+      scan_capture(pulses[i]);
+      scan_shift(8);
+    end
+  endtask
+
+  // The interrupted write must come back with an error and must not reach
+  // THRESHOLD later. The access right after release may go either way, but
+  // CTRL must then read accordingly.
+  task automatic run_rst_core();
+    bit          ok;
+    logic [31:0] data;
+
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    write_register(REG_TRIM_CFG, 32'h0000_0B25);
+    write_register(REG_TRIM_HI, 32'h0000_1234);
+    write_register(REG_TRIM_LO, 32'h0000_0011);
+    start_detection();
+    follow_refreshes(2);
+    clocks(1000);
+
+    // core reset inside a frame for the core
+    fork
+      ring.access(CMD_WRITE, REG_THRESHOLD, 32'h00AB_CDE0, ok, data);
+      begin
+        wait (ring.byte_index == 3);
+        rst_n = 1'b0;
+      end
+    join
+    if (ok)
+      fail("write interrupted by a core reset answered with success (section 7.2)");
+    ring.access(CMD_READ, REG_CTRL, '0, ok, data);
+    if (ok)
+      fail("read during core reset answered with success (section 7.2)");
+
+    // release, then an access in the next ring clock
+    repeat (2) @(posedge ring_clk);
+    #2ns;
+    rst_n = 1'b1;
+    ring.access(CMD_WRITE, REG_CTRL, scene.ctrl, ok, data);
+    restart_follow(0);
+    $display("access in the first ring clock after release: %s", ok ? "success" : "error");
+    if (ok)
+      expect_register(REG_CTRL, scene.ctrl, "write answered with success");
+    else begin
+      expect_register(REG_CTRL, CTRL_RESET, "write answered with an error, section 7.2");
+      clocks(200);
+      expect_register(REG_CTRL, CTRL_RESET, "no late write, section 7.2");
+      write_register(REG_CTRL, scene.ctrl);
+    end
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, "interrupted write must not be performed later, section 7.2");
+    expect_register(REG_TRIM_CFG, TRIM_CFG_RESET, "reset value, section 11");
+    expect_register(REG_TRIM_HI, TRIM_HI_RESET, "reset value, section 11");
+    expect_register(REG_TRIM_LO, TRIM_LO_RESET, "reset value, section 11");
+    expect_register(REG_REFRESH_MAX, 32'h0, "reset value, section 11");
+    expect_register(REG_REFRESH_CNT, 32'h0, "reset value, section 11");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(REG_STEP + 16'(p), 32'h4, "reset value, section 11");
+      for (int c = 0; c < NOTCH_CHANNELS; c++)
+        expect_register(REG_ASSIGN + 16'(4 * p + c), 32'h0, "reset value, section 11");
+    end
+    follow_refreshes(5);
+  endtask
+
+  task automatic run_rst_ring();
+    bit          ok;
+    logic [31:0] data;
+    logic [55:0] response;
+    int          cycle;
+
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    start_detection();
+    follow_refreshes(2);
+    clocks(2 * WINDOW_PAIRS);
+    check_cancellation(0, "before the ring reset", 1'b1);
+    ring.forward(6'h07, 48'h0123_4567_89AB);
+
+    // ring reset asserted with byte 2 and released with byte 4 of a write
+    ring.send({CMD_WRITE, NODE, REG_THRESHOLD, 32'h0000_1234}, 2, 4);
+    ring.access(CMD_READ, REG_THRESHOLD, '0, ok, data);
+    if (!ok)
+      fail("read in the first ring clock after the broken frame answered with an error (section 7.3)");
+    else if (data !== scene.threshold)
+      fail($sformatf("THRESHOLD 0x%08h after the broken frame, expected 0x%08h (section 7.3)", data,
+                     scene.threshold));
+
+    ring.forward(6'h3E, 48'hFEDC_BA98_7654);
+    expect_register(REG_CTRL, scene.ctrl, "ring reset leaves the core registers, section 7.3");
+
+    // a frame that ends early, then a request behind a pending response
+    ring.send({CMD_WRITE, NODE, REG_THRESHOLD, 32'h0000_5678}, -1, -1, 5);
+    ring.expect_silence(40, "answer to a frame that ended early (section 7.1)");
+    ring.send({CMD_READ, NODE, REG_ID, 32'h0});
+    ring.send({CMD_WRITE, NODE, REG_THRESHOLD, 32'h0000_9ABC});
+    ring.receive(response, cycle, ok);
+    if (!ok || response !== {CMD_OK, NODE, REG_ID, ID_VALUE})
+      fail($sformatf("response %014h to a read of ID followed by a second request (section 7.2)", response));
+    ring.expect_silence(40, "answer to a request behind a pending response (section 7.2)");
+    expect_register(REG_THRESHOLD, scene.threshold, "dropped requests write nothing, sections 7.1, 7.2");
+    check_cancellation(0, "after the ring reset", 1'b1);
+  endtask
+
+  task automatic ring_traffic();
+    logic [31:0] value;
+
+    value = 32'h0000_0100;
+    while (!traffic_stop) begin
+      write_register(REG_THRESHOLD, value);
+      expect_register(REG_THRESHOLD, value, "register readback");
+      write_register(REG_TRIM_HI, value);
+      expect_register(REG_TRIM_HI, value & 32'h0000_FFFF, "unused bits read as 0, section 8");
+      expect_register(REG_ID, ID_VALUE, "section 8");
+      value += 32'h0001_0203;
+    end
+  endtask
+
+  task automatic run_rst_tap();
+    logic [3:0]  captured;
+    logic [63:0] out;
+    logic [63:0] again;
+
+    load_expected_cln();
+    power_on();
+    start_streams();
+    traffic_stop = 1'b0;
+    fork
+      ring_traffic();
+      begin
+        tap.idle_from_any();
+        tap.shift_ir(IR_BYPASS, captured);
+        if (captured !== IR_CAPTURE)
+          fail($sformatf("instruction register captured %b, expected 0001 (section 9)", captured));
+        tap.shift_dr(8, 64'hA5, out);
+        if (out[7:0] !== 8'h4A)
+          fail($sformatf("BYPASS returned 0x%02h for 0xA5, expected 0x4A (section 9)", out[7:0]));
+        tap.shift_ir(4'b0110, captured);
+        tap.shift_dr(8, 64'h3C, out);
+        if (out[7:0] !== 8'h78)
+          fail($sformatf("unknown instruction returned 0x%02h for 0x3C, BYPASS gives 0x78 (section 9)", out[7:0]));
+        clocks(600);
+
+        // test reset inside Shift-DR, then IDCODE from Test-Logic-Reset
+        tap.reset_in_shift_dr(5);
+        tap.move(1'b0);
+        tap.shift_dr(32, '0, out);
+        if (out[31:0] !== IDCODE_VALUE)
+          fail($sformatf("IDCODE 0x%08h after trst_n, expected 0x%08h (sections 9, 11)", out[31:0], IDCODE_VALUE));
+        tap.shift_ir(IR_IDCODE, captured);
+        tap.shift_dr(32, '0, out);
+        if (out[31:0] !== IDCODE_VALUE)
+          fail($sformatf("IDCODE instruction returned 0x%08h (section 9)", out[31:0]));
+        tap.paused_scans(IR_IDCODE, 32, 12, out, again);
+        if (out[31:0] !== IDCODE_VALUE || again[31:0] !== IDCODE_VALUE)
+          fail($sformatf("IDCODE 0x%08h through Pause-DR and 0x%08h from Update-DR (section 9)", out[31:0],
+                         again[31:0]));
+        clocks(300);
+        traffic_stop = 1'b1;
+      end
+    join
+    wait_compared();
+    stop_streams();
+    report_compared();
+  endtask
+
+  task automatic run_mbist();
+    logic [3:0]  captured;
+    logic [63:0] status;
+    logic [31:0] value;
+    int          started_edge;
+
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    start_detection();
+    clocks(2000);
+
+    // start through MBIST_CTRL, poll MBIST_STAT
+    tap.idle_from_any();
+    tap.shift_ir(IR_MBIST_CTRL, captured);
+    tap.shift_dr(1, 64'h1, status);
+    started_edge = edge_count;
+    if (status[0] !== 1'b0)
+      fail("MBIST_CTRL captured 1, expected 0 (section 9)");
+    read_register(REG_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h just after the BIST start, running expected (section 8)", value));
+    tap.shift_ir(IR_MBIST_STAT, captured);
+    tap.shift_dr(11, '0, status);
+    if (status[1:0] !== 2'b01 || status[10:2] !== '0)
+      fail($sformatf("MBIST_STAT 0x%03h just after the start, running alone expected (section 9)", status[10:0]));
+    do begin
+      clocks(1000);
+      tap.shift_dr(11, '0, status);
+      if (edge_count - started_edge > 100_000) begin
+        fail($sformatf("MBIST_STAT 0x%03h, BIST not done after %0d clocks", status[10:0], edge_count - started_edge));
+        finish_run();
+      end
+    end while (status[1] !== 1'b1);
+    $display("memory BIST done within %0d clocks, MBIST_STAT 0x%03h", edge_count - started_edge, status[10:0]);
+    if (status[0] !== 1'b0)
+      fail("MBIST_STAT shows running together with done (section 9)");
+    for (int m = 0; m < 9; m++)
+      if (status[2 + m] !== 1'b0)
+        fail($sformatf("memory %0d failed BIST (section 9)", m));
+
+    read_register(REG_CTRL, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("CTRL 0x%08h after BIST, det_enable must be 0 (section 10)", value));
+    read_register(REG_STATUS, value);
+    if (value[3:1] !== 3'b010)
+      fail($sformatf("STATUS 0x%08h after BIST, expected done without failure (section 8)", value));
+
+    // detection again from a reloaded table
+    load_twiddles();
+    start_detection();
+    follow_refreshes(5);
+    check_all_ports("after BIST");
+  endtask
+
+  // Port 0 captures the first 512 pairs of the stream, so its first
+  // averages are those of the model's first block.
+  task automatic run_det_first();
+    bit          ok;
+    logic [31:0] data;
+
+    load_expected_assign();
+    load_expected_power(4'b0001);
+    power_on();
+    write_settings();
+    load_twiddles();
+
+    // core reset alone, then enable at once and start the samples after it
+    @(posedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #2ns;
+    rst_n = 1'b1;
+    restart_follow(0);
+    fork
+      begin
+        clocks(8);
+        start_streams();
+      end
+      begin
+        ring.access(CMD_WRITE, REG_CTRL, scene.ctrl, ok, data);
+        if (!ok)
+          write_register(REG_CTRL, scene.ctrl);
+      end
+    join
+    follow_refreshes(5);
+  endtask
+
+  task automatic run_tone_nyquist();
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    start_detection();
+    follow_refreshes(5);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < scene.port[p].tones; i++)
+        if ($rtoi(scene.port[p].tone_bin[i]) == 256) begin
+          read_assignment(p);
+          if (!bin_assigned(p, 256))
+            fail($sformatf("port %0d: no notch on bin 256, assignment %s (section 6.4)", p, bins_text(assign_now[p])));
+        end
+    check_all_ports("after one round");
+    for (int p = 0; p < PORTS; p++)
+      check_dc(p);
+  endtask
+
+  task automatic run_wanted_channel();
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    start_detection();
+    follow_refreshes(5);
+    for (int p = 0; p < PORTS; p++) begin
+      read_assignment(p);
+      for (int c = 0; c < NOTCH_CHANNELS; c++)
+        if (assign_now[p][c][31])
+          fail($sformatf("port %0d channel %0d assigned to bin %0d below THRESHOLD", p, c, assign_now[p][c][8:0]));
+    end
+    clocks(2 * WINDOW_PAIRS);
+    fork
+      check_channel_power(0, 4);
+      check_channel_power(1, 4);
+      check_channel_power(2, 4);
+      check_channel_power(3, 4);
+    join
+  endtask
+
+  task automatic run_tone_hold();
+    load_expected_assign();
+    power_on();
+    start_streams();
+    write_settings();
+    load_twiddles();
+    start_detection();
+    tracking = 1'b1;
+    fork
+      begin
+        follow_refreshes(14);
+        tracking = 1'b0;
+      end
+      track_cancellation(0);
+      track_cancellation(1);
+      track_cancellation(2);
+      track_cancellation(3);
+    join
+    report_worst();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    period_ns = 9.765625;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    core_half    = period_ns / 2.0 * 1ns;
+    core_quarter = period_ns / 4.0 * 1ns;
+    scene        = scenario(test_name);
+
+    rst_n       = 1'b0;
+    fb_valid    = 1'b0;
+    fb_data     = '0;
+    test_mode   = test_name == "shift" || test_name == "capture_shift";
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    feedback_on = 1'b0;
+    compare_on  = 1'b0;
+    tracking    = 1'b0;
+    restart_follow(0);
+    for (int p = 0; p < PORTS; p++) begin
+      power_ports[p] = 1'b0;
+      adc_data[p]    = '0;
+      adc_valid[p]   = 1'b0;
+      stream_on[p]   = 1'b0;
+      started[p]     = 1'b0;
+      pair_count[p]  = 0;
+      first_edge[p]  = 0;
+      latency[p]     = 0;
+      last_output[p] = -1;
+      compared[p]    = 0;
+      mismatches[p]  = 0;
+      windows[p]     = 0;
+      for (int i = 0; i < MAX_TONES; i++)
+        worst_db[p][i] = 200.0;
+      for (int s = 0; s < SLOTS; s++)
+        slot_valid[p][s] = 1'b0;
+      for (int m = 0; m < HISTORY; m++)
+        output_stamp[p][m] = -1;
+    end
+
+    fork
+      core_clock();
+      watchdog(watchdog_clocks(test_name));
+    join_none
+
+    if (!scene.known) begin
+      fail($sformatf("unknown run '%s'", test_name));
+      finish_run();
+    end
+    $display("run %s, core clock %.6f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload":       run_workload();
+      "passthrough":    run_passthrough();
+      "shift":          run_shift();
+      "capture_shift":  run_capture_shift();
+      "rst_core":       run_rst_core();
+      "rst_ring":       run_rst_ring();
+      "rst_tap":        run_rst_tap();
+      "mbist":          run_mbist();
+      "det_first":      run_det_first();
+      "tone_nyquist":   run_tone_nyquist();
+      "wanted_channel": run_wanted_channel();
+      "tone_hold":      run_tone_hold();
+      default:          fail($sformatf("no sequence for run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
