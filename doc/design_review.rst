@@ -64,10 +64,13 @@ R15  The plan leaves open whether the       The capture writer stores the       
      cancellation. After cancellation the   subtraction.
      tone's average decays, the notch is
      released and the tone returns.
-R16  Two tones of similar power swap notch  A channel keeps its bin, weight and    ``tone_pair``: two equal tones with noise over
-     channels when noise reorders them,     phase while its tone stays among the   three refreshes, no swap. Model self-check over
-     and both return until the weights      peaks. Only new peaks go to free       ten refreshes.
-     adapt again.                           channels, which are cleared.
+R16  Two tones of similar power swap notch  A channel keeps its bin, weight and    ``tone_hold``
+     channels when noise reorders them,     phase while its tone stays among the   (ports 1 and 2): two tones of near power with
+     and both return until the weights      peaks. Only new peaks go to free       noise over 14 refreshes, no move. Model
+     adapt again.                           channels, which are cleared. In the    self-check over ten refreshes with one channel.
+                                            peak list a held bin counts twice, a
+                                            3 dB hysteresis that also holds one
+                                            channel on its tone.
 ==== ======================================= ====================================== ===============================================
 
 2. Minor findings

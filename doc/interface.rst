@@ -413,7 +413,10 @@ completely or not at all. ``rst_n`` must stay low for at least four
 7.3 Ring reset
 --------------
 
-While ``ring_rst_n`` is low, ``ring_tx_valid`` is 0 and input is dropped. After
+While ``ring_rst_n`` is low, ``ring_tx_valid`` is 0 and input is dropped. The
+release passes a two-stage synchronizer, so the node leaves reset on the
+second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame
+that starts earlier is ignored. After
 release, the node ignores ``ring_rx_*`` until it has seen ``ring_rx_valid`` low
 for one clock, so that a frame that straddles the release is never parsed from
 its middle. A ring reset alone leaves the core running and its registers
@@ -511,7 +514,8 @@ Each reset affects its own domain only.
 Reset         Effect
 ============= =================================================================
 ``rst_n``     Core of the top and all lanes. Asynchronous assertion, release
-              synchronized to ``clk``. Outputs ``cln_*`` and ``fb_ready`` are 0,
+              synchronized to ``clk``. Memory contents, the twiddle table
+              among them, are kept. Outputs ``cln_*`` and ``fb_ready`` are 0,
               registers take their reset values, capture blocks are invalid and
               ``det_enable`` is 0. The ring node answers with an error.
 ``ring_rst_n`` Ring node only. See section 7.3.

@@ -45,3 +45,9 @@ name = "uic_lane"
 lef  = "build/uic_lane/abstract/uic_lane.lef"
 gds  = "build/uic_lane/results/6_final.gds"
 lib  = { slow = "build/uic_lane/abstract/uic_lane_slow.lib", fast = "build/uic_lane/abstract/uic_lane_fast.lib" }
+
+# Bit-exact bench of the lane units, which are part of this design's RTL
+[[extra_bench]]
+top      = "uic_lane_tb"
+files    = ["tb/uic_lane_tb.sv"]
+plusargs = ["+test=notch", "+test=predictor", "+test=capture"]

@@ -9,11 +9,15 @@ module uic_tb;
   localparam int  SLOTS          = 16;
   localparam int  REFRESH_LIMIT  = 6000;
   localparam int  POLL_CLOCKS    = 400;
+  localparam int  TRIM_WINDOWS   = 3;
   localparam real SUPPRESSION_DB = 30.0;
   localparam real CHANNEL_DB     = 0.5;
   localparam real MODEL_DB       = 40.0;
 
-  localparam logic [31:0] ID_VALUE = {24'h55_4943, 8'(NOTCH_CHANNELS)};
+  localparam logic [31:0] ID_VALUE  = {24'h55_4943, 8'(NOTCH_CHANNELS)};
+
+  // Pairs without adc_valid carry full scale, which must move no estimate.
+  localparam logic [23:0] IDLE_PAIR = 24'h7FF_7FF;
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -129,6 +133,7 @@ module uic_tb;
   int            output_stamp [PORTS][HISTORY];
   int            last_output  [PORTS];
   bit            feedback_on;
+  int            feedback_words;
 
   // bit-exact comparison
   logic [23:0]   expected_cln [PORTS * CLN_PAIRS];
@@ -325,7 +330,7 @@ module uic_tb;
 
     slot = (edge_count + 1) % SLOTS;
     if (!stream_on[p]) begin
-      adc_data[p]         = '0;
+      adc_data[p]         = IDLE_PAIR;
       adc_valid[p]        = 1'b0;
       slot_valid[p][slot] = 1'b0;
       return;
@@ -345,23 +350,25 @@ module uic_tb;
     pair_count[p]++;
   endfunction
 
-  // Error spans per port put the mean error power of port 0 under TRIM_LO,
-  // of port 1 over TRIM_HI and of ports 2 and 3 between them.
+  // Words go to the ports in turn, TRIM_WINDOWS windows of 256 each. The
+  // error spans put the mean error power of port 0 under TRIM_LO, of port 1
+  // over TRIM_HI and of ports 2 and 3 between them.
   function automatic void drive_feedback();
     int port;
     int span;
     int error;
 
-    if (!feedback_on) begin
+    if (!feedback_on || feedback_words == PORTS * 256 * TRIM_WINDOWS) begin
       fb_valid = 1'b0;
       fb_data  = '0;
       return;
     end
-    port     = int'($urandom_range(3));
+    port     = feedback_words % PORTS;
     span     = port == 0 ? 127 : port == 1 ? 4095 : 2047;
     error    = int'($urandom_range(2 * span)) - span;
-    fb_valid = $urandom_range(3) != 0;
+    fb_valid = 1'b1;
     fb_data  = {2'(port), 14'(error)};
+    feedback_words++;
   endfunction
 
   initial begin
@@ -402,6 +409,20 @@ module uic_tb;
       stream_on[p] = 1'b1;
     end
   endtask
+
+  // Stops the streams at once and clears what the checks know of them, so
+  // that the next start counts from pair 0 again.
+  function automatic void forget_streams();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_on[p]   = 1'b0;
+      started[p]     = 1'b0;
+      pair_count[p]  = 0;
+      latency[p]     = 0;
+      last_output[p] = -1;
+      compared[p]    = 0;
+      mismatches[p]  = 0;
+    end
+  endfunction
 
   task automatic stop_streams();
     @(posedge clk);
@@ -1049,6 +1070,17 @@ module uic_tb;
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
+  function automatic logic [3:0] trim_move(input int moves);
+    int step;
+
+    step = int'(scene.trim_cfg[3:0]) + moves;
+    if (step > int'(scene.trim_cfg[11:8]))
+      step = int'(scene.trim_cfg[11:8]);
+    if (step < int'(scene.trim_cfg[7:4]))
+      step = int'(scene.trim_cfg[7:4]);
+    return 4'(step);
+  endfunction
+
   task automatic run_workload();
     logic [31:0] status;
     logic [31:0] refresh_max;
@@ -1059,10 +1091,10 @@ module uic_tb;
     check_twiddle_file();
     power_on();
     start_streams();
-    feedback_on = 1'b1;
     write_settings();
     load_twiddles();
     start_detection();
+    feedback_on = 1'b1;
     check_twiddles(16);
     follow_refreshes(10);
     check_all_ports("after two rounds");
@@ -1082,9 +1114,9 @@ module uic_tb;
       fail($sformatf("REFRESH_MAX %0d, a refresh takes at most %0d clocks (section 6.1)", refresh_max,
                      REFRESH_LIMIT));
 
-    // step trim against the feedback spans
+    // step trim, one move per window from TRIM_CFG.init
     for (int p = 0; p < PORTS; p++) begin
-      step = p == 0 ? scene.trim_cfg[11:8] : p == 1 ? scene.trim_cfg[7:4] : scene.trim_cfg[3:0];
+      step = p == 0 ? trim_move(TRIM_WINDOWS) : p == 1 ? trim_move(-TRIM_WINDOWS) : trim_move(0);
       expect_register(REG_STEP + 16'(p), 32'(step), "step trim, section 6.6");
     end
 
@@ -1110,15 +1142,7 @@ module uic_tb;
 
     @(posedge clk);
     rst_n = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      stream_on[p]   = 1'b0;
-      started[p]     = 1'b0;
-      pair_count[p]  = 0;
-      latency[p]     = 0;
-      last_output[p] = -1;
-      compared[p]    = 0;
-      mismatches[p]  = 0;
-    end
+    forget_streams();
     repeat (6) @(posedge ring_clk);
     #1ns;
     rst_n = 1'b1;
@@ -1381,10 +1405,14 @@ module uic_tb;
     power_on();
     write_settings();
     load_twiddles();
+    start_streams();
+    clocks(64);
 
-    // core reset alone, then enable at once and start the samples after it
+    // core reset alone in mid-stream, then enable at once and start the
+    // samples again from pair 0
     @(posedge clk);
     rst_n = 1'b0;
+    forget_streams();
     repeat (6) @(posedge ring_clk);
     #2ns;
     rst_n = 1'b1;
@@ -1485,13 +1513,14 @@ module uic_tb;
     test_mode   = test_name == "shift" || test_name == "capture_shift";
     scan_en     = 1'b0;
     scan_in     = '0;
-    feedback_on = 1'b0;
+    feedback_on    = 1'b0;
+    feedback_words = 0;
     compare_on  = 1'b0;
     tracking    = 1'b0;
     restart_follow(0);
     for (int p = 0; p < PORTS; p++) begin
       power_ports[p] = 1'b0;
-      adc_data[p]    = '0;
+      adc_data[p]    = IDLE_PAIR;
       adc_valid[p]   = 1'b0;
       stream_on[p]   = 1'b0;
       started[p]     = 1'b0;

@@ -46,7 +46,6 @@ package uic_tb_pkg;
   localparam logic [1:0]  CMD_WRITE       = 2'b00;
   localparam logic [1:0]  CMD_READ        = 2'b01;
   localparam logic [1:0]  CMD_OK          = 2'b10;
-  localparam logic [1:0]  CMD_ERROR       = 2'b11;
   localparam logic [5:0]  NODE            = 6'h01;
 
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
@@ -154,7 +153,7 @@ package uic_tb_pkg;
         add_noise  (scene.port[3], 5,  2925);
         scene.ctrl      = 32'h00000A83;
         scene.threshold = 32'h003D0900;
-        scene.trim_cfg  = 32'h00000534;
+        scene.trim_cfg  = 32'h00000A26;
       end
 
       "passthrough": begin
