@@ -5,7 +5,7 @@ include = "signoff/uic_lane.limits.toml"
 design  = "designs/uic_lane.json"
 
 [files]
-synth = "build/uic_lane/results/1_synth.v"
+synth = "build/uic_lane/results/1_2_yosys.v"
 odb   = "build/uic_lane/results/6_final.odb"
 gds   = "build/uic_lane/results/6_final.gds"
 
@@ -25,6 +25,39 @@ sdc  = ["constraints/uic_lane_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/uic_lane_mbist.sdc"]
+
+# Partition port budgets, derived in the design specification
+[[timing.port]]
+name     = ["adc_*", "cap_req", "cap_rd_en", "cap_rd_addr*", "ctl_*", "bist_*"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["cln_*", "cap_grant", "cap_rd_data*", "cap_rd_valid"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan is stitched by the flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into the lane's eight segments after synthesis"
 
 # Memories: the lane's own, then the top's, which the top-level testbench needs
 [[macro]]

@@ -27,6 +27,75 @@ sdc  = ["constraints/uic_top_capture.sdc"]
 name = "mbist"
 sdc  = ["constraints/uic_top_mbist.sdc"]
 
+# Port budgets of the modes that the specification's limits leave out
+[[timing.port]]
+name     = "adc_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name     = ["fb_data*", "fb_valid"]
+modes    = ["shift"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name      = ["cln_*", "fb_ready"]
+modes     = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = "ring_rx_*"
+modes    = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = "ring_tx_*"
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name     = "ring_rx_*"
+modes    = ["capture"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name      = "ring_tx_*"
+modes     = ["capture"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = ["tms", "tdi"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = "tdo"
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
 # Memories and the hardened lane
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -46,8 +115,3 @@ lef  = "build/uic_lane/abstract/uic_lane.lef"
 gds  = "build/uic_lane/results/6_final.gds"
 lib  = { slow = "build/uic_lane/abstract/uic_lane_slow.lib", fast = "build/uic_lane/abstract/uic_lane_fast.lib" }
 
-# Bit-exact bench of the lane units, which are part of this design's RTL
-[[extra_bench]]
-top      = "uic_lane_tb"
-files    = ["tb/uic_lane_tb.sv"]
-plusargs = ["+test=notch", "+test=predictor", "+test=capture"]

@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, test and sign-off entry points
+# -----------------------------------------------------------------------------
+SHELL        := /bin/bash
+export TMPDIR := /tmp
+PYTHON       ?= python3
+NUM_CORES    ?= 4
+
+.PHONY: all test vectors vectors-check bench early signoff clean
+
+all: test
+
+# Expected results from the reference model
+vectors:
+	$(PYTHON) scripts/gen_vectors.py
+
+# Function: lock, design, testbench (and mutants) on both levels
+bench:
+	signoff run signoff/uic_lane.toml --only lock,design,bench,mutants --out build/signoff/uic_lane.bench
+	signoff run signoff/uic_top.toml --only lock,design,bench,mutants --out build/signoff/uic_top.bench
+
+# Constraints and taps before routing
+early: lane-place top-synth
+	signoff run signoff/uic_lane.toml --early build/uic_lane/results/3_place.odb --out build/signoff/uic_lane.early
+	signoff run signoff/uic_top.toml --early build/uic_top/results/1_synth.v --out build/signoff/uic_top.early
+
+# Committed expected results equal the generator's
+vectors-check:
+	$(PYTHON) scripts/gen_vectors.py
+	git diff --exit-code --stat tests/cases
+
+# The test command of the README
+test: vectors-check bench lane-place early check-floorplan
+
+include flow/uic_lane/lane.mk
+include flow/uic_top/top.mk
+
+clean:
+	rm -rf build/*

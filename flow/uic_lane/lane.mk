@@ -1,0 +1,101 @@
+# -----------------------------------------------------------------------------
+# lane.mk : lane partition targets, synthesis to placement
+# -----------------------------------------------------------------------------
+LANE_BUILD   := build/uic_lane
+LANE_RESULTS := $(LANE_BUILD)/results
+LANE_PLAN    := $(LANE_BUILD)/floorplan
+LANE_STAMPS  := $(LANE_BUILD)/stamps
+LANE_CONFIG  := flow/uic_lane/config.mk
+
+# One thread count for every lane run, so that runs repeat exactly
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(LANE_CONFIG) NUM_CORES=4 FLOW_VARIANT=base \
+            WORK_HOME=$(LANE_BUILD) RESULTS_DIR=$(LANE_RESULTS) \
+            LOG_DIR=$(LANE_BUILD)/logs REPORTS_DIR=$(LANE_BUILD)/reports \
+            OBJECTS_DIR=$(LANE_BUILD)/objects LANE_FLOORPLAN=$(LANE_PLAN)
+
+LANE_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/uic_lane.json"))["files"]))')
+LANE_SDC     := constraints/uic_lane_flow.sdc constraints/uic_lane_common.tcl
+LANE_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+# The supply slots sit under the top's taps, so the lane needs the top's die
+# width: lane x, lane width and the top's own region east of the lanes. The
+# region's 710 um is top_floorplan.py --print-extent (704.1 um on the
+# synthesized top) rounded up; the top generator stops if it falls short.
+LANE_FLOORPLAN_ARGS ?= --top-width 710
+
+LANE_SYNTH_INPUTS     = $(LANE_SOURCES) flow/uic_lane/synth.mk $(LANE_SDC)
+LANE_FLOORPLAN_INPUTS = $(addprefix $(LANE_RESULTS)/,1_synth.odb 1_synth.sdc) $(LANE_CONFIG) flow/lane_floorplan.py \
+                        $(addprefix flow/uic_lane/,pins.tcl tracks.tcl fastroute.tcl scan_replace.tcl \
+                        macro_place.tcl tapcell.tcl pdn.tcl supply_check.tcl)
+LANE_PLACE_INPUTS     = $(addprefix $(LANE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(LANE_CONFIG) \
+                        $(addprefix flow/uic_lane/,scan_stitch.tcl constraint_check.tcl place_repair.tcl)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-modes check-floorplan check-floorplan-bad
+.PHONY: FORCE
+
+lane-synth:     $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place:     $(LANE_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Input stamps
+# -----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define lane_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(LANE_STAMPS)/synth.sha:     $(LANE_SYNTH_INPUTS) FORCE
+	$(call lane_stamp)
+$(LANE_STAMPS)/floorplan.sha: $(LANE_FLOORPLAN_INPUTS) FORCE
+	$(call lane_stamp,$(LANE_FLOORPLAN_ARGS))
+$(LANE_STAMPS)/place.sha:     $(LANE_PLACE_INPUTS) FORCE
+	$(call lane_stamp)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+$(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth.sha
+	rm -rf $(LANE_RESULTS)/1_* $(LANE_PLAN)
+	$(LANE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" synth
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sha
+	rm -f $(LANE_RESULTS)/2_*
+	python3 flow/lane_floorplan.py $(LANE_RESULTS)/1_2_yosys.v --out $(LANE_PLAN) --lef $(LANE_LEFS) \
+	  $(LANE_FLOORPLAN_ARGS)
+	$(LANE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-floorplan
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
+	rm -f $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-place
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+LANE_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+LANE_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+lane-modes: $(LANE_RESULTS)/3_place.odb
+	@for corner in slow fast; do \
+	  for mode in func shift capture mbist; do \
+	    REPORT_ODB=$< REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=constraints/uic_lane_$$mode.sdc \
+	    REPORT_LIBS_SLOW="$(LANE_SLOW_LIBS)" REPORT_LIBS_FAST="$(LANE_FAST_LIBS)" \
+	    openroad -no_init -no_splash -threads 4 -exit flow/report_modes.tcl | grep '^mode ' || exit 1; \
+	  done; \
+	done | tee $(LANE_BUILD)/reports/modes.txt
+
+lane-check: $(LANE_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $< --plan $(LANE_PLAN)/floorplan.json --config $(LANE_CONFIG)
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def \
+	    --plan tests/cases/floorplan_bad.json --config $(LANE_CONFIG) --segments 2
+
+check-floorplan: lane-check check-floorplan-bad
