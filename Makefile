@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 PYTHON       ?= python3
 NUM_CORES    ?= 4
 
-.PHONY: all test vectors vectors-check bench early signoff clean
+.PHONY: all test vectors vectors-check bench bench-lane bench-top early signoff clean
 
 all: test
 
@@ -14,9 +14,13 @@ all: test
 vectors:
 	$(PYTHON) scripts/gen_vectors.py
 
-# Function: lock, design, testbench (and mutants) on both levels
-bench:
+# Function: lock, design, testbench and mutants, one level each
+bench: bench-lane bench-top
+
+bench-lane: vectors-check
 	signoff run signoff/uic_lane.toml --only lock,design,bench,mutants --out build/signoff/uic_lane.bench
+
+bench-top: vectors-check
 	signoff run signoff/uic_top.toml --only lock,design,bench,mutants --out build/signoff/uic_top.bench
 
 # Constraints and taps before routing
@@ -29,8 +33,8 @@ vectors-check:
 	$(PYTHON) scripts/gen_vectors.py
 	git diff --exit-code --stat tests/cases
 
-# The test command of the README
-test: vectors-check bench lane-place early check-floorplan
+# The test command of the README; make -j4 runs the benches beside the flow
+test: vectors-check bench early check-floorplan
 
 include flow/uic_lane/lane.mk
 include flow/uic_top/top.mk

@@ -241,10 +241,31 @@ The drop limit is 2% per rail at 1.25 times each workload's power, which is
 8. Partition budgets
 ====================
 
-The lane's port budgets are derived from the top's paths in the constraints
-section of the integration notes. Every lane input from the top is registered
-at the lane's edge and every lane output comes from a register, so each
-crossing is a register-to-register path through one channel.
+Every lane input from the top is registered at the lane's edge and every
+lane output comes from a register, so each crossing between the levels is a
+register-to-register path through one channel. The lane's port delays are
+set on that basis, against the mean clock arrival at its registers.
+
+================================== ============ ======================================
+Lane ports                         Budget (ns)  Reason
+================================== ============ ======================================
+``adc_*`` inputs                   6.0          top's 4.4 ns plus 1.6 ns for the port
+                                                buffer and up to 2.3 mm of channel
+``cln_*`` outputs                  6.0          top's 3.9 ns plus 2.1 ns for the same
+``cap_*``, ``ctl_*``, ``bist_*``   6.0          about 5 ns left to the top's register
+                                                and channel
+``rst_n``                          2.0          one register beside the lane's port,
+                                                7.5 ns left for the lane's reset tree
+``scan_in``, ``scan_out``          19.5         half the 39.0625 ns shift period
+================================== ============ ======================================
+
+With 0.3 ns of uncertainty, a lane keeps 3.47 ns between its port and its
+edge register for the 6.0 ns budgets. The ring ports are timed against
+``shift_clk_top2`` in shift mode and against ``core_clk`` in capture mode,
+the clocks that reach the ring registers there. At the top, the scan ports
+are timed against the forwarded ``scan_clk_out`` in shift mode and against
+``core_clk`` in the other modes. The asynchronous resets and the crossings
+from ``tck`` are bounded to one core period with no hold check.
 
 9. Figures
 ==========

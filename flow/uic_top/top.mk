@@ -9,12 +9,12 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
 TOP_STAMPS    = $(TOP_BUILD)/stamps
 LANE_ABSTRACT = build/uic_lane/abstract
 LANE_PLACED   = build/uic_lane/results/3_place.odb
-LANE_PLAN     = build/uic_lane/floorplan/floorplan.json
+LANE_PLAN_JSON = build/uic_lane/floorplan/floorplan.json
 LANE_VIEWS    = $(LANE_ABSTRACT)/uic_lane.lef $(LANE_ABSTRACT)/uic_lane_slow.lib $(LANE_ABSTRACT)/uic_lane_fast.lib
 
 TOP_RTL      := $(shell python3 flow/uic_top/sources.py) rtl/uic_lane.sv
 TOP_SDC       = constraints/uic_top_flow.sdc
-LANE_SDC      = constraints/uic_lane_func.sdc
+LANE_VIEW_SDC = constraints/uic_lane_func.sdc
 TOP_HOOKS     = $(wildcard flow/uic_top/*.tcl)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -64,13 +64,13 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
 lane-abstract: $(LANE_ABSTRACT)/uic_lane.lef
 
 $(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_PLACED)
-	$(call top_stamp,lane_abstract,$(LANE_PLACED) $(LANE_SDC) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
+	$(call top_stamp,lane_abstract,$(LANE_PLACED) $(LANE_VIEW_SDC) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
 
 $(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
 	@mkdir -p $(LANE_ABSTRACT)
-	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) LANE_CORNER=slow LANE_ABSTRACT=$(LANE_ABSTRACT) \
+	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_VIEW_SDC) LANE_CORNER=slow LANE_ABSTRACT=$(LANE_ABSTRACT) \
 	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/slow.log
-	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) LANE_CORNER=fast LANE_ABSTRACT=$(LANE_ABSTRACT) \
+	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_VIEW_SDC) LANE_CORNER=fast LANE_ABSTRACT=$(LANE_ABSTRACT) \
 	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/fast.log
 
 # -----------------------------------------------------------------------------
@@ -79,11 +79,11 @@ $(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_STAMPS)/plan.sha: .top-always $(TOP_RESULTS)/1_synth.v $(LANE_ABSTRACT)/uic_lane.lef
-	$(call top_stamp,plan,$(TOP_RESULTS)/1_synth.v $(LANE_ABSTRACT)/uic_lane.lef $(LANE_PLAN) flow/top_floorplan.py,)
+	$(call top_stamp,plan,$(TOP_RESULTS)/1_synth.v $(LANE_ABSTRACT)/uic_lane.lef $(LANE_PLAN_JSON) flow/top_floorplan.py,)
 
 $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/plan.sha
 	python3 flow/top_floorplan.py $(TOP_RESULTS)/1_synth.v --lane-lef $(LANE_ABSTRACT)/uic_lane.lef \
-	  --lane-plan $(LANE_PLAN) --out $(TOP_FLOORPLAN)
+	  --lane-plan $(LANE_PLAN_JSON) --out $(TOP_FLOORPLAN)
 
 $(TOP_STAMPS)/floorplan.sha: .top-always $(TOP_FLOORPLAN)/floorplan.mk
 	$(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TOP_FLOORPLAN)/floorplan.mk $(TOP_FLOORPLAN)/*.tcl \
