@@ -10,6 +10,12 @@ synth = "build/uic_top/results/1_synth.v"
 odb   = "build/uic_top/results/6_final.odb"
 gds   = "build/uic_top/results/6_final.gds"
 
+# Supply taps: five per rail on TopMetal2 at the north and south edges, from
+# flow/top_floorplan.py for the die of the current floorplan
+[power]
+sources.VDD = [["TopMetal2", 163.62, 10.0], ["TopMetal2", 163.62, 2341.16], ["TopMetal2", 818.1, 10.0], ["TopMetal2", 818.1, 2341.16], ["TopMetal2", 1472.58, 10.0], ["TopMetal2", 1472.58, 2341.16], ["TopMetal2", 2127.06, 10.0], ["TopMetal2", 2127.06, 2341.16], ["TopMetal2", 2781.54, 10.0], ["TopMetal2", 2781.54, 2341.16]]
+sources.VSS = [["TopMetal2", 490.86, 10.0], ["TopMetal2", 490.86, 2341.16], ["TopMetal2", 1145.34, 10.0], ["TopMetal2", 1145.34, 2341.16], ["TopMetal2", 1799.82, 10.0], ["TopMetal2", 1799.82, 2341.16], ["TopMetal2", 2454.3, 10.0], ["TopMetal2", 2454.3, 2341.16], ["TopMetal2", 3108.78, 10.0], ["TopMetal2", 3108.78, 2341.16]]
+
 # Modes
 [[mode]]
 name = "func"
@@ -113,5 +119,5 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 name = "uic_lane"
 lef  = "build/uic_lane/abstract/uic_lane.lef"
 gds  = "build/uic_lane/results/6_final.gds"
-lib  = { slow = "build/uic_lane/abstract/uic_lane_slow.lib", fast = "build/uic_lane/abstract/uic_lane_fast.lib" }
+lib  = { slow = "build/uic_lane/abstract/uic_lane_slow.lib", typical = "build/uic_lane/abstract/uic_lane_typ.lib", fast = "build/uic_lane/abstract/uic_lane_fast.lib" }
 

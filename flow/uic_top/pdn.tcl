@@ -35,12 +35,17 @@ foreach inst [$block getInsts] {
 set lanes_east [expr {[[[lindex $lanes 0] getBBox] xMax] / double($dbu)}]
 set lane_x     [expr {[[[lindex $lanes 0] getBBox] xMin] / double($dbu)}]
 
-set spacing [expr {$top_tap_pitch / 5.0}]
+# Stripe spacing, pitch and offset must lie on the 5 nm manufacturing grid.
+proc on_grid {value} {
+  expr {round($value / 0.005) * 0.005}
+}
+
+set spacing [on_grid [expr {$top_tap_pitch / 5.0}]]
 set first   [lindex $top_taps 1]
 while {$first < $lanes_east + $spacing} {
   set first [expr {$first + 2 * $spacing}]
 }
-set tm1_offset [expr {$first - [$core xMin] / double($dbu)}]
+set tm1_offset [on_grid [expr {$first - [$core xMin] / double($dbu)}]]
 set tm1_count  [expr {int(([$core xMax] / double($dbu) - $first - $spacing) / (2 * $spacing)) + 1}]
 
 # TopMetal2 carries supply only. Its stripes stay clear of the tap pads at
@@ -64,7 +69,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -spacing $tm2_
 # own joins their rails, since the grid generator would otherwise repair the
 # channel with full-width straps and take its TopMetal1 tracks.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 8.0 \
-  -offset [expr {($lane_x - [$core xMin] / double($dbu)) / 2 - 2.0}] -number_of_straps 1 -starts_with POWER
+  -offset [on_grid [expr {($lane_x - [$core xMin] / double($dbu)) / 2 - 2.0}]] -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -79,8 +84,8 @@ define_pdn_grid -name lane_grid -macro -cells uic_lane -voltage_domains CORE \
 set first_slot [lindex $top_taps 1]
 set first_net  [lindex $top_taps 0]
 add_pdn_stripe -grid lane_grid -layer TopMetal1 -width $top_trunk_width \
-  -spacing [expr {$top_tap_pitch - $top_trunk_width}] -pitch [expr {2 * $top_tap_pitch}] \
-  -offset [expr {$first_slot - $lane_x}] \
+  -spacing [on_grid [expr {$top_tap_pitch - $top_trunk_width}]] -pitch [on_grid [expr {2 * $top_tap_pitch}]] \
+  -offset [on_grid [expr {$first_slot - $lane_x}]] \
   -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
 

@@ -10,7 +10,8 @@ TOP_STAMPS    = $(TOP_BUILD)/stamps
 LANE_ABSTRACT = build/uic_lane/abstract
 LANE_PLACED   = build/uic_lane/results/3_place.odb
 LANE_PLAN_JSON = build/uic_lane/floorplan/floorplan.json
-LANE_VIEWS    = $(LANE_ABSTRACT)/uic_lane.lef $(LANE_ABSTRACT)/uic_lane_slow.lib $(LANE_ABSTRACT)/uic_lane_fast.lib
+LANE_VIEWS    = $(LANE_ABSTRACT)/uic_lane.lef $(LANE_ABSTRACT)/uic_lane_slow.lib $(LANE_ABSTRACT)/uic_lane_fast.lib \
+                $(LANE_ABSTRACT)/uic_lane_typ.lib
 
 TOP_RTL      := $(shell python3 flow/uic_top/sources.py) rtl/uic_lane.sv
 TOP_SDC       = constraints/uic_top_flow.sdc
@@ -72,6 +73,8 @@ $(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
 	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/slow.log
 	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_VIEW_SDC) LANE_CORNER=fast LANE_ABSTRACT=$(LANE_ABSTRACT) \
 	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/fast.log
+	LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_VIEW_SDC) LANE_CORNER=typ LANE_ABSTRACT=$(LANE_ABSTRACT) \
+	  $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/typ.log
 
 # -----------------------------------------------------------------------------
 # Floorplan: generated outline, lanes, SRAM column, pins, grid, scan flops
