@@ -39,6 +39,11 @@ lane-synth:     $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place:     $(LANE_RESULTS)/3_place.odb
 
+# Files that a stage writes beside its database
+$(LANE_RESULTS)/1_synth.sdc $(LANE_RESULTS)/1_2_yosys.v: $(LANE_RESULTS)/1_synth.odb ;
+$(LANE_RESULTS)/2_floorplan.sdc: $(LANE_RESULTS)/2_floorplan.odb ;
+$(LANE_RESULTS)/3_place.sdc: $(LANE_RESULTS)/3_place.odb ;
+
 # -----------------------------------------------------------------------------
 # Input stamps
 # -----------------------------------------------------------------------------
