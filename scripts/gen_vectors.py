@@ -31,6 +31,12 @@ SETTLE_PAIRS       = 1024
 ADAPT_PAIRS        = 5120
 MEASURE_PAIRS      = 2048
 SUPPRESSION_LIMIT  = 120
+FROZEN_BINS        = 32
+FROZEN_EDGE_BINS   = [0, 1, 2, 255, 256, 257, 510, 511]
+FROZEN_PAUSES      = [(8, 48), (40, 300)]
+
+# The testbench drives full scale with adc_valid low.
+IDLE_PAIR          = 0x7FF7FF
 
 REGISTER_RESET = {
     "CTRL":      model.CTRL_RESET,
@@ -53,6 +59,10 @@ def load_scenarios():
 
 def detector_on(scenario):
     return bool(registers(scenario)["CTRL"] & 1)
+
+
+def frozen(scenario):
+    return all("freeze" in entry for entry in scenario.get("ports") or [{}])
 
 
 def registers(scenario):
@@ -198,6 +208,73 @@ def analyse_port(name, port, entry, values, table):
     if entry.get("tones") or entry.get("channel"):
         rows = suppression(entry, words, trials[0][2])
     return first, later, flags, power_rows, rows
+
+
+# -----------------------------------------------------------------------------
+# Frozen capture
+# -----------------------------------------------------------------------------
+def frozen_bins(entry, port):
+    bins = list(FROZEN_EDGE_BINS)
+    for tone in entry.get("tones") or []:
+        bins.append(int(round(tone[0])) % 512)
+    if entry.get("channel"):
+        bins.append(int(round(entry["channel"][0])) % 512)
+    index = 0
+    while len(set(bins)) < FROZEN_BINS:
+        bins.append((97 * index + 29 * port + 5) % 512)
+        index += 1
+    return sorted(set(bins))
+
+
+def paused_stream(words, freeze, settings, apply_at, pause):
+    """Cleaned valid pairs of a stream that stops after freeze pairs for
+    pause clocks, with the settings applied apply_at clocks into the pause."""
+    schedule = [(word, True) for word in words[:freeze]]
+    schedule += [(IDLE_PAIR, False)] * pause
+    schedule += [(word, True) for word in words[freeze:]]
+    schedule += [(IDLE_PAIR, False)] * model.LATENCY
+    lane = model.Lane()
+    cleaned = []
+    for index, (word, valid) in enumerate(schedule):
+        if index == freeze + apply_at:
+            lane.configure(settings)
+        data, flag = lane.clock(word, valid)
+        if flag:
+            cleaned.append(data)
+    return cleaned
+
+
+def frozen_port(name, port, entry, values, table):
+    """Power of the port's last complete block and its output across the pause.
+
+    Every valid pair arrives before det_enable is set, so the first refresh
+    reads the newest complete block and every later one reads it again. Pairs
+    past the last whole block sit in the other block, which is not complete. With
+    the notch disabled and the predictor weights still 0, the resumed output
+    depends on neither the length of the pause nor the clock of the apply.
+    """
+    freeze = int(entry["freeze"])
+    resume = int(entry["resume"])
+    if freeze < model.BLOCK_PAIRS or freeze + resume > CLN_PAIRS:
+        raise SystemExit(f"{name} port {port}: freeze {freeze} and resume {resume} do not fit the bench")
+    words = PortStimulus.from_json(entry).pairs(freeze + resume)
+
+    block = freeze // model.BLOCK_PAIRS - 1
+    free = model.remove_dc(words[:freeze], model.DC_SHIFT_RESET)
+    detector = model.Detector(table, values["THRESHOLD"], values["CTRL"],
+                              model.StepTrim(values["TRIM_CFG"], values["TRIM_HI"], values["TRIM_LO"]))
+    result = detector.refresh(port, free[block * model.BLOCK_PAIRS:(block + 1) * model.BLOCK_PAIRS])
+    if any(bin_b is not None for bin_b in result.assigned):
+        raise SystemExit(f"{name} port {port}: a channel is assigned, the notch would depend on the pause")
+
+    streams = [paused_stream(words, freeze, result.words, apply_at, pause) for apply_at, pause in FROZEN_PAUSES]
+    if any(stream != streams[0] for stream in streams):
+        raise SystemExit(f"{name} port {port}: the resumed output depends on the pause")
+
+    power_rows = []
+    for bin_b in frozen_bins(entry, port):
+        power_rows += [port << 9 | bin_b, int(result.power[bin_b])]
+    return streams[0], power_rows
 
 
 # -----------------------------------------------------------------------------
@@ -403,6 +480,8 @@ def run_job(job):
     kind, name, port, entry, values, pairs, table = job
     if kind == "clean":
         return clean_port(entry, pairs)
+    if kind == "frozen":
+        return frozen_port(name, port, entry, values, table)
     return analyse_port(name, port, entry, values, table)
 
 
@@ -413,6 +492,8 @@ def jobs_of(scenarios, table):
         values = registers(scenario)
         pairs = min(int(scenario.get("pairs", CLN_PAIRS)), CLN_PAIRS)
         kind = "detect" if detector_on(scenario) else "clean"
+        if frozen(scenario):
+            kind = "frozen"
         if kind == "clean" and pairs <= 0:
             continue
         for port in range(4):
@@ -452,6 +533,18 @@ def main():
     for scenario in scenarios:
         name = scenario["name"]
         if (name, 0) not in results:
+            continue
+
+        # whole stream and exact power of the frozen blocks
+        if frozen(scenario):
+            power_words = []
+            for port in range(4):
+                stream, power_rows = results[(name, port)]
+                write_hex(CASES / f"{name}_cln_p{port}.hex", stream, 6)
+                written.append(f"{name}_cln_p{port}.hex")
+                power_words += power_rows
+            write_hex(CASES / f"{name}_power.hex", power_words, 8)
+            written.append(f"{name}_power.hex")
             continue
 
         # expected output stream

@@ -15,6 +15,7 @@ module uic_tb;
   localparam real MODEL_DB       = 40.0;
 
   localparam logic [31:0] ID_VALUE  = {24'h55_4943, 8'(NOTCH_CHANNELS)};
+  localparam int          NO_LIMIT  = 32'h7FFF_FFFF;
 
   // Pairs without adc_valid carry full scale, which must move no estimate.
   localparam logic [23:0] IDLE_PAIR = 24'h7FF_7FF;
@@ -112,6 +113,7 @@ module uic_tb;
   // Bench state
   // ---------------------------------------------------------------------------
   real           period_ns;
+  bit            clock_hold;
   realtime       core_half;
   realtime       core_quarter;
   scenario_t     scene;
@@ -124,6 +126,7 @@ module uic_tb;
   bit            stream_on    [PORTS];
   bit            started      [PORTS];
   int            pair_count   [PORTS];
+  int            pair_limit   [PORTS];
   int            first_edge   [PORTS];
   int            latency      [PORTS];
   bit            slot_valid   [PORTS][SLOTS];
@@ -138,6 +141,7 @@ module uic_tb;
   // bit-exact comparison
   logic [23:0]   expected_cln [PORTS * CLN_PAIRS];
   bit            compare_on;
+  int            compare_pairs[PORTS];
   int            compared     [PORTS];
   int            mismatches   [PORTS];
 
@@ -145,6 +149,7 @@ module uic_tb;
   // 16 + 4 p + c, and flags at 32 + p (order fixed, assignment kept).
   logic [31:0]   expected_assign [ASSIGN_WORDS];
   logic [31:0]   expected_power  [POWER_WORDS];
+  logic [31:0]   frozen_power    [FROZEN_WORDS];
   bit            power_ports     [PORTS];
   logic [31:0]   assign_now    [PORTS][NOTCH_CHANNELS];
   logic [31:0]   first_seen    [PORTS][NOTCH_CHANNELS];
@@ -185,7 +190,8 @@ module uic_tb;
       /* verilator lint_off ZERODLY */
       #(core_half);
       /* verilator lint_on ZERODLY */
-      clk = ~clk;
+      if (clk || !clock_hold)
+        clk = ~clk;
     end
   endtask
 
@@ -233,7 +239,7 @@ module uic_tb;
       "passthrough", "rst_tap":      return 20_000;
       "shift", "capture_shift":      return 5_000;
       "workload", "tone_hold":       return 200_000;
-      "mbist":                       return 200_000;
+      "mbist", "det_first":          return 200_000;
       default:                       return 120_000;
     endcase
   endfunction
@@ -252,7 +258,7 @@ module uic_tb;
     output_stamp[p][index % HISTORY] = index;
     last_output[p]                   = index;
 
-    if (compare_on && index < CLN_PAIRS) begin
+    if (compare_on && index < compare_pairs[p]) begin
       if (data !== expected_cln[p * CLN_PAIRS + index]) begin
         mismatches[p]++;
         if (mismatches[p] <= 4)
@@ -329,7 +335,7 @@ module uic_tb;
     int     slot;
 
     slot = (edge_count + 1) % SLOTS;
-    if (!stream_on[p]) begin
+    if (!stream_on[p] || pair_count[p] >= pair_limit[p]) begin
       adc_data[p]         = IDLE_PAIR;
       adc_valid[p]        = 1'b0;
       slot_valid[p][slot] = 1'b0;
@@ -392,6 +398,7 @@ module uic_tb;
   // The first frame waits four ring clocks after ring_rst_n rises, which
   // covers a release synchronizer in the node.
   task automatic power_on();
+    #1ns;
     rst_n = 1'b0;
     clocks(48);
     #1ns;
@@ -417,6 +424,7 @@ module uic_tb;
       stream_on[p]   = 1'b0;
       started[p]     = 1'b0;
       pair_count[p]  = 0;
+      pair_limit[p]  = NO_LIMIT;
       latency[p]     = 0;
       last_output[p] = -1;
       compared[p]    = 0;
@@ -583,13 +591,14 @@ module uic_tb;
       power_ports[p] = ports[p];
   endtask
 
-  task automatic load_expected_cln();
+  // Port p compares its first compare_pairs[p] pairs, at most CLN_PAIRS.
+  task automatic load_expected_cln(input string prefix = test_name);
     string name;
 
     for (int p = 0; p < PORTS; p++) begin
-      name = $sformatf("tests/cases/%s_cln_p%0d.hex", test_name, p);
+      name = $sformatf("tests/cases/%s_cln_p%0d.hex", prefix, p);
       require_file(name);
-      $readmemh(name, expected_cln, p * CLN_PAIRS, p * CLN_PAIRS + CLN_PAIRS - 1);
+      $readmemh(name, expected_cln, p * CLN_PAIRS, p * CLN_PAIRS + compare_pairs[p] - 1);
     end
     compare_on = 1'b1;
   endtask
@@ -996,11 +1005,11 @@ module uic_tb;
 
     waited = 0;
     for (int p = 0; p < PORTS; p++)
-      while (compared[p] < CLN_PAIRS) begin
+      while (compared[p] < compare_pairs[p]) begin
         clocks(64);
         waited += 64;
         if (waited > 4 * CLN_PAIRS) begin
-          fail($sformatf("port %0d: only %0d of %0d cleaned pairs compared", p, compared[p], CLN_PAIRS));
+          fail($sformatf("port %0d: only %0d of %0d cleaned pairs compared", p, compared[p], compare_pairs[p]));
           return;
         end
       end
@@ -1153,8 +1162,31 @@ module uic_tb;
     report_compared();
   endtask
 
+  // In test mode the reset pins act directly, so a core reset can begin and
+  // end between two clock edges. The clock stops low over the pulse, which
+  // keeps rst_n low for 200 ns, and a pair still in the pipeline must not
+  // leave with cln_valid afterwards.
+  task automatic stopped_clock_reset();
+    start_streams();
+    clocks(40);
+    for (int p = 0; p < PORTS; p++)
+      stream_on[p] = 1'b0;
+    clocks(1);
+    clock_hold = 1'b1;
+    @(negedge clk);
+
+    rst_n = 1'b0;
+    forget_streams();
+    #200ns;
+    rst_n = 1'b1;
+    #20ns;
+    clock_hold = 1'b0;
+    clocks(3 * LATENCY);
+  endtask
+
   task automatic run_shift();
     power_on();
+    stopped_clock_reset();
     scan_begin();
     scan_shift(64);
   endtask
@@ -1272,6 +1304,12 @@ module uic_tb;
       fail($sformatf("response %014h to a read of ID followed by a second request (section 7.2)", response));
     ring.expect_silence(40, "answer to a request behind a pending response (section 7.2)");
     expect_register(REG_THRESHOLD, scene.threshold, "dropped requests write nothing, sections 7.1, 7.2");
+
+    // a write whose header meets the second ring edge after the release
+    ring.pulse_reset(3);
+    ring.send({CMD_WRITE, NODE, REG_THRESHOLD, 32'h0000_4321});
+    ring.expect_silence(40, "answer to a frame that started before the node left reset (section 7.3)");
+    expect_register(REG_THRESHOLD, scene.threshold, "a frame that starts before the release is ignored, section 7.3");
     check_cancellation(0, "after the ring reset", 1'b1);
   endtask
 
@@ -1429,6 +1467,99 @@ module uic_tb;
       end
     join
     follow_refreshes(5);
+    run_frozen();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frozen capture blocks
+  // ---------------------------------------------------------------------------
+  // Power words are {port and bin, average}, 32 per port in port order.
+  // Reads take the ports in turn, and a TWIDDLE or CTRL read follows most
+  // of them, so that a window access held back by the detector must still
+  // return its own word and not that of the access before it.
+  task automatic check_frozen_windows();
+    int entry;
+    int k;
+
+    for (int i = 0; i < FROZEN_WORDS / 2; i++) begin
+      entry = 2 * ((i % PORTS) * (FROZEN_WORDS / 2 / PORTS) + i / PORTS);
+      expect_register(REG_POWER + 16'(frozen_power[entry][10:0]), frozen_power[entry + 1],
+                      $sformatf("port %0d bin %0d, first average of the newest complete block, sections 6.2, 6.4",
+                                frozen_power[entry][10:9], frozen_power[entry][8:0]));
+      k = (i * 41 + 7) % 256;
+      case (i % 3)
+        0:       expect_register(REG_TWIDDLE + 16'(k), twiddle(k), "TW between POWER reads, section 8");
+        1:       expect_register(REG_CTRL, scene.ctrl, "CTRL between POWER reads, section 8");
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Every stream stops at a known pair before det_enable is set, so each
+  // refresh reads the port's last complete block and every average equals
+  // its power. Port 1 stops three pairs into a new block. The detector stays
+  // on during the reads and is then cleared. The resumed streams run on the
+  // settings of the refresh, predictor and DC shift included, which the
+  // model predicts bit for bit.
+  task automatic run_frozen();
+    logic [31:0] value;
+    int          started_edge;
+    bit          stopped;
+
+    @(posedge clk);
+    rst_n = 1'b0;
+    forget_streams();
+    repeat (6) @(posedge ring_clk);
+    #2ns;
+    rst_n = 1'b1;
+    scene = scenario("det_frozen");
+    for (int p = 0; p < PORTS; p++)
+      compare_pairs[p] = scene.port[p].freeze + scene.port[p].resume;
+    load_expected_cln("det_frozen");
+    require_file("tests/cases/det_frozen_power.hex");
+    $readmemh("tests/cases/det_frozen_power.hex", frozen_power);
+    clocks(8);
+
+    // streams up to their freeze points
+    for (int p = 0; p < PORTS; p++)
+      pair_limit[p] = scene.port[p].freeze;
+    start_streams();
+    do begin
+      clocks(64);
+      stopped = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (pair_count[p] < pair_limit[p])
+          stopped = 1'b0;
+    end while (!stopped);
+
+    // one refresh of every port
+    write_register(REG_THRESHOLD, scene.threshold);
+    write_register(REG_CTRL, scene.ctrl);
+    started_edge = edge_count;
+    do begin
+      clocks(POLL_CLOCKS);
+      read_register(REG_REFRESH_CNT, value);
+      if (edge_count - started_edge > PORTS * (REFRESH_LIMIT + 2 * WINDOW_PAIRS)) begin
+        fail($sformatf("REFRESH_CNT %0d after %0d clocks, four refreshes expected (section 6.1)", value,
+                       edge_count - started_edge));
+        finish_run();
+      end
+    end while (value < PORTS);
+
+    check_frozen_windows();
+    read_register(REG_STATUS, value);
+    if (value[7:4] !== 4'hF)
+      fail($sformatf("STATUS 0x%08h, every port should have a valid average (section 8)", value));
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < NOTCH_CHANNELS; c++)
+        expect_register(REG_ASSIGN + 16'(4 * p + c), 32'h0, "no average above THRESHOLD, section 6.5");
+
+    // detector off, then the rest of every stream
+    write_register(REG_CTRL, scene.ctrl & ~32'h1);
+    for (int p = 0; p < PORTS; p++)
+      pair_limit[p] = compare_pairs[p];
+    wait_compared();
+    report_compared();
   endtask
 
   task automatic run_tone_nyquist();
@@ -1507,7 +1638,8 @@ module uic_tb;
     core_quarter = period_ns / 4.0 * 1ns;
     scene        = scenario(test_name);
 
-    rst_n       = 1'b0;
+    rst_n       = 1'b1;
+    clock_hold  = 1'b0;
     fb_valid    = 1'b0;
     fb_data     = '0;
     test_mode   = test_name == "shift" || test_name == "capture_shift";
@@ -1525,7 +1657,9 @@ module uic_tb;
       stream_on[p]   = 1'b0;
       started[p]     = 1'b0;
       pair_count[p]  = 0;
+      pair_limit[p]  = NO_LIMIT;
       first_edge[p]  = 0;
+      compare_pairs[p] = CLN_PAIRS;
       latency[p]     = 0;
       last_output[p] = -1;
       compared[p]    = 0;

@@ -12,6 +12,7 @@ package uic_tb_pkg;
   localparam int CLN_PAIRS      = 4096;
   localparam int ASSIGN_WORDS   = 36;
   localparam int POWER_WORDS    = 96;
+  localparam int FROZEN_WORDS   = 256;
   localparam int WINDOW_PAIRS   = 512;
   localparam int FAILURE_LIMIT  = 40;
 
@@ -86,6 +87,8 @@ package uic_tb_pkg;
     int  noise_shift;
     int  noise_seed;
     int  dc;
+    int  freeze;
+    int  resume;
   } port_stimulus_t;
 
   typedef struct {
@@ -130,6 +133,8 @@ package uic_tb_pkg;
       scene.port[p].has_channel = 1'b0;
       scene.port[p].has_noise   = 1'b0;
       scene.port[p].dc          = 0;
+      scene.port[p].freeze      = 0;
+      scene.port[p].resume      = 0;
     end
     scene.ctrl      = CTRL_RESET;
     scene.threshold = THRESHOLD_RESET;
@@ -240,6 +245,31 @@ package uic_tb_pkg;
         add_channel(scene.port[3],  448.0,   350.0, 15934);
         add_noise  (scene.port[3], 5, 25700);
         scene.ctrl      = 32'h00000A81;
+      end
+
+      "det_frozen": begin
+        add_tone   (scene.port[0],   40.0,   900.0,   0.3);
+        add_noise  (scene.port[0], 5,  4097);
+        scene.port[0].dc     = 400;
+        scene.port[0].freeze = 1536;
+        add_tone   (scene.port[1],  200.0,   700.0,   1.2);
+        add_tone   (scene.port[1],  333.0,   400.0,   2.0);
+        add_noise  (scene.port[1], 5,  8191);
+        scene.port[1].dc     = -350;
+        scene.port[1].freeze = 1539;
+        add_tone   (scene.port[2],  420.0,   800.0,   0.9);
+        add_channel(scene.port[2],  100.0,   300.0, 21011);
+        add_noise  (scene.port[2], 6, 12289);
+        scene.port[2].dc     = 500;
+        scene.port[2].freeze = 1024;
+        add_tone   (scene.port[3],    7.0,   600.0,   2.4);
+        add_noise  (scene.port[3], 4, 16411);
+        scene.port[3].dc     = -250;
+        scene.port[3].freeze = 2048;
+        for (int p = 0; p < PORTS; p++)
+          scene.port[p].resume = 2048;
+        scene.ctrl      = 32'h00000633;
+        scene.threshold = 32'hFFFFFFFF;
       end
 
       "tone_nyquist": begin

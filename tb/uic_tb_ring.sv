@@ -23,8 +23,10 @@ module uic_tb_ring
   int          incoming_count;
   int          incoming_cycle;
 
+  // The reset starts high and falls after 1 ns, so that an asynchronous reset
+  // sees an edge whatever the registers' start values.
   initial begin
-    ring_rst_n     = 1'b0;
+    ring_rst_n     = 1'b1;
     rx_data        = '0;
     rx_valid       = 1'b0;
     ring_cycle     = 0;
@@ -33,6 +35,8 @@ module uic_tb_ring
     incoming       = '0;
     incoming_count = 0;
     incoming_cycle = 0;
+    #1ns;
+    ring_rst_n     = 1'b0;
   end
 
   initial forever begin
@@ -76,6 +80,15 @@ module uic_tb_ring
   // ---------------------------------------------------------------------------
   task automatic release_reset();
     @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Leaves ring_rst_n high on a falling edge, so the next frame sent has
+  // its header sampled on the second rising edge after the release.
+  task automatic pulse_reset(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
     ring_rst_n = 1'b1;
   endtask
 

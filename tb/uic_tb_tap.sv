@@ -16,8 +16,10 @@ module uic_tb_tap
   initial begin
     tms          = 1'b1;
     tdi          = 1'b0;
-    trst_n       = 1'b0;
+    trst_n       = 1'b1;
     tdo_reported = 1'b0;
+    #1ns;
+    trst_n       = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
