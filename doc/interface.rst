@@ -264,7 +264,8 @@ the edge that samples the block's 512th pair. Reads are accepted only while
 the grant is high. A BIST hold clears the lock, the grant and both flags, and writing restarts
 with the pair sampled one edge before the edge that samples ``bist_hold`` low. After a core reset no block is complete, and a request
 waits until one is, at most 512 valid pairs later. Blocks therefore start at
-multiples of 512 valid pairs after reset. The lane settings, the predictor's
+multiples of 512 valid pairs after reset. While no valid pairs arrive, the
+complete block stays complete, and every later request reads it again. The lane settings, the predictor's
 enable among them, change only at a refresh, so the predictor runs only while
 the detector is enabled.
 
@@ -416,7 +417,7 @@ completely or not at all. ``rst_n`` must stay low for at least four
 While ``ring_rst_n`` is low, ``ring_tx_valid`` is 0 and input is dropped. The
 release passes a two-stage synchronizer, so the node leaves reset on the
 second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame
-that starts earlier is ignored. After
+whose first byte is sampled on that edge or earlier is ignored. After
 release, the node ignores ``ring_rx_*`` until it has seen ``ring_rx_valid`` low
 for one clock, so that a frame that straddles the release is never parsed from
 its middle. A ring reset alone leaves the core running and its registers
@@ -524,7 +525,9 @@ Reset         Effect
 ============= =================================================================
 
 Under ``test_mode`` every reset synchronizer is bypassed, so the reset pins
-alone control the domains.
+alone control the domains. With ``test_mode`` high and ``scan_en`` low the
+sample path works as in operation. ``clk`` may be stopped while ``rst_n`` is
+low.
 
 12. Scan
 ========
