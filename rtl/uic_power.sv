@@ -65,7 +65,16 @@ module uic_power
   logic run;
   logic det_enable_q;
 
-  assign run = det_enable & ~bist_hold;
+  // The enable and the BIST hold come from distant units, so the run level
+  // is registered here. The SRAM wrappers gate their enables with the hold
+  // directly, so the extra clock never reaches a macro.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= det_enable & ~bist_hold;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Power of each bin

@@ -74,6 +74,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_repair.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
