@@ -59,6 +59,51 @@ Port               Dir   Width  Clock        Function
 ``scan_clk_out``   out   1      --           forwarded shift clock of lane 3
 ================== ===== ====== ============ ===========================================
 
+2.1 Lane partition ports
+------------------------
+
+Each lane is a hardened partition. Its ports are listed below. Every output
+comes from a register, and every input from the top except ``test_mode`` and
+``scan_en`` is registered at the lane's edge.
+
+================== ===== ====== ==============================================
+Port               Dir   Width  Function
+================== ===== ====== ==============================================
+``clk``            in    1      core clock, or the lane's shift clock in shift
+``rst_n``          in    1      reset, already synchronized in the top
+``adc_data``       in    24     sample pair
+``adc_valid``      in    1      pair is valid
+``cln_data``       out   24     cleaned pair
+``cln_valid``      out   1      cleaned pair is valid
+``cap_req``        in    1      detector requests the complete capture block
+``cap_grant``      out   1      block locked for the detector
+``cap_rd_en``      in    1      read one word of the locked block
+``cap_rd_addr``    in    9      word within the block
+``cap_rd_data``    out   32     read data, capture or BIST
+``cap_rd_valid``   out   1      read data is valid, one clock per read
+``ctl_wr``         in    1      settings write
+``ctl_addr``       in    4      settings address (section 5.2)
+``ctl_data``       in    24     settings data
+``ctl_apply``      in    1      copy the shadow settings into the active ones
+``bist_hold``      in    1      functional SRAM enables 0, capture writer stopped
+``bist_en``        in    1      SRAM on its BIST port
+``bist_port``      in    1      BIST access on port A (0) or port B (1)
+``bist_we``        in    1      BIST write
+``bist_re``        in    1      BIST read
+``bist_addr``      in    10     BIST address
+``bist_data``      in    1      BIST data pattern, copied to all 32 bits
+``test_mode``      in    1      test clocking, reset bypass
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    8      chain segment inputs
+``scan_out``       out   8      chain segment outputs
+================== ===== ====== ==============================================
+
+A capture or BIST read sampled at the lane's edge n clocks the SRAM at edge
+n+1 and the read-data register at edge n+2, so the top sees the data three
+clocks after its own request register. ``cap_grant`` rises one clock after
+``cap_req`` is sampled if a complete block exists, and stays high until
+``cap_req`` falls.
+
 3. Sample path
 ==============
 

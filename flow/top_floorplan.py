@@ -23,11 +23,13 @@ LANES = 4
 KIT_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 SRAM_LEF = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{}.lef"
 
-# SRAM column, north to south: power banks at the ends, FFT banks and
-# twiddle table in the middle
+# SRAM column, north to south: power bank 0, twiddle table, FFT banks 0 and
+# 1, power bank 1. The butterfly writes either FFT bank from one data path,
+# so the two banks sit side by side; apart, that shared write data ran
+# 0.62 ns short at the slow corner.
 COLUMN = ("RM_IHPSG13_1P_1024x32_c2_bm_bist",
-          "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_256x32_c2_bm_bist",
+          "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_1024x32_c2_bm_bist")
 

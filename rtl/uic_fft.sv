@@ -674,6 +674,17 @@ module uic_fft
   // Refresh measurement
   // ---------------------------------------------------------------------------
   logic [31:0] refresh_clock;
+  logic [31:0] refresh_cnt_next;
+
+  // The count moves once a refresh, thousands of clocks apart, so its
+  // increment is computed a clock ahead and kept off the enable path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_cnt_next <= 32'd1;
+    end else begin
+      refresh_cnt_next <= refresh_cnt + 32'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -685,7 +696,7 @@ module uic_fft
         refresh_clock <= '0;
       end else if (refresh_done) begin
         refresh_clock <= 32'd1;
-        refresh_cnt   <= refresh_cnt + 32'd1;
+        refresh_cnt   <= refresh_cnt_next;
         if (refresh_clock > refresh_max) begin
           refresh_max <= refresh_clock;
         end
