@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 PYTHON       ?= python3
 NUM_CORES    ?= 4
 
-.PHONY: all test vectors vectors-check bench bench-lane bench-top early signoff clean
+.PHONY: all test vectors vectors-check bench bench-lane bench-top early clean
 
 all: test
 

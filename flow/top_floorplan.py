@@ -194,7 +194,7 @@ def main():
         raise SystemExit("the lane's outline needs --lane-lef or --lane-plan")
     lane_x = plan["taps"]["lane_x"] if plan else args.channel
     lane_y0 = snap(args.channel, TRACK_Y, math.ceil)
-    lane_pitch = snap(lane_height + args.channel, TRACK_Y, math.ceil)
+    lane_pitch = snap(lane_height + args.channel, TRACK_Y, math.floor)
     lane_y = [round(lane_y0 + (LANES - 1 - k) * lane_pitch, 3) for k in range(LANES)]
     rows = math.ceil((lane_y[0] + lane_height + args.channel - 2 * args.margin_y) / ROW_HEIGHT)
     core_height = round(rows * ROW_HEIGHT, 3)

@@ -13,8 +13,8 @@ gds   = "build/uic_top/results/6_final.gds"
 # Supply taps: five per rail on TopMetal2 at the north and south edges, from
 # flow/top_floorplan.py for the die of the current floorplan
 [power]
-sources.VDD = [["TopMetal2", 163.62, 10.0], ["TopMetal2", 163.62, 2341.16], ["TopMetal2", 818.1, 10.0], ["TopMetal2", 818.1, 2341.16], ["TopMetal2", 1472.58, 10.0], ["TopMetal2", 1472.58, 2341.16], ["TopMetal2", 2127.06, 10.0], ["TopMetal2", 2127.06, 2341.16], ["TopMetal2", 2781.54, 10.0], ["TopMetal2", 2781.54, 2341.16]]
-sources.VSS = [["TopMetal2", 490.86, 10.0], ["TopMetal2", 490.86, 2341.16], ["TopMetal2", 1145.34, 10.0], ["TopMetal2", 1145.34, 2341.16], ["TopMetal2", 1799.82, 10.0], ["TopMetal2", 1799.82, 2341.16], ["TopMetal2", 2454.3, 10.0], ["TopMetal2", 2454.3, 2341.16], ["TopMetal2", 3108.78, 10.0], ["TopMetal2", 3108.78, 2341.16]]
+sources.VDD = [["TopMetal2", 163.62, 10.0], ["TopMetal2", 163.62, 2337.38], ["TopMetal2", 818.1, 10.0], ["TopMetal2", 818.1, 2337.38], ["TopMetal2", 1472.58, 10.0], ["TopMetal2", 1472.58, 2337.38], ["TopMetal2", 2127.06, 10.0], ["TopMetal2", 2127.06, 2337.38], ["TopMetal2", 2781.54, 10.0], ["TopMetal2", 2781.54, 2337.38]]
+sources.VSS = [["TopMetal2", 490.86, 10.0], ["TopMetal2", 490.86, 2337.38], ["TopMetal2", 1145.34, 10.0], ["TopMetal2", 1145.34, 2337.38], ["TopMetal2", 1799.82, 10.0], ["TopMetal2", 1799.82, 2337.38], ["TopMetal2", 2454.3, 10.0], ["TopMetal2", 2454.3, 2337.38], ["TopMetal2", 3108.78, 10.0], ["TopMetal2", 3108.78, 2337.38]]
 
 # Modes
 [[mode]]

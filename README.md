@@ -10,11 +10,12 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Placed lane, run L4: standard cells west, capture SRAM at the east end](runs/img/uic_lane_placed.png)
+![Placed top, run T4: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_placed.png)
 
-The picture shows the placed lane of run L4 (2,522 x 537 um): the sample
-path in the west and middle, the capture SRAM at the east end, and the
-TopMetal1 supply stripes with the free slots under the top's taps.
+The picture shows the placed top of run T4 (3,272 x 2,347 um): the four
+lanes stacked along the west edge as blocks, the top's own cells east of
+them, and its five SRAMs in a column at the east edge. The placed lane is
+in `runs/img/uic_lane_placed.png`.
 
 ## Targets and measured results
 
@@ -25,21 +26,21 @@ measured yet.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, placed lane (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | WNS +0.235 ns (shift +17.18 ns) | L4 | 7d03534 |
-| Core clock, placed top (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | TOPWNS | TOPRUN | TOPCOMMIT |
+| Core clock, placed top (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | WNS +0.292 ns (shift +0.726 ns) | T4 | HEAD_T4 |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 48bcf89 |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 173ba89 |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 48bcf89 |
 | Lane size | about 18,000 cells placed | 28,939 cells placed, `NOTCH_CHANNELS` = 1 | L4, R01 | 7d03534 |
-| Top size | about 16,000 cells of its own | 20,693 cells synthesized | T1 | 7d03534 |
+| Top size | about 16,000 cells of its own | 20,833 synthesized, 22,449 placed | T4 | HEAD_T4 |
 | Lane utilization | 52% +/- 1 point at the final database | 47.86% placed, before tree and repair | L4 | 7d03534 |
-| Channels between partitions | at most 40 um | west 40.00 um, between lanes 40.32 um | T2 | 48bcf89 |
+| Channels between partitions | at most 40 um | west 40.00 um, between lanes 39.90 um | T4 | HEAD_T4 |
 | Scan shift | 25.6 MHz, no two partitions on one core edge | `scan_clk_out` one pulse in four core clocks, RTL | bench shift | 48bcf89 |
 | Setup and hold, every mode, both corners | closed, hold buffers under 8% | not reached (no clock tree yet) | -- | -- |
 | Static IR drop | at most 2% per rail at 1.25 x power | not run | -- | -- |
 | MBIST on the final netlist | passes on all nine SRAMs | passes on RTL (bench mbist); netlist not run | bench mbist | 48bcf89 |
 | Testbench simulation time | under 40 s for all runs | 6.9 s (12 runs, signoff bench) | bench | 48bcf89 |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants | 48bcf89 |
-| Mutants, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 (pending) | signoff mutants | 48bcf89 |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants | a635f4a |
+| Mutants, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 (pending) | signoff mutants | 8523ac4 |
 
 ## Status
 
