@@ -27,7 +27,7 @@ T1     7d03534    uic_top    synthesis   --       --       --       --         -
 T2     100d6f2    uic_top    placement   -1.805   -8.349   -0.456   424        --     lanes as blocks, die 3,272 x 2,351 um
 T2b    48bcf89    uic_top    placement   -0.780   -3.484   -0.446   966        --     run level registered, channel adjust
 T3     8523ac4    uic_top    placement   +0.076   0.000    -0.489   248        --     22,462 cells, 317,355 um2
-T4     HEAD_T4    uic_top    placement   +0.292   0.000    -0.460   220        --     22,449 cells, channels 39.90 um
+T4     1d47134    uic_top    placement   +0.292   0.000    -0.460   220        --     22,449 cells, channels 39.90 um
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:

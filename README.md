@@ -26,14 +26,14 @@ measured yet.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, placed lane (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | WNS +0.235 ns (shift +17.18 ns) | L4 | 7d03534 |
-| Core clock, placed top (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | WNS +0.292 ns (shift +0.726 ns) | T4 | HEAD_T4 |
+| Core clock, placed top (slow, func) | 9.766 ns, WNS >= -0.49 ns at placement | WNS +0.292 ns (shift +0.726 ns) | T4 | 1d47134 |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 48bcf89 |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 173ba89 |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 48bcf89 |
 | Lane size | about 18,000 cells placed | 28,939 cells placed, `NOTCH_CHANNELS` = 1 | L4, R01 | 7d03534 |
-| Top size | about 16,000 cells of its own | 20,833 synthesized, 22,449 placed | T4 | HEAD_T4 |
+| Top size | about 16,000 cells of its own | 20,833 synthesized, 22,449 placed | T4 | 1d47134 |
 | Lane utilization | 52% +/- 1 point at the final database | 47.86% placed, before tree and repair | L4 | 7d03534 |
-| Channels between partitions | at most 40 um | west 40.00 um, between lanes 39.90 um | T4 | HEAD_T4 |
+| Channels between partitions | at most 40 um | west 40.00 um, between lanes 39.90 um | T4 | 1d47134 |
 | Scan shift | 25.6 MHz, no two partitions on one core edge | `scan_clk_out` one pulse in four core clocks, RTL | bench shift | 48bcf89 |
 | Setup and hold, every mode, both corners | closed, hold buffers under 8% | not reached (no clock tree yet) | -- | -- |
 | Static IR drop | at most 2% per rail at 1.25 x power | not run | -- | -- |
