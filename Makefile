@@ -34,10 +34,11 @@ vectors-check:
 	git diff --exit-code --stat tests/cases
 
 # The test command of the README; make -j4 runs the benches beside the flow
-test: vectors-check bench early check-floorplan
+test: vectors-check bench early check-floorplan xcheck xcheck-bad
 
 include flow/uic_lane/lane.mk
 include flow/uic_top/top.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf build/*

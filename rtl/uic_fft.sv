@@ -151,8 +151,6 @@ module uic_fft
 
   token_t         pipe [PIPE_DEPTH];
 
-  assign stage_end = pipe[PIPE_DEPTH-1].valid & pipe[PIPE_DEPTH-1].second &
-                     pipe[PIPE_DEPTH-1].last & ~pipe[PIPE_DEPTH-1].split;
 
   // The next block load starts with the split, which reads bank 1 only, and
   // stage 0 waits for the full block in COMPUTE_WAIT.
@@ -209,7 +207,11 @@ module uic_fft
           if (second) begin
             butterfly <= butterfly + 8'd1;
             if (butterfly == 8'hff) begin
-              compute_state <= (compute_state == COMPUTE_STAGE) ? COMPUTE_DRAIN : COMPUTE_WAIT;
+              if (compute_state == COMPUTE_STAGE) begin
+                compute_state <= COMPUTE_DRAIN;
+              end else begin
+                compute_state <= COMPUTE_WAIT;
+              end
             end
           end
         end
@@ -243,10 +245,12 @@ module uic_fft
   logic [8:0]  load_returned;
   logic [8:0]  load_read_address;
   logic [31:0] load_word;
+  logic [31:0] capture_data;
   logic [23:0] capture_word;
   logic        capture_valid;
 
-  assign capture_word  = cap_rd_data[load_port][23:0];
+  assign capture_data  = cap_rd_data[load_port];
+  assign capture_word  = capture_data[23:0];
   assign capture_valid = cap_rd_valid[load_port] & (load_state == LOAD_READ);
 
   // Z = s0 + j s1, each part sign-extended and scaled by 8
@@ -378,6 +382,9 @@ module uic_fft
   token_t             fetch;
   token_t             output_first;
   token_t             output_second;
+  token_t             pipe_three;
+  token_t             pipe_four;
+  token_t             pipe_five;
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0]        source_word;
   logic signed [15:0] source_re;
@@ -408,6 +415,14 @@ module uic_fft
   assign fetch         = pipe[2];
   assign output_first  = pipe[6];
   assign output_second = pipe[7];
+  assign pipe_three    = pipe[3];
+  assign pipe_four     = pipe[4];
+  assign pipe_five     = pipe[5];
+
+  // Fields are taken from named tokens, not from pipe[k] directly, which
+  // Icarus cannot elaborate.
+  assign stage_end = output_second.valid & output_second.second &
+                     output_second.last & ~output_second.split;
 
   assign source_word = fetch.split ? wb_rdata[1] : wb_rdata[stage[0]];
   assign source_re   = source_word[31:16];
@@ -468,7 +483,7 @@ module uic_fft
       end
 
       // swap multiplicands for the imaginary products
-      if (pipe[3].valid & pipe[3].second) begin
+      if (pipe_three.valid & pipe_three.second) begin
         multiplicand_a <= multiplicand_b;
         multiplicand_b <= multiplicand_a;
       end
@@ -476,13 +491,13 @@ module uic_fft
       product_a <= multiplicand_a * twiddle_c;
       product_b <= multiplicand_b * twiddle_s;
 
-      if (pipe[4].valid & pipe[4].second) begin
+      if (pipe_four.valid & pipe_four.second) begin
         rotated_re <= 20'(product_sum >>> 15);
         late_re    <= base_re;
         late_im    <= base_im;
       end
 
-      if (pipe[5].valid & pipe[5].second) begin
+      if (pipe_five.valid & pipe_five.second) begin
         rotated_im <= 20'(product_difference >>> 15);
       end
     end

@@ -138,6 +138,9 @@ module uic_power
   logic [31:0]        average;
   logic               held_next;
   logic               held;
+  logic [1:0]                                update_port;
+  logic [NOTCH_CHANNELS-1:0]                 update_valid;
+  logic [NOTCH_CHANNELS-1:0][BIN_WIDTH-1:0]  update_bin;
 
   assign first_refresh      = ~port_valid[slot_update.port];
   assign stored             = pb_rdata[slot_update.index[8]];
@@ -147,11 +150,15 @@ module uic_power
   assign average_next       = first_refresh ? power : 32'(average_sum >> 3);
 
   // bin held by one of the port's channels
+  assign update_port  = slot_update.port;
+  assign update_valid = assign_valid[update_port];
+  assign update_bin   = assign_bin[update_port];
+
   always_comb begin
     held_next = 1'b0;
     for (int channel = 0; channel < NOTCH_CHANNELS; channel++) begin
-      if (assign_valid[slot_update.port][channel] &&
-          assign_bin[slot_update.port][channel] == slot_update.index) begin
+      if (update_valid[channel] &&
+          update_bin[channel] == slot_update.index) begin
         held_next = 1'b1;
       end
     end
