@@ -12,7 +12,8 @@ through it and reported the faults that they could show. A second reading of
 the plan against the requirements added R13 to R16. Every finding below holds
 for the plan as first written, and the design carries its fix. The last column
 names the testbench run (``+test=NAME`` of the top-level testbench) or the
-script that covers it, and the state of that coverage at the last run.
+script that covers it. Every testbench run named below passes on the RTL.
+Items marked as not yet run belong to the first full pass through routing.
 
 1. Serious findings
 ===================
