@@ -39,6 +39,7 @@ test: vectors-check bench early check-floorplan xcheck xcheck-bad
 include flow/uic_lane/lane.mk
 include flow/uic_top/top.mk
 include scripts/checks.mk
+include scripts/scansim.mk
 
 clean:
 	rm -rf build/*

@@ -28,9 +28,11 @@ R1   The split reads power-bank words that   The first refresh of a port after  
      unknown word is X in simulation and     after memory BIST stores the power     port against the model, no X on any output.
      near 2^32 in silicon, so notches sit    instead of the average.                ``workload`` from reset.
      on wrong bins for about 80 refreshes.
-R2   A 0 shifted into a reset               Every reset synchronizer is bypassed   Scan shift simulation on the final netlist
-     synchronizer's second stage resets the under ``test_mode``.                   (not yet run: scan is inserted in the full
-     ring domain in mid-shift.                                                      pass).
+R2   A 0 shifted into a reset               Every reset synchronizer is bypassed   Scan shift simulation on the placed
+     synchronizer's second stage resets the under ``test_mode``.                   netlists: all eight chains flushed with
+     ring domain in mid-shift.                                                      random, all-zero and all-one patterns
+                                                                                    (passes); the final netlist is not yet
+                                                                                    built.
 R3   With ``rst_n`` low alone, the ring     A core-in-reset flag in the ring       ``rst_core``: core reset in mid ring frame,
      node accepts a write to the core and   domain. Frames for the core are        error response, no late write, access in the
      performs it after release.             answered with an error and never       first ring clock after release.
@@ -49,17 +51,19 @@ R7   Supply reaches the middle lanes only   Free TopMetal1 slots in every lane  
      over 2.4 mm of TopMetal2.              under the tap positions and            taps as sources (not yet run: full pass).
                                             full-height TopMetal1 trunks.
 R8   Nothing at the boundary shows which    ``scan_clk_out`` forwards lane 3's     ``shift`` and ``capture_shift`` on RTL. Scan
-     core edge in four samples              shift clock; scan ports are timed      shift simulation on the final netlist (not
-     ``scan_in``.                           against it.                            yet run).
+     core edge in four samples              shift clock; scan ports are timed      shift simulation on the placed netlists,
+     ``scan_in``.                           against it.                            driven and strobed against
+                                                                                    ``scan_clk_out`` (passes).
 R13  The predictor's one-clock              The predictor takes its taps from      ``wanted_channel``: one QPSK channel at
      decorrelation delay predicts a wanted  errors 33 to 36 samples old (161 ns),  30 MHz and no ingress loses less than 0.5 dB.
      6.4 MHz channel almost as well as a    past the first zero of the channel's   Model self-check against a one-clock delay.
      tone, so LMS cancels it.               envelope correlation. Latency is
                                             unchanged.
-R14  After an at-speed capture the shift    The phase counter is held at 0 while   ``capture_shift`` on RTL. The netlist scan
-     can restart at phase 2, so top group   ``scan_en`` is 0, and ``scan_en``      simulation with load, capture and unload is
-     2 overwrites a captured bit before     falls only after a phase-3 edge.       planned with the full pass.
-     lane 1 takes it.
+R14  After an at-speed capture the shift    The phase counter is held at 0 while   ``capture_shift`` on RTL. Scan shift
+     can restart at phase 2, so top group   ``scan_en`` is 0, and ``scan_en``      simulation on the placed netlists: load,
+     2 overwrites a captured bit before     falls only after a phase-3 edge.       two capture pulses and unload, first shift
+     lane 1 takes it.                                                               pulse on core edge 4, no bit lost
+                                                                                    (passes).
 R15  The plan leaves open whether the       The capture writer stores the          ``tone_hold``: one tone over four refreshes
      capture holds samples before or after  DC-free samples, before notch          keeps its notch and stays cancelled.
      cancellation. After cancellation the   subtraction.

@@ -38,6 +38,8 @@ measured yet.
 | Setup and hold, every mode, both corners | closed, hold buffers under 8% | not reached (no clock tree yet) | -- | -- |
 | Static IR drop | at most 2% per rail at 1.25 x power | not run | -- | -- |
 | MBIST on the final netlist | passes on all nine SRAMs | passes on RTL (bench mbist); netlist not run | bench mbist | 48bcf89 |
+| Scan shift through every chain | clean at the staggered timing | 8 chains, 35,032 bits flushed, 0 wrong, placed netlists | scansim | 1d47134 |
+| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
 | Testbench simulation time | under 40 s for all runs | 6.9 s (12 runs, signoff bench) | bench | 48bcf89 |
 | Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants | a635f4a |
 | Mutants, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 (pending) | signoff mutants | 8523ac4 |
@@ -49,8 +51,12 @@ floorplans, and the top-level testbench passes every run on the RTL. No
 clock tree, routing, GDS or full sign-off run exists yet, so every check after
 placement (gate-level simulation, equivalence, crossings, slack with
 parasitics, power, IR drop, DRC and LVS) is still to be run. The scan chains
-are stitched in both placed databases, but the scan shift simulation through
-them has not been run.
+are stitched in both placed databases, and the project's scan shift
+simulation (`make scansim`) passes on the placed netlists: eight chains of
+1,079 to 1,087 flops flushed, then loaded, captured twice and unloaded with
+no bit lost. Its run against a deliberately cut chain (`make scansim-bad`)
+has not finished yet, so that check is not yet seen to fail on a bad input.
+The four-state check (`make xcheck`) passes and fails on its bad input.
 
 The open items of the sign-off command are in `signoff/pending`. At this
 point it holds one row: the top's mutant score (23 of 30 against a bar of
