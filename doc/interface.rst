@@ -583,6 +583,14 @@ edge k of every four, and the top's four register groups with them. The
 counter is held at 0 while ``scan_en`` is 0, so every load starts at phase 0
 however many capture pulses came before. ``scan_en`` may fall only after a
 phase-3 edge. ``scan_in`` is launched and ``scan_out`` sampled against
-``scan_clk_out``, which is the clock of lane 3. Chain j runs from
+``scan_clk_out``, which is the clock of lane 3. Top group 0 shifts three
+core edges before lane 3, so ``scan_out`` strobed on edge c of
+``scan_clk_out`` shows the bit driven for edge c - L + 1 of a chain of length
+L. After a capture, the first captured bit (the last flop of top group 0) is
+on ``scan_out`` only until the first phase-0 edge, so the tester strobes it
+before shifting starts, and the unload is that strobe and L - 1 shift pulses.
+During shift ``ring_rst_n`` is held high, because its synchronizer is
+bypassed and the ring registers are in the chains, and ``trst_n`` is held
+low, because the TAP is outside them. Chain j runs from
 ``scan_in[j]`` through lane 3, top group 3, lane 2, top group 2, lane 1, top
 group 1, lane 0 and top group 0 to ``scan_out[j]``.

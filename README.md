@@ -54,8 +54,8 @@ parasitics, power, IR drop, DRC and LVS) is still to be run. The scan chains
 are stitched in both placed databases, and the project's scan shift
 simulation (`make scansim`) passes on the placed netlists: eight chains of
 1,079 to 1,087 flops flushed, then loaded, captured twice and unloaded with
-no bit lost. Its run against a deliberately cut chain (`make scansim-bad`)
-has not finished yet, so that check is not yet seen to fail on a bad input.
+no bit lost. Its run against a netlist with chain 5 cut between lane 2 and
+top group 2 (`make scansim-bad`) reports the broken chain, as it must.
 The four-state check (`make xcheck`) passes and fails on its bad input.
 
 The open items of the sign-off command are in `signoff/pending`. At this
