@@ -74,7 +74,7 @@ export PDN_TCL               = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_repair.tcl
 
 # -----------------------------------------------------------------------------
@@ -86,6 +86,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Repair aims below the limits, since the SRAMs' 0.595 ns input slew limit
+# was missed at sign-off by 0.14 ns in run T7 after passing in the flow.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
+# A cloned clock gate takes scan_clk_out away from the pin that its generated
+# clock names, so repair never clones.
+export SKIP_GATE_CLONING      = 1
 export TNS_END_PERCENT        = 100
 
 # -----------------------------------------------------------------------------

@@ -45,9 +45,12 @@ if {$corner ne "slow"} {
 # front of each pin on its own layer, so that the top's router reaches the
 # pins and nothing else. The notches are 8 um deep, within the lane's 9.6 um
 # margin and deeper than a global-route cell, since the global router counts
-# no track in a cell that an obstruction crosses. TopMetal1 keeps the lane's
-# own shapes, which leaves the supply slots open for the top's trunks.
+# no track in a cell that an obstruction crosses. Inside the notches the
+# lane's own wires stay as obstructions, since the east pins stand about
+# 1 um apart and their notches merge into one strip. TopMetal1 keeps the
+# lane's own shapes, which leaves the supply slots open for the top's trunks.
 write_abstract_lef $out/uic_lane.lef
+write_abstract_lef -bloat_factor 0 $out/uic_lane_detail.lef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -73,6 +76,70 @@ foreach term [$block getBTerms] {
       lappend pins($side,$layer) [list [expr {[$box yMin] / double($dbu) - $band}] \
                                        [expr {[$box yMax] / double($dbu) + $band}]]
     }
+  }
+}
+
+# lane wires inside the strips, clipped to the strip and cut around the pins
+proc cut_rect {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole h1 k1 h2 k2
+  if {$h1 >= $x2 || $h2 <= $x1 || $k1 >= $y2 || $k2 <= $y1} {
+    return [list $rect]
+  }
+  set parts {}
+  if {$k1 > $y1} { lappend parts [list $x1 $y1 $x2 $k1] }
+  if {$k2 < $y2} { lappend parts [list $x1 $k2 $x2 $y2] }
+  set m1 [expr {max($y1, $k1)}]
+  set m2 [expr {min($y2, $k2)}]
+  if {$h1 > $x1} { lappend parts [list $x1 $m1 $h1 $m2] }
+  if {$h2 < $x2} { lappend parts [list $h2 $m1 $x2 $m2] }
+  return $parts
+}
+
+array set pin_boxes {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend pin_boxes([[$box getTechLayer] getName]) [list [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+}
+
+set file [open $out/uic_lane_detail.lef]
+set detail [read $file]
+close $file
+file delete $out/uic_lane_detail.lef
+array set wires {}
+set start [string first "\n  OBS\n" $detail]
+if {$start < 0} {
+  error "no obstructions in the detailed abstract"
+}
+set body  [string range $detail $start [string first "\n  END\n" $detail $start]]
+set layer ""
+foreach line [split $body "\n"] {
+  set words [string map {";" ""} $line]
+  if {[lindex $words 0] eq "LAYER"} {
+    set layer [lindex $words 1]
+    continue
+  }
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5} || [lindex $words 0] ne "RECT"} {
+    continue
+  }
+  lassign [lrange $words 1 4] x1 y1 x2 y2
+  foreach {low high} [list 0.0 $strip [expr {$width - $strip}] $width] {
+    if {$x2 <= $low || $x1 >= $high} {
+      continue
+    }
+    set parts [list [list [expr {max($x1, $low)}] $y1 [expr {min($x2, $high)}] $y2]]
+    foreach hole [expr {[info exists pin_boxes($layer)] ? $pin_boxes($layer) : {}}] {
+      set cut {}
+      foreach part $parts {
+        lappend cut {*}[cut_rect $part $hole]
+      }
+      set parts $cut
+    }
+    lappend wires($layer) {*}$parts
   }
 }
 
@@ -102,6 +169,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     set keep [expr {[info exists pins($side,$layer)] ? $pins($side,$layer) : {}}]
     foreach rect [strip_rects $x1 $x2 $height $keep] {
       append obstruction "      $rect\n"
+    }
+  }
+  if {[info exists wires($layer)]} {
+    foreach rect $wires($layer) {
+      append obstruction [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
     }
   }
 }

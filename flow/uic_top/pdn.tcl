@@ -49,12 +49,24 @@ set tm1_offset [on_grid [expr {$first - [$core xMin] / double($dbu)}]]
 set tm1_count  [expr {int(([$core xMax] / double($dbu) - $first - $spacing) / (2 * $spacing)) + 1}]
 
 # TopMetal2 carries supply only. Its stripes stay clear of the tap pads at
-# the north and south ends of the core.
+# the north and south ends of the core. The pitch is a tenth of the lane
+# pitch, with the pair centred on each channel between the lanes, so that
+# every channel has a stripe of each net above it.
+set lane_low {}
+foreach lane $lanes {
+  lappend lane_low [[$lane getBBox] yMin]
+}
+set lane_low   [lsort -integer $lane_low]
+set lane_pitch [expr {([lindex $lane_low 1] - [lindex $lane_low 0]) / double($dbu)}]
+set channel    [expr {([lindex $lane_low 1] / double($dbu) + [[[lindex $lanes 0] getBBox] getDY] / double($dbu) \
+                       + [lindex $lane_low 0] / double($dbu)) / 2.0 - [$core yMin] / double($dbu)}]
 set tm2_width   10.0
-set tm2_spacing 20.0
-set tm2_pitch   60.0
-set tm2_offset  [expr {$top_tap_size + $tm2_spacing}]
-set tm2_height  [expr {([$core dy] / double($dbu)) - 2 * $tm2_offset}]
+set tm2_pitch   [on_grid [expr {$lane_pitch / 10.0}]]
+set tm2_spacing [expr {floor(($tm2_pitch / 2 - $tm2_width) / 0.005) * 0.005}]
+set tm2_clear   [expr {$top_tap_size + 20.0}]
+set tm2_offset  [expr {$channel - $tm2_pitch / 4 - $tm2_width / 2}]
+set tm2_offset  [on_grid [expr {$tm2_offset - floor(($tm2_offset - $tm2_clear) / $tm2_pitch) * $tm2_pitch}]]
+set tm2_height  [expr {([$core dy] / double($dbu)) - $tm2_offset - $tm2_clear}]
 set tm2_count   [expr {int(($tm2_height - 2 * $tm2_width - $tm2_spacing) / $tm2_pitch) + 1}]
 
 define_pdn_grid -name core_grid -voltage_domains CORE
@@ -70,6 +82,27 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -spacing $tm2_
 # full-width straps and take the tracks of the sample nets.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 8.0 \
   -offset 1.0 -number_of_straps 1 -starts_with POWER
+
+# -----------------------------------------------------------------------------
+# Channel teeth and straps
+# -----------------------------------------------------------------------------
+# The rows between the lanes and beside the north and south lanes hold clock,
+# reset and port logic, whose Metal1 rails would otherwise meet the grid only
+# at the west column and east of the lanes. TopMetal1 teeth at eleven per two
+# tap pitches cross every channel, and the grid generator cuts them at the
+# lanes. At that pitch each trunk falls on a tooth of its own net. The
+# TopMetal2 pitch above puts a stripe of each net across every channel.
+set tooth_pitch [on_grid [expr {2 * $top_tap_pitch / 11.0}]]
+set tooth_first [lindex $top_taps 1]
+while {$tooth_first - $tooth_pitch > $lane_x + $top_trunk_width} {
+  set tooth_first [expr {$tooth_first - $tooth_pitch}]
+}
+set tooth_count [expr {int(($lanes_east - $top_trunk_width - $tooth_first) / $tooth_pitch)}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_trunk_width \
+  -spacing [expr {floor(($tooth_pitch / 2 - $top_trunk_width) / 0.005) * 0.005}] -pitch $tooth_pitch \
+  -offset [on_grid [expr {$tooth_first - [$core xMin] / double($dbu)}]] -number_of_straps $tooth_count \
+  -starts_with [expr {[lindex $top_taps 0] eq "VDD" ? "POWER" : "GROUND"}]
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -107,26 +140,56 @@ pdngen
 # -----------------------------------------------------------------------------
 # The grids above leave each trunk in pieces at the lane channels. A trunk is
 # laid over the whole height at every tap position, with a TopMetal2 tap pad
-# at each end, and a second pass of the grid generator adds the vias where
-# the trunks meet TopMetal2.
+# at each end. Over an SRAM it is left out, because the SRAM grid's own
+# TopMetal1 stripes of both nets lie there.
 set tm1        [[ord::get_db_tech] findLayer TopMetal1]
 set tm2        [[ord::get_db_tech] findLayer TopMetal2]
+set metal5     [[ord::get_db_tech] findLayer Metal5]
 set half_trunk [expr {round($top_trunk_width * $dbu / 2)}]
 set half_pad   [expr {round($top_tap_size * $dbu / 2)}]
 set pad_south  [expr {[$die yMin] + 2 * $half_pad}]
 set pad_north  [expr {[$die yMax] - 2 * $half_pad}]
+set sram_clear [expr {round(3.0 * $dbu)}]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend srams [$inst getBBox]
+  }
+}
 
 foreach {net x} $top_taps {
   set wire   [odb::dbSWire_create [$block findNet $net] ROUTED]
   set centre [expr {round($x * $dbu)}]
-  odb::dbSBox_create $wire $tm1 [expr {$centre - $half_trunk}] [$die yMin] \
-    [expr {$centre + $half_trunk}] [$die yMax] STRIPE
+  set x1     [expr {$centre - $half_trunk}]
+  set x2     [expr {$centre + $half_trunk}]
+
+  set cuts {}
+  foreach box $srams {
+    if {[$box xMin] - $sram_clear < $x2 && [$box xMax] + $sram_clear > $x1} {
+      lappend cuts [list [expr {[$box yMin] - $sram_clear}] [expr {[$box yMax] + $sram_clear}]]
+    }
+  }
+  set y [$die yMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut low high
+    if {$low > $y} {
+      odb::dbSBox_create $wire $tm1 $x1 $y $x2 $low STRIPE
+    }
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$die yMax]} {
+    odb::dbSBox_create $wire $tm1 $x1 $y $x2 [$die yMax] STRIPE
+  }
+
   odb::dbSBox_create $wire $tm2 [expr {$centre - $half_pad}] [$die yMin] \
     [expr {$centre + $half_pad}] $pad_south STRIPE
   odb::dbSBox_create $wire $tm2 [expr {$centre - $half_pad}] $pad_north \
     [expr {$centre + $half_pad}] [$die yMax] STRIPE
 }
 
+# A second pass of the grid generator adds the vias where the trunks meet
+# TopMetal2.
 pdngen -reset
 define_pdn_grid -name taps -existing
 add_pdn_connect -grid taps -layers {TopMetal1 TopMetal2}

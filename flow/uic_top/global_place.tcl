@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# global_place.tcl : SRAM read registers, then scan stitching
+# -----------------------------------------------------------------------------
+# The read data of every SRAM is registered next to its pins. The placer
+# left those registers up to 200 um away (run T7), which put 85 fF on the
+# macros' outputs against their 64 fF limit, so each one is moved in front
+# of its pin before repair and legalization.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(8.0 * $dbu)}]
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$x <= [$macro xMin]} {
+      set x [expr {[$macro xMin] - $reach}]
+    } elseif {$x >= [$macro xMax]} {
+      set x [expr {[$macro xMax] + $reach}]
+    } elseif {$y <= [$macro yMin]} {
+      set y [expr {[$macro yMin] - $reach}]
+    } else {
+      set y [expr {[$macro yMax] + $reach}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register eq $inst || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      set master [$register getMaster]
+      $register setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      incr moved
+    }
+  }
+}
+puts "SRAM read registers moved beside their pins: $moved"
+
+source flow/uic_top/scan_stitch.tcl
