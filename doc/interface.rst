@@ -442,11 +442,15 @@ this node outstanding at a time. A request that arrives while a response is
 pending or being sent is dropped.
 
 A response starts only when both the ring input and the ring output are idle,
-so the gap between frames is kept. A frame whose header arrives while a
-response is on the output, or in the clock after its last byte, is dropped
-whole, frames for other nodes included. A frame for another node that ends
-early is forwarded as it arrives, and bytes after the seventh of a request are
-ignored. The data of an error response to a read is 0.
+so the gap between frames is kept. A frame whose header arrives in any clock
+in which a response byte is on ``ring_tx_*``, the last byte included, is
+dropped whole, frames for other nodes included. A frame whose header arrives
+in the clock after the last byte or later is taken as at any other time. A
+frame for another node is then forwarded one ring clock later, after at least
+one clock with ``ring_tx_valid`` low, and a request to this node is consumed
+and answered. A frame for another node that ends early is forwarded as it
+arrives, and bytes after the seventh of a request are ignored. The data of an
+error response to a read is 0.
 
 The response carries the error command when the register address is not
 decoded, when a write targets a read-only register, or when the core is in

@@ -1375,6 +1375,57 @@ module uic_tb;
     if (!ok || response !== {CMD_OK, NODE, REG_THRESHOLD, scene.threshold})
       fail($sformatf("response %014h to a read of THRESHOLD (section 7.2)", response));
     ring.expect_silence(40, "frame for another node whose header met the last byte of a response (section 7.2)");
+    after_response_frames();
+  endtask
+
+  // Headers in the ring clock after the last byte of a response, a frame for
+  // another node and then a request to this node. Both are taken as usual.
+  task automatic after_response_frames();
+    logic [55:0] passing;
+    logic [55:0] response;
+    logic [55:0] seen;
+    int          cycle;
+    int          seen_cycle;
+    bit          ok;
+
+    // frame for another node
+    passing = {CMD_WRITE, 6'h15, 48'hA5C3_3C5A_0FF0};
+    ring.send({CMD_READ, NODE, REG_ID, 32'h0});
+    ring.wait_output(7);
+    @(negedge ring_clk);
+    ring.send(passing, -1, -1, 7, 1'b1);
+    ring.receive(response, cycle, ok);
+    if (!ok || response !== {CMD_OK, NODE, REG_ID, ID_VALUE})
+      fail($sformatf("response %014h to a read of ID (section 7.2)", response));
+    if (ring.sent_cycle != cycle + 7)
+      fail($sformatf("header of the next frame sent %0d ring clocks after the response started, not 7",
+                     ring.sent_cycle - cycle));
+    ring.receive(seen, seen_cycle, ok);
+    if (!ok)
+      fail("frame for another node in the clock after the last byte of a response not forwarded (section 7.2)");
+    else if (seen !== passing)
+      fail($sformatf("frame %014h after the last byte of a response forwarded as %014h (section 7.2)", passing,
+                     seen));
+    else if (seen_cycle != ring.sent_cycle + 1)
+      fail($sformatf("frame after the last byte of a response forwarded %0d ring clocks later, not 1 (section 7.2)",
+                     seen_cycle - ring.sent_cycle));
+    else if (seen_cycle < cycle + 8)
+      fail("forwarded frame follows the response without a clock with ring_tx_valid low (section 7.1)");
+
+    // request to this node
+    ring.send({CMD_READ, NODE, REG_ID, 32'h0});
+    ring.wait_output(7);
+    @(negedge ring_clk);
+    ring.send({CMD_READ, NODE, REG_THRESHOLD, 32'h0}, -1, -1, 7, 1'b1);
+    ring.receive(response, cycle, ok);
+    if (!ok || response !== {CMD_OK, NODE, REG_ID, ID_VALUE})
+      fail($sformatf("response %014h to a read of ID (section 7.2)", response));
+    ring.receive(response, cycle, ok);
+    if (!ok)
+      fail("request whose header followed the last byte of a response was not answered (section 7.2)");
+    else if (response !== {CMD_OK, NODE, REG_THRESHOLD, scene.threshold})
+      fail($sformatf("response %014h to a read of THRESHOLD sent after the last byte of a response (section 7.2)",
+                     response));
   endtask
 
   // A ring reset while the core is still reading a TWIDDLE word. The next
