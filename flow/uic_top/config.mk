@@ -84,7 +84,9 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
-export SETUP_SLACK_MARGIN     = 0.05
+# Sign-off read setup 0.17 ns below the flow's figure at the FFT's bank data
+# in run T8, so setup repair keeps that much in hand.
+export SETUP_SLACK_MARGIN     = 0.15
 export HOLD_SLACK_MARGIN      = 0.05
 
 # Repair aims below the limits, since the SRAMs' 0.595 ns input slew limit

@@ -4,10 +4,12 @@
 # The read data of every SRAM is registered next to its pins. The placer
 # left those registers up to 200 um away (run T7), which put 85 fF on the
 # macros' outputs against their 64 fF limit, so each one is moved in front
-# of its pin before repair and legalization.
+# of its pin before repair and legalization. The spot lies just outside the
+# macro's halo, since inside it the legalizer moved them up to 250 um away
+# (run T8).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set reach [expr {round(8.0 * $dbu)}]
+set reach [expr {round(([lindex $::env(MACRO_PLACE_HALO) 0] + 6.0) * $dbu)}]
 
 set moved 0
 foreach inst [$block getInsts] {

@@ -103,6 +103,12 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_trunk_width \
   -offset [on_grid [expr {$tooth_first - [$core xMin] / double($dbu)}]] -number_of_straps $tooth_count \
   -starts_with [expr {[lindex $top_taps 0] eq "VDD" ? "POWER" : "GROUND"}]
 
+# The first core stripes stand about 170 um east of the lanes, and the rows
+# between stayed 0.96% down on VDD in run T8. A narrow pair at the east end
+# of the 40 um channel beside the lanes feeds them.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 8.0 \
+  -offset [on_grid [expr {$lanes_east + 36.0 - [$core xMin] / double($dbu)}]] -number_of_straps 1 -starts_with POWER
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -144,12 +150,16 @@ pdngen
 # TopMetal1 stripes of both nets lie there.
 set tm1        [[ord::get_db_tech] findLayer TopMetal1]
 set tm2        [[ord::get_db_tech] findLayer TopMetal2]
-set metal5     [[ord::get_db_tech] findLayer Metal5]
 set half_trunk [expr {round($top_trunk_width * $dbu / 2)}]
 set half_pad   [expr {round($top_tap_size * $dbu / 2)}]
-set pad_south  [expr {[$die yMin] + 2 * $half_pad}]
-set pad_north  [expr {[$die yMax] - 2 * $half_pad}]
 set sram_clear [expr {round(3.0 * $dbu)}]
+
+# A pad reaches 12 um past its tap, so that where the trunk is left out over
+# an SRAM the pad still lands on the SRAM grid's stripes (run T8 left the
+# north VSS tap over power bank 0 unconnected by 0.38 um).
+set pad_depth  [expr {2 * $half_pad + round(12.0 * $dbu)}]
+set pad_south  [expr {[$die yMin] + $pad_depth}]
+set pad_north  [expr {[$die yMax] - $pad_depth}]
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -187,6 +197,9 @@ foreach {net x} $top_taps {
   odb::dbSBox_create $wire $tm2 [expr {$centre - $half_pad}] $pad_north \
     [expr {$centre + $half_pad}] [$die yMax] STRIPE
 }
+
+source flow/uic_top/pad_clearance.tcl
+clear_tap_pads $block $top_taps $top_tap_size
 
 # A second pass of the grid generator adds the vias where the trunks meet
 # TopMetal2.

@@ -28,6 +28,19 @@ foreach term [$block getBTerms] {
   if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
     continue
   }
+
+  # scan_clk_out's buffer stays beside lane 3's gate, which has no tree to
+  # drive a wire to the north edge (3.1 ns of slew in run T8)
+  set source [[$buffer findITerm A] getNet]
+  set clocked 0
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    continue
+  }
   set pin [$term getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]

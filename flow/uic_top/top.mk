@@ -189,13 +189,16 @@ $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.sdc $(TOP_F
 
 $(TOP_STAMPS)/eco.sha: .top-always $(TOP_RESULTS)/6_final.gds
 	$(call top_stamp,eco,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(TOP_CONFIG) \
-	  flow/eco.tcl flow/uic_top/fastroute.tcl,$(TOP_ROUTE_CORES))
+	  flow/eco.tcl flow/uic_top/fastroute.tcl flow/uic_top/supply_patch.tcl $(TOP_FLOORPLAN)/power.tcl,$(TOP_ROUTE_CORES))
 
 $(TOP_FINAL)/6_final.gds: $(TOP_STAMPS)/eco.sha
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/reports $(TOP_ECO)/logs
 	set -o pipefail; \
-	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	PATCH_DB=$(TOP_RESULTS)/6_final.odb PATCH_POWER=$(TOP_FLOORPLAN)/power.tcl PATCH_OUT=$(TOP_ECO)/supply_patch.odb \
+	  openroad -no_init -no_splash -exit flow/uic_top/supply_patch.tcl 2>&1 | tee $(TOP_ECO)/logs/supply_patch.log
+	set -o pipefail; \
+	ECO_DB=$(TOP_ECO)/supply_patch.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	ECO_RESULTS=$(TOP_FINAL) ECO_REPORTS=$(TOP_ECO)/reports \
 	ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
 	ECO_FASTROUTE=flow/uic_top/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
