@@ -22,7 +22,11 @@ source constraints/uic_top_common.tcl
 # -----------------------------------------------------------------------------
 # core_clk: register ring, north edge
 # -----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 4.9 [get_ports {ring_rx_*}]
+# The tester holds ring_rx_* from the end of the load to the unload, so the
+# capture pulses see a settled value and only the tester's skew of 1.0 ns is
+# budgeted. The ring node's frame parser is built for the 40 ns ring clock
+# and took 4.5 ns from these pins to the request registers (run T8).
+set_input_delay  {*}$outside -max 1.0 [get_ports {ring_rx_*}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {ring_rx_*}]
 set_output_delay {*}$outside -max 3.9 [get_ports {ring_tx_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ring_tx_*}]

@@ -601,3 +601,9 @@ synchronizer is bypassed and the ring registers are in the chains, and ``trst_n`
 low, because the TAP is outside them. Chain j runs from
 ``scan_in[j]`` through lane 3, top group 3, lane 2, top group 2, lane 1, top
 group 1, lane 0 and top group 0 to ``scan_out[j]``.
+
+In capture the ring registers run at the core clock, but the ring node's
+frame parser is built for ``ring_clk``. The tester must therefore hold
+``ring_rx_data`` and ``ring_rx_valid`` from the end of a load to the end of
+its capture pulses. Their capture-mode budget covers only the tester's skew
+(1.0 ns).

@@ -67,7 +67,7 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name     = "ring_rx_*"
 modes    = ["capture"]
-input_ns = [0.0, 4.9]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "ring_tx_*"
