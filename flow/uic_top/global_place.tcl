@@ -9,7 +9,7 @@
 # (run T8).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set reach [expr {round(([lindex $::env(MACRO_PLACE_HALO) 0] + 6.0) * $dbu)}]
+set reach [expr {round(($::env(SRAM_HALO) + 6.0) * $dbu)}]
 
 set moved 0
 foreach inst [$block getInsts] {
