@@ -234,7 +234,14 @@ Its TopMetal1 leaves one slot free under each tap position. The top runs its
 own full-height TopMetal1 trunks through these slots from the north taps to
 the south taps, so the lane stack does not cut the north-south path. The top
 also has Metal1 rails and TopMetal1 stripes in its own region, Metal5 stripes
-over its SRAMs, and TopMetal2 stripes over the whole die.
+over its SRAMs, and TopMetal2 stripes over the whole die. A trunk is left out
+over an SRAM, whose own grid carries TopMetal1 stripes of both nets there.
+
+The rows in the channels beside and between the lanes hold clock, reset and
+port logic. Each channel is crossed by TopMetal1 teeth, eleven per two tap
+pitches, so that every trunk lies on a tooth of its own net. The TopMetal2
+pitch is a tenth of the lane pitch, with its pair centred on the channels,
+so that every channel has a TopMetal2 stripe of each net above its teeth.
 
 The drop limit is 2% per rail at 1.25 times each workload's power, which is
 1.6% at the workload's own power. The top is allowed 0.9% and a lane 0.7%.
@@ -284,15 +291,19 @@ lane cells, routed             29,708                         L6f
 lane utilization, routed       51.83%                         L6f
 lane SRAM                      east end, R0, pins to the      L6f
                                south logic strip
-lane position in the top       x = 49.6 um                    T7
-top cells, synthesized         20,806                         T7
-top cells, routed              24,044                         T7
-die                            3,176.4 x 2,347.38 um          T7
-channels: west, between lanes  40.0 um, 39.9 um               T7
-top region east of the lanes   710 um                         T7
-SRAM column, north to south    power bank 0, twiddle, FFT     T7
+lane position in the top       x = 49.6 um                    T9e
+top cells, synthesized         20,806                         T9e
+top cells, routed              24,220                         T9e
+die                            3,176.4 x 2,347.38 um          T9e
+channels: west, between lanes  40.0 um, 39.9 um               T9e
+top region east of the lanes   710 um                         T9e
+SRAM column, north to south    power bank 0, twiddle, FFT     T9e
                                bank 0, FFT bank 1, power
                                bank 1, turned R270
+top supply teeth               TopMetal1, 10 um, 57.755 um    T9e
+                               pitch, in every channel
+top TopMetal2 stripes          10 um, 57.665 um pitch,        T9e
+                               centred on the channels
 ============================== ============================== ==========
 
 The lane's outline is set from its synthesized area, (319,075 x 1.21 +

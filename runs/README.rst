@@ -38,6 +38,9 @@ T5     a62cae0    uic_top    placement   +0.084   0.000    -0.463   0          -
 T6     a62cae0    uic_top    global rte  -2.014   -188.7   --       0          --     stopped: scan_en budget, see R06
 T7     ae05e17    uic_top    GDS         +0.065   0.000    -3.483s  0          0      24,044 cells; sign-off fails, see R06
 T7e    ae05e17    uic_top    ECO, GDS    -0.081s  --       -3.483s  --         0      ECO trial, not taken
+T8     233a621    uic_top    GDS         -0.988s  --       -0.202s  0          0, 0s  24,159 cells; TopMetal2 short at the pads, see R07
+T9     233a621+   uic_top    GDS         +0.065   0.000    +0.051   0          0      T8 with the longer tap pads of 54ba8b1
+T9e    6d353f2    uic_top    ECO, GDS    -0.102s  --       +0.004s  --         0, 0s  24,220 cells, 2.27% hold buffers, see R07
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -48,3 +51,5 @@ Records:
 * ``R04_top_placement.rst``: the top's placements with the lanes as blocks.
 * ``R05_lane_routed.rst``: the lane through routing, ECO and sign-off.
 * ``R06_top_routed.rst``: the top's west channel, clock tree and routing.
+* ``R07_top_second_pass.rst``: the top's supply, clock and placement fixes
+  of runs T8 to T10.

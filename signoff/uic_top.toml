@@ -5,10 +5,10 @@ include = "signoff/uic_top.limits.toml"
 design  = "designs/uic_top.json"
 patience = 4
 
-# The final database is the routed one of the flow; -D stage=eco/results
-# reads the database after the ECO stage
+# The final database is the ECO's, whose supply patch clears the tap pads;
+# -D stage=results reads the routed one
 [vars]
-stage = "results"
+stage = "eco/results"
 
 [files]
 synth = "build/uic_top/results/1_synth.v"

@@ -10,9 +10,9 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Routed top, run T7: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
+![Routed top, run T9e: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
 
-The picture shows the routed top of run T7 (3,176.4 x 2,347.4 um): the four
+The picture shows the routed top of run T9e (3,176.4 x 2,347.4 um): the four
 lanes stacked along the west edge as blocks under the top's supply trunks and
 TopMetal2 straps, the top's own cells east of them, and its five SRAMs in a
 column at the east edge. The routed lane is in `runs/img/uic_lane_routed.png`.
@@ -26,26 +26,26 @@ sign-off command's.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS | L6f | 239f26e |
-| Top setup and hold, every mode, both corners | closed | setup +0.153 ns; hold -3.391 ns (shift), -3.483 ns (capture) at the ring node, -0.240 ns (func) at SRAM BIST pins (s), pending | T7 | ae05e17 |
-| Flat timing across both levels | closed | not run to the end: STA warning 1062 on `scan_clk_out` in all 8 sessions (cloned clock gate), pending | T7 + L6f | ae05e17 |
-| Hold buffers | under 8% of cell area per level | lane 0.74%, top 1.75% before its ECO (`physical_checks.py`) | L6f, T7 | 239f26e |
+| Top setup and hold, every mode, both corners | closed | setup -0.102 ns at slow in func, capture and mbist (2 endpoints in the FFT), hold +0.004 ns (s), pending | T9e | 6d353f2 |
+| Flat timing across both levels | closed | setup +0.414 ns worst; hold -0.066 ns at slow in func, capture and mbist into lane 3, pending | T9e + L6f | 6d353f2 |
+| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.27% (`physical_checks.py`) | L6f, T9e | 239f26e, 6d353f2 |
 | Lane utilization | 52% +/- 1 point at the final database | 51.83% (`physical_checks.py`) | L6f | 239f26e |
 | Lane outline | fixed from the first full pass for 52% | 2,416.8 x 536.76 um (1,297,241 um2); exactly 52% at 1,292,957 um2 (2,408.82 um wide) | L6f | 239f26e |
-| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T7 | ae05e17 |
+| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T9e | 6d353f2 |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
 | Lane size | about 18,000 cells placed | 29,708 cells routed, `NOTCH_CHANNELS` = 1 | L6f, R01 | 239f26e |
-| Top size | about 16,000 cells of its own | 24,044 cells routed | T7 | ae05e17 |
-| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 6.66% on VSS (s), pending | L6f, T7 | 239f26e, ae05e17 |
-| Static IR drop, shift workload | as above | placed databases only: lane 0.08%, top 9.67%, pending | ir-shift | -- |
+| Top size | about 16,000 cells of its own | 24,220 cells routed | T9e | 6d353f2 |
+| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 1.163% on VSS and 0.952% on VDD (s), pending | L6f, T9e | 239f26e, 6d353f2 |
+| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.892% on VDD and 1.69% on VSS at 60.06 mW, pending (`make ir-shift`) | L6f, T9e | 239f26e, 6d353f2 |
 | Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 99.58% (s) | coverage | 4552aaf |
 | Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (s) | L6f | 239f26e |
-| Mutants, top | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 (pending) | mutants | 8523ac4 |
+| Mutants, top | 26 of 30, 14 of 20 | 23 of 30 (3 more proved equivalent), 19 of 20 (s), pending | T9e | 6d353f2 |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
-| DRC and LVS, top | no violation | DRC 8 markers, LVS 2 shorts (s), pending | T7 | ae05e17 |
-| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.36 mW (s) | L6f, T7 | 239f26e, ae05e17 |
-| Scan shift through every chain | clean at the staggered timing | 8 chains, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T7 |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T9e | 6d353f2 |
+| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.15 mW (s) | L6f, T9e | 239f26e, 6d353f2 |
+| Scan shift through every chain | clean at the staggered timing | 8 chains, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T9e |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
 | Testbench simulation time | under 40 s for all runs | about 8 s of CPU for the top runs | bench | 4552aaf |
 
@@ -53,17 +53,16 @@ sign-off command's.
 
 The design is not signed off. The lane is: `signoff run signoff/uic_lane.toml`
 gave SIGNOFF PASS on the ECO database of run L6f, with every mode at the
-slow, typical and fast corners, DRC and LVS clean. The top has its first GDS
-(run T7) and a full sign-off run, which failed slack, clocks, electrical, ir,
-routing, drc, lvs, gatesim, equiv, rtl and crossings (record R06 in `runs/`).
-The main causes are the ring domain's clock in test modes, 2.8 ns late at
-slow because the tree builder served the ring clock mux's test input as an
-ordinary sink of group 2's tree, and the clock buffers in the channel
-between lanes 1 and 2, whose rows are fed only over Metal1 from the logic
-region. Gate-level simulation, equivalence, RTL match and crossings failed
-for want of entries in the configuration or the bench, and pass on T7 alone
-since commit 40eca92. The next top run carries the flow fixes that R06
-lists.
+slow, typical and fast corners, DRC and LVS clean. The top's final database
+of this pass is the ECO of run T9 (T9e). Its full sign-off run leaves slack,
+clocks, electrical and ir failing and mutants open (record R07 in `runs/`).
+DRC and LVS are clean. The same run failed gatesim, equiv, rtl, crossings,
+routing, drc and lvs only because their pending rows from T7 were still
+listed, and record because `runs/signoff.csv` held T7's figures. Gate-level simulation, equivalence, RTL
+match, crossings and routing pass there, and the ring domain's test clock,
+the channel supply and the lane pin stubs that record R06 found are fixed.
+The next top run (T10) carries the fixes of record R07 for the remaining
+electrical, drop and setup misses.
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
@@ -76,15 +75,15 @@ The open items of the sign-off command are in `signoff/pending`.
 The sign-off command does not measure the items below, so the project has
 its own scripts. Each one has been seen to fail on a bad input. The table
 gives what each reported on the final databases of this pass (lane L6f,
-top T7).
+top T9e).
 
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
-| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 1.75% | `make physical-checks-bad`: a lane moved 10 um |
-| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | ERROR in all 8 sessions: STA warning 1062 on `scan_clk_out` (pending) | `make flat-timing-bad`: a 5 ns core clock |
+| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 2.27% | `make physical-checks-bad`: a lane moved 10 um |
+| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | FAIL in 3 of 8 sessions: setup +0.414 ns worst, hold -0.066 ns at slow in func, capture and mbist into lane 3 (pending) | `make flat-timing-bad`: a 5 ns core clock |
 | `make scansim` | scan shift through all eight chains at the staggered timing | PASS on the final netlists: 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed and 1,410 captured bits unloaded, 0 wrong | `make scansim-bad`: chain 5 cut between lane 2 and top group 2 |
 | `make xcheck` | no control output unknown after reset (Icarus, four-state, RTL) | PASS, 0 findings in 11,872 samples | `make xcheck-bad`: `cln_valid` without its reset |
-| `make ir-shift` | static drop of the scan shift workload on both levels | not yet run on the final databases; on the placed databases of L4 and T4 the lane gave 0.08% and the top 9.67% (pending) | `make ir-shift-bad` |
+| `make ir-shift` | static drop of the scan shift workload on both levels | FAIL: the lane 0.081% and 0.101% pass, the top 0.892% on VDD passes and 1.69% on VSS fails (pending) | `make ir-shift-bad` |
 | `make check-floorplan` | placed lane against its floorplan and scan targets (in CI) | PASS | `make check-floorplan-bad` |
 
 ## Repository
