@@ -40,7 +40,7 @@ T7     ae05e17    uic_top    GDS         +0.065   0.000    -3.483s  0          0
 T7e    ae05e17    uic_top    ECO, GDS    -0.081s  --       -3.483s  --         0      ECO trial, not taken
 T8     233a621    uic_top    GDS         -0.988s  --       -0.202s  0          0, 0s  24,159 cells; TopMetal2 short at the pads, see R07
 T9     233a621+   uic_top    GDS         +0.065   0.000    +0.051   0          0      T8 with the longer tap pads of 54ba8b1
-T9e    6d353f2    uic_top    ECO, GDS    -0.102s  --       +0.004s  --         0, 0s  24,220 cells, 2.27% hold buffers, see R07
+T9e    108fbea    uic_top    ECO, GDS    -0.102s  --       +0.004s  --         0, 0s  24,220 cells, 2.27% hold buffers, see R07
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:

@@ -26,25 +26,25 @@ sign-off command's.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS | L6f | 239f26e |
-| Top setup and hold, every mode, both corners | closed | setup -0.102 ns at slow in func, capture and mbist (2 endpoints in the FFT), hold +0.004 ns (s), pending | T9e | 6d353f2 |
-| Flat timing across both levels | closed | setup +0.414 ns worst; hold -0.066 ns at slow in func, capture and mbist into lane 3, pending | T9e + L6f | 6d353f2 |
-| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.27% (`physical_checks.py`) | L6f, T9e | 239f26e, 6d353f2 |
+| Top setup and hold, every mode, both corners | closed | setup -0.102 ns at slow in func, capture and mbist (2 endpoints in the FFT), hold +0.004 ns (s), pending | T9e | 108fbea |
+| Flat timing across both levels | closed | setup +0.414 ns worst; hold -0.066 ns at slow in func, capture and mbist into lane 3, pending | T9e + L6f | 108fbea |
+| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.27% (`physical_checks.py`) | L6f, T9e | 239f26e, 108fbea |
 | Lane utilization | 52% +/- 1 point at the final database | 51.83% (`physical_checks.py`) | L6f | 239f26e |
 | Lane outline | fixed from the first full pass for 52% | 2,416.8 x 536.76 um (1,297,241 um2); exactly 52% at 1,292,957 um2 (2,408.82 um wide) | L6f | 239f26e |
-| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T9e | 6d353f2 |
+| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T9e | 108fbea |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
 | Lane size | about 18,000 cells placed | 29,708 cells routed, `NOTCH_CHANNELS` = 1 | L6f, R01 | 239f26e |
-| Top size | about 16,000 cells of its own | 24,220 cells routed | T9e | 6d353f2 |
-| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 1.163% on VSS and 0.952% on VDD (s), pending | L6f, T9e | 239f26e, 6d353f2 |
-| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.892% on VDD and 1.69% on VSS at 60.06 mW, pending (`make ir-shift`) | L6f, T9e | 239f26e, 6d353f2 |
+| Top size | about 16,000 cells of its own | 24,220 cells routed | T9e | 108fbea |
+| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 1.163% on VSS and 0.952% on VDD (s), pending | L6f, T9e | 239f26e, 108fbea |
+| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.892% on VDD and 1.69% on VSS at 60.06 mW, pending (`make ir-shift`) | L6f, T9e | 239f26e, 108fbea |
 | Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 99.58% (s) | coverage | 4552aaf |
 | Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (s) | L6f | 239f26e |
-| Mutants, top | 26 of 30, 14 of 20 | 23 of 30 (3 more proved equivalent), 19 of 20 (s), pending | T9e | 6d353f2 |
+| Mutants, top | 26 of 30, 14 of 20 | 23 of 30 (3 more proved equivalent), 19 of 20 (s), pending | T9e | 108fbea |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
-| DRC and LVS, top | no violation | 0 and 0 (s) | T9e | 6d353f2 |
-| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.15 mW (s) | L6f, T9e | 239f26e, 6d353f2 |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T9e | 108fbea |
+| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.15 mW (s) | L6f, T9e | 239f26e, 108fbea |
 | Scan shift through every chain | clean at the staggered timing | 8 chains, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T9e |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
 | Testbench simulation time | under 40 s for all runs | about 8 s of CPU for the top runs | bench | 4552aaf |
