@@ -26,5 +26,5 @@ uic_top,period_ns,9.76562
 uic_top,power_mw,171.146
 uic_top,setup_slack_ns,-0.102314
 uic_top,synth_cells,20806
-uic_top,timed_endpoints,29587
-uic_top,wire_length_um,1.65275e+06
+uic_top,timed_endpoints,29584
+uic_top,wire_length_um,1.73074e+06
