@@ -254,6 +254,7 @@ module uic_tb;
       "shift", "capture_shift":      return 5_000;
       "workload", "tone_hold":       return 200_000;
       "mbist", "det_first":          return 200_000;
+      "mbist_fault":                 return 100_000;
       "tone_nyquist":                return 200_000;
       default:                       return 120_000;
     endcase
@@ -1593,13 +1594,22 @@ module uic_tb;
     report_compared();
   endtask
 
+  // With +mbist_fault=M the bound fault module holds one read bit of memory
+  // M stuck, and exactly that memory's fail flag is expected.
   task automatic run_mbist();
     logic [3:0]  captured;
     logic [63:0] status;
     logic [31:0] value;
+    logic [8:0]  expected_fail;
     int          started_edge;
+    int          faulty;
 
-    load_expected_assign();
+    expected_fail = '0;
+    if ($value$plusargs("mbist_fault=%d", faulty))
+      expected_fail[faulty] = 1'b1;
+
+    if (expected_fail == '0)
+      load_expected_assign();
     power_on();
     start_streams();
     write_settings();
@@ -1633,15 +1643,20 @@ module uic_tb;
     if (status[0] !== 1'b0)
       fail("MBIST_STAT shows running together with done (section 9)");
     for (int m = 0; m < 9; m++)
-      if (status[2 + m] !== 1'b0)
-        fail($sformatf("memory %0d failed BIST (section 9)", m));
+      if (status[2 + m] !== expected_fail[m])
+        fail($sformatf("memory %0d fail flag %b, expected %b (section 9)", m, status[2 + m], expected_fail[m]));
 
     read_register(REG_CTRL, value);
     if (value[0] !== 1'b0)
       fail($sformatf("CTRL 0x%08h after BIST, det_enable must be 0 (section 10)", value));
     read_register(REG_STATUS, value);
-    if (value[3:1] !== 3'b010)
-      fail($sformatf("STATUS 0x%08h after BIST, expected done without failure (section 8)", value));
+    if (value[3:1] !== {expected_fail != '0, 2'b10})
+      fail($sformatf("STATUS 0x%08h after BIST, expected done with failure %b (section 8)", value,
+                     expected_fail != '0));
+
+    // A memory with a stuck bit gives wrong spectra, so the run ends here
+    if (expected_fail != '0)
+      return;
 
     // detection again from a reloaded table
     load_twiddles();
@@ -1983,6 +1998,7 @@ module uic_tb;
       "rst_ring":       run_rst_ring();
       "rst_tap":        run_rst_tap();
       "mbist":          run_mbist();
+      "mbist_fault":    run_mbist();
       "det_first":      run_det_first();
       "tone_nyquist":   run_tone_nyquist();
       "wanted_channel": run_wanted_channel();
