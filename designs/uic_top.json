@@ -70,7 +70,6 @@
       "tb/uic_tb_pkg.sv",
       "tb/uic_tb_ring.sv",
       "tb/uic_tb_tap.sv",
-      "tb/uic_tb_mbist_fault.sv",
       "tb/uic_tb.sv"
     ],
     "inc": [],
@@ -87,7 +86,6 @@
       "+test=rst_ring",
       "+test=rst_tap",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=7 +mbist_fault_bit=18 +mbist_fault_value=0",
       "+test=det_first",
       "+test=tone_nyquist",
       "+test=wanted_channel",

@@ -171,8 +171,8 @@ fi
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-# The testbench of the top, whose files include the fault module bound into
-# the kit's memory cores, and the netlists in place of the RTL. The bench imports its sizes
+# The testbench of the top, the fault module bound into the kit's memory
+# cores, and the netlists in place of the RTL. The bench imports its sizes
 # from the RTL package alone. Verilator skips the build when no source has
 # changed.
 BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("designs/uic_top.json"))["bench"]["files"]))') \
@@ -186,7 +186,7 @@ echo "mbist-netlist: building in $model"
 timeout "$BUILD_LIMIT" verilator --binary --timing -O1 -j "$THREADS" --build-jobs "$THREADS" \
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
   --Mdir "$model" --top-module uic_tb \
-  rtl/uic_pkg.sv $BENCH "$TOP_NETLIST" "$LANE_NETLIST" \
+  rtl/uic_pkg.sv $BENCH tb/uic_tb_mbist_fault.sv "$TOP_NETLIST" "$LANE_NETLIST" \
   "$WORK/sg13g2_stdcell_sim.v" "${MEMORY_MODELS[@]}" \
   > "$build_log" 2>&1
 status=$?

@@ -254,7 +254,6 @@ module uic_tb;
       "shift", "capture_shift":      return 5_000;
       "workload", "tone_hold":       return 200_000;
       "mbist", "det_first":          return 200_000;
-      "mbist_fault":                 return 100_000;
       "tone_nyquist":                return 200_000;
       default:                       return 120_000;
     endcase
@@ -1594,8 +1593,9 @@ module uic_tb;
     report_compared();
   endtask
 
-  // With +mbist_fault=M the bound fault module holds one read bit of memory
-  // M stuck, and exactly that memory's fail flag is expected.
+  // With +mbist_fault=M, which only make mbist-netlist gives together with
+  // its bound fault module, one read bit of memory M is stuck and exactly
+  // that memory's fail flag is expected.
   task automatic run_mbist();
     logic [3:0]  captured;
     logic [63:0] status;
@@ -1998,7 +1998,6 @@ module uic_tb;
       "rst_ring":       run_rst_ring();
       "rst_tap":        run_rst_tap();
       "mbist":          run_mbist();
-      "mbist_fault":    run_mbist();
       "det_first":      run_det_first();
       "tone_nyquist":   run_tone_nyquist();
       "wanted_channel": run_wanted_channel();

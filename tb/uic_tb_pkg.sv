@@ -227,7 +227,7 @@ package uic_tb_pkg;
         scene.port[3].dc = 250;
       end
 
-      "mbist", "mbist_fault": begin
+      "mbist": begin
         add_tone   (scene.port[0],  100.0,   650.0,   0.6);
         add_tone   (scene.port[1],  220.0,   700.0,   1.9);
         add_tone   (scene.port[1],  380.0,   560.0,   0.2);
