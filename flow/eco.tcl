@@ -15,9 +15,22 @@ foreach lib $::env(ECO_LIBS_FAST) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB)
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A level whose port budgets count from the mean clock arrival reads its
+# committed SDC again, with the parasitics in place, so that the reference
+# registers are those of the routed tree. Otherwise the flow's written SDC
+# is read as it stands. The SPEF is read again after the SDC's loads.
+if {[info exists ::env(ECO_MODE_SDC)]} {
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_MODE_SDC)
+} else {
+  read_sdc $::env(ECO_SDC)
+}
+set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -97,13 +110,31 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 
+# Steps of one level that place what the repair added come before
+# legalization
+if {[info exists ::env(ECO_POST_STEPS)]} {
+  foreach step $::env(ECO_POST_STEPS) {
+    source $step
+  }
+}
+
+# Hold buffers in front of SRAM inputs can leave those pins over their slew
+# limit (run T10e), so a level may ask for a second pass of slew and load
+# repair, and hold is then checked again
+if {[info exists ::env(ECO_REPAIR_AFTER_HOLD)]} {
+  repair_design -slew_margin $slew_margin -cap_margin 20
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # -----------------------------------------------------------------------------
-# Legalize new and resized cells
+# Legalize new, resized and moved cells
 # -----------------------------------------------------------------------------
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -147,8 +178,18 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas -iterations 1]} {
+
+# A level may ask for more rounds of diodes and routing while violations
+# remain: one round left two nets over the ratio on the top (run T10f)
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+for {set round 0} {$round < $rounds} {incr round} {
+  if {![repair_antennas -iterations 1]} {
+    break
+  }
   detailed_route {*}$route_args
+  if {[check_antennas] == 0} {
+    break
+  }
 }
 check_antennas
 

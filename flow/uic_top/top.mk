@@ -194,17 +194,35 @@ top-grid-estimate: $(TOP_RESULTS)/3_place.odb
 # The top's final views are those of the ECO, which repairs what sign-off finds
 # on the routed database (hold, slew and load, bare ports) with its extracted
 # parasitics. The cells are the platform's dont-use list.
+#
+# It runs in two passes. The first moves the port registers' clocks, buffers
+# the lanes' clock gates and repairs, and is routed and extracted. The second
+# sets the lanes' clocks against the mean on those parasitics, since the
+# buffers move the lanes' clocks by up to 0.9 ns and a net that a step rewires
+# keeps its old extracted load until it is routed again (run T10e2).
 TOP_ECO        = $(TOP_BUILD)/eco
+TOP_FIRST      = $(TOP_ECO)/first
 TOP_FINAL      = $(TOP_ECO)/results
 TOP_DONT_USE   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_FILL       = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/gate_drivers.tcl
+TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/gate_drivers.tcl flow/uic_top/read_registers.tcl
+TOP_ECO_CLOCK_STEPS = flow/uic_top/lane_clock.tcl
+TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
 
 # Run T10's first ECO passed the FFT's bank write data at +0.38 ns on the
 # flow's nominal SPEF, which sign-off's maximum RC read as -0.13 ns, and left
 # an SRAM data input 5% over its slew limit. Setup is repaired here with 0.6 ns
-# in hand and slew with 30%.
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=0.6 ECO_SLEW_MARGIN=30
+# in hand and slew with 30%, and slew again after hold repair. Run T10f left
+# two nets over the antenna ratio after one round of diodes.
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=0.6 ECO_SLEW_MARGIN=30 ECO_REPAIR_AFTER_HOLD=1 ECO_ANTENNA_ROUNDS=3
+
+TOP_SRAM_HALO := $(shell sed -n 's/^export SRAM_HALO *= *//p' $(TOP_CONFIG))
+
+TOP_ECO_RUN = SRAM_HALO=$(TOP_SRAM_HALO) ECO_MODE_SDC=$(TOP_SDC) ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
+              ECO_FASTROUTE=flow/uic_top/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
+              ECO_PORT_BUFFER=sg13g2_buf_2 ECO_HOLD_MARGIN=0.1 ECO_POST_STEPS="$(TOP_ECO_POST_STEPS)" $(TOP_ECO_MARGINS) \
+              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+              FILL_CELLS="$(TOP_FILL)" openroad -no_init -no_splash -threads $(TOP_ROUTE_CORES) -exit flow/eco.tcl
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/6_final.gds
@@ -214,22 +232,30 @@ $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.sdc $(TOP_F
 
 $(TOP_STAMPS)/eco.sha: .top-always $(TOP_RESULTS)/6_final.gds
 	$(call top_stamp,eco,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(TOP_CONFIG) \
-	  flow/eco.tcl flow/uic_top/fastroute.tcl flow/uic_top/supply_patch.tcl $(TOP_ECO_STEPS) \
+	  flow/eco.tcl flow/uic_top/fastroute.tcl flow/uic_top/supply_patch.tcl $(TOP_ECO_STEPS) $(TOP_ECO_CLOCK_STEPS) $(TOP_ECO_POST_STEPS) \
+	  flow/uic_top/macro_front.tcl \
+	  flow/uic_top/lane_insertion.tcl $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(TOP_SDC) \
 	  $(TOP_FLOORPLAN)/power.tcl,$(TOP_ROUTE_CORES) $(TOP_ECO_MARGINS))
 
 $(TOP_FINAL)/6_final.gds: $(TOP_STAMPS)/eco.sha
 	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_FINAL) $(TOP_ECO)/reports $(TOP_ECO)/logs
+	mkdir -p $(TOP_FINAL) $(TOP_ECO)/reports $(TOP_ECO)/logs $(TOP_FIRST)/results $(TOP_FIRST)/reports $(TOP_FIRST)/logs
 	set -o pipefail; \
 	PATCH_DB=$(TOP_RESULTS)/6_final.odb PATCH_POWER=$(TOP_FLOORPLAN)/power.tcl PATCH_OUT=$(TOP_ECO)/supply_patch.odb \
 	  openroad -no_init -no_splash -exit flow/uic_top/supply_patch.tcl 2>&1 | tee $(TOP_ECO)/logs/supply_patch.log
 	set -o pipefail; \
-	ECO_DB=$(TOP_ECO)/supply_patch.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ECO_DB=$(TOP_ECO)/supply_patch.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_STEPS="$(TOP_ECO_STEPS)" \
+	ECO_RESULTS=$(TOP_FIRST)/results ECO_REPORTS=$(TOP_FIRST)/reports \
+	  $(TOP_ECO_RUN) 2>&1 | tee $(TOP_FIRST)/logs/eco.log
+	$(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_FIRST)/results LOG_DIR=$(TOP_FIRST)/logs REPORTS_DIR=$(TOP_FIRST)/reports \
+	  OBJECTS_DIR=$(TOP_ECO)/objects do-6_final.sdc do-6_report
+	set -o pipefail; \
+	$(LANE_VIEW_RUN) LANE_CORNER=slow LANE_INSERTION_OUT=$(TOP_ECO)/lane_insertion.tcl \
+	  openroad -no_init -no_splash -exit flow/uic_top/lane_insertion.tcl 2>&1 | tee $(TOP_ECO)/logs/lane_insertion.log
+	set -o pipefail; \
+	ECO_DB=$(TOP_FIRST)/results/6_final.odb ECO_SPEF=$(TOP_FIRST)/results/6_final.spef \
+	ECO_STEPS="$(TOP_ECO_CLOCK_STEPS)" LANE_INSERTION=$(TOP_ECO)/lane_insertion.tcl \
 	ECO_RESULTS=$(TOP_FINAL) ECO_REPORTS=$(TOP_ECO)/reports \
-	ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
-	ECO_FASTROUTE=flow/uic_top/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
-	ECO_PORT_BUFFER=sg13g2_buf_2 ECO_HOLD_MARGIN=0.1 ECO_STEPS="$(TOP_ECO_STEPS)" $(TOP_ECO_MARGINS) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
-	  openroad -no_init -no_splash -threads $(TOP_ROUTE_CORES) -exit flow/eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
+	  $(TOP_ECO_RUN) 2>&1 | tee $(TOP_ECO)/logs/eco.log
 	$(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_FINAL) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
 	  OBJECTS_DIR=$(TOP_ECO)/objects do-6_final.sdc do-6_report do-gds
