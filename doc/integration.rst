@@ -16,8 +16,8 @@ Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
 The lane is signed off on run L6f. The top is not signed off. Its figures are
-those of run T10e, the final database of the current pass, where a
-figure of T10e is missing the one of T9e stands, and section 11
+those of run T10g, the final database of the current pass, where a
+figure of T10g is missing the one of T9e stands, and section 11
 lists what is open. Every measured figure names the run that gave it and is
 replaced by that of the final runs once they are done. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
@@ -99,7 +99,7 @@ hand-off (section 10).
 
 The block is fed through five taps per rail on TopMetal2 along the north edge
 and five along the south edge, at the same x positions. The taps alternate
-between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T10e each tap is
+between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T10g each tap is
 a TopMetal2 pad 20 um wide that reaches 32 um in from the die edge, at the end
 of a 30 um TopMetal1 trunk over the full height of the die. Over the SRAM
 column the SRAM grid's stripes are left out of the trunk's path, so every
@@ -180,7 +180,8 @@ wire needs a buffer beside the pin. An input budget is the latest arrival at
 the pin after the clock edge, and an output budget is the time that the
 receiver needs before the next edge. Both count from the mean arrival of the
 clock at the block's port registers, not from the clock pin. For ``core_clk``
-that mean lies 4.467 ns after ``clk`` at slow (T9e). Every minimum delay is 0.
+that mean lies 4.399 ns after ``clk`` at slow in func (T10g). Every minimum
+delay is 0.
 
 The budgets of each port group are listed below.
 
@@ -313,7 +314,7 @@ Memory   Use                              Macro
 7.1 Staggered shift
 -------------------
 
-The block has eight scan chains of 1,079 to 1,087 flops (T9e with L6f). With
+The block has eight scan chains of 1,079 to 1,087 flops (T10g with L6f). With
 ``test_mode`` and ``scan_en`` high they shift at 25.6 MHz from ``clk`` at
 102.4 MHz. A phase counter enables lane k and top group k on core edge k of
 every four, so no two lanes shift on the same core edge. The counter is
@@ -413,8 +414,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.77         0.056       0.070        0.7       (1,980.96, 94.50) um    L6f
 uic_lane VSS      34.77         0.062       0.078        0.7       (1,325.28, 173.88) um   L6f
-uic_top  VDD      171.26        0.600       0.750        0.9       (1,260.69, 885.36) um   T10e
-uic_top  VSS      171.26        0.456       0.570        0.9       (11.52, 1,527.12) um    T10e
+uic_top  VDD      171.43        0.601       0.751        0.9       (1,260.69, 885.36) um   T10g
+uic_top  VSS      171.43        0.456       0.570        0.9       (11.52, 1,527.12) um    T10g
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
@@ -439,7 +440,7 @@ different places, so they bound the drop at any lane cell from above.
 ========== ==== ================= ================ ========== ========= ======
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
-functional VDD  0.070             0.750            0.820      2.0       met
+functional VDD  0.070             0.751            0.821      2.0       met
 functional VSS  0.078             0.570            0.648      2.0       met
 shift      VDD  0.101             0.404            0.505      2.0       met
 shift      VSS  0.126             0.248            0.374      2.0       met
@@ -452,7 +453,7 @@ analysis as a map.
 ==================
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
-final databases of both levels (at present runs L6f and T9e).
+final databases of both levels (at present runs L6f and T10g).
 
 =================================================== ============================================
 File                                                Content
@@ -478,20 +479,12 @@ File                                                Content
 11. Open items
 ==============
 
-The top is not signed off. The items below are open on run T10e and stand in
-the project's pending list (record R08).
+The top is not signed off. Its sign-off run on T10g passes every check but
+one, which stands in the project's pending list (record R09).
 
 ============================= ============================================================
-Item                          Figure (T10e, with L6f where both levels are linked)
+Item                          Figure (T10g)
 ============================= ============================================================
-top output hold               -0.219 ns at slow in func and -0.457 ns in shift at the
-                              lanes' ``cln_data`` ports, -0.153 ns into lane 2's reset
-                              register from its scan_out, after buffers behind the lane
-                              clock gates sharpened the lanes' clock slew
-top electrical                ``u_power_bank0`` ``A_DOUT[17]`` 67.3 fF (at most 64), slew
-                              0.626 and 0.619 ns at two SRAM inputs (at most 0.595)
-flat timing                   setup met, hold -0.447 ns in shift at slow at lane 2's
-                              outputs
 top mutants                   25 of 30 caught and 3 proved equivalent (83.3%, at least
                               85%), control 19 of 20
 ============================= ============================================================

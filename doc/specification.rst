@@ -201,6 +201,38 @@ the top, then passed to each lane through one register beside its port.
 reset synchronizer is bypassed under ``test_mode``. The effect of each reset
 is given in the interface specification, section 11.
 
+5.5 Clock balance between the levels
+------------------------------------
+
+The port budgets count from the mean clock arrival at the top's registers,
+and a lane's sample ports are registered inside the lane. A lane's registers
+must therefore be clocked at that mean, so that its sample outputs hold past
+it and its inputs are taken with the same margin as the top's own.
+
+A lane's registers are clocked at the arrival at its ``clk`` pin plus the
+lane's own mean insertion. The lane's Liberty view folds its tree into its
+arcs, so the insertion is measured on the routed lane at the slow corner
+(1.532 ns for run L6f) and added by the top's ECO. The top's registers sit
+behind the delay chain that the tree builder puts ahead of them, at about
+4.3 ns at the slow corner, while the lane gates hang ahead of that chain.
+The ECO puts delay cells in front of each lane's root gate until the lane's
+registers lie within 0.1 ns of the top's mean. The chain sits ahead of the
+gate, so ``scan_clk_out`` follows lane 3's clock.
+
+The following table gives the result for the final top database.
+
+========= ====================== ====================== ============
+Lane      Registers before (ns)  Registers after (ns)   Stages
+========= ====================== ====================== ============
+0         3.420                  4.212                  5
+1         4.245                  4.245                  0
+2         3.272                  4.261                  6
+3         3.626                  4.243                  4
+========= ====================== ====================== ============
+
+The figures are from the ECO's own timing at the slow corner, with the top's
+mean at 4.300 ns (run T10g).
+
 6. Floorplan
 ============
 
@@ -357,21 +389,21 @@ lane cells, routed             29,708                         L6f
 lane utilization, routed       51.83%                         L6f
 lane SRAM                      east end, R0, pins to the      L6f
                                south logic strip
-lane position in the top       x = 49.6 um                    T10e
-top cells, synthesized         20,806                         T10e
-top cells, routed              24,164                         T10e
-die                            3,176.4 x 2,347.38 um          T10e
-channels: west, between lanes  40.0 um, 39.9 um               T10e
-top region east of the lanes   710 um                         T10e
-SRAM column, north to south    power bank 0, twiddle, FFT     T10e
+lane position in the top       x = 49.6 um                    T10g
+top cells, synthesized         20,806                         T10g
+top cells, routed              24,221                         T10g
+die                            3,176.4 x 2,347.38 um          T10g
+channels: west, between lanes  40.0 um, 39.9 um               T10g
+top region east of the lanes   710 um                         T10g
+SRAM column, north to south    power bank 0, twiddle, FFT     T10g
                                bank 0, FFT bank 1, power
                                bank 1, turned R270
-top supply teeth               TopMetal1, 10 um, 57.755 um    T10e
+top supply teeth               TopMetal1, 10 um, 57.755 um    T10g
                                pitch, in every channel
-top TopMetal2 stripes          10 um, 57.665 um pitch,        T10e
+top TopMetal2 stripes          10 um, 57.665 um pitch,        T10g
                                centred on the channels
-top trunks                     TopMetal1, 30 um, at every tap T10e
-top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T10e
+top trunks                     TopMetal1, 30 um, at every tap T10g
+top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T10g
                                apart, nets alternating
 ============================== ============================== ==========
 

@@ -46,6 +46,9 @@ T10a   764b5f7-   uic_top    global rte  --       --       --       0          -
 T10    764b5f7    uic_top    GDS         +0.38    0.000    -0.101   0          0      8 um stripes every 57.75 um, 17 router rounds to 0
 T10e1  8f191a4    uic_top    ECO, GDS    -0.132s  -0.218s  +0.033s  --         0      port registers at the mean; sign-off stopped, see R08
 T10e   34afae0    uic_top    ECO, GDS    +0.203s  0.000s   -0.457s  --         0      24,164 cells, 2.28% hold buffers; output hold misses, see R08
+T10e2  b8bad54-   uic_top    ECO         --       --       --       --         --     lane clocks set in the gate drivers' session; stopped, see R09
+T10f   b8bad54-   uic_top    ECO, GDS    +0.243s  0.000s   +0.059s  --         0, 0s  24,248 cells, lanes at the mean; antenna and 2 SRAM pins, see R09
+T10g   b8bad54    uic_top    ECO, GDS    +0.220s  0.000s   +0.068s  --         0, 0s  24,221 cells, 2.32% hold buffers; all but mutants pass, see R09
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -60,3 +63,6 @@ Records:
   of runs T8 and T9.
 * ``R08_top_grid_and_closure.rst``: the top's grid sized from the current,
   the port-register clock and the lane gates' drivers (runs T10a to T10e).
+* ``R09_lane_clock_balance.rst``: the lanes' clocks set against the top's
+  mean in a two-pass ECO, read registers and SRAM input cells (runs T10e2
+  to T10g).

@@ -10,9 +10,9 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Routed top, run T10e: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
+![Routed top, run T10g: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
 
-The picture shows the routed top of run T10e (3,176.4 x 2,347.4 um): the four
+The picture shows the routed top of run T10g (3,176.4 x 2,347.4 um): the four
 lanes stacked along the west edge as blocks under the top's 30 um supply
 trunks and TopMetal2 straps, the top's own cells east of them, and its five
 SRAMs in a column at the east edge. The routed lane is in
@@ -28,29 +28,29 @@ sign-off command's.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS, again on the lane rebuilt from an empty build folder | L6f | 239f26e |
-| Top setup and hold, every mode, both corners | closed | setup +0.203 ns worst, TNS 0; hold -0.219 ns at slow in func and -0.457 ns in shift, output hold at the lanes' cln_data ports (s), pending | T10e | 34afae0 |
-| Flat timing across both levels | closed | setup +0.450 ns worst, TNS 0; hold -0.447 ns in shift and -0.288 ns in func at slow, at lane 2's outputs, pending | T10e + L6f | 34afae0 |
-| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.28% (`physical_checks.py`) | L6f, T10e | 239f26e, 34afae0 |
+| Top setup and hold, every mode, both corners | closed | setup +0.220 ns worst, TNS 0; hold +0.068 ns worst, output hold at the lanes' cln_data ports +0.117 ns (s) | T10g | b8bad54 |
+| Flat timing across both levels | closed | PASS in 8 of 8 sessions: setup +0.621 ns worst, hold +0.088 ns worst, TNS 0 (`make flat-timing`) | T10g + L6f | b8bad54 |
+| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.32% (`physical_checks.py`) | L6f, T10g | 239f26e, b8bad54 |
 | Lane utilization | 52% +/- 1 point at the final database | 51.83% (`physical_checks.py`) | L6f | 239f26e |
 | Lane outline | fixed from the first full pass for 52% | 2,416.8 x 536.76 um (1,297,241 um2); exactly 52% at 1,292,957 um2 (2,408.82 um wide) | L6f | 239f26e |
-| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T10e | 34afae0 |
+| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T10g | b8bad54 |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
 | Lane size | about 18,000 cells placed | 29,708 cells routed, `NOTCH_CHANNELS` = 1 | L6f, R01 | 239f26e |
-| Top size | about 16,000 cells of its own | 24,164 standard cells routed, fill and decap excluded | T10e | 34afae0 |
-| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.600% on VDD and 0.456% on VSS (s) | L6f, T10e | 239f26e, 34afae0 |
+| Top size | about 16,000 cells of its own | 24,221 standard cells routed, fill and decap excluded | T10g | b8bad54 |
+| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10g | 239f26e, b8bad54 |
 | Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.323% on VDD and 0.198% on VSS at 60.08 mW (`make ir-shift`) | L6f, T10e | 239f26e, 34afae0 |
 | Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 99.58% (s) | coverage | 4552aaf |
 | Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (s) | L6f | 239f26e |
 | Mutants, top | 26 of 30, 14 of 20 | 25 of 30 (3 more proved equivalent, 83.3% against 85%), 19 of 20 (s), pending | top bench | 0c8b608 |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
-| DRC and LVS, top | no violation | 0 and 0 (s) | T10e | 34afae0 |
-| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.26 mW (s) | L6f, T10e | 239f26e, 34afae0 |
-| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T10e |
-| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass, MBIST_STAT 0x002 after 10,469 clocks (`make mbist-netlist`) | mbist-netlist | L6f, T10e |
-| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`) | pin-order | T10e |
-| Port-register clock skew | within 0.5 ns of the mean | 0.314 ns (s), feedback port registers brought to the mean by the ECO | T10e | 34afae0 |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T10g | b8bad54 |
+| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10g | 239f26e, b8bad54 |
+| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T10g |
+| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass, MBIST_STAT 0x002 after 10,469 clocks (`make mbist-netlist`) | mbist-netlist | L6f, T10g |
+| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`) | pin-order | T10g |
+| Port-register clock skew | within 0.5 ns of the mean | 0.320 ns (s), feedback port registers brought to the mean by the ECO | T10g | b8bad54 |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
 | Testbench simulation time | under 40 s for all runs | about 8 s of CPU for the top runs | bench | 4552aaf |
 
@@ -58,13 +58,12 @@ sign-off command's.
 
 The design is not signed off. The lane is: `signoff run signoff/uic_lane.toml`
 gave SIGNOFF PASS on run L6f, with every mode at the slow, typical and fast
-corners, and again on the same lane rebuilt from an empty build folder in
-this pass. The top's final database is run T10e, the second ECO of run T10
-(record R08 in `runs/`). Its grid now meets the drop limit of the functional
-workload with margin, and setup is met in every mode and corner. Its
-sign-off run leaves output hold at the lanes' sample outputs open, which the
-buffers added behind the lane clock gates in the same ECO brought about, a
-few SRAM pin loads and slews, and the items listed in `signoff/pending`.
+corners, and again on the same lane rebuilt from an empty build folder. The
+top's final database is run T10g, the two-pass ECO of run T10 (record R09 in
+`runs/`). Its sign-off run passes 29 checks, among them slack, clocks,
+electrical, ir, antenna, DRC and LVS in every mode, and leaves one item
+open: the top's mutants, 25 of 30 against a bar of 26 (`signoff/pending`).
+Flat timing across both levels passes in every mode at both corners.
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
@@ -79,12 +78,12 @@ the final databases of this pass.
 The sign-off command does not measure the items below, so the project has
 its own scripts. Each one has been seen to fail on a bad input. The table
 gives what each reported on the final databases of this pass (lane L6f,
-top T10e).
+top T10g).
 
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
-| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 2.28% | `make physical-checks-bad`: a lane moved 10 um |
-| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | FAIL in 8 of 8 sessions: setup +0.450 ns worst, hold -0.447 ns in shift at slow at lane 2's outputs (pending) | `make flat-timing-bad`: a 5 ns core clock |
+| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 2.32% | `make physical-checks-bad`: a lane moved 10 um |
+| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | PASS in 8 of 8 sessions: setup +0.621 ns worst (func at slow), hold +0.088 ns worst (capture at fast) | `make flat-timing-bad`: a 5 ns core clock |
 | `make scansim` | scan shift through all eight chains at the staggered timing | PASS on the final netlists: 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed and 1,410 captured bits unloaded, 0 wrong | `make scansim-bad`: chain 5 cut between lane 2 and top group 2 |
 | `make xcheck` | no control output unknown after reset (Icarus, four-state, RTL) | PASS, 0 findings in 11,872 samples | `make xcheck-bad`: `cln_valid` without its reset |
 | `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.081% and 0.101%, the top 0.323% on VDD and 0.198% on VSS | `make ir-shift-bad` |
