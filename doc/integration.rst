@@ -429,8 +429,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      10.39         0.081       0.101        0.7       not recorded            L6f
 uic_lane VSS      10.39         0.101       0.126        0.7       not recorded            L6f
-uic_top  VDD      60.08         0.323       0.404        0.9       (2,406.0, 1,190.2) um   T10e
-uic_top  VSS      60.08         0.198       0.248        0.9       (2,470.6, 1,602.7) um   T10e
+uic_top  VDD      60.17         0.312       0.390        0.9       (2,406.0, 1,190.2) um   T10g
+uic_top  VSS      60.17         0.201       0.251        0.9       (2,470.6, 1,602.7) um   T10g
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -442,11 +442,11 @@ Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
 functional VDD  0.070             0.751            0.821      2.0       met
 functional VSS  0.078             0.570            0.648      2.0       met
-shift      VDD  0.101             0.404            0.505      2.0       met
-shift      VSS  0.126             0.248            0.374      2.0       met
+shift      VDD  0.101             0.390            0.491      2.0       met
+shift      VSS  0.126             0.251            0.377      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T10e both workloads meet the top's own share on both rails. ``scripts/drop_map.py`` draws the voltage file of either
+In T10g both workloads meet the top's own share on both rails. ``scripts/drop_map.py`` draws the voltage file of either
 analysis as a map.
 
 10. Hand-off views

@@ -178,6 +178,7 @@ top standard cells                 24,164       24,248       24,221
 hold buffers                       2.28%        --           2.32%
 functional drop VDD / VSS (%)      0.600/0.456  0.600/--     0.601/0.456
 power, functional (mW)             171.26       171.35       171.43
+shift drop VDD / VSS (%)           0.323/0.198  --           0.312/0.201
 ================================== ============ ============ ============
 
 Not run on T10f: the physical checks and the drop of VSS were not read

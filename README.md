@@ -40,7 +40,7 @@ sign-off command's.
 | Lane size | about 18,000 cells placed | 29,708 cells routed, `NOTCH_CHANNELS` = 1 | L6f, R01 | 239f26e |
 | Top size | about 16,000 cells of its own | 24,221 standard cells routed, fill and decap excluded | T10g | b8bad54 |
 | Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10g | 239f26e, b8bad54 |
-| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.323% on VDD and 0.198% on VSS at 60.08 mW (`make ir-shift`) | L6f, T10e | 239f26e, 34afae0 |
+| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.312% on VDD and 0.201% on VSS at 60.17 mW (`make ir-shift`) | L6f, T10g | 239f26e, b8bad54 |
 | Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 99.58% (s) | coverage | 4552aaf |
 | Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (s) | L6f | 239f26e |
 | Mutants, top | 26 of 30, 14 of 20 | 25 of 30 (3 more proved equivalent, 83.3% against 85%), 19 of 20 (s), pending | top bench | 0c8b608 |
@@ -86,7 +86,7 @@ top T10g).
 | `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | PASS in 8 of 8 sessions: setup +0.621 ns worst (func at slow), hold +0.088 ns worst (capture at fast) | `make flat-timing-bad`: a 5 ns core clock |
 | `make scansim` | scan shift through all eight chains at the staggered timing | PASS on the final netlists: 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed and 1,410 captured bits unloaded, 0 wrong | `make scansim-bad`: chain 5 cut between lane 2 and top group 2 |
 | `make xcheck` | no control output unknown after reset (Icarus, four-state, RTL) | PASS, 0 findings in 11,872 samples | `make xcheck-bad`: `cln_valid` without its reset |
-| `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.081% and 0.101%, the top 0.323% on VDD and 0.198% on VSS | `make ir-shift-bad` |
+| `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.081% and 0.101%, the top 0.312% on VDD and 0.201% on VSS | `make ir-shift-bad` |
 | `make check-floorplan` | placed lane against its floorplan and scan targets (in CI) | PASS | `make check-floorplan-bad` |
 | `make mbist-netlist` | the top bench's MBIST run on the final netlists of both levels (Verilator, kit cell and SRAM models), status of all nine SRAMs | PASS on the final netlists: all nine memories, MBIST_STAT 0x002 after 10,469 clocks | `make mbist-netlist-bad`: a stuck read-data bit on one SRAM of each kind, reported with its memory number |
 | `make pin-order` | west-edge pin order as built against the specification's order | PASS: 220 pins in order, all on Metal3 | `make pin-order-bad`: fb_data[4] and fb_data[3] swapped |
