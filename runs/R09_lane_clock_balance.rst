@@ -182,11 +182,14 @@ shift drop VDD / VSS (%)           0.323/0.198  --           0.312/0.201
 ================================== ============ ============ ============
 
 Not run on T10f: the physical checks and the drop of VSS were not read
-from that run. The lane's ECO was not run again for this pass. Its script
-changed only in ways that the lane does not select (the SDC read again,
-post-repair steps, antenna rounds and moved cells, all set by the top's
-make file), so the lane's ECO is expected to give L6f again, which has not
-been checked by a run.
+from that run.
+
+The ECO script changed only in ways that the lane does not select (the SDC
+read again, post-repair steps and antenna rounds are set by the top's make
+file). The lane's ECO was run again with it (``make lane-eco`` into a
+separate folder): its netlist, DEF, SPEF and SDC match L6f's apart from
+their date lines, and KLayout's layout comparison found the two GDS files
+identical.
 
 5. Memory BIST test
 ===================
