@@ -117,3 +117,12 @@ No.   Mutant                                                  Reason
 ===== ======================================================= =====================================================
 
 The item stays in the pending list with its figure.
+
+A later attempt at survivor 12 held one read bit of power bank 0 at 0
+through a module bound into the kit's memory model, and expected that
+memory's fail flag alone. From zero initial values the run caught the
+mutant. The mutants check starts from random initial values, where the
+mutated design gave the same status as the correct one, so the mutant still
+survived, and the design check refuses a bind into the design and a
+thirteenth run (run T10f, record R09). The run was taken out of the bench.
+The bound module stays in ``make mbist-netlist-bad``.
