@@ -70,8 +70,12 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
 
 Release 1.0 has not been made: it waits for one `make signoff` from a clean
-checkout. The hand-off views build with `make handoff` and were built from
-the final databases of this pass.
+checkout. A release run of the lane on L6f (`signoff run
+signoff/uic_lane.toml --release`) passed 29 checks and failed on mutants:
+25 of 30 (4 more proved equivalent), because at a release only the
+top-level testbench counts and the lane's own bench does not. The hand-off
+views build with `make handoff` and were built from the final databases of
+this pass.
 
 ## Own checks
 
