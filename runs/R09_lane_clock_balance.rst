@@ -211,3 +211,21 @@ survived (T10f run). The design check also refused the run: the bench may
 have 12 runs and must not reach inside the design. The run was taken out
 again. ``make mbist-netlist-bad`` keeps the bound module, and the bench now
 expects the forced memory's flag alone there.
+
+6. Release trial of the lane
+============================
+
+A release run of the lane on L6f (``signoff run signoff/uic_lane.toml
+--release``) passed 29 checks and failed on mutants:
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+  SIGNOFF FAIL uic_lane (not signed off): 29 passed; failed: mutants
+
+At a release only the top-level testbench counts, and the lane's own
+bit-exact bench, an extra bench, does not. The survivors are 5, 32 and 33
+(capture block lock), 14 (capture enable during the BIST hold), 16 (notch
+phase clear value) and control 90. The lane's normal sign-off run is not
+affected.
