@@ -38,14 +38,36 @@ test: vectors-check bench early check-floorplan xcheck xcheck-bad
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks. Hours of work, outside CI; a failure here is the next job.
-SIGNOFF_OWN = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist pin-order
+SIGNOFF_OWN   = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist pin-order
+SIGNOFF_CORES ?= 6
 
-signoff: lane-eco top-eco
-	status=0; \
-	signoff run signoff/uic_lane.toml || status=1; \
-	signoff run signoff/uic_top.toml || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
+# Each part keeps its exit code and runs on when another fails, so that with
+# make -j3 the lane is signed off beside the top's flow. A missing code fails.
+.PHONY: signoff-lane signoff-top signoff-own
+
+signoff: signoff-lane signoff-top signoff-own
+	@status=0; \
+	for part in lane top own; do \
+	  code=$$(cat build/signoff/$$part.rc 2>/dev/null); \
+	  echo "make signoff, $$part: exit code $${code:-missing}"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
+
+signoff-lane: lane-eco
+	mkdir -p build/signoff
+	rm -f build/signoff/lane.rc
+	signoff run signoff/uic_lane.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/lane.rc
+
+signoff-top: top-eco
+	mkdir -p build/signoff
+	rm -f build/signoff/top.rc
+	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/top.rc
+
+signoff-own: lane-eco top-eco
+	mkdir -p build/signoff
+	rm -f build/signoff/own.rc
+	$(MAKE) -k $(SIGNOFF_OWN); echo $$? > build/signoff/own.rc
 
 include flow/uic_lane/lane.mk
 include flow/uic_top/top.mk

@@ -551,8 +551,9 @@ through port A. The address sequence is shared, with the upper address bits
 held at 0 and the accesses suppressed beyond a smaller memory's range. Each
 run takes about 10,250 clocks. Done and the fail flags are cleared at the
 start and set together when the functional enables are released. A start
-while BIST is running, or in the clock of that release, is ignored. Every memory's
-contents are lost. After BIST no capture block is complete and every port's
+while BIST is running, or in the clock of that release, is ignored. A core
+reset ends a run at once, and each memory keeps what the run had written
+up to then. Every memory's contents are lost. After BIST no capture block is complete and every port's
 next refresh is a first refresh.
 
 11. Resets

@@ -1663,6 +1663,36 @@ module uic_tb;
     start_detection();
     follow_refreshes(5);
     check_all_ports("after BIST");
+    reset_in_bist();
+  endtask
+
+  // March C- writes ones over the whole twiddle table within 1,536 clocks of
+  // BIST_EN rising and starts writing zeros again at 3,072 (section 10). A
+  // core reset in between ends the run and keeps what it wrote (section 11).
+  task automatic reset_in_bist();
+    logic [3:0]  captured;
+    logic [63:0] status;
+    int          started_edge;
+    int          reset_edge;
+
+    tap.idle_from_any();
+    tap.shift_ir(IR_MBIST_CTRL, captured);
+    tap.shift_dr(1, 64'h1, status);
+    started_edge = edge_count;
+    clocks(2300);
+    @(posedge clk);
+    rst_n = 1'b0;
+    reset_edge = edge_count;
+    forget_streams();
+    repeat (6) @(posedge ring_clk);
+    #2ns;
+    rst_n = 1'b1;
+    clocks(20);
+    $display("core reset %0d clocks after the BIST start", reset_edge - started_edge);
+
+    expect_register(REG_STATUS, 32'h0, "a core reset ends memory BIST, section 11");
+    for (int k = 0; k < 256; k += 85)
+      expect_register(REG_TWIDDLE + 16'(k), 32'hFFFF_FFFF, "ones of the second March element kept over a core reset, sections 10 and 11");
   endtask
 
   // Port 0 captures the first 512 pairs of the stream, so its first
@@ -1680,7 +1710,9 @@ module uic_tb;
     clocks(64);
 
     // core reset alone in mid-stream, then enable at once and start the
-    // samples again from pair 0
+    // samples again from pair 0 only after the enable, so that port 0's
+    // request comes before any block is complete and must wait for the
+    // first one (section 6.2)
     @(posedge clk);
     rst_n = 1'b0;
     forget_streams();
@@ -1688,17 +1720,11 @@ module uic_tb;
     #2ns;
     rst_n = 1'b1;
     restart_follow(0);
-    fork
-      begin
-        clocks(8);
-        start_streams();
-      end
-      begin
-        ring.access(CMD_WRITE, REG_CTRL, scene.ctrl, ok, data);
-        if (!ok)
-          write_register(REG_CTRL, scene.ctrl);
-      end
-    join
+    ring.access(CMD_WRITE, REG_CTRL, scene.ctrl, ok, data);
+    if (!ok)
+      write_register(REG_CTRL, scene.ctrl);
+    clocks(64);
+    start_streams();
     follow_refreshes(5);
     run_frozen("det_frozen");
   endtask

@@ -129,7 +129,7 @@ four-state check. `.ci/run` calls it.
 | Command               | Result                                                   |
 |-----------------------|----------------------------------------------------------|
 | `make test`           | the checks above                                         |
-| `make signoff`        | both levels to GDS with their ECOs, the sign-off command on each, and the own checks (hours) |
+| `make -j3 signoff`    | both levels to GDS with their ECOs, the sign-off command on each, and the own checks (hours); the lane's sign-off run goes beside the top's flow, and each part's exit code is in `build/signoff/*.rc` |
 | `make lane-eco`       | lane from RTL to its final GDS, LEF and Liberty views come with `make lane-abstract` |
 | `make top-eco`        | top from RTL to its final GDS, with the lane's views      |
 | `make vectors`        | expected results from the reference model                |
