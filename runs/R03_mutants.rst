@@ -60,31 +60,61 @@ that. The model's largest imaginary part over full-scale tones and square
 waves at eleven bins and six phases is 20,852 (bin 257), so the check needs a
 table outside the documented values.
 
-3. Results
+3. Third widening
+=================
+
+Two phases were added to existing runs, because the design check allows
+twelve runs and no bind into the design.
+
+* ``mbist`` ends with a second BIST start and a core reset 2,300 clocks later.
+  March C- has then written ones over the whole twiddle table (its 256 words
+  are done 1,536 clocks after ``BIST_EN`` rises) and does not write zeros
+  again before clock 3,072. The reset ends the run and keeps the memories
+  (interface specification, sections 10 and 11), so ``STATUS`` must read 0
+  and ``TWIDDLE`` words 0, 85, 170 and 255 must read 0xFFFFFFFF.
+* ``det_first`` starts the samples again only 64 clocks after the ``CTRL``
+  write that enables the detector, instead of 8 clocks after the core reset.
+  Port 0's request then comes before any block is complete and must wait for
+  the first one (section 6.2). The old order hid a grant without a complete
+  block, because the engine reads a block in address order and the writer
+  stayed ahead of it.
+
+A short trial on the mutant benches that the sign-off command had built
+(``+signoff_mutant=N``, seed 1) showed the new phases fail on top survivor 12
+(``TWIDDLE`` reads 0x00000000) and on lane release survivor 5 (port 0 bin 48
+first average 116,781 against the model's 7,779,668 to 7,891,490), and pass on
+the unmutated design with seeds 1, 2, 3 and 7.
+
+4. Results
 ==========
 
-The table gives the caught counts before any widening, after the first (run
-T9e) and after the second. The second comes from ``signoff run
-signoff/uic_top.toml --only lock,design,bench,mutants,coverage`` on the
-testbench of this record, with the RTL of run T9e.
+The table gives the caught counts on the top before any widening, after the
+first (run T9e), after the second and after the third. The second and third
+come from ``signoff run signoff/uic_top.toml --only
+lock,design,bench,mutants,coverage`` on the testbench of this record, with
+the RTL frozen at commit 11da9a2.
 
-================ ============ ============ ============ ==========
-Draw             First        T9e          Second       Bar
-================ ============ ============ ============ ==========
-all              19 of 30     23 of 30     25 of 30     26
-control          17 of 20     19 of 20     19 of 20     14
-================ ============ ============ ============ ==========
+================ ============ ============ ============ ============ ==========
+Draw             First        T9e          Second       Third        Bar
+================ ============ ============ ============ ============ ==========
+all              19 of 30     23 of 30     25 of 30     26 of 30     26
+control          17 of 20     19 of 20     19 of 20     19 of 20     14
+================ ============ ============ ============ ============ ==========
 
 The second set of checks caught survivors 7 (``tone_nyquist``, port 2 differs
 from both model streams from pair 1073) and 11 (``tone_nyquist``, ``POWER``
-bin 1 reads 0x5AA23A0D against 0x1AA23A0D). The draw over all modules stays
-below its bar, because survivor 12 needs a memory fault. Coverage in the same
-run was 98.89% of lines and 97.96% of branches, as before. The twelve runs
+bin 1 reads 0x5AA23A0D against 0x1AA23A0D), which left the draw over all
+modules one below its bar. Coverage in the same run was 98.89% of lines and 97.96% of branches, as before. The twelve runs
 took 6.87 s of CPU there, against 6.86 s in a run of the same command before
 the second set, on a machine whose load varies. The simulated time grew by 9%,
 all of it in ``tone_nyquist`` (487 us to 988 us).
 
-4. Survivors
+The third set caught survivor 12 (``mbist``), which gave 86.7% and passes the
+bar (commit 8960d23, output folder ``top_bench11``). Coverage and the other
+items of that run passed, and the pending row of the top's mutants was
+removed.
+
+5. Survivors
 ============
 
 No check at the ports was found for the mutants below. Each reason comes from
@@ -103,10 +133,6 @@ No.   Mutant                                                  Reason
                                                               ring reset, arrives one clock after the last of them
 9     power bank enable during the BIST hold stuck at 1       an enable without read or write changes nothing,
                                                               and March C- writes every word before it reads
-12    March data value stuck at 0                             every write and every expected value is 0, so
-                                                              fault-free memories pass and end at 0 as in a
-                                                              correct run; only a memory fault shows it, and the
-                                                              top-level testbench cannot place one
 27    capture SRAM enable during the BIST hold                a write in the hold goes to word 0 of block 0,
                                                               which the first valid pair after the hold rewrites
                                                               before any block completes
@@ -116,13 +142,42 @@ No.   Mutant                                                  Reason
                                                               acknowledge has loaded it
 ===== ======================================================= =====================================================
 
-The item stays in the pending list with its figure.
-
-A later attempt at survivor 12 held one read bit of power bank 0 at 0
+An earlier attempt at survivor 12 held one read bit of power bank 0 at 0
 through a module bound into the kit's memory model, and expected that
 memory's fail flag alone. From zero initial values the run caught the
 mutant. The mutants check starts from random initial values, where the
 mutated design gave the same status as the correct one, so the mutant still
 survived, and the design check refuses a bind into the design and a
 thirteenth run (run T10f, record R09). The run was taken out of the bench.
-The bound module stays in ``make mbist-netlist-bad``.
+The bound module stays in ``make mbist-netlist-bad``. The third widening
+catches the mutant without a fault, from what the run leaves in the memories.
+
+6. Lane mutants at a release
+============================
+
+At a release the lane's mutants are judged with the top-level testbench
+alone. With the third widening it catches 26 of 30 (4 more proved
+equivalent) and 15 of 20 in control logic (commit d44ab16, record R09
+section 6). The lane's own bench catches the four below. For 14 and 16 no
+check at the top's ports was found. For 32 and 33 one exists but is not
+written yet.
+
+===== ======================================================= =====================================================
+No.   Mutant                                                  Reason
+===== ======================================================= =====================================================
+14    capture write enable stuck at 1 outside the BIST hold   the extra writes go to the word at the write
+                                                              pointer of the block being filled, which the next
+                                                              valid pair rewrites and no request reads
+16    bit 10 of the notch phase set by a clear                the top writes phase increments of whole bins,
+                                                              multiples of 2^14, so bits 0 to 13 of the phase
+                                                              never change and never carry
+32    writer's test of the locked block inverted              the writer then turns into a block under read, and
+33    writer's test of the locked block never true            it writes at the rate the detector reads, so it
+                                                              stays behind the read address; only which block is
+                                                              complete afterwards changes, and the bench's
+                                                              streams repeat every 512 pairs, so both blocks hold
+                                                              the same words; a stream that changes between
+                                                              blocks, with the next request within 512 pairs of
+                                                              the end of a read, would show it
+===== ======================================================= =====================================================
+

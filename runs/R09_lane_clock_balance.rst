@@ -229,3 +229,15 @@ bit-exact bench, an extra bench, does not. The survivors are 5, 32 and 33
 (capture block lock), 14 (capture enable during the BIST hold), 16 (notch
 phase clear value) and control 90. The lane's normal sign-off run is not
 affected.
+
+A second release run on the same database, with the testbench of record R03's
+third widening (commit d44ab16), passed:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 1395 s
+  SIGNOFF PASS uic_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The changed ``det_first`` run caught survivor 5, which gave 26 of 30 (86.7%,
+4 more proved equivalent) and 15 of 20 in control logic (75%, at least 70).
+Survivors 14, 16, 32 and 33 remain, with the reasons in record R03.
