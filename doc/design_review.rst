@@ -98,5 +98,7 @@ R11  The unit estimates give 16,500 cells,  The estimates are synthesized cells.
                                             placement.
 R12  A capture request just after a core    Completion flags per block, cleared    ``rst_core``: core reset in mid traffic, the
      reset finds no complete block.         by reset; a request waits for a        detector's request in the first clock after
-                                            complete block.                        release.
+                                            complete block.                        release. ``det_first``: detector enabled at
+                                                                                   once after a core reset, samples from 64
+                                                                                   clocks after the enable.
 ==== ======================================= ====================================== ===============================================
