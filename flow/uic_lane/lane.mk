@@ -11,7 +11,7 @@ LANE_CONFIG  := flow/uic_lane/config.mk
 # four threads, the count that CI uses; the tree and routing take eight.
 LANE_CORES       = 4
 LANE_ROUTE_CORES = 8
-LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(LANE_CONFIG) NUM_CORES=$(LANE_CORES) FLOW_VARIANT=base \
             WORK_HOME=$(LANE_BUILD) RESULTS_DIR=$(LANE_RESULTS) \
             LOG_DIR=$(LANE_BUILD)/logs REPORTS_DIR=$(LANE_BUILD)/reports \

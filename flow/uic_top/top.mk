@@ -21,7 +21,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix flow/uic_top/,tracks.tcl fastroute.tcl scan_re
                         pad_clearance.tcl)
 TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl scan_stitch.tcl place_repair.tcl)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(TOP_CONFIG) \
              NUM_CORES=$(NUM_CORES) \
              WORK_HOME=$(TOP_BUILD) \
