@@ -1727,6 +1727,49 @@ module uic_tb;
     start_streams();
     follow_refreshes(5);
     run_frozen("det_frozen");
+    run_block_lock();
+  endtask
+
+  // Port 0 carries one tone whose bin changes at every block boundary, so a
+  // block's bin names it. The detector is enabled 128 pairs into block 3 and
+  // reads block 2 while the writer ends block 3, which must then be written
+  // again (section 6.2). The stream stops before that block is complete, so
+  // port 0's next refresh must read block 2 again and bin 136 (block 3) must
+  // stay empty.
+  task automatic run_block_lock();
+    int          block_bins [5] = '{40, 72, 104, 136, 168};
+    logic [31:0] read_power;
+    logic [31:0] ended_power;
+
+    restart_core("det_first");
+    compare_on = 1'b0;
+    scene.port[0].tones       = 0;
+    scene.port[0].has_channel = 1'b0;
+    scene.port[0].has_noise   = 1'b0;
+    add_tone(scene.port[0], real'(block_bins[0]), 1500.0, 0.0);
+    pair_limit[0] = 2400;
+    clocks(8);
+    start_streams();
+    fork
+      for (int b = 1; b < 5; b++) begin
+        wait (pair_count[0] == 512 * b);
+        scene.port[0].tone_bin[0] = real'(block_bins[b]);
+      end
+    join_none
+
+    wait (pair_count[0] == 3 * 512 + 128);
+    write_register(REG_CTRL, scene.ctrl);
+    if (pair_count[0] >= 4 * 512 - 64)
+      fail($sformatf("detector enabled at port 0 pair %0d, too late for the test", pair_count[0]));
+    wait_refreshes(5);
+
+    read_register(REG_POWER + 16'(block_bins[2]), read_power);
+    read_register(REG_POWER + 16'(block_bins[3]), ended_power);
+    $display("port 0 after two refreshes: bin %0d power %0d, bin %0d power %0d", block_bins[2], read_power,
+             block_bins[3], ended_power);
+    if (read_power == 0 || ended_power > read_power / 64)
+      fail($sformatf("port 0 bin %0d power %0d against bin %0d power %0d: the second refresh must read block 2 again (section 6.2)",
+                     block_bins[3], ended_power, block_bins[2], read_power));
   endtask
 
   // ---------------------------------------------------------------------------
