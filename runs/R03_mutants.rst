@@ -156,11 +156,27 @@ catches the mutant without a fault, from what the run leaves in the memories.
 ============================
 
 At a release the lane's mutants are judged with the top-level testbench
-alone. With the third widening it catches 26 of 30 (4 more proved
-equivalent) and 15 of 20 in control logic (commit d44ab16, record R09
-section 6). The lane's own bench catches the four below. For 14 and 16 no
-check at the top's ports was found. For 32 and 33 one exists but is not
-written yet.
+alone. With the two phases of section 3 it caught 26 of 30 (4 more proved
+equivalent) and 15 of 20 in control logic (commit d44ab16). The survivors
+then were 14, 16, 32 and 33, and in control logic 90, 95, 100, 103 and 106.
+
+Survivors 32 and 33 turn the writer into the block under read. The writer
+then stays behind the read address, so the data read is right, and only
+which block is complete afterwards changes. ``det_first`` therefore ends
+with a block-lock phase (commit 1e32bfd). Port 0 carries one tone whose bin
+changes at every block (40, 72, 104, 136 and 168 for blocks 0 to 4). The
+detector is enabled 128 pairs into block 3 and reads block 2 while the
+writer ends block 3, which must then be written again (interface
+specification, section 6.2). The stream stops at pair 2,400, before that
+block is complete again, so port 0's second refresh must read block 2
+again and bin 136 must stay empty. On the unmutated design bin 104 reads
+36,006,016 and bin 136 reads 0. Survivors 32 and 33 and control survivor 103
+read 4,499,250 in bin 136, an eighth of block 3's tone.
+
+The release run of the lane on L6f with that testbench (output folder
+``lane_release12``) caught 28 of 30 and 16 of 20 and gave SIGNOFF PASS. The
+lane's own bench catches the survivors below. The reasons come from reading
+the RTL against the specification.
 
 ===== ======================================================= =====================================================
 No.   Mutant                                                  Reason
@@ -171,13 +187,18 @@ No.   Mutant                                                  Reason
 16    bit 10 of the notch phase set by a clear                the top writes phase increments of whole bins,
                                                               multiples of 2^14, so bits 0 to 13 of the phase
                                                               never change and never carry
-32    writer's test of the locked block inverted              the writer then turns into a block under read, and
-33    writer's test of the locked block never true            it writes at the rate the detector reads, so it
-                                                              stays behind the read address; only which block is
-                                                              complete afterwards changes, and the bench's
-                                                              streams repeat every 512 pairs, so both blocks hold
-                                                              the same words; a stream that changes between
-                                                              blocks, with the next request within 512 pairs of
-                                                              the end of a read, would show it
+90    notch step taken without an apply (control)             the top writes the step one to three clocks before
+                                                              its apply; the bench's runs change a port's step
+                                                              only while that port's stream is stopped, so no
+                                                              update falls in between; a run that changes the
+                                                              step on a running stream would show it, and is not
+                                                              written yet
+95    lane's BIST write enable inverted (control)             BIST reads become writes of the expected value and
+                                                              BIST writes are dropped, so a memory without a
+                                                              fault passes March C- and ends at 0 as before
+100   capture read select kept on a functional read           the last BIST element of a capture memory reads
+      (control)                                               through port B, which leaves the select at port B
+106   lane's BIST port select stuck at 0 (control)            every BIST access goes through port A, which a
+                                                              memory without a fault passes, and the next
+                                                              functional read sets the select back to port B
 ===== ======================================================= =====================================================
-

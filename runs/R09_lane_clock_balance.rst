@@ -241,3 +241,16 @@ third widening (commit d44ab16), passed:
 The changed ``det_first`` run caught survivor 5, which gave 26 of 30 (86.7%,
 4 more proved equivalent) and 15 of 20 in control logic (75%, at least 70).
 Survivors 14, 16, 32 and 33 remain, with the reasons in record R03.
+
+With the block-lock phase of record R03 added to the testbench (commit
+1e32bfd), release runs of both final databases passed, the lane on L6f in
+3,524 s at ``-j 3`` and the top on T10g in 2,838 s at ``-j 5``:
+
+::
+
+  SIGNOFF PASS uic_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS uic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's mutants are 28 of 30 and 16 of 20 there, the top's 26 of 30 and
+19 of 20. Timing, power and the recorded figures are those of the runs above.
+

@@ -49,6 +49,8 @@ T10e   34afae0    uic_top    ECO, GDS    +0.203s  0.000s   -0.457s  --         0
 T10e2  b8bad54-   uic_top    ECO         --       --       --       --         --     lane clocks set in the gate drivers' session; stopped, see R09
 T10f   b8bad54-   uic_top    ECO, GDS    +0.243s  0.000s   +0.059s  --         0, 0s  24,248 cells, lanes at the mean; antenna and 2 SRAM pins, see R09
 T10g   b8bad54    uic_top    ECO, GDS    +0.220s  0.000s   +0.068s  --         0, 0s  24,221 cells, 2.32% hold buffers; all but mutants pass, see R09
+L6f    1e32bfd    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release run with the widened bench: SIGNOFF PASS, mutants 28 of 30, see R03
+T10g   1e32bfd    uic_top    release     +0.220s  0.000s   +0.068s  --         0, 0s  release run with the widened bench: SIGNOFF PASS, mutants 26 of 30, see R03
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
