@@ -15,11 +15,10 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The lane is signed off on run L6f. The top is not signed off. Its figures are
-those of run T10g, the final database of the current pass, where a
-figure of T10g is missing the one of T9e stands, and section 11
-lists what is open. Every measured figure names the run that gave it and is
-replaced by that of the final runs once they are done. Figures marked (e) are
+The final databases are run L6f of the lane and run T10g of the top. Both
+give SIGNOFF PASS at the release bars, and section 11 lists what is still
+open. Every measured figure names the run that gave it. Outline figures
+that T10g did not change are those of run T9e. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
 
@@ -479,12 +478,17 @@ File                                                Content
 11. Open items
 ==============
 
-The top is not signed off. Its sign-off run on T10g passes every check but
-one, which stands in the project's pending list (record R09).
+Both levels pass the sign-off command's release run on their final
+databases (commit 1e32bfd), and the pending list is empty. The items below
+are still open.
 
 ============================= ============================================================
-Item                          Figure (T10g)
+Item                          State
 ============================= ============================================================
-top mutants                   25 of 30 caught and 3 proved equivalent (83.3%, at least
-                              85%), control 19 of 20
+clean rebuild                 one ``make -j3 signoff`` from a clean checkout has rebuilt
+                              the lane exactly; its top part has not finished yet
+parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
+                              have one extraction corner
+size                          29,708 cells a lane and 24,221 in the top, against estimates
+                              of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
 ============================= ============================================================

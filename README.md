@@ -27,8 +27,8 @@ sign-off command's.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS, again on the lane rebuilt from an empty build folder | L6f | 239f26e |
-| Top setup and hold, every mode, both corners | closed | setup +0.220 ns worst, TNS 0; hold +0.068 ns worst, output hold at the lanes' cln_data ports +0.117 ns (s) | T10g | b8bad54 |
+| Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS, also at the release bars with the bench of 1e32bfd, and again on the lane rebuilt from a clean checkout | L6f | 239f26e |
+| Top setup and hold, every mode, both corners | closed | setup +0.220 ns worst, TNS 0; hold +0.068 ns worst, output hold at the lanes' cln_data ports +0.117 ns (s), SIGNOFF PASS at the release bars with the bench of 1e32bfd | T10g | b8bad54 |
 | Flat timing across both levels | closed | PASS in 8 of 8 sessions: setup +0.621 ns worst, hold +0.088 ns worst, TNS 0 (`make flat-timing`) | T10g + L6f | b8bad54 |
 | Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.32% (`physical_checks.py`) | L6f, T10g | 239f26e, b8bad54 |
 | Lane utilization | 52% +/- 1 point at the final database | 51.83% (`physical_checks.py`) | L6f | 239f26e |
@@ -41,9 +41,9 @@ sign-off command's.
 | Top size | about 16,000 cells of its own | 24,221 standard cells routed, fill and decap excluded | T10g | b8bad54 |
 | Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10g | 239f26e, b8bad54 |
 | Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.312% on VDD and 0.201% on VSS at 60.17 mW (`make ir-shift`) | L6f, T10g | 239f26e, b8bad54 |
-| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 99.58% (s) | coverage | 4552aaf |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (s) | L6f | 239f26e |
-| Mutants, top | 26 of 30, 14 of 20 | 25 of 30 (3 more proved equivalent, 83.3% against 85%), 19 of 20 (s), pending | top bench | 0c8b608 |
+| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 1e32bfd |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s) | release run | 1e32bfd |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | release run | 1e32bfd |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
 | DRC and LVS, top | no violation | 0 and 0 (s) | T10g | b8bad54 |
 | Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10g | 239f26e, b8bad54 |
@@ -52,30 +52,29 @@ sign-off command's.
 | West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`) | pin-order | T10g |
 | Port-register clock skew | within 0.5 ns of the mean | 0.320 ns (s), feedback port registers brought to the mean by the ECO | T10g | b8bad54 |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
-| Testbench simulation time | under 40 s for all runs | about 8 s of CPU for the top runs | bench | 4552aaf |
+| Testbench simulation time | under 40 s for all runs | 7.65 s for the twelve top runs (s) | release run | 1e32bfd |
 
 ## Status
 
-The design is not signed off. The lane is: `signoff run signoff/uic_lane.toml`
-gave SIGNOFF PASS on run L6f, with every mode at the slow, typical and fast
-corners, and again on the same lane rebuilt from an empty build folder. The
-top's final database is run T10g, the two-pass ECO of run T10 (record R09 in
-`runs/`). Its sign-off run passes 29 checks, among them slack, clocks,
-electrical, ir, antenna, DRC and LVS in every mode, and leaves one item
-open: the top's mutants, 25 of 30 against a bar of 26 (`signoff/pending`).
-Flat timing across both levels passes in every mode at both corners.
+Both levels give SIGNOFF PASS on their final databases, the lane on run L6f
+and the top on run T10g, the two-pass ECO of run T10 (record R09 in
+`runs/`). With the testbench of commit 1e32bfd, `signoff run --release`
+passed every check of both levels, every mode at the slow, typical and fast
+corners included: 30 checks on the lane and 31 on the top. Flat timing
+across both levels passes in every mode at both corners, and the pending
+list is empty.
+
+One `make -j3 signoff` from a clean checkout is the remaining step before
+the design counts as signed off and release 1.0 is made. Its lane part
+rebuilt L6f exactly (netlist, DEF, SPEF and SDC equal apart from date
+lines).
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
 
-Release 1.0 has not been made: it waits for one `make signoff` from a clean
-checkout. A release run of the lane on L6f (`signoff run
-signoff/uic_lane.toml --release`) passed 29 checks and failed on mutants:
-25 of 30 (4 more proved equivalent), because at a release only the
-top-level testbench counts and the lane's own bench does not. The hand-off
-views build with `make handoff` and were built from the final databases of
-this pass.
+The hand-off views build with `make handoff` and were built from the final
+databases of this pass.
 
 ## Own checks
 
