@@ -485,8 +485,11 @@ are still open.
 ============================= ============================================================
 Item                          State
 ============================= ============================================================
-clean rebuild                 one ``make -j3 signoff`` from a clean checkout has rebuilt
-                              the lane exactly; its top part has not finished yet
+clean rebuild                 ``make -j3 signoff`` from a clean checkout rebuilt the lane
+                              exactly, but the top's ECO groups the port registers by
+                              their database handles, so its result differs from T10g
+                              (29 checks pass, record fails on 9,784 excepted endpoints
+                              against 9,780)
 parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
                               have one extraction corner
 size                          29,708 cells a lane and 24,221 in the top, against estimates

@@ -51,6 +51,8 @@ T10f   b8bad54-   uic_top    ECO, GDS    +0.243s  0.000s   +0.059s  --         0
 T10g   b8bad54    uic_top    ECO, GDS    +0.220s  0.000s   +0.068s  --         0, 0s  24,221 cells, 2.32% hold buffers; all but mutants pass, see R09
 L6f    1e32bfd    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release run with the widened bench: SIGNOFF PASS, mutants 28 of 30, see R03
 T10g   1e32bfd    uic_top    release     +0.220s  0.000s   +0.068s  --         0, 0s  release run with the widened bench: SIGNOFF PASS, mutants 26 of 30, see R03
+L6f    1e32bfd    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  make -j3 signoff from a clean checkout: identical to L6f, SIGNOFF PASS, see R10
+T10r   1e32bfd    uic_top    clean make  +0.224s  0.000s   +0.064s  0          0, 0s  same run: route equals T10, ECO differs from T10g; fails record alone, see R10
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -68,3 +70,5 @@ Records:
 * ``R09_lane_clock_balance.rst``: the lanes' clocks set against the top's
   mean in a two-pass ECO, read registers and SRAM input cells (runs T10e2
   to T10g).
+* ``R10_clean_rebuild.rst``: ``make signoff`` from a clean checkout (runs L6f
+  and T10r).

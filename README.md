@@ -64,10 +64,17 @@ corners included: 30 checks on the lane and 31 on the top. Flat timing
 across both levels passes in every mode at both corners, and the pending
 list is empty.
 
-One `make -j3 signoff` from a clean checkout is the remaining step before
-the design counts as signed off and release 1.0 is made. Its lane part
-rebuilt L6f exactly (netlist, DEF, SPEF and SDC equal apart from date
-lines).
+The design is not yet signed off, because one `make -j3 signoff` from a
+clean checkout (record R10 in `runs/`) did not give SIGNOFF PASS at both
+levels. It rebuilt the lane exactly (L6f, SIGNOFF PASS) and the top's routed
+database exactly (T10). The top's ECO orders the port registers by their
+database handles, so it grouped them differently from T10g. That rebuild,
+run T10r, passes 29 checks and fails the record check alone
+(`excepted_endpoints` 9,784 against 9,780 recorded). Its own checks pass,
+`ir-shift` only when run alone, because under `-j3` it read a netlist that
+`scansim` was rewriting. The own checks now run one at a time. Release 1.0
+waits for an ECO that orders the port registers by name and a clean run
+that repeats it.
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
