@@ -69,7 +69,8 @@ pin-order           PASS, 220 pins
 ir-shift            FAIL in the make run, see below; PASS when run alone in the
                     same build (top 0.313% on VDD and 0.19% on VSS, lane 0.0806%
                     and 0.101%, at 60.17 and 10.39 mW)
-scansim             @SCANSIM@
+scansim             PASS, 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed
+                    and 1,410 unloaded, 0 wrong
 =================== ============================================================
 
 Under ``make -j3`` the own checks ran side by side. ``scansim`` rewrote
@@ -108,5 +109,6 @@ Time (UTC)  Step
 03:29       top routed, equal to T10
 04:18       top ECO done, sign-off run and own checks started
 05:14       top sign-off run done, SIGNOFF FAIL on record
+05:18       own checks done; make's exit codes lane 0, top 1, own 2
 =========== =================================================================
 
