@@ -479,8 +479,8 @@ File                                                Content
 ==============
 
 Both levels pass the sign-off command's release run on their final
-databases (commit 1e32bfd), and the pending list is empty. The items below
-are still open.
+databases (commit 1e32bfd). The items below are still open, and the first
+stands in the pending list.
 
 ============================= ============================================================
 Item                          State

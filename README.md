@@ -61,8 +61,7 @@ and the top on run T10g, the two-pass ECO of run T10 (record R09 in
 `runs/`). With the testbench of commit 1e32bfd, `signoff run --release`
 passed every check of both levels, every mode at the slow, typical and fast
 corners included: 30 checks on the lane and 31 on the top. Flat timing
-across both levels passes in every mode at both corners, and the pending
-list is empty.
+across both levels passes in every mode at both corners.
 
 The design is not yet signed off, because one `make -j3 signoff` from a
 clean checkout (record R10 in `runs/`) did not give SIGNOFF PASS at both
@@ -75,6 +74,8 @@ run T10r, passes 29 checks and fails the record check alone
 `scansim` was rewriting. The own checks now run one at a time. Release 1.0
 waits for an ECO that orders the port registers by name and a clean run
 that repeats it.
+
+The pending list (`signoff/pending`) holds that one miss, `uic_top:record`.
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
