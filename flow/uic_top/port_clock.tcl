@@ -69,7 +69,14 @@ proc port_registers {block static} {
       }
     }
   }
-  return [lsort -unique $found]
+
+  # Database handles are addresses and change from run to run, so the
+  # registers are ordered by instance name to keep the chains repeatable.
+  set by_name {}
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 # -----------------------------------------------------------------------------
