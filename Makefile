@@ -64,12 +64,10 @@ signoff-top: top-eco
 	rm -f build/signoff/top.rc
 	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/top.rc
 
-# The own checks run one at a time, because scansim and the shift workload's
-# activity run write the same netlists in build/scansim.
 signoff-own: lane-eco top-eco
 	mkdir -p build/signoff
 	rm -f build/signoff/own.rc
-	$(MAKE) -j1 -k $(SIGNOFF_OWN); echo $$? > build/signoff/own.rc
+	$(MAKE) -j3 -k $(SIGNOFF_OWN); echo $$? > build/signoff/own.rc
 
 include flow/uic_lane/lane.mk
 include flow/uic_top/top.mk

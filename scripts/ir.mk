@@ -7,7 +7,8 @@ IR_WINDOW   ?= 64
 IR_LANE_ODB ?= $(shell $(PYTHON) scripts/ir_shift.py --stage $(IR_STAGE) --database uic_lane)
 IR_TOP_ODB  ?= $(shell $(PYTHON) scripts/ir_shift.py --stage $(IR_STAGE) --database uic_top)
 IR_LANE_SPEF = $(if $(filter %/6_final.odb,$(IR_LANE_ODB)),$(dir $(IR_LANE_ODB))6_final.spef)
-IR_VCD       = build/scansim/activity/shift.vcd
+IR_ACTIVITY  = build/ir-activity
+IR_VCD       = $(IR_ACTIVITY)/activity/shift.vcd
 IR_WORK      = build/ir
 IR_BAD       = build/ir-bad
 
@@ -24,9 +25,10 @@ IR_ONE_PIN = read_db $(IR_LANE_ODB); \
 
 .PHONY: ir-shift ir-shift-bad ir-activity
 
-# Scan shift with a random pattern on the same databases
+# Scan shift with a random pattern on the same databases. Its netlists and
+# build have a folder of their own, so that scansim can run beside it.
 ir-activity:
-	SCANSIM_STAGE=$(IR_STAGE) SCANSIM_LANE_ODB=$(IR_LANE_ODB) SCANSIM_TOP_ODB=$(IR_TOP_ODB) \
+	SCANSIM_WORK=$(IR_ACTIVITY) SCANSIM_NETLISTS=$(IR_ACTIVITY) SCANSIM_STAGE=$(IR_STAGE) SCANSIM_LANE_ODB=$(IR_LANE_ODB) SCANSIM_TOP_ODB=$(IR_TOP_ODB) \
 	  SCANSIM_WINDOW=$(IR_WINDOW) SCANSIM_VCD=$(IR_VCD) scripts/scansim.sh --activity
 
 ir-shift: ir-activity

@@ -357,7 +357,7 @@ def main():
     parser.add_argument("--top-odb")
     parser.add_argument("--lane-spef", help="default: 6_final.spef beside a database named 6_final.odb")
     parser.add_argument("--top-spef", help="as for the lane")
-    parser.add_argument("--vcd", default="build/scansim/activity/shift.vcd")
+    parser.add_argument("--vcd", default="build/ir-activity/activity/shift.vcd")
     parser.add_argument("--sources", default="signoff/uic_top.toml")
     parser.add_argument("--out", default="build/ir")
     parser.add_argument("--level", choices=["uic_lane", "all"], default="all",

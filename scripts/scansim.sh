@@ -7,8 +7,9 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 WORK=${SCANSIM_WORK:-build/scansim}
-TOP_NETLIST=${SCANSIM_TOP:-build/scansim/uic_top.v}
-LANE_NETLIST=build/scansim/uic_lane.v
+NETLISTS=${SCANSIM_NETLISTS:-build/scansim}
+TOP_NETLIST=${SCANSIM_TOP:-$NETLISTS/uic_top.v}
+LANE_NETLIST=$NETLISTS/uic_lane.v
 THREADS=${NUM_CORES:-4}
 STAGE=${SCANSIM_STAGE:-final}
 WINDOW=${SCANSIM_WINDOW:-64}
@@ -52,7 +53,7 @@ print(path)' "$1"
 
 [[ $STAGE == final || $STAGE == place ]] || fail 2 "unknown stage $STAGE, not final or place"
 
-mkdir -p "$WORK" build/scansim
+mkdir -p "$WORK" "$NETLISTS"
 
 # -----------------------------------------------------------------------------
 # Netlists from the layout databases
@@ -68,7 +69,7 @@ for level in uic_lane uic_top; do
   else
     database=$TOP_DATABASE
   fi
-  netlist=build/scansim/$level.v
+  netlist=$NETLISTS/$level.v
   [[ -f $database ]] || fail 2 "no database $database"
   if [[ ! -f $netlist || ! -f $netlist.cells || $netlist -ot $database
         || $(cat "$netlist.source" 2>/dev/null) != "$database" ]]; then
@@ -76,7 +77,7 @@ for level in uic_lane uic_top; do
     rm -f "$netlist.source" "$netlist.cells"
     DATABASE=$database NETLIST=$netlist \
       timeout 600 openroad -no_init -threads "$THREADS" -exit tests/scansim/write_netlist.tcl \
-      > build/scansim/$level.netlist.log 2>&1 || fail 2 "netlist of $level not written"
+      > $NETLISTS/$level.netlist.log 2>&1 || fail 2 "netlist of $level not written"
     echo "$database" > "$netlist.source"
   fi
 done
