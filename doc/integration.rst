@@ -15,10 +15,12 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L6f of the lane and run T10g of the top. Both
-give SIGNOFF PASS at the release bars, and section 11 lists what is still
-open. Every measured figure names the run that gave it. Outline figures
-that T10g did not change are those of run T9e. Figures marked (e) are
+The final databases are run L6f of the lane and run T10h of the top. One
+``make -j3 signoff`` from a clean checkout rebuilt both exactly and gave
+SIGNOFF PASS at both levels with every own check passing, and both pass the
+release bars. Section 11 lists what is still open. Every measured figure
+names the run that gave it. Outline figures that T10h did not change are
+those of run T9e. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
 
@@ -98,7 +100,7 @@ hand-off (section 10).
 
 The block is fed through five taps per rail on TopMetal2 along the north edge
 and five along the south edge, at the same x positions. The taps alternate
-between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T10g each tap is
+between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T10h each tap is
 a TopMetal2 pad 20 um wide that reaches 32 um in from the die edge, at the end
 of a 30 um TopMetal1 trunk over the full height of the die. Over the SRAM
 column the SRAM grid's stripes are left out of the trunk's path, so every
@@ -179,7 +181,7 @@ wire needs a buffer beside the pin. An input budget is the latest arrival at
 the pin after the clock edge, and an output budget is the time that the
 receiver needs before the next edge. Both count from the mean arrival of the
 clock at the block's port registers, not from the clock pin. For ``core_clk``
-that mean lies 4.399 ns after ``clk`` at slow in func (T10g). Every minimum
+that mean lies 4.401 ns after ``clk`` at slow in func (T10h). Every minimum
 delay is 0.
 
 The budgets of each port group are listed below.
@@ -313,7 +315,7 @@ Memory   Use                              Macro
 7.1 Staggered shift
 -------------------
 
-The block has eight scan chains of 1,079 to 1,087 flops (T10g with L6f). With
+The block has eight scan chains of 1,079 to 1,087 flops (T10h with L6f). With
 ``test_mode`` and ``scan_en`` high they shift at 25.6 MHz from ``clk`` at
 102.4 MHz. A phase counter enables lane k and top group k on core edge k of
 every four, so no two lanes shift on the same core edge. The counter is
@@ -413,8 +415,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.77         0.056       0.070        0.7       (1,980.96, 94.50) um    L6f
 uic_lane VSS      34.77         0.062       0.078        0.7       (1,325.28, 173.88) um   L6f
-uic_top  VDD      171.43        0.601       0.751        0.9       (1,260.69, 885.36) um   T10g
-uic_top  VSS      171.43        0.456       0.570        0.9       (11.52, 1,527.12) um    T10g
+uic_top  VDD      171.43        0.601       0.751        0.9       (1,260.69, 885.36) um   T10h
+uic_top  VSS      171.43        0.456       0.570        0.9       (11.52, 1,527.12) um    T10h
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
@@ -426,10 +428,10 @@ The shift workload gives the following drops.
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      10.39         0.081       0.101        0.7       not recorded            L6f
-uic_lane VSS      10.39         0.101       0.126        0.7       not recorded            L6f
-uic_top  VDD      60.17         0.312       0.390        0.9       (2,406.0, 1,190.2) um   T10g
-uic_top  VSS      60.17         0.201       0.251        0.9       (2,470.6, 1,602.7) um   T10g
+uic_lane VDD      10.39         0.081       0.101        0.7       (1,353.1, 124.7) um     L6f
+uic_lane VSS      10.39         0.101       0.126        0.7       (1,325.3, 173.9) um     L6f
+uic_top  VDD      60.17         0.313       0.391        0.9       (2,406.0, 1,190.2) um   T10h
+uic_top  VSS      60.17         0.189       0.236        0.9       (2,470.6, 1,602.7) um   T10h
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -441,18 +443,19 @@ Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
 functional VDD  0.070             0.751            0.821      2.0       met
 functional VSS  0.078             0.570            0.648      2.0       met
-shift      VDD  0.101             0.390            0.491      2.0       met
-shift      VSS  0.126             0.251            0.377      2.0       met
+shift      VDD  0.101             0.391            0.492      2.0       met
+shift      VSS  0.126             0.236            0.362      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T10g both workloads meet the top's own share on both rails. ``scripts/drop_map.py`` draws the voltage file of either
-analysis as a map.
+In T10h both workloads meet the top's own share on both rails.
+``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
+and the maps of both rails and both workloads are kept in ``runs/img/``.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
-final databases of both levels (at present runs L6f and T10g).
+final databases of both levels (at present runs L6f and T10h).
 
 =================================================== ============================================
 File                                                Content
@@ -478,20 +481,22 @@ File                                                Content
 11. Open items
 ==============
 
-Both levels pass the sign-off command's release run on their final
-databases (commit 1e32bfd). The items below are still open, and the first
-stands in the pending list.
+Both levels give SIGNOFF PASS on their final databases, both in one
+``make -j3 signoff`` from a clean checkout (commit 56776ad) and at the
+release bars. The pending list is empty. The items below are still open.
 
 ============================= ============================================================
 Item                          State
 ============================= ============================================================
-clean rebuild                 ``make -j3 signoff`` from a clean checkout rebuilt the lane
-                              exactly, but the top's ECO groups the port registers by
-                              their database handles, so its result differs from T10g
-                              (29 checks pass, record fails on 9,784 excepted endpoints
-                              against 9,780)
 parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
                               have one extraction corner
-size                          29,708 cells a lane and 24,221 in the top, against estimates
+size                          29,708 cells a lane and 24,220 in the top, against estimates
                               of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
+placement step                placement's read-register step takes the wrong edge for the
+                              turned SRAMs' west pins, and the top's ECO moves those
+                              registers afterwards
+lane mutants                  at the release bars, lane mutants 14 and 16 survive because
+                              they are not observable at the top's ports, and control
+                              mutant 90 needs a step change on a running stream, which no
+                              test writes yet
 ============================= ============================================================

@@ -231,7 +231,7 @@ Lane      Registers before (ns)  Registers after (ns)   Stages
 ========= ====================== ====================== ============
 
 The figures are from the ECO's own timing at the slow corner, with the top's
-mean at 4.300 ns (run T10g).
+mean at 4.300 ns (runs T10g and T10h).
 
 6. Floorplan
 ============
@@ -389,21 +389,21 @@ lane cells, routed             29,708                         L6f
 lane utilization, routed       51.83%                         L6f
 lane SRAM                      east end, R0, pins to the      L6f
                                south logic strip
-lane position in the top       x = 49.6 um                    T10g
-top cells, synthesized         20,806                         T10g
-top cells, routed              24,221                         T10g
-die                            3,176.4 x 2,347.38 um          T10g
-channels: west, between lanes  40.0 um, 39.9 um               T10g
-top region east of the lanes   710 um                         T10g
-SRAM column, north to south    power bank 0, twiddle, FFT     T10g
+lane position in the top       x = 49.6 um                    T10h
+top cells, synthesized         20,806                         T10h
+top cells, routed              24,220                         T10h
+die                            3,176.4 x 2,347.38 um          T10h
+channels: west, between lanes  40.0 um, 39.9 um               T10h
+top region east of the lanes   710 um                         T10h
+SRAM column, north to south    power bank 0, twiddle, FFT     T10h
                                bank 0, FFT bank 1, power
                                bank 1, turned R270
-top supply teeth               TopMetal1, 10 um, 57.755 um    T10g
+top supply teeth               TopMetal1, 10 um, 57.755 um    T10h
                                pitch, in every channel
-top TopMetal2 stripes          10 um, 57.665 um pitch,        T10g
+top TopMetal2 stripes          10 um, 57.665 um pitch,        T10h
                                centred on the channels
-top trunks                     TopMetal1, 30 um, at every tap T10g
-top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T10g
+top trunks                     TopMetal1, 30 um, at every tap T10h
+top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T10h
                                apart, nets alternating
 ============================== ============================== ==========
 

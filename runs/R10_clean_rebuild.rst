@@ -112,3 +112,98 @@ Time (UTC)  Step
 05:18       own checks done; make's exit codes lane 0, top 1, own 2
 =========== =================================================================
 
+4. Second run
+=============
+
+``flow/uic_top/port_clock.tcl`` now orders the port registers by instance
+name (commit 720903f). The top's ECO ran twice at that commit from the same
+routed database T10, once in the project's build folder (run T10h) and once
+in the clean clone's. Both gave the same six delay chains:
+
+::
+
+  port clock: 26 port registers, mean clock arrival 4.295 ns, 6 early branches
+  port clock: 8 registers below clknet_leaf_0_group_clk\[3\] from 3.995 to 4.328 ns with 1 delay stages
+  port clock: 5 registers below clknet_leaf_37_group_clk\[3\] from 3.998 to 4.317 ns with 1 delay stages
+
+The two netlists, DEF and SPEF files are equal, the SDC files differ only
+in their date line, and KLayout's layout comparison finds the GDS files
+identical. T10h differs from T10g in 58 netlist lines. Its sign-off run
+with ``--record`` passed 30 checks. The record check failed there only
+because the pending row ``uic_top:record`` no longer matched a failure, and
+the row was removed (commit 56776ad).
+
+The own checks no longer share a folder. The activity run of ``ir-shift``
+writes its netlists and build in ``build/ir-activity`` (commit d60d885), so
+``make signoff`` runs them three at a time again.
+
+``make -j3 signoff`` then ran in the clean clone at commit 56776ad. Its
+stages up to the top's ECO were the ones built in this record's earlier
+sections and at commit 720903f above, and their content stamps were
+unchanged, so make went straight to the sign-off runs and own checks. It
+took one hour and gave:
+
+=================== ============================================================
+Item                Result
+=================== ============================================================
+``uic_lane``        SIGNOFF PASS, 29 checks
+``uic_top``         SIGNOFF PASS, 30 checks
+flat-timing         PASS, 8 sessions, setup +0.620 ns and hold +0.050 ns worst
+physical-checks     PASS, hold buffers 0.74% (lane) and 2.31% (top)
+xcheck              PASS, 0 findings in 11,872 samples
+mbist-netlist       PASS, all nine memories, MBIST_STAT 0x002
+pin-order           PASS, 220 pins
+ir-shift            PASS, top 0.313% on VDD and 0.189% on VSS at 60.17 mW, lane
+                    0.0806% and 0.101% at 10.39 mW
+scansim             PASS, 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed
+                    and 1,410 unloaded, 0 wrong
+exit codes          lane 0, top 0, own 0
+=================== ============================================================
+
+The lock check had nothing to compare in the clone's folder, which has no
+locked limits beside it, and is not applicable there. It passes in the
+project's checkout and in CI.
+
+The top's timing per mode, worst over all paths, is given below (T10h, the
+make run's sign-off).
+
+======== ================ =========== ================ =========== ================ ===========
+Mode     Slow setup (TNS) Slow hold   Typ setup (TNS)  Typ hold    Fast setup (TNS) Fast hold
+======== ================ =========== ================ =========== ================ ===========
+func     +0.223 (0)       +0.144      +2.501 (0)       +0.115      +3.233 (0)       +0.065
+shift    +1.483 (0)       +0.241      +2.790 (0)       +0.150      +3.353 (0)       +0.078
+capture  +0.223 (0)       +0.144      +2.506 (0)       +0.115      +3.237 (0)       +0.062
+mbist    +0.223 (0)       +0.144      +2.501 (0)       +0.115      +3.233 (0)       +0.065
+======== ================ =========== ================ =========== ================ ===========
+
+The before-and-after figures of the top's ECO are given below.
+
+==================================== ============ ============ ============
+Figure                               T10g         T10r         T10h
+==================================== ============ ============ ============
+setup, worst (ns)                    +0.220       +0.224       +0.223
+hold, worst (ns)                     +0.068       +0.064       +0.062
+excepted endpoints                   9,780        9,784        9,784
+port-register skew (ns)              0.320        --           0.319
+standard cells                       24,221       --           24,220
+repeated by a second run             no           no           yes
+==================================== ============ ============ ============
+
+The flat run's worst hold, +0.050 ns at slow in func, capture and mbist, is
+on the BIST address into power bank 1 (``u_mbist/mem_bist_addr[40]`` to
+``A_BIST_ADDR[0]``). It is met, but it is below the +0.088 ns of T10g with
+L6f and is the smallest margin of either level.
+
+The second run's times (UTC, the day after the first) are given below.
+
+=========== =================================================================
+Time (UTC)  Step
+=========== =================================================================
+06:00       top ECO started at commit 720903f in both build folders
+06:45       both ECOs done, identical; T10h sign-off run with ``--record``
+07:30       T10h's run done; pending row removed, commit 56776ad
+07:31       ``make -j3 signoff`` started in the clean clone
+08:10       lane sign-off run done, SIGNOFF PASS
+08:21       top sign-off run done, SIGNOFF PASS
+08:31       own checks done; exit codes lane 0, top 0, own 0
+=========== =================================================================

@@ -53,6 +53,11 @@ L6f    1e32bfd    uic_lane   release     +0.713s  0.000s   +0.065s  --         0
 T10g   1e32bfd    uic_top    release     +0.220s  0.000s   +0.068s  --         0, 0s  release run with the widened bench: SIGNOFF PASS, mutants 26 of 30, see R03
 L6f    1e32bfd    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  make -j3 signoff from a clean checkout: identical to L6f, SIGNOFF PASS, see R10
 T10r   1e32bfd    uic_top    clean make  +0.224s  0.000s   +0.064s  0          0, 0s  same run: route equals T10, ECO differs from T10g; fails record alone, see R10
+T10h   720903f    uic_top    ECO, GDS    +0.223s  0.000s   +0.062s  --         0, 0s  port registers ordered by name; a second ECO in a clean clone identical; 24,220 cells, see R10
+L6f    d60d885    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release run in the clean clone: SIGNOFF PASS, mutants 28 of 30 and 16 of 20
+L6f    56776ad    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  second make -j3 signoff in the clean clone: SIGNOFF PASS, see R10
+T10h   56776ad    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: SIGNOFF PASS, every own check passes, exit codes 0, see R10
+T10h   56776ad    uic_top    release     +0.223s  0.000s   +0.062s  --         0, 0s  release run in the clean clone: SIGNOFF PASS, mutants 26 of 30 and 19 of 20
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -70,5 +75,5 @@ Records:
 * ``R09_lane_clock_balance.rst``: the lanes' clocks set against the top's
   mean in a two-pass ECO, read registers and SRAM input cells (runs T10e2
   to T10g).
-* ``R10_clean_rebuild.rst``: ``make signoff`` from a clean checkout (runs L6f
-  and T10r).
+* ``R10_clean_rebuild.rst``: ``make signoff`` from a clean checkout (runs L6f,
+  T10r and T10h).

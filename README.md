@@ -10,94 +10,94 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Routed top, run T10g: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
+![Routed top, run T10h: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
 
-The picture shows the routed top of run T10g (3,176.4 x 2,347.4 um): the four
+The picture shows the routed top of run T10h (3,176.4 x 2,347.4 um): the four
 lanes stacked along the west edge as blocks under the top's 30 um supply
 trunks and TopMetal2 straps, the top's own cells east of them, and its five
 SRAMs in a column at the east edge. The routed lane is in
-`runs/img/uic_lane_routed.png`. Drop maps of both workloads are in
-`runs/img/`.
+`runs/img/uic_lane_routed.png`. Drop maps of both rails and both workloads
+are in `runs/img/`.
 
 ## Targets and measured results
 
 The table gives every target of the specification against its measured
 figure, with the run and commit that gave it. Figures marked (s) are the
-sign-off command's.
+sign-off command's. "Clean make" is the `make -j3 signoff` run from a clean
+checkout at commit 56776ad (record R10 in `runs/`).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS, also at the release bars with the bench of 1e32bfd, and again on the lane rebuilt from a clean checkout | L6f | 239f26e |
-| Top setup and hold, every mode, both corners | closed | setup +0.220 ns worst, TNS 0; hold +0.068 ns worst, output hold at the lanes' cln_data ports +0.117 ns (s), SIGNOFF PASS at the release bars with the bench of 1e32bfd | T10g | b8bad54 |
-| Flat timing across both levels | closed | PASS in 8 of 8 sessions: setup +0.621 ns worst, hold +0.088 ns worst, TNS 0 (`make flat-timing`) | T10g + L6f | b8bad54 |
-| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.32% (`physical_checks.py`) | L6f, T10g | 239f26e, b8bad54 |
+| Lane setup and hold, every mode, both corners | closed | setup +0.713 ns, hold +0.065 ns (s), SIGNOFF PASS in the clean make and at the release bars | L6f | 239f26e |
+| Top setup and hold, every mode, both corners | closed | setup +0.223 ns worst, TNS 0; hold +0.062 ns worst, output hold at the lanes' cln_data ports +0.120 ns (s), SIGNOFF PASS in the clean make and at the release bars | T10h | 720903f |
+| Flat timing across both levels | closed | PASS in 8 of 8 sessions: setup +0.620 ns worst, hold +0.050 ns worst, TNS 0 (`make flat-timing`, clean make) | T10h + L6f | 56776ad |
+| Hold buffers | under 8% of cell area per level | lane 0.74%, top 2.31% (`physical_checks.py`, clean make) | L6f, T10h | 56776ad |
 | Lane utilization | 52% +/- 1 point at the final database | 51.83% (`physical_checks.py`) | L6f | 239f26e |
 | Lane outline | fixed from the first full pass for 52% | 2,416.8 x 536.76 um (1,297,241 um2); exactly 52% at 1,292,957 um2 (2,408.82 um wide) | L6f | 239f26e |
-| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T10g | b8bad54 |
+| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T10h | 720903f |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
 | Lane size | about 18,000 cells placed | 29,708 cells routed, `NOTCH_CHANNELS` = 1 | L6f, R01 | 239f26e |
-| Top size | about 16,000 cells of its own | 24,221 standard cells routed, fill and decap excluded | T10g | b8bad54 |
-| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10g | 239f26e, b8bad54 |
-| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.312% on VDD and 0.201% on VSS at 60.17 mW (`make ir-shift`) | L6f, T10g | 239f26e, b8bad54 |
-| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 1e32bfd |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s) | release run | 1e32bfd |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | release run | 1e32bfd |
+| Top size | about 16,000 cells of its own | 24,220 standard cells routed, fill and decap excluded | T10h | 720903f |
+| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10h | 239f26e, 720903f |
+| Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.313% on VDD and 0.189% on VSS at 60.17 mW (`make ir-shift`, clean make) | L6f, T10h | 56776ad |
+| Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.821% on VDD and 0.648% on VSS, shift 0.492% and 0.362% (sum of the worst points, `doc/integration.rst` section 9) | L6f, T10h | 56776ad |
+| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 56776ad |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s) | release run | d60d885 |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | release run | 56776ad |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
-| DRC and LVS, top | no violation | 0 and 0 (s) | T10g | b8bad54 |
-| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10g | 239f26e, b8bad54 |
-| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists | scansim | L6f, T10g |
-| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass, MBIST_STAT 0x002 after 10,469 clocks (`make mbist-netlist`) | mbist-netlist | L6f, T10g |
-| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`) | pin-order | T10g |
-| Port-register clock skew | within 0.5 ns of the mean | 0.320 ns (s), feedback port registers brought to the mean by the ECO | T10g | b8bad54 |
-| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 11da9a2 |
-| Testbench simulation time | under 40 s for all runs | 7.65 s for the twelve top runs (s) | release run | 1e32bfd |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T10h | 720903f |
+| Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10h | 239f26e, 720903f |
+| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists (`make scansim`, clean make) | L6f, T10h | 56776ad |
+| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass, MBIST_STAT 0x002 after 10,469 clocks (`make mbist-netlist`, clean make) | L6f, T10h | 56776ad |
+| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`, clean make) | T10h | 56776ad |
+| Port-register clock skew | within 0.5 ns of the mean | 0.319 ns (s), feedback port registers brought to the mean by the ECO | T10h | 720903f |
+| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL, clean make) | xcheck | 56776ad |
+| Testbench simulation time | under 40 s for all runs | 6.95 s for the twelve top runs (s) | release run | 56776ad |
 
 ## Status
 
-Both levels give SIGNOFF PASS on their final databases, the lane on run L6f
-and the top on run T10g, the two-pass ECO of run T10 (record R09 in
-`runs/`). With the testbench of commit 1e32bfd, `signoff run --release`
-passed every check of both levels, every mode at the slow, typical and fast
-corners included: 30 checks on the lane and 31 on the top. Flat timing
-across both levels passes in every mode at both corners.
+The design is signed off. One `make -j3 signoff` from a clean checkout
+(commit 56776ad, record R10 in `runs/`) gave SIGNOFF PASS for `uic_lane`
+(29 checks) and `uic_top` (30 checks) and PASS from every own check, with
+exit code 0 for each part. The lock check is not applicable in that clone,
+which has no locked limits beside it, and passes in CI. The lane's final
+database is run L6f, which the clean build repeated exactly. The top's final
+database is run T10h, whose ECO orders the port registers by instance name,
+and a second ECO run gave the identical database. `signoff run --release`
+passed on both levels in the clean build, on the same databases:
+`SIGNOFF PASS uic_lane: 29 passed` (commit d60d885, run before the second
+make run) and `SIGNOFF PASS uic_top: 30 passed` (commit 56776ad). In both,
+lock, frozen, rebuilt and faults are not applicable, and the lane's levels
+check too. At the release bars the lane's mutants 14 and 16 survive because
+they are not observable at the top's ports, and control mutant 90 because no
+test yet changes a step size on a running stream (record R03).
 
-The design is not yet signed off, because one `make -j3 signoff` from a
-clean checkout (record R10 in `runs/`) did not give SIGNOFF PASS at both
-levels. It rebuilt the lane exactly (L6f, SIGNOFF PASS) and the top's routed
-database exactly (T10). The top's ECO orders the port registers by their
-database handles, so it grouped them differently from T10g. That rebuild,
-run T10r, passes 29 checks and fails the record check alone
-(`excepted_endpoints` 9,784 against 9,780 recorded). Its own checks pass,
-`ir-shift` only when run alone, because under `-j3` it read a netlist that
-`scansim` was rewriting. The own checks now run one at a time. Release 1.0
-waits for an ECO that orders the port registers by name and a clean run
-that repeats it.
-
-The pending list (`signoff/pending`) holds that one miss, `uic_top:record`.
+The pending list (`signoff/pending`) is empty.
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
 
 The hand-off views build with `make handoff` and were built from the final
-databases of this pass.
+databases in the clean build.
 
 ## Own checks
 
 The sign-off command does not measure the items below, so the project has
 its own scripts. Each one has been seen to fail on a bad input. The table
-gives what each reported on the final databases of this pass (lane L6f,
-top T10g).
+gives what each reported in the clean make on the final databases (lane
+L6f, top T10h). The bad inputs were run on earlier final databases, not in
+the clean make.
 
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
-| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 2.32% | `make physical-checks-bad`: a lane moved 10 um |
-| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | PASS in 8 of 8 sessions: setup +0.621 ns worst (func at slow), hold +0.088 ns worst (capture at fast) | `make flat-timing-bad`: a 5 ns core clock |
+| `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 51.83%, channels at most 40.00 um, hold buffers 0.74% and 2.31% | `make physical-checks-bad`: a lane moved 10 um |
+| `make flat-timing` | both levels' final netlists and SPEFs linked, every mode at both corners | PASS in 8 of 8 sessions: setup +0.620 ns worst (func at slow), hold +0.050 ns worst (func, capture and mbist at slow, BIST address into power bank 1) | `make flat-timing-bad`: a 5 ns core clock |
 | `make scansim` | scan shift through all eight chains at the staggered timing | PASS on the final netlists: 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed and 1,410 captured bits unloaded, 0 wrong | `make scansim-bad`: chain 5 cut between lane 2 and top group 2 |
 | `make xcheck` | no control output unknown after reset (Icarus, four-state, RTL) | PASS, 0 findings in 11,872 samples | `make xcheck-bad`: `cln_valid` without its reset |
-| `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.081% and 0.101%, the top 0.312% on VDD and 0.201% on VSS | `make ir-shift-bad` |
+| `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.081% and 0.101%, the top 0.313% on VDD and 0.189% on VSS | `make ir-shift-bad` |
 | `make check-floorplan` | placed lane against its floorplan and scan targets (in CI) | PASS | `make check-floorplan-bad` |
 | `make mbist-netlist` | the top bench's MBIST run on the final netlists of both levels (Verilator, kit cell and SRAM models), status of all nine SRAMs | PASS on the final netlists: all nine memories, MBIST_STAT 0x002 after 10,469 clocks | `make mbist-netlist-bad`: a stuck read-data bit on one SRAM of each kind, reported with its memory number |
 | `make pin-order` | west-edge pin order as built against the specification's order | PASS: 220 pins in order, all on Metal3 | `make pin-order-bad`: fb_data[4] and fb_data[3] swapped |
