@@ -58,6 +58,7 @@ L6f    d60d885    uic_lane   release     +0.713s  0.000s   +0.065s  --         0
 L6f    56776ad    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  second make -j3 signoff in the clean clone: SIGNOFF PASS, see R10
 T10h   56776ad    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: SIGNOFF PASS, every own check passes, exit codes 0, see R10
 T10h   56776ad    uic_top    release     +0.223s  0.000s   +0.062s  --         0, 0s  release run in the clean clone: SIGNOFF PASS, mutants 26 of 30 and 19 of 20
+L6f    bfda917    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  new machine, empty build: figures equal to L6f, SIGNOFF PASS, 30 checks, see R11
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -77,3 +78,5 @@ Records:
   to T10g).
 * ``R10_clean_rebuild.rst``: ``make signoff`` from a clean checkout (runs L6f,
   T10r and T10h).
+* ``R11_new_machine.rst``: ``make signoff`` and ``make handoff`` at the
+  release commit on a new machine.

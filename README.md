@@ -80,8 +80,16 @@ RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
 
-The hand-off views build with `make handoff` and were built from the final
-databases in the clean build.
+Release 1.0 is commit bfda917. The figures above come from the runs and
+commits that the table names.
+
+The hand-off views build with `make handoff`. Its pin part runs in every
+`make signoff` as `make pin-order`, which passed on the final top database
+in the clean make. A full `make handoff` on the final databases has not yet
+completed from a clean checkout: the run at commit bfda917 stopped with its
+machine, and the rebuild from an empty build folder on a new machine
+(record R11) had not reached the final top database when this was written.
+That item is open.
 
 ## Own checks
 
