@@ -59,6 +59,7 @@ L6f    56776ad    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0
 T10h   56776ad    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: SIGNOFF PASS, every own check passes, exit codes 0, see R10
 T10h   56776ad    uic_top    release     +0.223s  0.000s   +0.062s  --         0, 0s  release run in the clean clone: SIGNOFF PASS, mutants 26 of 30 and 19 of 20
 L6f    bfda917    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  new machine, empty build: figures equal to L6f, SIGNOFF PASS, 30 checks, see R11
+T10h   bfda917    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: figures equal to T10h, SIGNOFF PASS, 31 checks, own checks and make handoff pass, see R11
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:

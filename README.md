@@ -83,13 +83,11 @@ failing test in its commit message, and CI checks coverage from here on.
 Release 1.0 is commit bfda917. The figures above come from the runs and
 commits that the table names.
 
-The hand-off views build with `make handoff`. Its pin part runs in every
-`make signoff` as `make pin-order`, which passed on the final top database
-in the clean make. A full `make handoff` on the final databases has not yet
-completed from a clean checkout: the run at commit bfda917 stopped with its
-machine, and the rebuild from an empty build folder on a new machine
-(record R11) had not reached the final top database when this was written.
-That item is open.
+The hand-off views build with `make handoff`. On a new machine, one
+`make -j3 signoff` at the release commit from an empty build folder gave
+SIGNOFF PASS for `uic_lane` (30 checks) and `uic_top` (31 checks), the lock
+check included, and exit code 0 for every part, and `make handoff` then
+built all 17 views from the final databases (record R11).
 
 ## Own checks
 
