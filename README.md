@@ -76,6 +76,17 @@ test yet changes a step size on a running stream (record R03).
 
 The pending list (`signoff/pending`) is empty.
 
+These items are still open, and section 11 of the integration notes gives them in full:
+
+| Item | State |
+|---|---|
+| Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner |
+| Size | 29,708 cells a lane (L6f) and 24,220 in the top (T10h), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
+| Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards |
+| Surviving mutants | lane 14 and 16 (not observable at the top's ports) and control 90 (needs a step change on a running stream); top 5, 6, 9, 27 and control 107 (record R03) |
+| Smallest margin | flat hold +0.050 ns (R10 and R11) |
+| Hand-off constraints | the func and mbist SDC files of the R11 hand-off are the same file, which has not been looked into |
+
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
