@@ -171,6 +171,21 @@ mbist   0             0           clk, ring_clk, tck   ``constraints/uic_top_mbi
 In the test modes the ring registers run from the core clock (top group 2),
 so ``ring_clk`` reaches no register there.
 
+The mbist constraints equal the func constraints, and the hand-off writes
+the two as the same file, because the source files differ only in a comment.
+Memory BIST has no mode pin and no static state that the timer can be told
+of. A run is started by a TAP instruction, whose start toggle is
+synchronized into the core domain (section 6), and the controller then runs
+on the functional clocking with ``test_mode`` and ``scan_en`` at 0. Its
+registers drive the SRAMs' BIST pins in every clock, and the BIST hold and
+``BIST_EN`` levels change on core edges at the start and end of every run,
+so their paths must meet the core clock like any other. The SRAMs' Liberty
+conditions their arcs on ``A_MEN`` and ``A_BIST_MEN``, which change from
+clock to clock, and on no pin that stays fixed through a run. A case
+analysis could therefore only remove paths that the core clock still has to
+meet at a run's start and end. The functional timing already covers every
+BIST path, so the mbist timing is the functional timing.
+
 3.3 Port budgets
 ----------------
 
