@@ -13,7 +13,7 @@ from pathlib import Path
 
 TAP_LAYER     = "TopMetal2"
 OBSTRUCTED    = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
-SUPPLY_USES   = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY        = ("VDD", "VSS")
 SESSION_LIMIT = 1800
 SHOWN         = 40
 
@@ -228,7 +228,7 @@ def compare(lef, text, database, points):
 
     if lef["dbu"] != dbu:
         problems.append(f"units: LEF {lef['dbu']}, database {dbu} per micron")
-    kind, x0, y0, width, height = database["outline"]
+    _, x0, y0, width, height = database["outline"]
     if (x0, y0) != (0, 0):
         problems.append(f"outline: die starts at ({x0}, {y0}), not at the origin")
     if lef["outline"] != ("BLOCK", 0, 0, width, height):
@@ -270,7 +270,7 @@ def compare(lef, text, database, points):
         if len(hits) != 1:
             problems.append(f"pin {net}: feed point ({x}, {y}) on {len(hits)} taps in the database, not 1")
         used.update(hits)
-    for net in SUPPLY_USES:
+    for net in SUPPLY:
         for shape in sorted(set(database["shapes"].get(net, [])) - set(used)):
             problems.append(f"pin {net}: database tap {rect(shape)} has no feed point")
 
@@ -309,15 +309,16 @@ def main():
         args.out.mkdir(parents=True, exist_ok=True)
         text = parse_lef(args.lef, args.design)
         points = taps(args.config)
-        lef, warnings = session("lef", args.out, args.design, task="lef", lefs=" ".join([args.tech_lef, *args.lefs, args.lef]))
+        lefs = " ".join([args.tech_lef, *args.lefs, args.lef])
+        lef, warnings = session("lef", args.out, args.design, task="lef", lefs=lefs)
         database, db_warnings = session("db", args.out, args.design, task="db", db=args.db)
         problems = compare(lef, text, database, points)
     except (Unreadable, OSError, UnicodeDecodeError, tomllib.TOMLDecodeError, ValueError) as error:
         print(f"abstract-check: ERROR, {error}")
         return STATUS_ERROR
 
-    supply = sum(len(lef["shapes"].get(net, [])) for net in SUPPLY_USES)
-    signal = len([name for name in lef["pins"] if name not in SUPPLY_USES])
+    supply = sum(len(lef["shapes"].get(net, [])) for net in SUPPLY)
+    signal = len([name for name in lef["pins"] if name not in SUPPLY])
     print(f"abstract-check: {args.lef} read with {' '.join(Path(f).name for f in [args.tech_lef, *args.lefs])}, "
           f"{signal} signal pins, {supply} tap shapes, {len(lef['obstructions'])} obstruction shapes")
     for code, message in warnings:

@@ -91,8 +91,10 @@ foreach edge {south north} {
     }
   }
   foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    if {[lindex $left 0] eq [lindex $right 0]} {
-      lappend problems "$edge edge: taps at [um [lindex $left 2]] and [um [lindex $right 2]] um are both [lindex $left 0]"
+    lassign $left net_name - x1
+    lassign $right other - x2
+    if {$net_name eq $other} {
+      lappend problems "$edge edge: taps at [um $x1] and [um $x2] um are both $net_name"
     }
   }
 }
