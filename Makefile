@@ -78,6 +78,7 @@ include scripts/flat.mk
 include scripts/ir.mk
 include scripts/mbist.mk
 include scripts/handoff.mk
+include scripts/model.mk
 
 clean:
 	rm -rf build/*
