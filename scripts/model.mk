@@ -12,7 +12,7 @@ MODEL_THREADS ?= 1
 MODEL_SETS   = func_slow func_typ func_fast shift_slow shift_fast capture_slow capture_fast
 MODEL_EXEMPT = clk ring_clk tck rst_n ring_rst_n trst_n
 
-MODEL_CELLS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MODEL_CELLS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 MODEL_LIBS_slow = $(TOP_LIBS_slow)
 MODEL_LIBS_fast = $(TOP_LIBS_fast)
 MODEL_LIBS_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -53,7 +53,8 @@ top-models:
 	@printf '%s\n' $(MODEL_SETS) | xargs -P $(MODEL_JOBS) -I{} sh -c \
 	  'set -- $$(echo {} | tr _ " "); \
 	   started=$$(date +%s); \
-	   $(MAKE) --no-print-directory top-model MODEL_MODE=$$1 MODEL_CORNER=$$2 > $(MODEL_OUT)/uic_top_{}.make.log 2>&1; \
+	   $(MAKE) --no-print-directory top-model MODEL_MODE=$$1 MODEL_CORNER=$$2 MODEL_LIB=$(MODEL_OUT)/uic_top_{}.lib \
+	     MODEL_SDC=$(MODEL_SDC_DIR)/uic_top_$$1.sdc > $(MODEL_OUT)/uic_top_{}.make.log 2>&1; \
 	   status=$$?; echo "top-models: uic_top_{}.lib status $$status, $$(( $$(date +%s) - started )) s"; exit $$status'
 	@ls -l $(MODEL_SETS:%=$(MODEL_OUT)/uic_top_%.lib)
 

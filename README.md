@@ -118,6 +118,7 @@ the clean make.
 | `make check-floorplan` | placed lane against its floorplan and scan targets (in CI) | PASS | `make check-floorplan-bad` |
 | `make mbist-netlist` | the top bench's MBIST run on the final netlists of both levels (Verilator, kit cell and SRAM models), status of all nine SRAMs | PASS on the final netlists: all nine memories, MBIST_STAT 0x002 after 10,469 clocks | `make mbist-netlist-bad`: a stuck read-data bit on one SRAM of each kind, reported with its memory number |
 | `make pin-order` | west-edge pin order as built against the specification's order | PASS: 220 pins in order, all on Metal3 | `make pin-order-bad`: fb_data[4] and fb_data[3] swapped |
+| `make model-check` | worst setup and hold slack of each port group through the top's Liberty models against the final netlist and SPEF, func, shift and capture at slow and fast | not run in the clean make; on the top's ECO database of 22 December 2026, PASS: 54 groups within 20 ps, shift's ring and scan groups pessimistic by the netlist's common clock credit alone | `make model-check-bad`: the fast models at slow, and the func model at slow without the fb arcs |
 
 ## Repository
 
@@ -160,6 +161,8 @@ four-state check. `.ci/run` calls it.
 | `make check-floorplan`| the floorplan and scan script on the placed lane         |
 | `make top-grid-estimate` | supply drop of the placed top at both workloads' power (estimate) |
 | `make handoff`        | the hand-off views of the final databases in `build/handoff/`, with a manifest |
+| `make top-models`     | Liberty timing models of the top in `build/model/`, from the hand-off's SPEF and resolved SDC in `build/handoff-model/` |
+| `make model-check`    | port slack through the models against the netlist, and the reference latency of each clock in `build/model/uic_top_latency.txt` |
 
 `make handoff` writes the hand-off views into `build/handoff/`: the top GDS
 with the lanes merged and the lane's GDS, the netlists of both levels plain
@@ -169,3 +172,17 @@ mode with every value resolved, the west-edge pin order as built
 (`uic_top_west_pins.csv`) and a manifest with sizes, checksums and the commit.
 The integration notes (`doc/integration.rst`) describe them. `build/` may be
 a link to a cache folder.
+
+`make top-models` writes Liberty timing models of the whole top: func at
+slow, typical and fast, and shift and capture at slow and fast (mbist has the
+func constraints). Each is written in an OpenROAD session with one corner
+from the final database, the hand-off's nominal SPEF and resolved SDC, with
+the lanes, SRAMs and cells by their Liberty of that corner. The setup, hold
+and clock-to-output values are measured on the netlist with the SDC's
+derates, drivers and loads and are given against the clock at the model's
+own pin, because write_timing_model leaves the derates out. A model has no
+clock tree, so the shift clocks and `scan_clk_out` are clocks of the `clk`
+pin, and the common clock path credit that sign-off gives between
+`scan_clk_out` and the shift clocks cannot be carried. The port budgets
+count from the reference register's clock arrival L, which
+`make model-check` measures and writes to `build/model/uic_top_latency.txt`.
