@@ -182,7 +182,7 @@ and clock-to-output values are measured on the netlist with the SDC's
 derates, drivers and loads and are given against the clock at the model's
 own pin, because write_timing_model leaves the derates out. A model has no
 clock tree, so the shift clocks and `scan_clk_out` are clocks of the `clk`
-pin, and the common clock path credit that sign-off gives between
-`scan_clk_out` and the shift clocks cannot be carried. The port budgets
+pin, and the common clock path credit that sign-off gives the ring and scan
+ports in shift mode cannot be carried. The port budgets
 count from the reference register's clock arrival L, which
 `make model-check` measures and writes to `build/model/uic_top_latency.txt`.
