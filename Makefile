@@ -79,6 +79,7 @@ include scripts/ir.mk
 include scripts/mbist.mk
 include scripts/handoff.mk
 include scripts/abstract.mk
+include scripts/model.mk
 
 clean:
 	rm -rf build/*
