@@ -21,6 +21,7 @@ ABSTRACT_OUT   ?= build/handoff-abstract-dev
 endif
 
 ABSTRACT_LEF      = $(ABSTRACT_OUT)/uic_top.lef
+ABSTRACT_CHECKED ?= $(HANDOFF_OUT)/uic_top.lef
 ABSTRACT_BAD      = $(ABSTRACT_OUT)/bad
 ABSTRACT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ABSTRACT_CONFIG   = signoff/uic_top.toml
@@ -50,8 +51,11 @@ top-abstract:
 # -----------------------------------------------------------------------------
 # Outline and pins against the database
 # -----------------------------------------------------------------------------
-abstract-check: top-abstract
-	set -o pipefail; $(ABSTRACT_CHECK) $(ABSTRACT_LEF) --out $(ABSTRACT_OUT)/check \
+# The abstract checked is the hand-off's own, so make handoff comes first
+abstract-check:
+	@test -f $(ABSTRACT_CHECKED) || { echo "abstract-check: ERROR, no abstract $(ABSTRACT_CHECKED) (make handoff)"; exit 2; }
+	@mkdir -p $(ABSTRACT_OUT)
+	set -o pipefail; $(ABSTRACT_CHECK) $(ABSTRACT_CHECKED) --out $(ABSTRACT_OUT)/check \
 	  | tee $(ABSTRACT_OUT)/abstract_check.log
 
 # -----------------------------------------------------------------------------
@@ -73,15 +77,16 @@ ABSTRACT_EDIT      = $$1 == "PIN" && $$2 == drop { skip = 1 } skip { if ($$1 == 
     if (direction == "HORIZONTAL") { $$3 += pitch; $$5 += pitch } else { $$2 += pitch; $$4 += pitch } \
     printf "        RECT %.3f %.3f %.3f %.3f ;\n", $$2, $$3, $$4, $$5; next } { print }
 
-abstract-check-bad: top-abstract
+abstract-check-bad:
+	@test -f $(ABSTRACT_CHECKED) || { echo "abstract-check-bad: ERROR, no abstract $(ABSTRACT_CHECKED) (make handoff)"; exit 2; }
 	@mkdir -p $(ABSTRACT_BAD)
-	@layer=$$(awk -v pin='$(ABSTRACT_MOVE)' '$(ABSTRACT_PIN_LAYER)' $(ABSTRACT_LEF)); \
+	@layer=$$(awk -v pin='$(ABSTRACT_MOVE)' '$(ABSTRACT_PIN_LAYER)' $(ABSTRACT_CHECKED)); \
 	 read direction pitch <<< "$$(awk -v layer="$$layer" '$(ABSTRACT_TRACK)' $(ABSTRACT_TECH_LEF))"; \
 	 if [ -z "$$layer" ] || [ -z "$$pitch" ]; then \
 	   echo "abstract-check-bad: FAIL, no layer or pitch for $(ABSTRACT_MOVE)"; exit 1; fi; \
 	 echo "abstract-check-bad: $(ABSTRACT_MOVE) moved $$pitch um on $$layer ($$direction), $(ABSTRACT_DELETE) deleted"; \
 	 awk -v move='$(ABSTRACT_MOVE)' -v drop='$(ABSTRACT_DELETE)' -v direction="$$direction" -v pitch="$$pitch" \
-	   '$(ABSTRACT_EDIT)' $(ABSTRACT_LEF) > $(ABSTRACT_BAD)/uic_top.lef
+	   '$(ABSTRACT_EDIT)' $(ABSTRACT_CHECKED) > $(ABSTRACT_BAD)/uic_top.lef
 	@$(ABSTRACT_CHECK) $(ABSTRACT_BAD)/uic_top.lef --out $(ABSTRACT_BAD)/check > $(ABSTRACT_BAD)/abstract_check.log; \
 	 status=$$?; cat $(ABSTRACT_BAD)/abstract_check.log; \
 	 if [ $$status -eq 1 ] && grep -q '^pin $(ABSTRACT_MOVE): ' $(ABSTRACT_BAD)/abstract_check.log \

@@ -5,7 +5,7 @@
 # HANDOFF_STAGE=floorplan reads the top's floorplan database instead and
 # writes to the development folder, without the top's GDS and SPEF.
 HANDOFF_STAGE ?= final
-HANDOFF_JOBS  ?= 2
+HANDOFF_JOBS  ?= 4
 
 ifeq ($(HANDOFF_STAGE),final)
 HANDOFF_OUT   ?= build/handoff

@@ -31,6 +31,8 @@ ABSTRACT_VIEWS = ("uic_lane.lef", "uic_lane_slow.lib", "uic_lane_typ.lib", "uic_
 FLOORPLAN_DB   = "build/uic_top/results/2_floorplan.odb"
 PINS           = "uic_top_west_pins.csv"
 
+MODEL_SETS = ("func_slow", "func_typ", "func_fast", "shift_slow", "shift_fast", "capture_slow", "capture_fast")
+
 SESSION_LIMIT = 3600
 STATUS_ERROR  = 2
 
@@ -232,6 +234,43 @@ def abstract(lane_database, lane_sum, out):
 
 
 # -----------------------------------------------------------------------------
+# Top abstract and timing models
+# -----------------------------------------------------------------------------
+# Both are written by the make targets of scripts/abstract.mk and
+# scripts/model.mk, into the log folder, and copied out once complete.
+def make(name, logs, *words):
+    log = logs / f"{name}.log"
+    command = ["make", "--no-print-directory", *words]
+    try:
+        with open(log, "w") as file:
+            run = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=SESSION_LIMIT)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"{name}: time-out after {SESSION_LIMIT} s, see {log}") from None
+    if run.returncode:
+        raise Failure(f"{name}: make ended with status {run.returncode}, see {log}")
+
+
+def top_abstract(database, stage, out, logs):
+    work = logs / "abstract"
+    make("uic_top_abstract", logs, "top-abstract", f"ABSTRACT_STAGE={stage}", f"ABSTRACT_DB={database}",
+         f"ABSTRACT_OUT={work}")
+    shutil.copyfile(require(work / f"{TOP}.lef", "top abstract"), out / f"{TOP}.lef")
+    return [f"{TOP}.lef"]
+
+
+def top_model(name, database, spef, out, logs):
+    mode, corner = name.split("_")
+    work = logs / "models"
+    work.mkdir(exist_ok=True)
+    lib = work / f"{TOP}_{name}.lib"
+    make(f"uic_top_{name}_model", logs, "top-model", f"MODEL_MODE={mode}", f"MODEL_CORNER={corner}",
+         f"MODEL_DB={database}", f"MODEL_SPEF={spef}", f"MODEL_SDC={out / f'{TOP}_{mode}.sdc'}",
+         f"MODEL_LIB={lib}")
+    shutil.copyfile(require(lib, "top model"), out / lib.name)
+    return [lib.name]
+
+
+# -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
 def git(*words):
@@ -311,6 +350,8 @@ def main():
         if not final:
             left_out = [{"view": f"{TOP}.gds", "reason": f"no GDS at the {args.stage} stage"},
                         {"view": f"{TOP}_{RC_CORNER}.spef", "reason": f"no routing at the {args.stage} stage"}]
+            left_out += [{"view": f"{TOP}_{name}.lib", "reason": f"no routing at the {args.stage} stage"}
+                         for name in MODEL_SETS]
 
         views = abstract(lane_database, sources["uic_lane odb"]["sha256"], args.out)
         top_rules = rules if final else None
@@ -320,12 +361,18 @@ def main():
                      pool.submit(level_views, TOP, top_database, args.out, logs, top_rules)]
             for job in first:
                 views += job.result()
-            second = [pool.submit(layouts, lane_gds, top_gds, lane_database, top_database, args.out)]
+            second = [pool.submit(layouts, lane_gds, top_gds, lane_database, top_database, args.out),
+                      pool.submit(top_abstract, top_database, args.stage, args.out, logs)]
             second += [pool.submit(mode_constraints, mode, top_database, top_spef, int(final), libraries,
                                    args.out, logs)
                        for mode in MODES]
             for job in second:
                 views += job.result()
+            if final:
+                third = [pool.submit(top_model, name, top_database, top_spef, args.out, logs)
+                         for name in MODEL_SETS]
+                for job in third:
+                    views += job.result()
     except (Failure, OSError, subprocess.CalledProcessError, KeyError) as error:
         print(f"handoff: ERROR, {error}")
         return STATUS_ERROR

@@ -2,7 +2,7 @@
 # model.mk : Liberty timing models of uic_top and their port check
 # -----------------------------------------------------------------------------
 MODEL_OUT     ?= build/model
-MODEL_INPUTS  ?= build/handoff-model
+MODEL_INPUTS  ?= $(HANDOFF_OUT)
 MODEL_DB      ?= build/uic_top/eco/results/6_final.odb
 MODEL_SPEF    ?= $(MODEL_INPUTS)/uic_top_nominal.spef
 MODEL_SDC_DIR ?= $(MODEL_INPUTS)
@@ -21,7 +21,7 @@ MODEL_LIBS_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 MODEL_DRIVER_slow = $(MODEL_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib
 MODEL_DRIVER_fast = $(MODEL_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-.PHONY: top-model top-models model-inputs model-check model-check-bad
+.PHONY: top-model top-models model-check model-check-bad
 
 # -----------------------------------------------------------------------------
 # One model
@@ -59,42 +59,20 @@ top-models:
 	@ls -l $(MODEL_SETS:%=$(MODEL_OUT)/uic_top_%.lib)
 
 # -----------------------------------------------------------------------------
-# Resolved constraints and parasitics without a hand-off
-# -----------------------------------------------------------------------------
-# The hand-off's own steps, on any database with a built tree: each mode's
-# SDC written back resolved, and the nominal SPEF if the database is routed.
-MODEL_RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-MODEL_ROUTED  ?= 1
-
-model-inputs:
-	@mkdir -p $(MODEL_INPUTS)/logs
-ifeq ($(MODEL_ROUTED),1)
-	HANDOFF_TASK=views HANDOFF_LEVEL=uic_top HANDOFF_OUT=$(MODEL_INPUTS) HANDOFF_DB=$(MODEL_DB) \
-	  HANDOFF_RC_CORNER=nominal HANDOFF_RC_RULES=$(MODEL_RC_RULES) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/handoff.tcl > $(MODEL_INPUTS)/logs/views.log 2>&1
-endif
-	for mode in func shift capture mbist; do \
-	  HANDOFF_TASK=sdc HANDOFF_LEVEL=uic_top HANDOFF_OUT=$(MODEL_INPUTS) HANDOFF_DB=$(MODEL_DB) \
-	  HANDOFF_SPEF=$(if $(filter 1,$(MODEL_ROUTED)),$(MODEL_INPUTS)/uic_top_nominal.spef) HANDOFF_TREE=1 \
-	  HANDOFF_SDC=constraints/uic_top_$$mode.sdc HANDOFF_SDC_OUT=$(MODEL_INPUTS)/uic_top_$$mode.sdc \
-	  HANDOFF_LIBS_SLOW="$(TOP_LIBS_slow)" HANDOFF_LIBS_FAST="$(TOP_LIBS_fast)" \
-	  openroad -no_init -no_splash -threads 2 -exit scripts/handoff.tcl > $(MODEL_INPUTS)/logs/sdc_$$mode.log 2>&1 \
-	  || { echo "model-inputs: $$mode failed, see $(MODEL_INPUTS)/logs/sdc_$$mode.log"; exit 1; }; \
-	done
-
-# -----------------------------------------------------------------------------
 # Port slack through the models against the netlist
 # -----------------------------------------------------------------------------
-MODEL_CHECK      ?= $(MODEL_OUT)/check
-MODEL_CHECK_BAD  ?= $(MODEL_OUT)/check-bad
+# The models checked are the hand-off's own
+MODEL_CHECKED    ?= $(HANDOFF_OUT)
+MODEL_CHECK      ?= build/model-check
+MODEL_CHECK_BAD  ?= build/model-check-bad
 MODEL_CHECK_JOBS ?= 2
 
 model_check = $(PYTHON) scripts/model_check.py --db $(MODEL_DB) --spef $(MODEL_SPEF) --sdc-dir $(MODEL_SDC_DIR) \
-  --models $(MODEL_OUT) --liberty "slow=$(MODEL_LIBS_slow)" --liberty "fast=$(MODEL_LIBS_fast)" \
+  --models $(MODEL_CHECKED) --liberty "slow=$(MODEL_LIBS_slow)" --liberty "fast=$(MODEL_LIBS_fast)" \
   --cells slow=$(MODEL_DRIVER_slow) --cells fast=$(MODEL_DRIVER_fast) --jobs $(MODEL_CHECK_JOBS)
 
 model-check:
-	$(model_check) --out $(MODEL_CHECK) --latency $(MODEL_OUT)/uic_top_latency.txt
+	$(model_check) --out $(MODEL_CHECK) --latency $(MODEL_CHECK)/uic_top_latency.txt
 
 # -----------------------------------------------------------------------------
 # Same check on a wrong corner and on a model without the fb arcs
@@ -110,14 +88,14 @@ model-check-bad:
 	rm -rf $(MODEL_CHECK_BAD)
 	@mkdir -p $(MODEL_CHECK_BAD)
 	@$(model_check) --corners slow --out $(MODEL_CHECK_BAD)/fast-at-slow \
-	   $(foreach m,$(MODEL_BAD_MODES),--model $(m)_slow=$(MODEL_OUT)/uic_top_$(m)_fast.lib) \
+	   $(foreach m,$(MODEL_BAD_MODES),--model $(m)_slow=$(MODEL_CHECKED)/uic_top_$(m)_fast.lib) \
 	   > $(MODEL_CHECK_BAD)/fast-at-slow.log 2>&1; \
 	 status=$$?; sed -n '/^Findings/,/^$$/p' $(MODEL_CHECK_BAD)/fast-at-slow.log; tail -1 $(MODEL_CHECK_BAD)/fast-at-slow.log; \
 	 if [ $$status -eq 1 ] && grep -Eq '^ *func/slow +adc in +(setup|hold) [-+][0-9]+ ps' \
 	      $(MODEL_CHECK_BAD)/fast-at-slow.log; then \
 	   echo "model-check-bad: the fast models differ at slow"; \
 	 else echo "model-check-bad: FAIL, status $$status with the fast models at slow"; exit 1; fi
-	$(PYTHON) scripts/model_check.py --strip $(MODEL_OUT)/uic_top_func_slow.lib \
+	$(PYTHON) scripts/model_check.py --strip $(MODEL_CHECKED)/uic_top_func_slow.lib \
 	  $(MODEL_CHECK_BAD)/uic_top_func_slow.lib 'fb_data*,fb_valid'
 	@$(model_check) --modes func --corners slow --out $(MODEL_CHECK_BAD)/no-fb \
 	   --model func_slow=$(MODEL_CHECK_BAD)/uic_top_func_slow.lib > $(MODEL_CHECK_BAD)/no-fb.log 2>&1; \
