@@ -2,6 +2,7 @@
 # -----------------------------------------------------------------------------
 # gen_vectors.py : expected results for the bench scenarios
 # -----------------------------------------------------------------------------
+import copy
 import json
 import math
 import pathlib
@@ -395,6 +396,201 @@ def write_split_run():
 
 
 # -----------------------------------------------------------------------------
+# Step change on a running stream
+# -----------------------------------------------------------------------------
+# Port 0 carries a tone at bin 256 of amplitude 80, whose pairs are
+# (-57, -57) and (57, 57) in turn, and no other port has a stream. The stream
+# stops at pair 512 for a frozen first refresh, which clears a channel onto
+# bin 256 with step 15 (TRIM_CFG.init) at the reset DC shift of 10. At step
+# 15 the channel's weight updates are 0 while every error product lies in
+# [0, 2^15), so the lane settles into a state that repeats every two clocks
+# with errors of 57 and 58 and no weight moving. In one parity of the clocks
+# from the apply to the resume the signs fit at once. In the other the
+# weights creep down by one a clock, and the testbench, which sees that from
+# the output, holds adc_valid low for one clock before pair STEP_GAP, which
+# turns the reference by half a cycle against the stream.
+#
+# The testbench then clears det_enable, writes TRIM_CFG with init 0 and sets
+# det_enable with a DC shift of 2. Port 0's next refresh keeps the channel on
+# bin 256 (no clear) and applies step 0 together with DC shift 2 while the
+# stream runs. Because the lane state repeats every two clocks, the output
+# from the first pair that leaves the steady pattern depends only on which
+# history ran and on the parity of the apply's clock. The DC shift pins the
+# apply in the output: it first acts on the pair sampled at edge a+1, and the
+# step on the errors of the pairs sampled from edge a-2. A lane that takes
+# the step from the shadow register, one to three clocks before the apply,
+# gives a stream that matches neither parity, which the generator checks for
+# one to five clocks.
+STEP_RUN = {
+    "name":      "step_change",
+    "registers": {"CTRL": "0x00000A81", "TRIM_CFG": "0x00000F0F"},
+    "change":    {"CTRL": "0x00000281", "TRIM_CFG": "0x00000F00"},
+    "ports":     [{"tones": [[256, 80.0, 2.356194490192345]], "freeze": 512}, {}, {}, {}],
+}
+STEP_GAP           = 576
+STEP_SHOWN         = 704
+STEP_PAIRS         = 48
+STEP_EARLY         = (1, 2, 3, 4, 5)
+STEP_APPLIES       = (1500, 1501, 1502, 1503, 3000, 3001)
+STEP_PAIRS_RUN     = 3200
+STEP_BLOCKS        = 20
+STEP_DECIDE        = 16
+STEP_PAUSES        = {0: [(8, 48), (40, 300)], 1: [(9, 48), (41, 300), (7, 1200), (8, 1201)]}
+
+
+def lane_state(lane):
+    """Everything that moves the lane's outputs, without the capture memory."""
+    parts = [lane.dc_estimate, lane.port_valid, lane.port, lane.free_valid, lane.free, lane.error_valid,
+             lane.error, lane.cln_valid, lane.cln_data, lane.bus_writes, lane.bus_apply, vars(lane.active),
+             vars(lane.shadow)]
+    parts += [sorted(vars(channel).items()) for channel in lane.notch]
+    parts.append(sorted(vars(lane.predictor).items()))
+    return repr(parts)
+
+
+def step_stream(words, freeze, first, apply_at, pause, gap, second=None, apply_clock=None, early=0,
+                keep=False):
+    """Valid output pairs of port 0 and the lane state after every clock.
+
+    The stream stops after freeze pairs for pause clocks, the first settings
+    are applied apply_at clocks into the pause, and gap, when given, is the
+    pair before which one clock goes without adc_valid. The second settings
+    are applied in clock apply_clock of the schedule. With early > 0 the lane
+    takes the new NOTCH_CFG early clocks before that apply, as a lane would
+    that takes the step from its shadow register.
+    """
+    schedule = [(word, True) for word in words[:freeze]] + [(IDLE_PAIR, False)] * pause
+    for pair in range(freeze, len(words)):
+        if pair == gap:
+            schedule.append((IDLE_PAIR, False))
+        schedule.append((words[pair], True))
+    lane = model.Lane()
+    cleaned = []
+    states = []
+    for clock, (word, valid) in enumerate(schedule):
+        if clock == freeze + apply_at:
+            lane.configure(first)
+        if early and clock == apply_clock - early:
+            # only NOTCH_CFG differs from the active settings, so an apply of
+            # that word alone is the step taken early
+            if vars(lane.shadow) != vars(lane.active) or lane.bus_writes or lane.writes:
+                raise SystemExit("step_change: settings pending where the early step is modelled")
+            lane.configure([word for word in second if word[0] == model.NOTCH_CFG])
+        if clock == apply_clock:
+            lane.configure(second)
+        data, flag = lane.clock(word, valid)
+        if flag:
+            cleaned.append(data)
+        if keep:
+            states.append(lane_state(lane))
+    return cleaned, states
+
+
+def deviation(stream, steady):
+    for pair in range(STEP_SHOWN, len(stream)):
+        if stream[pair] != steady[pair]:
+            return pair
+    raise SystemExit("step_change: the step change leaves the output unchanged")
+
+
+def write_step_run(table):
+    run = STEP_RUN
+    name = run["name"]
+    entry = run["ports"][0]
+    freeze = int(entry["freeze"])
+    values = registers(run)
+    changed = registers({"registers": run["change"]})
+    blocks = PortStimulus.from_json(entry).pairs(STEP_BLOCKS * model.BLOCK_PAIRS)
+    words = blocks[:STEP_PAIRS_RUN]
+
+    # first refresh, frozen: block 0 at the reset DC shift, channel cleared onto bin 256
+    detector = model.Detector(table, values["THRESHOLD"], values["CTRL"],
+                              model.StepTrim(values["TRIM_CFG"], values["TRIM_HI"], values["TRIM_LO"]))
+    free = model.remove_dc(blocks, model.DC_SHIFT_RESET)
+    first = detector.refresh(0, free[freeze - model.BLOCK_PAIRS:freeze])
+    if first.assigned != [256] * model.NOTCH_CHANNELS or not all(first.cleared):
+        raise SystemExit(f"{name}: first refresh assigns {first.assigned}, a cleared channel on bin 256 wanted")
+
+    # second refresh after det_enable is set again: a first refresh of the
+    # averages, the channel kept on its bin, whichever block it reads
+    detector.start()
+    detector.ctrl = changed["CTRL"]
+    detector.trim = model.StepTrim(changed["TRIM_CFG"], values["TRIM_HI"], values["TRIM_LO"])
+    second = None
+    for block in range(STEP_BLOCKS):
+        result = copy.deepcopy(detector).refresh(0, free[block * model.BLOCK_PAIRS:(block + 1) * model.BLOCK_PAIRS])
+        if result.assigned != first.assigned or any(result.cleared):
+            raise SystemExit(f"{name}: second refresh on block {block} assigns {result.assigned}, "
+                             f"cleared {result.cleared}")
+        if second not in (None, result.words):
+            raise SystemExit(f"{name}: the second refresh's settings depend on the block")
+        second = result.words
+    old_step = first.words[model.NOTCH_CHANNELS][1] & 0xF
+    new_step = second[model.NOTCH_CHANNELS][1] & 0xF
+    if old_step == new_step or (second[-1][1] & 0xF) == (first.words[-1][1] & 0xF):
+        raise SystemExit(f"{name}: the second refresh must change the step and the DC shift")
+
+    # histories: parity 0 settles at once, parity 1 after the gap
+    histories = []
+    for parity in (0, 1):
+        gap = STEP_GAP if parity else None
+        streams = []
+        for apply_at, pause in STEP_PAUSES[parity]:
+            if (pause - apply_at) % 2 != parity:
+                raise SystemExit(f"{name}: pause ({apply_at}, {pause}) of the wrong parity")
+            streams.append(step_stream(words, freeze, first.words, apply_at, pause, gap, keep=not streams))
+        if any(stream[0] != streams[0][0] for stream in streams[1:]):
+            raise SystemExit(f"{name}: history {parity} depends on more than the parity of the pause")
+        cleaned, states = streams[0]
+        settled = len(states) - (STEP_PAIRS_RUN - STEP_SHOWN) - 64
+        if any(states[clock] != states[clock + 2] for clock in range(settled, len(states) - 2)):
+            raise SystemExit(f"{name}: history {parity} does not repeat every two clocks from pair {STEP_SHOWN - 64}")
+        histories.append(cleaned)
+    split = next((pair for pair in range(freeze, STEP_SHOWN) if histories[0][pair] != histories[1][pair]), None)
+    if split is None or split > STEP_GAP - STEP_DECIDE:
+        raise SystemExit(f"{name}: the two histories part at pair {split}, after the gap's decision")
+    # transients: one entry per history and parity of the apply's clock
+    rows = [STEP_GAP, STEP_SHOWN, STEP_PAIRS]
+    for parity in (0, 1):
+        gap = STEP_GAP if parity else None
+        apply_at, pause = STEP_PAUSES[parity][0]
+        entries = {}
+        offsets = set()
+        for clock in STEP_APPLIES:
+            stream, _ = step_stream(words, freeze, first.words, apply_at, pause, gap, second, clock)
+            start = deviation(stream, histories[parity])
+            offsets.add(start - clock)
+            part = stream[start:start + STEP_PAIRS]
+            key = clock % 2
+            if key in entries and entries[key] != (start % 2, part):
+                raise SystemExit(f"{name}: history {parity}, the apply in clock {clock} gives another stream")
+            entries[key] = (start % 2, part)
+        if len(offsets) != 1:
+            raise SystemExit(f"{name}: history {parity}, first changed pair {offsets} clocks from the apply")
+        for key in (0, 1):
+            rows += [entries[key][0]] + entries[key][1]
+
+        # a lane that takes the step early must match neither entry
+        for clock in STEP_APPLIES[:2]:
+            for early in STEP_EARLY:
+                stream, _ = step_stream(words, freeze, first.words, apply_at, pause, gap, second, clock, early)
+                start = deviation(stream, histories[parity])
+                part = stream[start:start + STEP_PAIRS]
+                if any(entries[key] == (start % 2, part) for key in (0, 1)):
+                    raise SystemExit(f"{name}: history {parity}, a step taken {early} clocks early "
+                                     f"gives an accepted stream")
+
+    for parity, suffix in ((0, ""), (1, "_odd")):
+        write_hex(CASES / f"{name}_cln_p0{suffix}.hex", histories[parity][:STEP_SHOWN], 6, TOP_HEADER)
+    write_hex(CASES / f"{name}_step.hex", rows, 6, TOP_HEADER)
+    power_rows = []
+    for bin_b in FROZEN_EDGE_BINS:
+        power_rows += [bin_b, int(first.power[bin_b])]
+    write_hex(CASES / f"{name}_power.hex", power_rows, 8, TOP_HEADER)
+    return [f"{name}_cln_p0.hex", f"{name}_cln_p0_odd.hex", f"{name}_step.hex", f"{name}_power.hex"]
+
+
+# -----------------------------------------------------------------------------
 # Lane bench runs
 # -----------------------------------------------------------------------------
 LANE_HEADER = "// generated by scripts/gen_vectors.py for the lane testbench"
@@ -738,6 +934,7 @@ def main():
     written.append("suppression.txt")
     written += write_saturate_run(table)
     written += write_split_run()
+    written += write_step_run(table)
     written += write_lane_runs()
 
     for name in written:
