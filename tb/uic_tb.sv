@@ -16,6 +16,12 @@ module uic_tb;
 
   localparam logic [31:0] ID_VALUE  = {24'h55_4943, 8'(NOTCH_CHANNELS)};
 
+  // Settings of the step change: TRIM_CFG init 0, then det_enable with a DC
+  // shift of 2 (tests/cases/README.rst, section 3.7)
+  localparam logic [31:0] STEP_TRIM_CFG = 32'h0000_0F00;
+  localparam logic [31:0] STEP_CTRL     = 32'h0000_0281;
+  localparam int          STEP_WORDS    = 3 + 4 * (1 + 64);
+
   // Twiddle word outside the documented table, {32767, -32768}
   localparam logic [31:0] SPLIT_TWIDDLE = 32'h7FFF_8000;
   localparam int          NO_LIMIT  = 32'h7FFF_FFFF;
@@ -159,6 +165,25 @@ module uic_tb;
   int            first_even   [PORTS];
   int            first_odd    [PORTS];
 
+  // Step change on port 0's running stream. The odd history holds adc_valid
+  // low for one clock before pair step_gap. Past the history files the
+  // output repeats their last two pairs until the first pair that differs,
+  // and from there it must equal a transient of the model whose first pair
+  // has the same parity.
+  bit            step_on;
+  bit            step_armed;
+  bit            step_gap_done;
+  bit            step_odd;
+  bit            step_done;
+  int            step_gap;
+  int            step_shown;
+  int            step_length;
+  int            step_deviation;
+  int            step_bad     [2];
+  int            step_first_bad [2];
+  logic [23:0]   step_seen    [64];
+  logic [31:0]   step_words   [STEP_WORDS];
+
   // Model words: first refresh at 4 p + c, after three refreshes at
   // 16 + 4 p + c, and flags at 32 + p (order fixed, assignment kept).
   logic [31:0]   expected_assign [ASSIGN_WORDS];
@@ -293,7 +318,51 @@ module uic_tb;
                          expected_cln[p * CLN_PAIRS + index]));
       end
       compared[p]++;
+    end else if (step_on && p == 0) begin
+      step_record(index, data);
     end
+  endfunction
+
+  // Entry e of the step file: parity word at 3 + e (1 + length), then the pairs.
+  function automatic int step_entry(input int history, input int k);
+    return 3 + (2 * history + k) * (1 + step_length);
+  endfunction
+
+  function automatic logic [23:0] step_steady(input int index);
+    int offset;
+
+    offset = step_shown - 2 + (index - step_shown) % 2;
+    return step_odd ? expected_odd[offset] : expected_cln[offset];
+  endfunction
+
+  function automatic void step_record(input int index, input logic [23:0] data);
+    int entry;
+    int offset;
+
+    if (step_done)
+      return;
+    if (step_deviation < 0) begin
+      if (data === step_steady(index))
+        return;
+      step_deviation = index;
+      if (!step_armed)
+        fail($sformatf("port 0 pair %0d: cln_data 0x%06h left the steady output 0x%06h before det_enable was set again (section 5.1)",
+                       index, data, step_steady(index)));
+    end
+    offset = index - step_deviation;
+    step_seen[offset] = data;
+    for (int k = 0; k < 2; k++) begin
+      entry = step_entry(step_odd, k);
+      if (int'(step_words[entry]) != step_deviation % 2)
+        continue;
+      if (data !== 24'(step_words[entry + 1 + offset])) begin
+        if (step_bad[k] == 0)
+          step_first_bad[k] = index;
+        step_bad[k]++;
+      end
+    end
+    if (offset == step_length - 1)
+      step_done = 1'b1;
   endfunction
 
   function automatic void check_port(input int p);
@@ -362,7 +431,7 @@ module uic_tb;
     int     slot;
 
     slot = (edge_count + 1) % SLOTS;
-    if (!stream_on[p] || pair_count[p] >= pair_limit[p]) begin
+    if (!stream_on[p] || pair_count[p] >= pair_limit[p] || step_gap_now(p)) begin
       adc_data[p]         = IDLE_PAIR;
       adc_valid[p]        = 1'b0;
       slot_valid[p][slot] = 1'b0;
@@ -381,6 +450,23 @@ module uic_tb;
       first_edge[p] = edge_count + 1;
     end
     pair_count[p]++;
+  endfunction
+
+  // Before pair step_gap of port 0 the output so far tells the two histories
+  // of the step change apart, and the odd one takes one clock without
+  // adc_valid here.
+  function automatic bit step_gap_now(input int p);
+    if (!step_on || p != 0 || step_gap_done || pair_count[p] != step_gap)
+      return 1'b0;
+    step_gap_done = 1'b1;
+    step_odd      = mismatches[p] != 0 && odd_mismatches[p] == 0;
+    if (mismatches[p] == 0 && odd_mismatches[p] == 0)
+      fail($sformatf("port 0 output up to pair %0d equals both step_change histories", last_output[p]));
+    else if (mismatches[p] != 0 && odd_mismatches[p] != 0)
+      fail($sformatf("port 0 output up to pair %0d differs from both step_change histories, first from pair %0d and %0d",
+                     last_output[p], first_even[p], first_odd[p]));
+    $display("port 0 follows the %s history at pair %0d", step_odd ? "odd" : "even", step_gap);
+    return step_odd;
   endfunction
 
   // Words go to the ports in turn, TRIM_WINDOWS windows of 256 each. The
@@ -1933,6 +2019,121 @@ module uic_tb;
     write_register(REG_CTRL, scene.ctrl & ~32'h1);
   endtask
 
+  // A notch's step changes while port 0's stream runs (interface
+  // specification, sections 5.1, 5.2 and 6.6). A frozen first refresh clears
+  // a channel onto the tone at bin 256 with step 15 (TRIM_CFG.init), under
+  // which the lane settles into a state that repeats every two clocks with
+  // errors that move no weight. det_enable is then cleared and set again
+  // with TRIM_CFG.init 0 and a DC shift of 2, and port 0's next refresh keeps
+  // the channel and applies both while the stream runs. The new DC shift
+  // marks the apply's clock in the output, and the step must act from that
+  // same apply: a lane that takes the step from its shadow register, one to
+  // three clocks early, gives a stream that equals no transient of the model.
+  task automatic run_step_change();
+    int          words;
+    int          started_edge;
+    int          entry;
+    bit          matched;
+    bit          eligible;
+
+    restart_core("step_change");
+    for (int p = 0; p < PORTS; p++)
+      compare_pairs[p] = 0;
+    require_file("tests/cases/step_change_step.hex");
+    for (int i = 0; i < STEP_WORDS; i++)
+      step_words[i] = '1;
+    $readmemh("tests/cases/step_change_step.hex", step_words);
+    step_gap    = int'(step_words[0]);
+    step_shown  = int'(step_words[1]);
+    step_length = int'(step_words[2]);
+    if (step_length < 1 || step_length > 64 || step_shown > CLN_PAIRS || step_words[step_entry(1, 1) + step_length] === '1) begin
+      fail($sformatf("tests/cases/step_change_step.hex: %0d transient pairs, %0d history pairs", step_length, step_shown));
+      finish_run();
+    end
+    compare_pairs[0] = step_shown;
+    load_expected_cln("step_change");
+    if (!two_streams[0])
+      fail("tests/cases/step_change_cln_p0_odd.hex is missing");
+    load_frozen_power("tests/cases/step_change_power.hex", words);
+    step_on        = 1'b1;
+    step_armed     = 1'b0;
+    step_gap_done  = 1'b0;
+    step_odd       = 1'b0;
+    step_done      = 1'b0;
+    step_deviation = -1;
+    step_bad       = '{0, 0};
+    clocks(8);
+
+    // frozen first refresh: a cleared channel on bin 256 at step 15
+    for (int p = 0; p < PORTS; p++)
+      pair_limit[p] = scene.port[p].freeze;
+    start_streams();
+    wait_frozen();
+    write_settings();
+    write_register(REG_CTRL, scene.ctrl);
+    wait_refreshes(1);
+    for (int i = 0; i < words; i += 2)
+      expect_register(REG_POWER + 16'(frozen_power[i][10:0]), frozen_power[i + 1],
+                      $sformatf("port 0 bin %0d, first average of block 0, sections 6.2, 6.4", frozen_power[i][8:0]));
+    expect_register(REG_ASSIGN, 32'h8000_0100, "assignment of the model, section 6.5");
+    expect_register(REG_STEP, 32'(scene.trim_cfg[3:0]), "TRIM_CFG.init after det_enable, section 6.6");
+
+    // the rest of the stream, through the histories into the steady state
+    pair_limit[0] = NO_LIMIT;
+    wait_compared();
+    report_compared();
+
+    // step 0 and DC shift 2 at port 0's next refresh, on the running stream
+    write_register(REG_CTRL, scene.ctrl & ~32'h1);
+    write_register(REG_TRIM_CFG, STEP_TRIM_CFG);
+    step_armed   = 1'b1;
+    started_edge = edge_count;
+    write_register(REG_CTRL, STEP_CTRL);
+    while (!step_done) begin
+      clocks(64);
+      if (edge_count - started_edge > REFRESH_LIMIT + 2 * WINDOW_PAIRS + 2000) begin
+        fail($sformatf("port 0 output unchanged %0d clocks after det_enable was set with a new step and DC shift (sections 6.1, 8)",
+                       edge_count - started_edge));
+        break;
+      end
+    end
+    expect_register(REG_STEP, 32'(STEP_TRIM_CFG[3:0]), "TRIM_CFG.init after det_enable, section 6.6");
+    expect_register(REG_ASSIGN, 32'h8000_0100, "channel kept on its bin, section 6.5");
+    write_register(REG_CTRL, STEP_CTRL & ~32'h1);
+    step_on = 1'b0;
+    stop_streams();
+
+    if (step_done) begin
+      matched  = 1'b0;
+      eligible = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        entry = step_entry(step_odd, k);
+        if (int'(step_words[entry]) != step_deviation % 2)
+          continue;
+        eligible = 1'b1;
+        $display("port 0: output left the steady pattern at pair %0d, %0d of %0d pairs differ from the %s history's transient %0d",
+                 step_deviation, step_bad[k], step_length, step_odd ? "odd" : "even", k);
+        if (step_bad[k] == 0)
+          matched = 1'b1;
+      end
+      if (!eligible)
+        fail($sformatf("port 0: output left the steady pattern at pair %0d, a parity without a transient of the model",
+                       step_deviation));
+      else if (!matched) begin
+        for (int k = 0; k < 2; k++) begin
+          entry = step_entry(step_odd, k);
+          if (int'(step_words[entry]) != step_deviation % 2)
+            continue;
+          fail($sformatf("port 0: %0d of %0d pairs from pair %0d differ from the model's stream with the step and DC shift applied together, first at pair %0d (sections 5.1, 5.2)",
+                         step_bad[k], step_length, step_deviation, step_first_bad[k]));
+          for (int i = 0; i < step_length && i < 12; i++)
+            $display("  pair %0d: cln_data 0x%06h, model 0x%06h%s", step_deviation + i, step_seen[i],
+                     24'(step_words[entry + 1 + i]), step_seen[i] === 24'(step_words[entry + 1 + i]) ? "" : " differs");
+        end
+      end
+    end
+  endtask
+
   task automatic run_tone_nyquist();
     load_expected_assign();
     power_on();
@@ -1952,6 +2153,7 @@ module uic_tb;
     for (int p = 0; p < PORTS; p++)
       check_dc(p);
     run_frozen("nyquist_sat");
+    run_step_change();
     run_split_table();
   endtask
 
@@ -2022,6 +2224,7 @@ module uic_tb;
     feedback_words = 0;
     compare_on  = 1'b0;
     tracking    = 1'b0;
+    step_on     = 1'b0;
     restart_follow(0);
     for (int p = 0; p < PORTS; p++) begin
       power_ports[p] = 1'b0;

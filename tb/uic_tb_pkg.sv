@@ -348,6 +348,13 @@ package uic_tb_pkg;
         scene.ctrl      = 32'h00000A81;
         scene.threshold = 32'hFFFFFFFF;
       end
+
+      "step_change": begin
+        add_tone   (scene.port[0],  256.0,    80.0,   2.356194490192345);
+        scene.port[0].freeze = 512;
+        scene.ctrl      = 32'h00000A81;
+        scene.trim_cfg  = 32'h00000F0F;
+      end
       default: scene.known = 1'b0;
     endcase
 
