@@ -328,6 +328,10 @@ module uic_tb;
     return 3 + (2 * history + k) * (1 + step_length);
   endfunction
 
+  function automatic string step_history();
+    return step_odd ? "odd" : "even";
+  endfunction
+
   function automatic logic [23:0] step_steady(input int index);
     int offset;
 
@@ -465,7 +469,7 @@ module uic_tb;
     else if (mismatches[p] != 0 && odd_mismatches[p] != 0)
       fail($sformatf("port 0 output up to pair %0d differs from both step_change histories, first from pair %0d and %0d",
                      last_output[p], first_even[p], first_odd[p]));
-    $display("port 0 follows the %s history at pair %0d", step_odd ? "odd" : "even", step_gap);
+    $display("port 0 follows the %s history at pair %0d", step_history(), step_gap);
     return step_odd;
   endfunction
 
@@ -2112,7 +2116,7 @@ module uic_tb;
           continue;
         eligible = 1'b1;
         $display("port 0: output left the steady pattern at pair %0d, %0d of %0d pairs differ from the %s history's transient %0d",
-                 step_deviation, step_bad[k], step_length, step_odd ? "odd" : "even", k);
+                 step_deviation, step_bad[k], step_length, step_history(), k);
         if (step_bad[k] == 0)
           matched = 1'b1;
       end
