@@ -496,7 +496,8 @@ placement step                placement's read-register step takes the wrong edg
                               turned SRAMs' west pins, and the top's ECO moves those
                               registers afterwards
 lane mutants                  at the release bars, lane mutants 14 and 16 survive because
-                              they are not observable at the top's ports, and control
-                              mutant 90 needs a step change on a running stream, which no
-                              test writes yet
+                              they are not observable at the top's ports; control mutant
+                              90 is caught since ``tone_nyquist`` changes a step on a
+                              running stream (record R03, section 7), in a run with
+                              ``--only mutants``, not yet in a release run
 ============================= ============================================================

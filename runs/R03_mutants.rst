@@ -202,3 +202,81 @@ No.   Mutant                                                  Reason
                                                               memory without a fault passes, and the next
                                                               functional read sets the select back to port B
 ===== ======================================================= =====================================================
+
+7. Fourth widening: a step change on a running stream
+=====================================================
+
+Lane control mutant 90 makes the lane load a notch's step shift from the
+shadow settings register in every clock, instead of at ``ctl_apply``. The
+detector writes ``NOTCH_CFG`` a few clocks before it applies, so the mutant
+scales the errors of those clocks with the new step. Every run changed a
+port's step only while that port's stream was stopped, so no weight update
+fell in that window (section 6).
+
+``tone_nyquist`` now runs a third generated phase, ``step_change``, between
+``nyquist_sat`` and ``split_table``, with no new run (the bench keeps twelve).
+``tests/cases/README.rst`` (section 3.7) gives it in full. In short, port 0
+carries a small tone at bin 256, and a frozen first refresh clears a channel
+onto it at step 15 (``TRIM_CFG.init``), under which no weight moves and the
+lane state repeats every two clocks. The bench then clears ``det_enable``,
+writes ``TRIM_CFG`` with init 0 and sets ``det_enable`` with a DC shift of 2
+(interface specification, sections 6.6 and 8). Port 0's next refresh keeps
+the channel, without a clear, and applies step 0 and DC shift 2 while the
+stream runs. The bench does not know the apply's clock. Because the lane
+state repeats every two clocks, the output from the first pair that leaves
+the steady pattern depends only on that clock's parity and on which of two
+histories the frozen refresh left, and the generator writes one transient
+of 48 pairs for each. The new DC shift marks the apply's clock in the
+output, so a step taken early gives no accepted transient: the generator
+stops unless a lane that takes the step 1 to 5 clocks early matches none.
+The expected values come from the model and the specification. The RTL was
+not read for them.
+
+On the unchanged RTL the phase passes: port 0 follows the even history and
+leaves the steady pattern at pair 6,701, and all 48 pairs equal the model's
+transient. It passes with seeds 1, 2, 3 and 7, each from zero, all-ones and
+random initial values (``+verilator+rand+reset+0`` to ``2``). A bench
+variant that resumed the stream one clock later (not committed) took the
+odd history and its clock without ``adc_valid``, and passed too.
+
+``signoff run signoff/uic_lane.toml --only mutants`` then caught mutant 90
+in ``tone_nyquist`` and in no other run (its ``90.log.cmd`` repeated, and
+each of the twelve runs tried with ``+signoff_mutant=90``):
+
+    BENCH FAIL tone_nyquist: port 0: 31 of 48 pairs from pair 6700 differ from
+    the model's stream with the step and DC shift applied together, first at
+    pair 6700 (sections 5.1, 5.2)
+
+The mutated lane leaves the steady pattern one pair early, because its new
+step acts before the DC shift. The variant that resumes one clock later
+failed with mutant 90 as well, in the odd history (32 of 48 pairs from pair
+6,702).
+
+============================ ================== ================== ========
+Draw                         Before             After              Bar
+============================ ================== ================== ========
+lane, all, both benches      28 of 30           28 of 30           26
+lane, control, both benches  18 of 20           19 of 20           14
+lane, all, top bench alone   93.3% (28 of 30)   93.3% (28 of 30)   --
+lane, control, top alone     80% (16 of 20)     85% (17 of 20)     --
+top, all                     26 of 30           26 of 30           26
+top, control                 19 of 20           19 of 20           14
+============================ ================== ================== ========
+
+"Top bench alone" is the figure that the non-release run gives in its notes
+as the one that binds at a release. ``signoff run signoff/uic_lane.toml
+--release --only mutants`` was tried and refused ("SIGNOFF ERROR: a release
+runs every check: drop --only"). A release run needs every check on the
+final databases, which the build folder of this work did not hold, so no
+release run was made for this record. The lane's survivors with the top
+bench alone are now 14 and 16 and control mutant 106, and 95 and 100 are
+caught by the lane's own bench only (section 6). The top's verdicts, its
+coverage (98.89% of lines and 97.96% of branches) and its list of uncovered
+points are the same as before the change. ``tone_nyquist`` grew from 101,189
+to 115,050 core clocks (988 us to 1,123 us simulated). The bench check gave
+``rtl_simulation_s`` 3.93 s for the twelve runs, against 3.72 s for the
+unchanged bench on the same machine under other load. The figures of this
+section come from commit 206ce7a (``--only design,bench`` on both levels,
+``--only mutants`` on the lane and ``--only mutants,coverage`` on the top,
+each passing), and the figures before it from the same commands on the
+tree of the branch's starting commit (ef3b2e9).

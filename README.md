@@ -44,7 +44,7 @@ checkout at commit 56776ad (record R10 in `runs/`).
 | Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.313% on VDD and 0.189% on VSS at 60.17 mW (`make ir-shift`, clean make) | L6f, T10h | 56776ad |
 | Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.821% on VDD and 0.648% on VSS, shift 0.492% and 0.362% (sum of the worst points, `doc/integration.rst` section 9) | L6f, T10h | 56776ad |
 | Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 56776ad |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s) | release run | d60d885 |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s); with the step change (R03 section 7), 28 of 30 and 17 of 20 by the top-level testbench alone, from the notes of a run with `--only mutants` (s), no release run since | release run; mutants run | d60d885; 206ce7a |
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | release run | 56776ad |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
 | DRC and LVS, top | no violation | 0 and 0 (s) | T10h | 720903f |
@@ -54,7 +54,7 @@ checkout at commit 56776ad (record R10 in `runs/`).
 | West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`, clean make) | T10h | 56776ad |
 | Port-register clock skew | within 0.5 ns of the mean | 0.319 ns (s), feedback port registers brought to the mean by the ECO | T10h | 720903f |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL, clean make) | xcheck | 56776ad |
-| Testbench simulation time | under 40 s for all runs | 6.95 s for the twelve top runs (s) | release run | 56776ad |
+| Testbench simulation time | under 40 s for all runs | 6.95 s for the twelve top runs (s); with the step change 3.93 s on another machine, where the bench before it took 3.72 s (s) | release run; bench run | 56776ad; 206ce7a |
 
 ## Status
 
@@ -71,8 +71,12 @@ passed on both levels in the clean build, on the same databases:
 make run) and `SIGNOFF PASS uic_top: 30 passed` (commit 56776ad). In both,
 lock, frozen, rebuilt and faults are not applicable, and the lane's levels
 check too. At the release bars the lane's mutants 14 and 16 survive because
-they are not observable at the top's ports, and control mutant 90 because no
-test yet changes a step size on a running stream (record R03).
+they are not observable at the top's ports, and control mutant 90 survived
+because no test changed a step size on a running stream (record R03). Since
+commit 206ce7a, `tone_nyquist` changes port 0's step at a refresh while its
+stream runs and catches mutant 90; a run with `--only mutants` gives 17 of 20
+control mutants by the top-level testbench alone. No release run has been
+made since (record R03, section 7).
 
 The pending list (`signoff/pending`) is empty.
 
@@ -83,7 +87,7 @@ These items are still open, and section 11 of the integration notes gives them i
 | Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner |
 | Size | 29,708 cells a lane (L6f) and 24,220 in the top (T10h), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
 | Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards |
-| Surviving mutants | lane 14 and 16 (not observable at the top's ports) and control 90 (needs a step change on a running stream); top 5, 6, 9, 27 and control 107 (record R03) |
+| Surviving mutants | with the top-level testbench alone, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (95 and 100 caught by the lane bench); control 90 caught since the step change of R03 section 7, not yet in a release run; top 5, 6, 9, 27 and control 107 (record R03) |
 | Smallest margin | flat hold +0.050 ns (R10 and R11) |
 | Hand-off constraints | the func and mbist SDC files of the R11 hand-off are the same file, which has not been looked into |
 
