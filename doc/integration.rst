@@ -123,9 +123,11 @@ as an ideal source and assume no other feed.
 The block occupies every metal layer over its whole outline. Signals are
 routed on Metal2 to TopMetal1, the top signal layer of the sign-off
 configuration. TopMetal2 carries supply only, as the tap pads and as 10 um
-stripes of both nets at a 57.665 um pitch over the whole die. No layer over
-the block is left for chip signals, and chip supply wiring meets the block on
-TopMetal2 at the tap pads alone.
+stripes of both nets at a 57.665 um pitch over the whole die. Metal1 to
+TopMetal1 are left to no chip wiring over the block. TopMetal2 is free
+between the stripes (gaps of about 18.8 um, two thirds of the area), and the
+abstract of section 8.1 obstructs only the stripes there. Chip supply wiring
+meets the block on TopMetal2 at the tap pads alone.
 
 3. Clocks and modes
 ===================
@@ -379,12 +381,136 @@ on ``scan_out`` only until the first phase-0 edge. The tester strobes it
 before shifting starts, so an unload is that strobe and L - 1 shift pulses.
 The interface specification, section 12, gives the full rules.
 
-8. Lane abstract
-================
+8. Abstracts and timing models
+==============================
 
-The top is built and signed off with each lane as an abstract, written from
-the lane's final database (run L6f). The abstract contains and omits the
-items below.
+The chip places ``uic_top`` as one hard block from the abstract and the
+timing models of sections 8.1 and 8.2, which ``make handoff`` writes from
+the top's final database. The top itself is built and signed off with each
+lane as the abstract of section 8.3.
+
+8.1 Top abstract
+----------------
+
+``uic_top.lef`` is a block of 3,176.4 x 2,347.38 um with its origin at the
+lower left corner. It holds the 264 signal pins with the layer, rectangle,
+direction and use that they have in the final database (220 on Metal3 at the
+west edge and 44 on Metal2 at the north edge). The supply pins ``VDD`` and
+``VSS`` have one TopMetal2 port for each tap pad of section 2.1 (20 x 32 um,
+five per rail on each of the north and south edges).
+
+Metal1 to TopMetal1 are obstructed over the whole outline, apart from a notch
+8 um deep in front of each signal pin on the pin's own layer, inside which the
+top's own wires stay obstructions. On TopMetal2 only the block's stripes and
+the stripe pieces beside the tap pads are obstructed. The chip's router can
+therefore reach the signal pins from outside the west and north edges and
+the taps from outside the north and south edges, and over the block it can
+use TopMetal2 between the stripes alone. Cut layers carry no obstruction, as
+in OpenROAD's own abstracts, since no via fits where both of its metal
+layers are obstructed. The abstract carries no antenna values.
+
+``make abstract-check`` reads the abstract into OpenROAD, where it gave no
+error and no warning, and compares its outline and every pin shape with the
+final database. The table gives its result on the hand-off of release 1.0.1.
+
+============================== ==========================================================
+Check                          Result
+============================== ==========================================================
+``make abstract-check``        PASS, outline, 264 signal pins and 20 tap shapes equal to
+                               the database, 0 warnings
+``make abstract-check-bad``    the check fails on a copy with ``cln_valid_2`` moved one
+                               Metal3 track (0.42 um) and ``tdo`` deleted, naming both
+============================== ==========================================================
+
+8.2 Top timing models
+---------------------
+
+The Liberty models carry every port arc that the chip times: setup and hold
+of each input against its clock, clock-to-output of each output, and the
+clock pins ``clk``, ``ring_clk`` and ``tck``. The table lists the models.
+
+============================= ============ =============================================
+File                          Mode         Corner
+============================= ============ =============================================
+``uic_top_func_slow.lib``     func, mbist  slow (1.08 V, 125 C)
+``uic_top_func_typ.lib``      func, mbist  typical (1.20 V, 25 C)
+``uic_top_func_fast.lib``     func, mbist  fast (1.32 V, -40 C)
+``uic_top_shift_slow.lib``    shift        slow
+``uic_top_shift_fast.lib``    shift        fast
+``uic_top_capture_slow.lib``  capture      slow
+``uic_top_capture_fast.lib``  capture      fast
+============================= ============ =============================================
+
+Each model is written in an OpenROAD session with one corner loaded, from
+the final netlist, the hand-off's nominal SPEF and the mode's resolved SDC,
+with the lanes, SRAMs and cells by their Liberty of that corner. The
+installed ``write_timing_model`` leaves the SDC's 5% derates out of its
+values, so the setup, hold and clock-to-output values are measured again on
+the netlist with the derates, an ``sg13g2_buf_4`` driver and a 10 fF load,
+and written into the model against the clock at the model's own pin. The
+values therefore hold for that driver and load. The model has no clock tree,
+so it must be timed with propagated clocks, and ``test_mode`` and
+``scan_en`` have no arcs and must be held static as in section 3.2. In
+shift mode the shift clocks and ``scan_clk_out`` become clocks of ``clk``
+inside the model, so the chip must recreate them on ``clk`` with the edges
+of the design specification, section 5, and time ``scan_in`` against lane
+3's shift clock, ``scan_out`` against top group 0's and the ring ports
+against top group 2's.
+
+The chip's own clock latency to the ``clk`` pin enters through the model's
+clock pin, since every arc is given against the clock at that pin. The
+budgets of section 3.3 count from the reference register's clock arrival,
+which lies L after the clock's edge at the pin. An input budget b
+then maps onto the model as an arrival of L + b after the pin's edge, so the
+model's setup arc must not exceed the period less L + b and the setup
+uncertainty. An output budget b is due b - L before the next edge at the
+pin. For hold, an input's hold arc must be at most the early L less the hold
+uncertainty, and an output must not change before the early L plus that
+uncertainty. The table gives L from the pin, late and early, for the func
+and capture modes (make model-check, hand-off of release 1.0.1). These are
+measured with the nominal SPEF at one reference register, so they differ
+from the 4.401 ns of section 3.3, which sign-off takes as the mean over
+every port register with its own extraction.
+
+==================== ================ =================== =================== ==========================
+Clock                Mode             L at slow (ns)      L at fast (ns)      Reference register
+==================== ================ =================== =================== ==========================
+``core_clk``         func, capture    4.285 / 3.877       1.992 / 1.802       ``u_fft/base_im[4]``
+``ring_clk``         func             1.107 / 0.997       0.471 / 0.424       ``u_ring_node/ring_tx_data[0]``
+``tck``              every mode       0.461 / 0.417       0.204 / 0.184       ``u_tap/dr_shift[17]``
+``core_clk``         shift            4.611 / 4.171       2.083 / 1.884       ``u_clkctl/phase[0]``
+``shift_clk_top2``   shift            4.198 / 3.798       1.932 / 1.748       ``u_regs/trim_init[2]``
+==================== ================ =================== =================== ==========================
+
+``make model-check`` times every port group at slow and fast in func, shift
+and capture twice, through the model placed as one cell in a wrapper and
+through the final netlist with the SPEF, with the budgets of section 3.3,
+and compares the worst setup and hold slack of each group. In func and
+capture every group agrees within 4 ps. In shift the netlist gives the ring
+and scan ports credit for the clock path that their reference and their
+registers share inside the block, which a model without a clock tree cannot
+carry. The model is pessimistic there by that credit, 0.334 ns for the ring
+inputs and 0.278 ns for the scan inputs at slow, and the check holds those
+groups to the netlist timed without the credit. Both sides rest on the same
+netlist, SPEF and constraints from which the model values were measured, so
+the check shows that the models, their arcs and the mapping above are right,
+not that the block's timing is. The typical model is not checked.
+
+============================== ==========================================================
+Check                          Result
+============================== ==========================================================
+``make model-check``           PASS, 54 groups, every one within 20 ps of the netlist
+                               (shift ring and scan without the common clock credit)
+``make model-check-bad``       the check fails with the fast models at slow (every group)
+                               and with the func slow model without the ``fb`` arcs (17
+                               ports without an arc)
+============================== ==========================================================
+
+8.3 Lane abstract
+-----------------
+
+The lane abstract is written from the lane's final database (run L6f). It
+contains and omits the items below.
 
 ======== ========= ========================================================================
 View     Item      Content
@@ -479,14 +605,17 @@ File                                                Content
 ``uic_lane.gds``                                    the lane alone
 ``uic_top.v``, ``uic_lane.v``                       netlists
 ``uic_top_pg.v``, ``uic_lane_pg.v``                 netlists with supply pins
-``uic_lane.lef``                                    the abstract of section 8
+``uic_top.lef``                                     the top's abstract of section 8.1
+``uic_top_<mode>_<corner>.lib``                     the top's timing models of section 8.2
+``uic_lane.lef``                                    the lane's abstract of section 8.3
 ``uic_lane_<corner>.lib``                           the lane's Liberty views, corner slow, typ
                                                     or fast
 ``uic_top_nominal.spef``, ``uic_lane_nominal.spef`` parasitics of the one extraction corner of
                                                     the kit's RC rules (nominal), which the slow
                                                     and fast timing corners both read
 ``uic_top_<mode>.sdc``                              self-contained constraints of each mode
-                                                    (func, shift, capture, mbist)
+                                                    (func, shift, capture, mbist), func and
+                                                    mbist being the same file (section 3.2)
 ``uic_top_west_pins.csv``                           the west pins in order, with position, pin,
                                                     layer, x_um and y_um
 ``manifest.json``                                   commit, source databases, and the size and
