@@ -625,23 +625,36 @@ File                                                Content
 11. Open items
 ==============
 
-Both levels give SIGNOFF PASS on their final databases, both in one
-``make -j3 signoff`` from a clean checkout (commit 56776ad) and at the
-release bars. The pending list is empty. The items below are still open.
+Both levels give SIGNOFF PASS on their final databases, in one
+``make -j3 signoff`` from an empty build folder (commit ef3b2e9, record
+R12) and at the release bars of release 1.0.1 (record R12). The pending list
+is empty. The items below are still open.
 
 ============================= ============================================================
 Item                          State
 ============================= ============================================================
 parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
-                              have one extraction corner
+                              have one extraction corner, and the top's models and the
+                              latencies of section 8.2 are measured with it
+top models in shift mode      the ring and scan groups are up to 0.334 ns pessimistic
+                              against the netlist, which shares part of the clock path
+                              between the reference and the port registers (section 8.2)
+derates in timing views       the installed ``write_timing_model`` drops the SDC's
+                              derates, so the lane's views, which the top's sign-off
+                              reads, lack them on the lane's internal clock latency, and
+                              only the flat timing of both levels covers that
+typical model                 ``uic_top_func_typ.lib`` is written like the others but not
+                              compared with the netlist
 size                          29,708 cells a lane and 24,220 in the top, against estimates
                               of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
 placement step                placement's read-register step takes the wrong edge for the
                               turned SRAMs' west pins, and the top's ECO moves those
                               registers afterwards
-lane mutants                  at the release bars, lane mutants 14 and 16 survive because
-                              they are not observable at the top's ports; control mutant
-                              90 is caught since ``tone_nyquist`` changes a step on a
-                              running stream (record R03, section 7), in a run with
-                              ``--only mutants``, not yet in a release run
+mutants                       at the release bars, lane mutants 14 and 16 survive because
+                              they are not observable at the top's ports, and control
+                              mutants 95, 100 and 106 because a memory without a fault
+                              passes BIST with those port controls changed (the lane's
+                              own bench catches 95 and 100); the top's survivors are 5, 6, 9,
+                              27 and control mutant 107 (record R03)
+smallest margin               flat hold +0.050 ns at slow, BIST address into power bank 1
 ============================= ============================================================

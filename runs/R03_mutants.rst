@@ -266,11 +266,10 @@ top, control                 19 of 20           19 of 20           14
 "Top bench alone" is the figure that the non-release run gives in its notes
 as the one that binds at a release. ``signoff run signoff/uic_lane.toml
 --release --only mutants`` was tried and refused ("SIGNOFF ERROR: a release
-runs every check: drop --only"). A release run needs every check on the
-final databases, which the build folder of this work did not hold, so no
-release run was made for this record. The lane's survivors with the top
-bench alone are now 14 and 16 and control mutant 106, and 95 and 100 are
-caught by the lane's own bench only (section 6). The top's verdicts, its
+runs every check: drop --only"). The release runs with this bench, on the
+final databases, are in record R12. The lane's survivors with the top
+bench alone are now 14 and 16 and control mutants 95, 100 and 106. The
+lane's own bench catches 95 and 100, and 106 survives both benches. The top's verdicts, its
 coverage (98.89% of lines and 97.96% of branches) and its list of uncovered
 points are the same as before the change. ``tone_nyquist`` grew from 101,189
 to 115,050 core clocks (988 us to 1,123 us simulated). The bench check gave

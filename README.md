@@ -24,7 +24,8 @@ are in `runs/img/`.
 The table gives every target of the specification against its measured
 figure, with the run and commit that gave it. Figures marked (s) are the
 sign-off command's. "Clean make" is the `make -j3 signoff` run from a clean
-checkout at commit 56776ad (record R10 in `runs/`).
+checkout at commit 56776ad (record R10 in `runs/`). The rebuild of record R12
+at commit ef3b2e9 gave the same figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -43,9 +44,9 @@ checkout at commit 56776ad (record R10 in `runs/`).
 | Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10h | 239f26e, 720903f |
 | Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.313% on VDD and 0.189% on VSS at 60.17 mW (`make ir-shift`, clean make) | L6f, T10h | 56776ad |
 | Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.821% on VDD and 0.648% on VSS, shift 0.492% and 0.362% (sum of the worst points, `doc/integration.rst` section 9) | L6f, T10h | 56776ad |
-| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 56776ad |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 with the top-level testbench alone, as at a release (s); with the step change (R03 section 7), 28 of 30 and 17 of 20 by the top-level testbench alone, from the notes of a run with `--only mutants` (s), no release run since | release run; mutants run | d60d885; 206ce7a |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | release run | 56776ad |
+| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.8% / 98.7% with the top-level testbench alone (s) | record run, R12 | 96c0f68 |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release (s); mutant 90 caught by the step change (R03 section 7) | record run, R12 | 96c0f68 |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | record run, R12 | 96c0f68 |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
 | DRC and LVS, top | no violation | 0 and 0 (s) | T10h | 720903f |
 | Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10h | 239f26e, 720903f |
@@ -54,63 +55,54 @@ checkout at commit 56776ad (record R10 in `runs/`).
 | West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`, clean make) | T10h | 56776ad |
 | Port-register clock skew | within 0.5 ns of the mean | 0.319 ns (s), feedback port registers brought to the mean by the ECO | T10h | 720903f |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL, clean make) | xcheck | 56776ad |
-| Testbench simulation time | under 40 s for all runs | 6.95 s for the twelve top runs (s); with the step change 3.93 s on another machine, where the bench before it took 3.72 s (s) | release run; bench run | 56776ad; 206ce7a |
+| Testbench simulation time | under 40 s for all runs | 3.93 s for the twelve top runs with the step change, 3.72 s for the same runs before it on this machine (s) | bench run, R03 | 206ce7a |
 
 ## Status
 
-The design is signed off. One `make -j3 signoff` from a clean checkout
-(commit 56776ad, record R10 in `runs/`) gave SIGNOFF PASS for `uic_lane`
-(29 checks) and `uic_top` (30 checks) and PASS from every own check, with
-exit code 0 for each part. The lock check is not applicable in that clone,
-which has no locked limits beside it, and passes in CI. The lane's final
-database is run L6f, which the clean build repeated exactly. The top's final
-database is run T10h, whose ECO orders the port registers by instance name,
-and a second ECO run gave the identical database. `signoff run --release`
-passed on both levels in the clean build, on the same databases:
-`SIGNOFF PASS uic_lane: 29 passed` (commit d60d885, run before the second
-make run) and `SIGNOFF PASS uic_top: 30 passed` (commit 56776ad). In both,
-lock, frozen, rebuilt and faults are not applicable, and the lane's levels
-check too. At the release bars the lane's mutants 14 and 16 survive because
-they are not observable at the top's ports, and control mutant 90 survived
-because no test changed a step size on a running stream (record R03). Since
-commit 206ce7a, `tone_nyquist` changes port 0's step at a refresh while its
-stream runs and catches mutant 90; a run with `--only mutants` gives 17 of 20
-control mutants by the top-level testbench alone. No release run has been
-made since (record R03, section 7).
+The design is signed off. Release 1.0.1 adds the top's own abstract and
+timing models to the hand-off, a testbench phase that changes a notch's step
+on a running stream, and the cause of the equal func and mbist constraints.
+The layout is that of release 1.0, and the final databases are still run L6f
+of the lane and run T10h of the top. The table gives each release with its
+sign-off verdicts.
 
-The pending list (`signoff/pending`) is empty.
+| Release | Commit | `uic_lane --release` | `uic_top --release` | Record |
+|---|---|---|---|---|
+| 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
+| 1.0.1 | RELEASE_COMMIT | LANE_VERDICT | TOP_VERDICT | R12 |
 
-These items are still open, and section 11 of the integration notes gives them in full:
+Before the release runs, `make -j3 signoff` at commit ef3b2e9 rebuilt both
+levels from an empty build folder in 2 hours 11 minutes. It gave
+`SIGNOFF PASS uic_lane: 30 passed` and `SIGNOFF PASS uic_top: 31 passed`,
+with the figures of L6f and T10h, and exit code 0 for the lane, the top and
+the own checks (record R12). `make handoff-checks` then wrote the 25 hand-off
+views and passed `pin-order`, `abstract-check` and `model-check` on them.
+
+The pending list (`signoff/pending`) is empty. These items are still open,
+and section 11 of the integration notes gives them in full:
 
 | Item | State |
 |---|---|
-| Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner |
+| Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner; the top's models are measured with it too |
+| Top models in shift mode | the ring and scan groups are up to 0.334 ns pessimistic against the netlist, because a model cannot carry the credit for the clock path that the netlist shares; `make model-check` holds them to the netlist without that credit (R12) |
+| Timing views and derates | the installed `write_timing_model` drops the SDC's derates; the top's models are measured again on the netlist, but the lane's views, which the top's sign-off reads, lack the derates on the lane's internal clock latency, which only the flat timing covers |
 | Size | 29,708 cells a lane (L6f) and 24,220 in the top (T10h), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
 | Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards |
-| Surviving mutants | with the top-level testbench alone, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (95 and 100 caught by the lane bench); control 90 caught since the step change of R03 section 7, not yet in a release run; top 5, 6, 9, 27 and control 107 (record R03) |
-| Smallest margin | flat hold +0.050 ns (R10 and R11) |
-| Hand-off constraints | the func and mbist SDC files of the R11 hand-off are the same file, which has not been looked into |
+| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (record R03) |
+| Smallest margin | flat hold +0.050 ns (R10 to R12) |
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
 failing test in its commit message, and CI checks coverage from here on.
-
-Release 1.0 is commit bfda917. The figures above come from the runs and
-commits that the table names.
-
-The hand-off views build with `make handoff`. On a new machine, one
-`make -j3 signoff` at the release commit from an empty build folder gave
-SIGNOFF PASS for `uic_lane` (30 checks) and `uic_top` (31 checks), the lock
-check included, and exit code 0 for every part, and `make handoff` then
-built all 17 views from the final databases (record R11).
 
 ## Own checks
 
 The sign-off command does not measure the items below, so the project has
 its own scripts. Each one has been seen to fail on a bad input. The table
 gives what each reported in the clean make on the final databases (lane
-L6f, top T10h). The bad inputs were run on earlier final databases, not in
-the clean make.
+L6f, top T10h), and for the two checks of the top's hand-off views in
+record R12. The bad inputs of the older checks were run on earlier final
+databases, not in the clean make.
 
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
@@ -122,7 +114,8 @@ the clean make.
 | `make check-floorplan` | placed lane against its floorplan and scan targets (in CI) | PASS | `make check-floorplan-bad` |
 | `make mbist-netlist` | the top bench's MBIST run on the final netlists of both levels (Verilator, kit cell and SRAM models), status of all nine SRAMs | PASS on the final netlists: all nine memories, MBIST_STAT 0x002 after 10,469 clocks | `make mbist-netlist-bad`: a stuck read-data bit on one SRAM of each kind, reported with its memory number |
 | `make pin-order` | west-edge pin order as built against the specification's order | PASS: 220 pins in order, all on Metal3 | `make pin-order-bad`: fb_data[4] and fb_data[3] swapped |
-| `make model-check` | worst setup and hold slack of each port group through the top's Liberty models against the final netlist and SPEF, func, shift and capture at slow and fast | not run in the clean make; on the top's ECO database of 22 December 2026, PASS: 54 groups within 20 ps, shift's ring and scan groups pessimistic by the netlist's common clock credit alone | `make model-check-bad`: the fast models at slow, and the func model at slow without the fb arcs |
+| `make abstract-check` | the top's LEF read by OpenROAD (no error, warnings listed), its outline and every pin (name, direction, layer, rectangle) against the final database | PASS: outline, 264 signal pins and 20 tap shapes equal, 0 warnings (R12) | `make abstract-check-bad`: `cln_valid_2` moved one Metal3 track and `tdo` deleted, both named |
+| `make model-check` | worst setup and hold slack of each port group through the top's Liberty models against the final netlist and SPEF, func, shift and capture at slow and fast, 20 ps at most | PASS: 54 groups, func and capture within 4 ps, shift's ring and scan groups against the netlist without its common clock credit (R12) | `make model-check-bad`: the fast models at slow, and the func model at slow without the fb arcs |
 
 ## Repository
 
@@ -165,28 +158,18 @@ four-state check. `.ci/run` calls it.
 | `make check-floorplan`| the floorplan and scan script on the placed lane         |
 | `make top-grid-estimate` | supply drop of the placed top at both workloads' power (estimate) |
 | `make handoff`        | the hand-off views of the final databases in `build/handoff/`, with a manifest |
-| `make top-models`     | Liberty timing models of the top in `build/model/`, from the hand-off's SPEF and resolved SDC in `build/handoff-model/` |
-| `make model-check`    | port slack through the models against the netlist, and the reference latency of each clock in `build/model/uic_top_latency.txt` |
+| `make handoff-checks` | the hand-off, then `pin-order`, `abstract-check` and `model-check` on it (the last own check of `make signoff`) |
+| `make top-abstract`   | the top's LEF alone, in `build/handoff-abstract/`          |
+| `make top-models`     | the top's Liberty models alone, in `build/model/`, from the hand-off's SPEF and resolved SDC |
 
 `make handoff` writes the hand-off views into `build/handoff/`: the top GDS
 with the lanes merged and the lane's GDS, the netlists of both levels plain
-and with supply pins, the lane's LEF abstract and its Liberty views at the
-slow, typical and fast corners, SPEF of both levels, the top's SDC of every
-mode with every value resolved, the west-edge pin order as built
-(`uic_top_west_pins.csv`) and a manifest with sizes, checksums and the commit.
-The integration notes (`doc/integration.rst`) describe them. `build/` may be
-a link to a cache folder.
-
-`make top-models` writes Liberty timing models of the whole top: func at
-slow, typical and fast, and shift and capture at slow and fast (mbist has the
-func constraints). Each is written in an OpenROAD session with one corner
-from the final database, the hand-off's nominal SPEF and resolved SDC, with
-the lanes, SRAMs and cells by their Liberty of that corner. The setup, hold
-and clock-to-output values are measured on the netlist with the SDC's
-derates, drivers and loads and are given against the clock at the model's
-own pin, because write_timing_model leaves the derates out. A model has no
-clock tree, so the shift clocks and `scan_clk_out` are clocks of the `clk`
-pin, and the common clock path credit that sign-off gives the ring and scan
-ports in shift mode cannot be carried. The port budgets
-count from the reference register's clock arrival L, which
-`make model-check` measures and writes to `build/model/uic_top_latency.txt`.
+and with supply pins, the LEF abstracts of the top and the lane, the top's
+Liberty models (func at slow, typical and fast, shift and capture at slow and
+fast) and the lane's Liberty views at the three corners, SPEF of both
+levels, the top's SDC of every mode with every value resolved, the west-edge
+pin order as built (`uic_top_west_pins.csv`) and a manifest with sizes,
+checksums and the commit. The integration notes (`doc/integration.rst`)
+describe them, section 8 the top's abstract and models and how the chip's
+clock latency and each port budget map onto the models' arcs. `build/` may
+be a link to a cache folder.
