@@ -111,7 +111,7 @@ notes, section 3.2, give the reason.
 
 ``tone_nyquist`` now includes the ``step_change`` phase of record R03,
 section 7, and catches lane control mutant 90. The record runs renewed the
-bench, mutant and coverage figures at commit 96c0f68:
+bench, mutant and coverage figures at commit a535bf3:
 
 ::
 
@@ -144,7 +144,28 @@ unchanged at 98.89% of lines and 97.96% of branches for the top.
 5. Release runs
 ===============
 
-RELEASE_RUNS
+``signoff run --release`` ran on both levels on the final databases, the
+lane at commit a535bf3 from 22:41 to 22:59 UTC and then the top, whose
+levels check reads the lane's run, at commit 34f9e38 from 23:00 to 23:19.
+The commits between them change documents and the Makefile's list of own
+checks, which no sign-off check reads. Both passed every check that applies:
+
+::
+
+  SIGNOFF PASS uic_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS uic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures equal those of L6f and T10h, and the record check passed 16 of
+16 items on the lane. The table gives the release bars that the bench
+change moved.
+
+=================== ======================= ======================= ========
+Item                Lane                    Top                     Bar
+=================== ======================= ======================= ========
+mutants, all        28 of 30 (93.3%)        26 of 30 (86.7%)        26
+mutants, control    17 of 20 (85.0%)        19 of 20                14
+bench items         15 of 15                17 of 17                --
+=================== ======================= ======================= ========
 
 6. Not run
 ==========

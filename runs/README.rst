@@ -62,7 +62,8 @@ L6f    bfda917    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0
 T10h   bfda917    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: figures equal to T10h, SIGNOFF PASS, 31 checks, own checks and make handoff pass, see R11
 L6f    ef3b2e9    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0, 0s  make -j3 signoff from an empty build folder: same figures as L6f, SIGNOFF PASS, see R12
 T10h   ef3b2e9    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: same figures as T10h, SIGNOFF PASS, every own check passes, see R12
-L6f    96c0f68    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release 1.0.1 with the step change: SIGNOFF PASS, mutants 28 of 30 and 17 of 20, see R12
+L6f    a535bf3    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release 1.0.1 with the step change: SIGNOFF PASS, mutants 28 of 30 and 17 of 20, see R12
+T10h   34f9e38    uic_top    release     +0.223s  0.000s   +0.062s  --         0, 0s  release 1.0.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20, see R12
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:

@@ -44,9 +44,9 @@ at commit ef3b2e9 gave the same figures.
 | Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.0625% (s), 34.77 mW; top 0.601% on VDD and 0.456% on VSS (s) | L6f, T10h | 239f26e, 720903f |
 | Static IR drop, shift workload | as above | lane 0.081% on VDD and 0.101% on VSS at 10.39 mW; top 0.313% on VDD and 0.189% on VSS at 60.17 mW (`make ir-shift`, clean make) | L6f, T10h | 56776ad |
 | Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.821% on VDD and 0.648% on VSS, shift 0.492% and 0.362% (sum of the worst points, `doc/integration.rst` section 9) | L6f, T10h | 56776ad |
-| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.8% / 98.7% with the top-level testbench alone (s) | record run, R12 | 96c0f68 |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release (s); mutant 90 caught by the step change (R03 section 7) | record run, R12 | 96c0f68 |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | record run, R12 | 96c0f68 |
+| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.8% / 98.7% with the top-level testbench alone (s) | record run, R12 | a535bf3 |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release (s); mutant 90 caught by the step change (R03 section 7) | record run, R12 | a535bf3 |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent, 86.7%), 19 of 20 (s) | record run, R12 | a535bf3 |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L6f | 239f26e |
 | DRC and LVS, top | no violation | 0 and 0 (s) | T10h | 720903f |
 | Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10h | 239f26e, 720903f |
@@ -69,7 +69,7 @@ sign-off verdicts.
 | Release | Commit | `uic_lane --release` | `uic_top --release` | Record |
 |---|---|---|---|---|
 | 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
-| 1.0.1 | RELEASE_COMMIT | LANE_VERDICT | TOP_VERDICT | R12 |
+| 1.0.1 | RELEASE_COMMIT | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
 
 Before the release runs, `make -j3 signoff` at commit ef3b2e9 rebuilt both
 levels from an empty build folder in 2 hours 11 minutes. It gave
