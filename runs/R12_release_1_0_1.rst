@@ -167,7 +167,23 @@ mutants, control    17 of 20 (85.0%)        19 of 20                14
 bench items         15 of 15                17 of 17                --
 =================== ======================= ======================= ========
 
-6. Not run
+6. Release hand-off
+===================
+
+``make handoff`` at the release commit 0d917c8 wrote the 25 views in 77
+seconds from a clean tree:
+
+::
+
+  handoff: 25 views in build/handoff from commit 0d917c807ee5 (clean tree), stage final
+
+The abstract (SHA-256 3e64c637...) and the seven models equal, byte for
+byte, those that ``abstract-check`` and ``model-check`` passed in section 2.
+Both checks were run again on this hand-off and passed (abstract-check:
+PASS, 264 signal pins and 20 tap shapes; model-check: PASS, 54 groups
+within 20 ps).
+
+7. Not run
 ==========
 
 The full ``make signoff`` did not run again after ``make handoff-checks``

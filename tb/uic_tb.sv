@@ -17,7 +17,7 @@ module uic_tb;
   localparam logic [31:0] ID_VALUE  = {24'h55_4943, 8'(NOTCH_CHANNELS)};
 
   // Settings of the step change: TRIM_CFG init 0, then det_enable with a DC
-  // shift of 2 (tests/cases/README.rst, section 3.7)
+  // shift of 2 (bench scenarios and vectors, section 3.7)
   localparam logic [31:0] STEP_TRIM_CFG = 32'h0000_0F00;
   localparam logic [31:0] STEP_CTRL     = 32'h0000_0281;
   localparam int          STEP_WORDS    = 3 + 4 * (1 + 64);

@@ -69,7 +69,7 @@ sign-off verdicts.
 | Release | Commit | `uic_lane --release` | `uic_top --release` | Record |
 |---|---|---|---|---|
 | 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
-| 1.0.1 | RELEASE_COMMIT | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
+| 1.0.1 | 0d917c8 | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
 
 Before the release runs, `make -j3 signoff` at commit ef3b2e9 rebuilt both
 levels from an empty build folder in 2 hours 11 minutes. It gave
@@ -77,6 +77,11 @@ levels from an empty build folder in 2 hours 11 minutes. It gave
 with the figures of L6f and T10h, and exit code 0 for the lane, the top and
 the own checks (record R12). `make handoff-checks` then wrote the 25 hand-off
 views and passed `pin-order`, `abstract-check` and `model-check` on them.
+
+`make handoff` at the release commit 0d917c8 wrote the 25 views from the
+final databases in 77 seconds, with a clean tree, and the manifest records
+that commit. The top's abstract and its seven models have the checksums of
+the views that the checks of record R12 passed.
 
 The pending list (`signoff/pending`) is empty. These items are still open,
 and section 11 of the integration notes gives them in full:
