@@ -91,6 +91,7 @@ and section 11 of the integration notes gives them in full:
 | Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner; the top's models are measured with it too |
 | Top models in shift mode | the ring and scan groups are up to 0.334 ns pessimistic against the netlist, because a model cannot carry the credit for the clock path that the netlist shares; `make model-check` holds them to the netlist without that credit (R12) |
 | Timing views and derates | the installed `write_timing_model` drops the SDC's derates; the top's models are measured again on the netlist, but the lane's views, which the top's sign-off reads, lack the derates on the lane's internal clock latency, which only the flat timing covers |
+| Typical model | `uic_top_func_typ.lib` is written like the others, but `make model-check` compares only slow and fast |
 | Size | 29,708 cells a lane (L6f) and 24,220 in the top (T10h), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
 | Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards |
 | Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (record R03) |
