@@ -628,7 +628,8 @@ File                                                Content
 Both levels give SIGNOFF PASS on their final databases, in one
 ``make -j3 signoff`` from an empty build folder (commit ef3b2e9, record
 R12) and at the release bars of release 1.0.1 (record R12). The pending list
-is empty. The items below are still open.
+holds one row of the project's own checks, for the shift-mode model groups
+below. The items below are still open.
 
 ============================= ============================================================
 Item                          State

@@ -85,7 +85,8 @@ fast       scan in    setup      27.574         27.690         0.125
 
 The check holds these groups to the netlist timed without that credit, and
 they pass there within 20 ps. Against the netlist as sign-off times it the
-model is up to 0.334 ns pessimistic, which is listed as open. Every other
+model is up to 0.334 ns pessimistic, so the 20 ps bar is missed there, and
+``signoff/pending`` lists it under the check's name. Every other
 group, in func and capture at both corners, agrees within 4 ps.
 
 The installed ``write_timing_model`` drops the SDC's derates, which left its

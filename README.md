@@ -52,6 +52,8 @@ at commit ef3b2e9 gave the same figures.
 | Power, functional workload | measured | lane 34.77 mW, top with lanes 171.43 mW (s) | L6f, T10h | 239f26e, 720903f |
 | Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 1,410 captured bits unloaded, 0 wrong, final netlists (`make scansim`, clean make) | L6f, T10h | 56776ad |
 | Memory BIST on the final netlists | all nine SRAMs pass | all nine pass, MBIST_STAT 0x002 after 10,469 clocks (`make mbist-netlist`, clean make) | L6f, T10h | 56776ad |
+| Top abstract for the chip | outline, pins as built, taps on TopMetal2, obstructions leaving TopMetal2 between stripes | 264 signal pins and 20 tap shapes equal to the database, 0 warnings (`make abstract-check`) | R12 | 0d917c8 |
+| Top timing models for the chip | every port arc, func at three corners, shift and capture at slow and fast, within 20 ps of the netlist | func and capture within 4 ps in every group; shift ring and scan groups up to 0.334 ns pessimistic, pending (`make model-check`) | R12 | 0d917c8 |
 | West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`, clean make) | T10h | 56776ad |
 | Port-register clock skew | within 0.5 ns of the mean | 0.319 ns (s), feedback port registers brought to the mean by the ECO | T10h | 720903f |
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL, clean make) | xcheck | 56776ad |
@@ -83,19 +85,22 @@ final databases in 77 seconds, with a clean tree, and the manifest records
 that commit. The top's abstract and its seven models have the checksums of
 the views that the checks of record R12 passed.
 
-The pending list (`signoff/pending`) is empty. These items are still open,
-and section 11 of the integration notes gives them in full:
+The pending list (`signoff/pending`) holds one row of the project's own,
+`model-check`, for the shift-mode groups below, which differ from the
+netlist by more than 20 ps. The sign-off command has nothing pending. These
+items are still open, each with its run and commit, and section 11 of the
+integration notes gives them in full:
 
 | Item | State |
 |---|---|
-| Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner; the top's models are measured with it too |
-| Top models in shift mode | the ring and scan groups are up to 0.334 ns pessimistic against the netlist, because a model cannot carry the credit for the clock path that the netlist shares; `make model-check` holds them to the netlist without that credit (R12) |
-| Timing views and derates | the installed `write_timing_model` drops the SDC's derates; the top's models are measured again on the netlist, but the lane's views, which the top's sign-off reads, lack the derates on the lane's internal clock latency, which only the flat timing covers |
-| Typical model | `uic_top_func_typ.lib` is written like the others, but `make model-check` compares only slow and fast |
-| Size | 29,708 cells a lane (L6f) and 24,220 in the top (T10h), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
-| Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards |
-| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (record R03) |
-| Smallest margin | flat hold +0.050 ns (R10 to R12) |
+| Hand-off parasitics | nominal SPEF only, because the kit's RC rules have one extraction corner; the top's models are measured with it too (`make handoff`, R12, 0d917c8) |
+| Top models in shift mode | the ring and scan groups are up to 0.334 ns pessimistic against the netlist (ring in at slow; scan in 0.278, scan out 0.162), because a model cannot carry the credit for the clock path that the netlist shares; `make model-check` holds them to the netlist without that credit; listed in `signoff/pending` (R12, 96c0f68) |
+| Timing views and derates | the installed `write_timing_model` drops the SDC's derates (about 90 ps at slow on the top's raw models); the top's models are measured again on the netlist, but the lane's views, which the top's sign-off reads, lack the derates on the lane's internal clock latency, which only the flat timing covers (flat hold +0.050 ns, R12, ef3b2e9) |
+| Typical model | `uic_top_func_typ.lib` is written like the others, but `make model-check` compares only slow and fast (R12, 0d917c8) |
+| Size | 29,708 cells a lane (L6f, 239f26e) and 24,220 in the top (T10h, 720903f), against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
+| Placement step | the read-register step takes the wrong edge for the turned SRAMs' west pins, and the top's ECO moves those registers afterwards (T10h, 720903f) |
+| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (release runs of R12, a535bf3 and 34f9e38; reasons in R03) |
+| Smallest margin | flat hold +0.050 ns at slow, BIST address into power bank 1 (`make flat-timing`, R12, ef3b2e9) |
 
 RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
 A later RTL change needs a reason from a report, a review finding or a
