@@ -28,9 +28,9 @@ uncertainty_ns = [0.05, 0.3]
 name = "*"
 uncertainty_ns = [0.05, 0.3]      # every other clock, generated ones included
 
-# Outline, from RTL freeze: 52% utilization, +/- 1 point, at the routed
-# lane's cell and SRAM area (648,230 um2 over a 521.64 um high core)
+# Outline: no larger than release 1.0's (2,416.8 x 536.76 um at 52%
+# utilization). Area recovery re-derives it at 52% of the recovered cell
+# and SRAM area, which the project's own physical check holds.
 [[goal]]
 figure = "die_area_um2"
-min = 1269000                     # 53%
-max = 1318000                     # 51%
+max = 1318000
