@@ -65,14 +65,20 @@ def bits(name, width):
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-def outline(args, cell_area, macro):
-    core_area = (cell_area * (1 + args.growth) + macro[0] * macro[1]) / (args.utilization / 100)
+def outline(args, cell_area, macro, core_width=None):
     rows = math.floor((args.height - 2 * args.margin_y) / ROW_HEIGHT)
     core_height = round(rows * ROW_HEIGHT, 3)
-    core_width = snap(core_area / core_height, SITE_WIDTH, math.ceil)
+    if core_width is None:
+        core_area = (cell_area * (1 + args.growth) + macro[0] * macro[1]) / (args.utilization / 100)
+        core_width = snap(core_area / core_height, SITE_WIDTH, math.ceil)
     core = (args.margin_x, args.margin_y, args.margin_x + core_width, args.margin_y + core_height)
     die = (0.0, 0.0, round(core[2] + args.margin_x, 3), round(core[3] + args.margin_y, 3))
     return die, core
+
+
+def utilization(args, cell_area, macro, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return 100 * (cell_area * (1 + args.growth) + macro[0] * macro[1]) / core_area
 
 
 def supply_slots(args, die, die_width):
@@ -85,6 +91,22 @@ def supply_slots(args, die, die_width):
             net = "VDD" if index % 2 == 0 else "VSS"
             slots.append((round(centre, 3), net))
     return slots
+
+
+def trunk_conflicts(args, die, die_width, slots):
+    """Trunks, with their clearance, neither inside a slot nor east of the channel beside the lane."""
+    spacing = die_width / (2 * args.taps_per_rail)
+    half = args.trunk_width / 2 + args.trunk_clearance
+    lane_east = args.lane_x + die[2]
+    conflicts = []
+    for index in range(2 * args.taps_per_rail):
+        centre = (index + 0.5) * spacing
+        low, high = round(centre - half, 3), round(centre + half, 3)
+        in_slot = any(round(args.lane_x + x - args.slot_width / 2, 3) <= low
+                      and high <= round(args.lane_x + x + args.slot_width / 2, 3) for x, _ in slots)
+        if not in_slot and low < lane_east + args.channel:
+            conflicts.append((round(centre, 3), round(lane_east, 3)))
+    return conflicts
 
 
 def stripe_runs(args, core, slots):
@@ -159,6 +181,11 @@ def main():
     parser.add_argument("--lane-x", type=float, default=40.0)
     parser.add_argument("--taps-per-rail", type=int, default=5)
     parser.add_argument("--slot-width", type=float, default=40.0)
+    parser.add_argument("--trunk-width", type=float, default=30.0)
+    parser.add_argument("--trunk-clearance", type=float, default=5.0)
+    parser.add_argument("--channel", type=float, default=40.0, help="channel east of the lane")
+    parser.add_argument("--band", type=float, default=1.0, help="utilization band around the target, points")
+    parser.add_argument("--lane-width", type=float, help="lane die width, in place of the target's")
     parser.add_argument("--stripe-width", type=float, default=4.0)
     parser.add_argument("--stripe-spacing", type=float, default=21.0)
     parser.add_argument("--stripe-pitch", type=float, default=50.0)
@@ -177,7 +204,37 @@ def main():
     cell_area = sum(sizes[master][0] * sizes[master][1] for master in kept)
     macro = sizes[args.macro]
 
+    # The width nearest the target whose east edge meets no trunk. A trunk
+    # must lie wholly in one of the lane's slots or wholly east of the 40 um
+    # channel beside the lane, which holds a pair of supply straps.
     die, core = outline(args, cell_area, macro)
+    nominal = core[2] - core[0]
+    if args.lane_width:
+        widths = [round(args.lane_width - 2 * args.margin_x, 3)]
+    else:
+        widths = [nominal]
+        for step in range(1, 2000):
+            widths += [round(nominal - step * SITE_WIDTH, 3), round(nominal + step * SITE_WIDTH, 3)]
+    die_width = args.die_width or round(args.lane_x + die[2] + args.top_width, 3)
+    for width in widths:
+        die, core = outline(args, cell_area, macro, width)
+        estimate = utilization(args, cell_area, macro, core)
+        if abs(estimate - args.utilization) > args.band:
+            if args.lane_width:
+                raise SystemExit(f"a lane {die[2]} um wide is at {estimate:.2f}%, outside "
+                                 f"{args.utilization} +/- {args.band}%")
+            continue
+        slots = supply_slots(args, die, die_width)
+        conflicts = trunk_conflicts(args, die, die_width, slots)
+        if not conflicts:
+            break
+        if args.lane_width:
+            for centre, east in conflicts:
+                print(f"trunk at x = {centre} um meets a lane {die[2]} um wide or its channel (east edge "
+                      f"{east} um, {estimate:.2f}%)")
+            raise SystemExit(f"a lane {die[2]} um wide meets {len(conflicts)} trunk(s)")
+    else:
+        raise SystemExit(f"no lane width within {args.utilization} +/- {args.band}% clears the trunks")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_x = round(core[2] - macro[0], 3)
     macro_y = round(core[3] - macro[1], 3)
@@ -189,8 +246,6 @@ def main():
     if missing:
         raise SystemExit(f"ports without a place: {sorted(missing)}")
 
-    die_width = args.die_width or round(args.lane_x + die[2] + args.top_width, 3)
-    slots = supply_slots(args, die, die_width)
     runs = stripe_runs(args, core, slots)
 
     plan = {
@@ -202,13 +257,15 @@ def main():
         "pins": [{"name": name, "side": "west", "x": die[0], "y": y, "layer": "Metal3"} for name, y in west]
                 + [{"name": name, "side": "east", "x": die[2], "y": y, "layer": "Metal3"} for name, y in east],
         "slots": [{"x": x, "net": net, "width": args.slot_width} for x, net in slots],
-        "taps": {"die_width": die_width, "lane_x": args.lane_x, "per_rail": args.taps_per_rail},
+        "taps": {"die_width": die_width, "lane_x": args.lane_x, "per_rail": args.taps_per_rail,
+                 "trunk_width": args.trunk_width, "trunk_clearance": args.trunk_clearance},
         "stripes": {"layer": "TopMetal1", "width": args.stripe_width, "spacing": args.stripe_spacing,
                     "pitch": args.stripe_pitch, "runs": runs},
         "routing": {"signal": ["Metal2", "TopMetal1"], "supply": ["Metal1", "Metal5", "TopMetal1"]},
         "area": {"cells_synth": len(cells), "cells_kept": len(kept), "cell_um2": round(cell_area, 1),
                  "macro_um2": round(macro[0] * macro[1], 1), "core_um2": round(core_area, 1)},
         "utilization": {"target": args.utilization, "growth": args.growth,
+                        "nominal_core_width": nominal, "estimate": round(estimate, 2),
                         "growth_placed": args.growth_placed,
                         "placed": round(100 * (cell_area * (1 + args.growth_placed) + macro[0] * macro[1])
                                         / core_area, 2)},

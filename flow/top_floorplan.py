@@ -167,6 +167,8 @@ def main():
     parser.add_argument("--sram-gap", type=float, default=60.0)
     parser.add_argument("--middle-pitch", type=float, default=1.26)
     parser.add_argument("--north-pitch", type=float, default=10.08)
+    parser.add_argument("--north-first", type=float, default=2431.2,
+                        help="x of the first north pin, where the chip's ring and test wiring expects it")
     parser.add_argument("--taps-per-rail", type=int, default=5)
     parser.add_argument("--tap-size", type=float, default=20.0)
     parser.add_argument("--trunk-width", type=float, default=30.0)
@@ -252,11 +254,10 @@ def main():
     south_pins = spread(list(reversed(south)), lane_y[3], lane_y[2] + lane_height, TRACK_Y)
     west = south_pins + middle_pins + north_pins
 
-    # north pins over the logic region
+    # north pins, from the chip's wiring of the ring and test ports
     logic = (lane_x + lane_width + args.channel, core[2] - column_width - args.channel)
     names = north_order(ports)
-    span = args.north_pitch * (len(names) - 1)
-    first = snap((logic[0] + logic[1] - span) / 2, TRACK_X)
+    first = snap(args.north_first, TRACK_X)
     north_edge = [(name, round(first + i * args.north_pitch, 3)) for i, name in enumerate(names)]
 
     placed = {name for name, _ in west + north_edge}
@@ -268,13 +269,22 @@ def main():
     count = 2 * args.taps_per_rail
     taps = [{"net": "VDD" if i % 2 == 0 else "VSS", "x": round((i + 0.5) * die_width / count, 3)}
             for i in range(count)]
-    slots = [lane_x + slot["x"] for slot in plan["slots"]] if plan else []
-    if plan and plan["slots"] and args.trunk_width > plan["slots"][0]["width"] - 2 * SLOT_CLEARANCE:
-        raise SystemExit(f"a trunk of {args.trunk_width} um does not clear the lane's {plan['slots'][0]['width']} um slot")
+    # A trunk with its clearance lies wholly in a lane slot or wholly east of
+    # the channel beside the lanes. A lane edge inside the band would cut the
+    # trunk's TopMetal1, and the channel holds a pair of straps of its own.
+    slots = [(round(lane_x + slot["x"] - slot["width"] / 2, 3), round(lane_x + slot["x"] + slot["width"] / 2, 3))
+             for slot in plan["slots"]] if plan else []
+    half = args.trunk_width / 2 + SLOT_CLEARANCE
+    conflicts = []
     for tap in taps:
-        over_lane = lane_x < tap["x"] < lane_x + lane_width
-        if over_lane and plan and not any(abs(tap["x"] - slot) < 0.5 for slot in slots):
-            raise SystemExit(f"tap at x = {tap['x']} finds no slot in the lane")
+        low, high = round(tap["x"] - half, 3), round(tap["x"] + half, 3)
+        in_slot = any(lane_x <= left <= low and high <= right <= lane_x + lane_width for left, right in slots)
+        if not in_slot and low < lane_x + lane_width + args.channel:
+            conflicts.append(tap["x"])
+            print(f"trunk at x = {tap['x']} um ({low} to {high} um with clearance) meets a lane "
+                  f"from {lane_x} to {round(lane_x + lane_width, 3)} um outside its slots, or its channel")
+    if conflicts:
+        raise SystemExit(f"{len(conflicts)} trunk(s) meet the lanes")
     sources = {"VDD": [], "VSS": []}
     for tap in taps:
         for y_tap in (args.tap_size / 2, die_height - args.tap_size / 2):

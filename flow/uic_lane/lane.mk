@@ -23,16 +23,17 @@ LANE_SDC     := constraints/uic_lane_flow.sdc constraints/uic_lane_common.tcl
 LANE_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
-# The supply slots sit under the top's taps, so the lane needs the top's die
-# width: lane x, lane width and the top's own region east of the lanes. The
-# region's 710 um is top_floorplan.py --print-extent (704.1 um on the
-# synthesized top) rounded up; the top generator stops if it falls short.
-# Lane x leaves the 40 um west channel east of the top's 9.6 um core margin.
-# Cells grew by 20% from synthesis to the tree in run L5, so the outline is
-# sized with 21% growth for 52% utilization on the routed lane.
-LANE_FLOORPLAN_ARGS ?= --top-width 710 --growth 0.21 --lane-x 49.6
+# The supply slots sit under the top's taps, which the chip grid fixes at ten
+# tap pitches of 317.64 um, so the lane is drawn for the top's die width. Lane
+# x leaves the 40 um west channel east of the top's 9.6 um core margin.
+# Scan, the tree and repair add about the same area to the lane whatever its
+# arithmetic, since its registers are the same: 64,988 um2 from synthesis to
+# the routed run L6f, and 42,256 um2 to placement. On the 266,392 um2 of the
+# Booth and Brent-Kung synthesis that is 24.4% and 15.9%. The outline is the
+# width nearest 52% that clears the top's trunks.
+LANE_FLOORPLAN_ARGS ?= --die-width 3176.4 --growth 0.244 --growth-placed 0.159 --lane-x 49.6
 
-LANE_SYNTH_INPUTS     = $(LANE_SOURCES) flow/uic_lane/synth.mk $(LANE_SDC)
+LANE_SYNTH_INPUTS     = $(LANE_SOURCES) flow/uic_lane/synth.mk flow/synth_booth.tcl $(LANE_SDC)
 LANE_FLOORPLAN_INPUTS = $(addprefix $(LANE_RESULTS)/,1_synth.odb 1_synth.sdc) $(LANE_CONFIG) flow/lane_floorplan.py \
                         $(addprefix flow/uic_lane/,pins.tcl tracks.tcl fastroute.tcl scan_replace.tcl \
                         macro_place.tcl tapcell.tcl pdn.tcl supply_check.tcl)
@@ -46,7 +47,7 @@ LANE_ROUTE_INPUTS     = $(addprefix $(LANE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) $(
 LANE_FINAL_INPUTS     = $(addprefix $(LANE_RESULTS)/,5_route.odb 5_route.sdc) $(LANE_CONFIG)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
-.PHONY: lane-check lane-modes check-floorplan check-floorplan-bad
+.PHONY: lane-check lane-modes check-floorplan check-floorplan-bad floorplan-trunk-bad
 .PHONY: FORCE
 
 lane-synth:     $(LANE_RESULTS)/1_synth.odb
@@ -149,7 +150,45 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def \
 	    --plan tests/cases/floorplan_bad.json --config $(LANE_CONFIG) --segments 2
 
-check-floorplan: lane-check check-floorplan-bad
+# Widths inside the utilization band that both generators must refuse. At 2%
+# growth a lane of 2,015.2 um cuts the trunk at x = 2,064.66 um. At 33.7%
+# a lane of 2,305.92 um leaves the trunk at x = 2,382.3 um inside the 40 um
+# channel east of the lanes, on that channel's own straps. Each run must
+# fail on the trunk and not for another reason.
+TRUNK_BAD = build/floorplan-trunk-bad
+
+floorplan-trunk-bad: $(LANE_RESULTS)/1_2_yosys.v build/uic_top/results/1_synth.v
+	@mkdir -p $(TRUNK_BAD)
+	@set -o pipefail; for case in "0.02 2015.2" "0.337 2305.92"; do \
+	  set -- $$case; \
+	  if python3 flow/lane_floorplan.py $(LANE_RESULTS)/1_2_yosys.v --out $(TRUNK_BAD)/lane --lef $(LANE_LEFS) \
+	       --die-width 3176.4 --growth $$1 --lane-x 49.6 --lane-width $$2 > $(TRUNK_BAD)/lane_$$2.log 2>&1; then \
+	    echo "floorplan-trunk-bad: FAIL, the lane generator took a lane of $$2 um"; exit 1; fi; \
+	  grep -q "^trunk at x = .* meets a lane $$2 um wide" $(TRUNK_BAD)/lane_$$2.log \
+	    || { cat $(TRUNK_BAD)/lane_$$2.log; echo "floorplan-trunk-bad: FAIL, the lane generator stopped for another reason"; exit 1; }; \
+	  grep "^trunk at" $(TRUNK_BAD)/lane_$$2.log; \
+	done
+	@for plan in lane_plan_trunk lane_plan_channel; do \
+	  if python3 flow/top_floorplan.py build/uic_top/results/1_synth.v --lane-plan tests/cases/$$plan.json \
+	       --out $(TRUNK_BAD)/top > $(TRUNK_BAD)/$$plan.log 2>&1; then \
+	    echo "floorplan-trunk-bad: FAIL, the top generator took $$plan.json"; exit 1; fi; \
+	  grep -q "^trunk at x = .* meets a lane" $(TRUNK_BAD)/$$plan.log \
+	    || { cat $(TRUNK_BAD)/$$plan.log; echo "floorplan-trunk-bad: FAIL, the top generator stopped for another reason"; exit 1; }; \
+	  grep "^trunk at" $(TRUNK_BAD)/$$plan.log; \
+	done
+	@echo "floorplan-trunk-bad: PASS, both generators refuse both widths"
+
+check-floorplan: lane-check check-floorplan-bad floorplan-trunk-bad
+
+# Synthesis stops when Booth maps another count of multipliers than planned
+.PHONY: booth-count-bad
+booth-count-bad:
+	rm -rf $(LANE_BUILD)/booth-bad
+	! $(LANE_ORFS) WORK_HOME=$(LANE_BUILD)/booth-bad RESULTS_DIR=$(LANE_BUILD)/booth-bad/results \
+	    LOG_DIR=$(LANE_BUILD)/booth-bad/logs REPORTS_DIR=$(LANE_BUILD)/booth-bad/reports \
+	    OBJECTS_DIR=$(LANE_BUILD)/booth-bad/objects LANE_SOURCES="$(LANE_SOURCES)" SYNTH_BOOTH_COUNT=17 \
+	    do-yosys-canonicalize
+	grep -h 'booth:' $(LANE_BUILD)/booth-bad/logs/1_1_yosys_canonicalize.log
 
 # -----------------------------------------------------------------------------
 # ECO on the routed lane

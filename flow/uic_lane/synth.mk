@@ -33,3 +33,10 @@ export LIB_FILES            = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL   = 1
 export ABC_AREA             = 1
 export REMOVE_ABC_BUFFERS   = 1
+
+# Multipliers are Booth-mapped ahead of the first coarse pass (8 in the notch
+# channel, 8 in the predictor). The carry network is the stock Brent-Kung map,
+# since the lane's error-to-weight loop places with slack to spare.
+export SYNTH_CANONICALIZE_TCL = flow/synth_booth.tcl
+export SYNTH_BOOTH_COUNT      = 16
+export SYNTH_OPERATIONS_ARGS  = -booth

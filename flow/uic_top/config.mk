@@ -49,6 +49,14 @@ export SYNTH_HIERARCHICAL   = 1
 export ABC_AREA             = 1
 export REMOVE_ABC_BUFFERS   = 1
 
+# The butterfly's two multipliers are Booth-mapped ahead of the first coarse
+# pass. The top keeps the Kogge-Stone carry network: with Brent-Kung the
+# butterfly's multiplicand sum (fetch to multiplicand_a) placed at +0.105 ns,
+# below the 0.17 ns that sign-off reads under the flow at the FFT's data.
+export SYNTH_CANONICALIZE_TCL = flow/synth_booth.tcl
+export SYNTH_BOOTH_COUNT      = 2
+export SYNTH_OPERATIONS_ARGS  = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------

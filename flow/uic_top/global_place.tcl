@@ -6,10 +6,13 @@
 # macros' outputs against their 64 fF limit, so each one is moved in front
 # of its pin before repair and legalization. The spot lies just outside the
 # macro's halo, since inside it the legalizer moved them up to 250 um away
-# (run T8).
+# (run T8), and beyond the edge nearest the pin, since the turned SRAMs'
+# pins lie on their west edge (run T10f).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round(($::env(SRAM_HALO) + 6.0) * $dbu)}]
+
+source flow/uic_top/macro_front.tcl
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -22,17 +25,8 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {$x <= [$macro xMin]} {
-      set x [expr {[$macro xMin] - $reach}]
-    } elseif {$x >= [$macro xMax]} {
-      set x [expr {[$macro xMax] + $reach}]
-    } elseif {$y <= [$macro yMin]} {
-      set y [expr {[$macro yMin] - $reach}]
-    } else {
-      set y [expr {[$macro yMax] + $reach}]
-    }
+    lassign [in_front $macro [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] \
+      $reach] x y
     foreach load [[$iterm getNet] getITerms] {
       set register [$load getInst]
       if {$register eq $inst || ![[$register getMaster] isSequential]} {

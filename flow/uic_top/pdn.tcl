@@ -46,10 +46,13 @@ proc on_grid {value} {
 # of the tap pitch (127 um between stripes of one net) the placed run T10
 # dropped 18.6 mV on rows beside the SRAM column, where the SRAMs' halos cut
 # the nearest stripe (specification, power grid section).
+# The first stripe lies east of the 40 um channel beside the lanes, whose
+# own pair of straps it would otherwise meet at some lane widths.
 set stripe_width 8.0
+set lane_channel 40.0
 set spacing [on_grid [expr {$top_tap_pitch / 11.0}]]
 set first   [lindex $top_taps 1]
-while {$first < $lanes_east + $spacing} {
+while {$first - $stripe_width / 2 < $lanes_east + $lane_channel} {
   set first [expr {$first + 2 * $spacing}]
 }
 set tm1_offset [on_grid [expr {$first - [$core xMin] / double($dbu)}]]
@@ -187,6 +190,12 @@ foreach {net x} $top_taps {
   set centre [expr {round($x * $dbu)}]
   set x1     [expr {$centre - $half_trunk}]
   set x2     [expr {$centre + $half_trunk}]
+
+  # A trunk east of the lanes must clear the channel's pair of straps
+  set east [expr {round($lanes_east * $dbu)}]
+  if {$x2 > $east && $x1 < $east + round($lane_channel * $dbu)} {
+    error "trunk at $x meets the channel east of the lanes ($lanes_east to [expr {$lanes_east + $lane_channel}] um)"
+  }
 
   foreach box $srams {
     set left  [expr {$x1 - $sram_clear}]

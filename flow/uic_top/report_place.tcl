@@ -56,6 +56,35 @@ foreach term [$block getBTerms] {
 puts "west channel: $crossing port nets cross its middle at y = [um $middle] um"
 
 # -----------------------------------------------------------------------------
+# Read registers
+# -----------------------------------------------------------------------------
+# Distance from each SRAM output pin to the register it drives. The ECO moves
+# any register more than 80 um away back in front of its pin.
+set registers 0
+set far       0
+set farthest  0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+      set box [$register getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      incr registers
+      if {$distance > 80 * $dbu} {
+        incr far
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+puts "read registers: $registers, $far more than 80 um from their pin, farthest [um $farthest] um"
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 set ::env(MIN_ROUTING_LAYER) Metal2

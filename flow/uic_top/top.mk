@@ -19,7 +19,7 @@ TOP_SDC       = constraints/uic_top_flow.sdc
 LANE_VIEW_SDC = constraints/uic_lane_func.sdc
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/uic_top/,tracks.tcl fastroute.tcl scan_replace.tcl tapcell.tcl pdn.tcl \
                         pad_clearance.tcl)
-TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl scan_stitch.tcl place_repair.tcl)
+TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl macro_front.tcl scan_stitch.tcl place_repair.tcl)
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -50,7 +50,7 @@ endef
 top-synth: $(TOP_RESULTS)/1_synth.v
 
 $(TOP_STAMPS)/synth.sha: .top-always
-	$(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG),$(NUM_CORES))
+	$(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) flow/synth_booth.tcl,$(NUM_CORES))
 
 # The lane enters synthesis as its port list alone, so that its instances
 # carry no parameters of its body.
