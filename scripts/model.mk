@@ -20,6 +20,7 @@ MODEL_LIBS_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(LANE_ABSTRACT)/uic_lane_typ.lib
 MODEL_DRIVER_slow = $(MODEL_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib
 MODEL_DRIVER_fast = $(MODEL_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib
+MODEL_DRIVER_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: top-model top-models model-check model-check-bad
 
@@ -71,8 +72,11 @@ model_check = $(PYTHON) scripts/model_check.py --db $(MODEL_DB) --spef $(MODEL_S
   --models $(MODEL_CHECKED) --liberty "slow=$(MODEL_LIBS_slow)" --liberty "fast=$(MODEL_LIBS_fast)" \
   --cells slow=$(MODEL_DRIVER_slow) --cells fast=$(MODEL_DRIVER_fast) --jobs $(MODEL_CHECK_JOBS)
 
+# The typical corner has a func model alone
 model-check:
 	$(model_check) --out $(MODEL_CHECK) --latency $(MODEL_CHECK)/uic_top_latency.txt
+	$(model_check) --modes func --corners typ --liberty "typ=$(MODEL_LIBS_typ)" --cells typ=$(MODEL_DRIVER_typ) \
+	  --out $(MODEL_CHECK)/typ --latency $(MODEL_CHECK)/uic_top_latency_typ.txt
 
 # -----------------------------------------------------------------------------
 # Same check on a wrong corner and on a model without the fb arcs
