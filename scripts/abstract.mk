@@ -93,3 +93,30 @@ abstract-check-bad:
 	      && grep -q '^pin $(ABSTRACT_DELETE): ' $(ABSTRACT_BAD)/abstract_check.log; then \
 	   echo "abstract-check-bad: PASS, the moved and the deleted pin were found"; \
 	 else echo "abstract-check-bad: FAIL, check returned $$status on the edited copy"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Outline, pins and taps against an earlier release's abstract
+# -----------------------------------------------------------------------------
+# make abstract-compare ABSTRACT_REFERENCE=FILE, the uic_top.lef of the release
+# that the chip was wired to. The bad case moves one pin a track and shortens
+# one tap shape in a copy of that abstract, and the comparison must name both.
+.PHONY: abstract-compare abstract-compare-bad
+
+abstract-compare:
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "abstract-compare: ERROR, set ABSTRACT_REFERENCE"; exit 2; }
+	$(PYTHON) scripts/abstract_compare.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CHECKED)
+
+abstract-compare-bad:
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "abstract-compare-bad: ERROR, set ABSTRACT_REFERENCE"; exit 2; }
+	@mkdir -p $(ABSTRACT_BAD)
+	sed -e '/^  PIN cln_valid_2$$/,/^  END cln_valid_2$$/s/RECT \(.*\) \([0-9.]*\) \(.*\) \([0-9.]*\) ;/RECT \1 X\2 \3 X\4 ;/' \
+	    $(ABSTRACT_REFERENCE) | $(PYTHON) -c 'import re, sys; \
+	    text = re.sub(r"X([0-9.]+)", lambda m: f"{float(m.group(1)) + 0.42:.3f}", sys.stdin.read()); \
+	    text = re.sub(r"(PIN VDD.*?RECT [0-9.]+ [0-9.]+ [0-9.]+ )([0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) - 1:.3f}", text, count=1, flags=re.S); \
+	    sys.stdout.write(text)' > $(ABSTRACT_BAD)/uic_top_compare.lef
+	@$(PYTHON) scripts/abstract_compare.py $(ABSTRACT_REFERENCE) $(ABSTRACT_BAD)/uic_top_compare.lef \
+	   > $(ABSTRACT_BAD)/compare.log; status=$$?; cat $(ABSTRACT_BAD)/compare.log; \
+	 if [ $$status -eq 1 ] && grep -q "pin cln_valid_2 differs" $(ABSTRACT_BAD)/compare.log \
+	      && grep -q "pin VDD differs" $(ABSTRACT_BAD)/compare.log; then \
+	   echo "abstract-compare-bad: PASS, the moved pin and the shortened tap were found"; \
+	 else echo "abstract-compare-bad: FAIL, status $$status"; exit 1; fi
