@@ -102,3 +102,67 @@ R12  A capture request just after a core    Completion flags per block, cleared 
                                                                                    once after a core reset, samples from 64
                                                                                    clocks after the enable.
 ==== ======================================= ====================================== ===============================================
+
+3. Power and area recovery
+==========================
+
+The change of release 1.1 (Booth multipliers, carry networks per level, the
+narrower lane) was reviewed once before design work by one reviewer who took
+no part in it and read only the requirements, the plan and the as-built
+figures. Its findings are A1 to A5 below.
+
+==== ======================================= ====================================== ===============================================
+ID   Failing case                            Fix                                    Covered by
+==== ======================================= ====================================== ===============================================
+A1   The hierarchical synthesis merges       Booth mapping runs on the canonical    Synthesis log of both levels: 16 multipliers
+     products into multiply-accumulate       design ahead of the first coarse       mapped in the lane (8 notch, 8 predictor), 2
+     cells in its first coarse pass, so a    pass, and the log reports the count.   in the butterfly. Synthesis stops on another
+     Booth option given to the second pass   The carry network is chosen per        count (``make booth-count-bad``).
+     maps no multiplier.                     level, not per operator.
+A2   A narrower die moves the ten taps,      The die, taps and trunks stay. The     ``make abstract-compare`` against release
+     which the chip grid fixes, and          top region takes the width that the    1.0.1's abstract: outline, 264 signal pins and
+     changes the outline and tap shapes of   lanes give back.                       20 tap shapes equal. Top IR drop of both
+     the hand-off.                                                                  workloads.
+A3   A narrowed lane's east edge can cut a   Both floorplan generators check that   ``make floorplan-trunk-bad``: both generators
+     trunk, and both generators tested only  every trunk with its clearance lies    refuse a 2,015.2 um lane at 51.47%, which cuts
+     the tap's centre.                       wholly in a slot or wholly east of     the trunk at x = 2,064.66 um.
+                                             the lane.
+A4   A gate of 5% lets a top placed at       Gate on TNS 0 at placement on both     Placed timing of both levels at the gate
+     -0.40 ns through, which sign-off reads  levels and a top WNS of at least       (record R13). Release runs of both levels.
+     0.17 ns lower, and ignores hold.        +0.17 ns. Release only on SIGNOFF
+                                             PASS at both levels and every own
+                                             check.
+A5   Lane views with derates measured in     The lane views stay without derates.   ``make flat-timing`` on the rebuilt levels.
+     would be derated again by the top's     The flat timing checks the lanes'
+     constraints, about 47.5 ps per ns of    internal clock latency.
+     arc on the early side.
+==== ======================================= ====================================== ===============================================
+
+The new floorplan and grid were read before routing by a second reviewer who
+took no part in the change, against the requirements and the specification.
+The findings are B1 to B4 below.
+
+==== ======================================= ====================================== ===============================================
+ID   Failing case                            Fix                                    Covered by
+==== ======================================= ====================================== ===============================================
+B1   The 40 um channel east of the lanes     The top's first TopMetal1 stripe lies  ``make floorplan-trunk-bad``: both generators
+     holds a pair of 6 um straps placed      east of that channel, and the grid     refuse a 2,305.92 um lane at 52.00%, which
+     from the lane's edge. At some widths    script stops when a trunk meets it.    leaves the trunk at x = 2,382.3 um in the
+     inside the band the top's first         Both generators require every trunk    channel. The top's DRC and LVS in sign-off.
+     TopMetal1 stripe met the VSS strap      to lie in a slot or east of the
+     (a 2,210.88 um lane), or a trunk lay    channel.
+     in the channel on the VDD strap (a
+     2,305.92 um lane).
+B2   Scan, tree and repair add a nearly      The outline takes the growth as the    ``make physical-checks``: lane utilization of
+     fixed area to a lane with the same      area of release 1.0 (64,988 um2 from   the final database.
+     registers. Growth taken as 21% of the   synthesis to routing), 24.4% of the
+     smaller synthesis put the routed lane   new synthesized area.
+     near 52.8%, 0.2 points from the limit.
+B3   The north pins are centred on the top  The north pins keep release 1.0.1's    ``make abstract-compare`` against release
+     region, which widens, so all 44 moved  positions (first at x = 2,431.2 um).   1.0.1's abstract.
+     117.6 um west, and a chip wired to
+     release 1.0.1 would lose them.
+B4   The trunk test passed on any failure   The test requires the generator's      ``make floorplan-trunk-bad`` and its two
+     of the lane generator, the             message naming the trunk.              refused widths per generator.
+     utilization check included.
+==== ======================================= ====================================== ===============================================
