@@ -64,6 +64,12 @@ L6f    ef3b2e9    uic_lane   clean make  +0.713s  0.000s   +0.065s  0          0
 T10h   ef3b2e9    uic_top    clean make  +0.223s  0.000s   +0.062s  0          0, 0s  same run: same figures as T10h, SIGNOFF PASS, every own check passes, see R12
 L6f    a535bf3    uic_lane   release     +0.713s  0.000s   +0.065s  --         0, 0s  release 1.0.1 with the step change: SIGNOFF PASS, mutants 28 of 30 and 17 of 20, see R12
 T10h   34f9e38    uic_top    release     +0.223s  0.000s   +0.062s  --         0, 0s  release 1.0.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20, see R12
+L7     6397613-   uic_lane   synthesis   --       --       --       --         --     21,908 cells, 289,345 um2 + SRAM: Booth, Brent-Kung, see R13
+L7a    6397613-   uic_lane   placement   +0.134   0.000    -0.364   not run    --     22,962 cells, outline 2,181.6 um at 21% growth
+L7b    6397613    uic_lane   placement   +0.107   0.000    -0.364   not run    --     22,983 cells, 309,656 um2, outline 2,215.2 um: gate passed
+T11a   6397613-   uic_top    placement   +0.105   0.000    -0.489   0          --     Brent-Kung, 20,258 cells: below the gate's +0.17 ns
+T11b   6397613-   uic_top    placement   +0.493   0.000    -0.478   0          --     Kogge-Stone, lane outline of L7a
+T11c   6397613    uic_top    placement   +0.659   0.000    -0.505   0          --     Kogge-Stone, 21,972 cells, 311,973 um2: gate passed
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -87,3 +93,5 @@ Records:
   release commit on a new machine.
 * ``R12_release_1_0_1.rst``: release 1.0.1, the rebuild, the top's abstract and
   models with their checks, the step change and the release runs.
+* ``R13_release_1_1.rst``: release 1.1, Booth multipliers and carry networks
+  per level, the narrower lane, the gate and the rebuild.

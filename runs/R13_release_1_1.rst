@@ -1,0 +1,140 @@
+.. ============================================================================
+.. R13_release_1_1.rst : power and area recovery in synthesis
+.. ============================================================================
+
+==========================================
+R13 Release 1.1: power and area recovery
+==========================================
+
+Release 1.0 mapped every multiplier as an array of gate-level adders and gave
+every adder a Kogge-Stone carry network, the flow's stock setting. Release 1.1
+maps the multipliers with radix-4 Booth partial products and chooses the
+carry network per level. The RTL is unchanged from commit 11da9a2 and the
+testbench is the locked one.
+
+1. Trial synthesis
+==================
+
+The hierarchical synthesis runs ``alumacc`` in its first coarse pass, which
+turns every product into a multiply-accumulate cell that ``booth`` no longer
+reads (design review A1). The Booth mapping therefore runs in the flow's
+canonicalize step (``flow/synth_booth.tcl``), after the same width reduction
+that the coarse pass does, and stops the synthesis when the count differs
+from the plan:
+
+::
+
+  booth: 8 in uic_predictor$uic_lane.u_predictor
+  booth: 8 in uic_notch$uic_lane.g_notch[0].u_notch
+  booth: 16 multipliers mapped, 0 left
+  booth: 2 in uic_fft$uic_top.u_fft
+  booth: 2 multipliers mapped, 0 left
+
+With ``SYNTH_BOOTH_COUNT=17`` the lane's synthesis stops
+(``make booth-count-bad``):
+
+::
+
+  ERROR: TCL interpreter returned an error: booth: 16 multipliers mapped, 17 expected
+
+The carry network is the flow's ``SYNTH_OPERATIONS_ARGS``: ``-booth`` alone
+leaves the stock Brent-Kung map of Yosys, and the Kogge-Stone map is added
+as an extra map. The table gives the synthesized cells and standard-cell
+area (um2) per unit of the lane, release 1.0 (run L2) against the trial with
+Booth and Brent-Kung. The notch channel includes its four sine tables.
+
+============================== ======== ========= ======== ========= ========
+Unit                           1.0      1.0 area  1.1      1.1 area  Area
+============================== ======== ========= ======== ========= ========
+input and DC removal           892      10,854    815      10,627    -2.1%
+notch channel                  11,125   128,441   9,366    113,523   -11.6%
+predictor                      15,095   181,659   10,812   147,333   -18.9%
+capture writer                 128      1,992     128      1,992     0.0%
+output                         81       1,660     81       1,660     0.0%
+control                        349      7,198     349      7,198     0.0%
+SRAM wrapper logic             93       2,631     93       2,631     0.0%
+lane level                     291      4,567     264      4,382     -4.1%
+total                          28,054   339,002   21,908   289,345   -14.6%
+============================== ======== ========= ======== ========= ========
+
+The table below gives the same for the top, with both carry networks.
+
+============================== ======== ========= ======== ========= ======== =========
+Unit                           1.0      1.0 area  Booth,   area      Booth,   area
+                                                  KS                 BK
+============================== ======== ========= ======== ========= ======== =========
+FFT                            9,787    123,566   9,529    120,190   8,056    109,317
+squarer and power averaging    5,114    61,962    4,986    60,325    4,731    58,090
+assignment                     649      8,917     638      8,837     619      8,767
+trim                           2,006    26,097    1,948    25,568    1,823    24,621
+MBIST                          708      9,164     746      9,400     755      9,458
+ring                           815      13,916    843      13,938    829      13,913
+register file                  1,153    16,437    1,158    16,559    1,158    16,559
+TAP                            320      5,541     311      5,412     311      5,412
+clock control                  53       1,041     53       1,041     53       1,041
+SRAM wrappers, top level       210      8,215     210      8,215     210      8,215
+total                          20,815   274,856   20,422   269,485   18,545   255,391
+============================== ======== ========= ======== ========= ======== =========
+
+2. Gate at placement
+====================
+
+Both levels were placed on their new floorplans (section 4) and timed at the
+slow corner in every mode with ``flow/report_modes.tcl``, scan flops, clock
+gates, 5% derates and 0.3 ns setup uncertainty in. The worst paths by group
+come from ``flow/report_paths.tcl`` in mode func.
+
+================================ ============= =================== ===================
+Figure                           Gate          uic_lane            uic_top
+================================ ============= =================== ===================
+standard-cell area, placed       lane -10%     361,331 to 309,656  318,057 to 311,973
+                                               um2 (-14.3%)        um2 (-1.9%)
+cells, placed                                  29,030 to 22,983    22,471 to 21,972
+TNS, slow, every mode            0             0.000               0.000
+WNS, slow, every mode            top +0.17 ns  +0.107 ns           +0.659 ns
+================================ ============= =================== ===================
+
+The gate passed, and both levels went on to routing.
+
+Worst paths of the lane (Brent-Kung), mode func:
+
+::
+
+  worst  1  slack   0.107  u_predictor/line1[18]$_DFF_PN0_/Q -> u_predictor/product0[106]$_DFF_PN0_/D
+  group loop-product           slack   1.502  err0[12]$_DFF_PN0_/Q -> g_notch[0].u_notch/grad_re0[20]$_DFF_PN0_/D
+  group loop-scaled-sum        slack   3.432  g_notch[0].u_notch/grad_im0[0]$_DFF_PN0_/Q -> g_notch[0].u_notch/scaled_im[13]$_DFF_PN0_/D
+  group loop-weight            slack   2.891  g_notch[0].u_notch/scaled_im[1]$_DFF_PN0_/Q -> g_notch[0].u_notch/weight_im[10]$_DFFE_PN0P_/D
+  group notch-estimate         slack   1.247  g_notch[0].u_notch/cos0[31]$_DFF_PN0_/Q -> g_notch[0].u_notch/est_re0[21]$_DFF_PN0_/D
+  group predictor-product      slack   0.107  u_predictor/line1[18]$_DFF_PN0_/Q -> u_predictor/product0[106]$_DFF_PN0_/D
+  group predictor-weight       slack   2.544  u_predictor/weight[61]$_DFFE_PN0P_/Q -> u_predictor/weight[64]$_DFFE_PN0P_/D
+
+The error-to-weight loop (error to products, scaled sum, accumulate) keeps
+1.5 ns or more at every stage. The lane's worst path is the predictor's
+14 x 13 product, which closes with Brent-Kung, so the lane takes it.
+
+The top was first placed with Brent-Kung, on the first outline of the new
+lane (2,181.6 um). Its worst path was the butterfly's multiplicand sum, the
+subtraction of the fetched source from the first operand ahead of the
+multiplier:
+
+::
+
+  worst  1  slack   0.105  u_fft/fetch[10]$_DFF_PN0_/Q -> u_fft/multiplicand_a[16]$_DFFE_PN0P_/D
+  worst  2  slack   0.131  u_fft/twiddle_c[7]$_DFFE_PN0P_/Q -> u_fft/product_a[32]$_DFF_PN0_/D
+
+That is below the 0.17 ns by which sign-off read the FFT's data lower than
+the flow in run T8, so the top keeps Kogge-Stone. With it the same path had
+1.338 ns on that outline, and on the final outline:
+
+::
+
+  worst  1  slack   0.659  u_fft/output_first[12]$_DFF_PN0_/Q -> u_fft/wb_din[29]$_DFFE_PN0P_/D
+  group butterfly-multiplicand slack   1.798  u_fft/fetch[10]$_DFF_PN0_/Q -> u_fft/multiplicand_b[14]$_DFFE_PN0P_/D
+  group butterfly-product      slack   1.120  u_fft/twiddle_s[11]$_DFFE_PN0P_/Q -> u_fft/product_b[30]$_DFF_PN0_/D
+  group butterfly-sum          slack   3.885  u_fft/product_b[3]$_DFF_PN0_/Q -> u_fft/rotated_im[18]$_DFFE_PN0P_/D
+  group fft-bank-input         slack   6.410  u_mbist/mem_bist_data[0]$_DFF_PN0_/Q -> u_work_bank1/u_macro/A_BIST_DIN[1]
+  group twiddle-read           slack   3.721  u_twiddle/u_macro/A_DOUT[18] -> u_twiddle/rdata[18]$_DFF_PN0_/D
+
+``NOTCH_CHANNELS`` stays 1. At 21,908 synthesized cells a lane, a second
+channel of 9,366 cells would give about 31,300 synthesized and 32,300
+placed, further from the 18,000 estimate than one channel.
