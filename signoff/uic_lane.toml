@@ -4,6 +4,10 @@
 include = "signoff/uic_lane.limits.toml"
 design  = "designs/uic_lane.json"
 
+# The Booth multipliers leave the RTL comparison a 210 kB proof for ABC,
+# which took 5 minutes on this machine (run L7c), past the default time-out
+patience = 4
+
 # The final database is the ECO's; -D stage=results reads the routed one
 [vars]
 stage = "eco/results"

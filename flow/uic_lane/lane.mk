@@ -195,13 +195,16 @@ booth-count-bad:
 # -----------------------------------------------------------------------------
 # The lane's final views are those of the ECO: hold into the SRAM, slew and
 # load misses and bare input ports, repaired on the routed database with its
-# extracted parasitics. The cells are the platform's dont-use list.
+# extracted parasitics. The cells are the platform's dont-use list. One round
+# of diodes left three nets of the SRAM's input buffers over the antenna
+# ratio (run L7c), so the ECO may take three.
 LANE_ECO        := $(LANE_BUILD)/eco
 LANE_FINAL      := $(LANE_ECO)/results
 LANE_ECO_INPUTS  = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(LANE_CONFIG) \
                    flow/eco.tcl flow/uic_lane/fastroute.tcl
 LANE_DONT_USE    = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 LANE_FILL        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+LANE_ECO_MARGINS = ECO_HOLD_MARGIN=0.1 ECO_ANTENNA_ROUNDS=3
 
 .PHONY: lane-eco
 lane-eco: $(LANE_FINAL)/6_final.gds
@@ -210,7 +213,7 @@ $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.sdc $(LA
   $(LANE_FINAL)/6_final.gds ;
 
 $(LANE_STAMPS)/eco.sha: $(LANE_ECO_INPUTS) FORCE
-	$(call lane_stamp,$(LANE_ROUTE_CORES))
+	$(call lane_stamp,$(LANE_ROUTE_CORES) $(LANE_ECO_MARGINS))
 
 $(LANE_FINAL)/6_final.gds: $(LANE_STAMPS)/eco.sha
 	rm -rf $(LANE_ECO)
@@ -220,7 +223,7 @@ $(LANE_FINAL)/6_final.gds: $(LANE_STAMPS)/eco.sha
 	ECO_RESULTS=$(LANE_FINAL) ECO_REPORTS=$(LANE_ECO)/reports \
 	ECO_LIBS_SLOW="$(LANE_SLOW_LIBS)" ECO_LIBS_FAST="$(LANE_FAST_LIBS)" \
 	ECO_FASTROUTE=flow/uic_lane/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
-	ECO_PORT_BUFFER=sg13g2_buf_2 ECO_HOLD_MARGIN=0.1 LANE_FLOORPLAN_TCL=$(LANE_PLAN)/floorplan.tcl \
+	ECO_PORT_BUFFER=sg13g2_buf_2 $(LANE_ECO_MARGINS) LANE_FLOORPLAN_TCL=$(LANE_PLAN)/floorplan.tcl \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(LANE_DONT_USE)" FILL_CELLS="$(LANE_FILL)" \
 	  openroad -no_init -no_splash -threads $(LANE_ROUTE_CORES) -exit flow/eco.tcl 2>&1 | tee $(LANE_ECO)/logs/eco.log
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" RESULTS_DIR=$(LANE_FINAL) LOG_DIR=$(LANE_ECO)/logs \

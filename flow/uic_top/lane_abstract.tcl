@@ -111,6 +111,7 @@ set detail [read $file]
 close $file
 file delete $out/uic_lane_detail.lef
 array set wires {}
+set detail_top {}
 set start [string first "\n  OBS\n" $detail]
 if {$start < 0} {
   error "no obstructions in the detailed abstract"
@@ -123,10 +124,14 @@ foreach line [split $body "\n"] {
     set layer [lindex $words 1]
     continue
   }
-  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5} || [lindex $words 0] ne "RECT"} {
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} || [lindex $words 0] ne "RECT"} {
     continue
   }
   lassign [lrange $words 1 4] x1 y1 x2 y2
+  if {$layer eq "TopMetal1"} {
+    lappend detail_top [list $x1 $y1 $x2 $y2]
+    continue
+  }
   foreach {low high} [list 0.0 $strip [expr {$width - $strip}] $width] {
     if {$x2 <= $low || $x1 >= $high} {
       continue
@@ -182,20 +187,67 @@ set file [open $out/uic_lane.lef]
 set text [read $file]
 close $file
 
-# keep the lane's own TopMetal1 obstructions
-set kept ""
+# TopMetal1 keeps the lane's own merged obstructions outside the supply
+# slots and its exact shapes inside them. Merged, a lone wire in a slot took
+# up to 30 um of the slot with it (run L7c), where the top's trunk passes.
+source $::env(LANE_PLAN_TCL)
+set slots {}
+foreach slot $lane_slots {
+  lappend slots [list [lindex $slot 0] [lindex $slot 2]]
+}
+
+proc clip_slots {rect slots} {
+  lassign $rect x1 y1 x2 y2
+  set pieces [list [list $x1 $x2]]
+  foreach slot $slots {
+    lassign $slot low high
+    set next {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$high <= $a || $low >= $b} {
+        lappend next $piece
+        continue
+      }
+      if {$low > $a} { lappend next [list $a $low] }
+      if {$high < $b} { lappend next [list $high $b] }
+    }
+    set pieces $next
+  }
+  set rects {}
+  foreach piece $pieces {
+    lappend rects [list [lindex $piece 0] $y1 [lindex $piece 1] $y2]
+  }
+  return $rects
+}
+
+set kept "    LAYER TopMetal1 ;\n"
+set merged 0
 if {[regexp {\n  OBS\n(.*?)\n  END\n} $text -> body]} {
   set layer ""
   foreach line [split $body "\n"] {
-    if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
-      if {$layer eq "TopMetal1"} {
-        append kept "    LAYER TopMetal1 ;\n"
+    set words [string map {";" ""} $line]
+    if {[lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$layer eq "TopMetal1" && [lindex $words 0] eq "RECT"} {
+      foreach rect [clip_slots [lrange $words 1 4] $slots] {
+        append kept [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+        incr merged
       }
-    } elseif {$layer eq "TopMetal1" && [string trim $line] ne ""} {
-      append kept "$line\n"
     }
   }
 }
+set exact 0
+foreach rect $detail_top {
+  lassign $rect x1 y1 x2 y2
+  foreach slot $slots {
+    if {$x2 > [lindex $slot 0] && $x1 < [lindex $slot 1]} {
+      append kept [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+      incr exact
+      break
+    }
+  }
+}
+puts "lane abstract: TopMetal1 obstructions, $merged outside the slots and $exact inside them"
 append obstruction $kept "  END\n"
 
 regsub {\n  OBS\n.*?\n  END\n} $text "\n" text

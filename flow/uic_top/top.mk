@@ -68,9 +68,11 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
 lane-abstract: $(LANE_ABSTRACT)/uic_lane.lef
 
 $(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_VIEW_DB)
-	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
+	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_PLAN_TCL) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
 
-LANE_VIEW_RUN = LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=$(LANE_VIEW_SPEF) LANE_SDC=$(LANE_VIEW_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT)
+LANE_PLAN_TCL = build/uic_lane/floorplan/floorplan.tcl
+LANE_VIEW_RUN = LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=$(LANE_VIEW_SPEF) LANE_SDC=$(LANE_VIEW_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT) \
+                LANE_PLAN_TCL=$(LANE_PLAN_TCL)
 
 $(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
 	@mkdir -p $(LANE_ABSTRACT)
