@@ -138,3 +138,102 @@ the flow in run T8, so the top keeps Kogge-Stone. With it the same path had
 ``NOTCH_CHANNELS`` stays 1. At 21,908 synthesized cells a lane, a second
 channel of 9,366 cells would give about 31,300 synthesized and 32,300
 placed, further from the 18,000 estimate than one channel.
+
+3. Floorplan
+============
+
+The die stays 3,176.4 x 2,347.38 um with its ten taps a rail, and the lane
+keeps its height of 536.76 um. Its width is set by ``flow/lane_floorplan.py``
+for 52% utilization of the recovered area, at the width nearest that target
+whose east edge clears the top's trunks. The growth from synthesis to the
+routed lane was first taken as 21% of the synthesized area, as in release
+1.0, which gave 2,181.6 um (run L7a). Scan, the tree and repair add about
+the same area to a lane with the same registers, so the growth was then
+taken as release 1.0's 64,988 um2, 24.4% of the new synthesis, which gives
+2,215.2 um (run L7b) and an estimate of 51.99%. The top region grows from
+284 um to 485 um between the lanes' channel and the SRAM column.
+
+Both generators now refuse a width at which a trunk with its 5 um clearance
+lies neither wholly in a lane slot nor wholly east of the 40 um channel
+beside the lanes (``make floorplan-trunk-bad``):
+
+::
+
+  trunk at x = 2064.66 um meets a lane 2015.2 um wide or its channel (east edge 2064.8 um, 51.47%)
+  trunk at x = 2382.3 um meets a lane 2305.92 um wide or its channel (east edge 2355.52 um, 52.00%)
+  trunk at x = 2064.66 um (2044.66 to 2084.66 um with clearance) meets a lane from 49.6 to 2064.8 um outside its slots, or its channel
+  trunk at x = 2382.3 um (2362.3 to 2402.3 um with clearance) meets a lane from 49.6 to 2355.52 um outside its slots, or its channel
+  floorplan-trunk-bad: PASS, both generators refuse both widths
+
+Before routing the new floorplan and grid were read against the requirements
+and the specification by a reviewer who took no part in the change (design
+review, findings B1 to B4). The channel straps, the growth and the north
+pins were changed for them, and the test above was made to require the
+generator's own message. The north pins now keep release 1.0.1's positions,
+and the abstract of the new floorplan equals release 1.0.1's in outline,
+pins and taps:
+
+::
+
+  make abstract-compare ABSTRACT_REFERENCE=<release 1.0.1 uic_top.lef> ABSTRACT_CHECKED=build/handoff-abstract-dev/uic_top.lef
+  reference  uic_top.lef: 3176.4 x 2347.38 um, 266 pins
+  abstract   build/handoff-abstract-dev/uic_top.lef: 3176.4 x 2347.38 um, 266 pins, 20 supply shapes on 2 nets
+  abstract-compare: PASS, outline and 266 pins with every shape equal
+
+The reference is the ``uic_top.lef`` of ``make handoff`` at commit 0d917c8,
+whose SHA-256 (3e64c637...) is the one in that hand-off's manifest.
+
+The read-register step of placement now finds the SRAM edge nearest each
+output pin, as the ECO's step does, and the placed top shows every read
+register in front of its pin before the ECO:
+
+::
+
+  SRAM read registers moved beside their pins: 160
+  read registers: 160, 0 more than 80 um from their pin, farthest 39.15 um
+
+4. First rebuild (run L7c)
+==========================
+
+The first ``make -j3 signoff`` from an empty build folder at commit 19c1b2a
+routed the lane without a DRC marker, and its ECO closed hold (-0.302 to
++0.101 ns) with 79 buffers. Sign-off of the lane then failed on three items,
+and the top stopped in its grid script:
+
+::
+
+  FAIL  antenna  fail nets: 3 nets break an antenna rule: u_sram/net2722 on Metal3 at u_sram/wire1520/A
+                 (ratio 265.71, at most 200.00), u_sram/net2726 ... (ratio 280.89), u_sram/net2734 ... (ratio 203.73)
+  FAIL  rtl      fail registers: 129 of 1649 registers' next states differ from the RTL: u_capture.cap_grant, ...
+  Error: pdn.tcl, 6 trunk at 794.100 keeps -239.0 um beside a lane wire at 422.48
+
+The causes and fixes, all in commit 5dcbd0a:
+
+* Antennas. The ECO reroutes the nets of the buffers that it adds, and one
+  round of diodes left three of them over the ratio. The lane's ECO now takes
+  up to three rounds, as the top's does. The second round inserted four
+  diodes and left no violation.
+* RTL comparison. The Booth multipliers leave a 211 kB proof for ABC, which
+  the command stopped at its default time-out, so the registers that
+  synthesis had merged with their duplicates (sign bits of the predictor's
+  delay line, the capture block bit) were left without a partner and their
+  fan-out differed. ABC alone took 4 minutes 57 seconds on that proof. With
+  ``patience = 4`` in the lane's configuration the check passed in 452 s,
+  with 296 of 5,350 compare points, the multiplier products, resting on
+  random cycles as the command allows for a restructured multiplier.
+* Lane slots. The lane's router left two short TopMetal1 wires inside slots
+  (``dc_shift[2]`` at x = 735.62 um and ``net2564`` at 1,045.7 um, lane
+  coordinates), as it left two in run L6f. The abstract merged the first
+  with the lane's own obstruction east of the slot, which closed 30 um of
+  the slot. The abstract now keeps the merged obstructions only outside the
+  slots and the exact shapes inside them, and the trunks narrow beside the
+  two wires as before:
+
+::
+
+  lane abstract: TopMetal1 obstructions, 75 outside the slots and 2 inside them
+  trunks: 10 of 30.0 um, SRAM grid shapes cleared: 1120, narrowed at lane wires: 8
+
+Every other check of the lane passed in that run, among them setup and hold
+in every mode, IR drop, DRC, LVS, equivalence with the synthesized netlist
+and the mutants.

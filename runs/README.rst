@@ -70,6 +70,7 @@ L7b    6397613    uic_lane   placement   +0.107   0.000    -0.364   not run    -
 T11a   6397613-   uic_top    placement   +0.105   0.000    -0.489   0          --     Brent-Kung, 20,258 cells: below the gate's +0.17 ns
 T11b   6397613-   uic_top    placement   +0.493   0.000    -0.478   0          --     Kogge-Stone, lane outline of L7a
 T11c   6397613    uic_top    placement   +0.659   0.000    -0.505   0          --     Kogge-Stone, 21,972 cells, 311,973 um2: gate passed
+L7c    19c1b2a    uic_lane   ECO, GDS    +0.639s  0.000s   +0.084s  0          0, 0s  23,674 cells, 52.13%, 34.37 mW; antenna and rtl fail, top grid stops, see R13
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
