@@ -207,7 +207,8 @@ TOP_FIRST      = $(TOP_ECO)/first
 TOP_FINAL      = $(TOP_ECO)/results
 TOP_DONT_USE   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_FILL       = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/gate_drivers.tcl flow/uic_top/read_registers.tcl
+TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/gate_drivers.tcl flow/uic_top/read_registers.tcl \
+                 flow/uic_top/port_buffers.tcl
 TOP_ECO_CLOCK_STEPS = flow/uic_top/lane_clock.tcl
 TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
 
