@@ -119,10 +119,10 @@ A1   The hierarchical synthesis merges       Booth mapping runs on the canonical
      cells in its first coarse pass, so a    pass, and the log reports the count.   in the butterfly. Synthesis stops on another
      Booth option given to the second pass   The carry network is chosen per        count (``make booth-count-bad``).
      maps no multiplier.                     level, not per operator.
-A2   A narrower die moves the ten taps,      The die, taps and trunks stay. The     ``make abstract-compare`` against release
-     which the chip grid fixes, and          top region takes the width that the    1.0.1's abstract: outline, 264 signal pins and
-     changes the outline and tap shapes of   lanes give back.                       20 tap shapes equal. Top IR drop of both
-     the hand-off.                                                                  workloads.
+A2   A narrower die moves the ten taps,      The die, taps and trunks stay. The     ``make abstract-compare`` of the final hand-off
+     which the chip grid fixes, and          top region takes the width that the    against release 1.0.1's abstract: outline, 264
+     changes the outline and tap shapes of   lanes give back.                       signal pins and 20 tap shapes equal (run T12).
+     the hand-off.                                                                  Top IR drop of both workloads (passes).
 A3   A narrowed lane's east edge can cut a   Both floorplan generators check that   ``make floorplan-trunk-bad``: both generators
      trunk, and both generators tested only  every trunk with its clearance lies    refuse a 2,015.2 um lane at 51.47%, which cuts
      the tap's centre.                       wholly in a slot or wholly east of     the trunk at x = 2,064.66 um.
@@ -132,7 +132,8 @@ A4   A gate of 5% lets a top placed at       Gate on TNS 0 at placement on both 
      0.17 ns lower, and ignores hold.        +0.17 ns. Release only on SIGNOFF
                                              PASS at both levels and every own
                                              check.
-A5   Lane views with derates measured in     The lane views stay without derates.   ``make flat-timing`` on the rebuilt levels.
+A5   Lane views with derates measured in     The lane views stay without derates.   ``make flat-timing`` on the rebuilt levels:
+                                                                                    PASS, hold +0.056 ns worst (T12 with L7d).
      would be derated again by the top's     The flat timing checks the lanes'
      constraints, about 47.5 ps per ns of    internal clock latency.
      arc on the early side.
@@ -154,12 +155,12 @@ B1   The 40 um channel east of the lanes     The top's first TopMetal1 stripe li
      in the channel on the VDD strap (a
      2,305.92 um lane).
 B2   Scan, tree and repair add a nearly      The outline takes the growth as the    ``make physical-checks``: lane utilization of
-     fixed area to a lane with the same      area of release 1.0 (64,988 um2 from   the final database.
+     fixed area to a lane with the same      area of release 1.0 (64,988 um2 from   the final database, 52.13% (L7d).
      registers. Growth taken as 21% of the   synthesis to routing), 24.4% of the
      smaller synthesis put the routed lane   new synthesized area.
      near 52.8%, 0.2 points from the limit.
 B3   The north pins are centred on the top  The north pins keep release 1.0.1's    ``make abstract-compare`` against release
-     region, which widens, so all 44 moved  positions (first at x = 2,431.2 um).   1.0.1's abstract.
+     region, which widens, so all 44 moved  positions (first at x = 2,431.2 um).   1.0.1's abstract (passes, T12).
      117.6 um west, and a chip wired to
      release 1.0.1 would lose them.
 B4   The trunk test passed on any failure   The test requires the generator's      ``make floorplan-trunk-bad`` and its two

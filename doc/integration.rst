@@ -15,12 +15,12 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L6f of the lane and run T10h of the top. One
-``make -j3 signoff`` from a clean checkout rebuilt both exactly and gave
-SIGNOFF PASS at both levels with every own check passing, and both pass the
-release bars. Section 11 lists what is still open. Every measured figure
-names the run that gave it. Outline figures that T10h did not change are
-those of run T9e. Figures marked (e) are
+The final databases are run L7d of the lane and run T12 of the top
+(release 1.1). One ``make -j3 signoff`` from an empty build folder rebuilt
+both levels, the top's ECO was then run again with one added step, and both
+levels give SIGNOFF PASS at the release bars with every own check passing
+(record R13). Section 11 lists what is still open. Every measured figure
+names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
 
@@ -37,11 +37,11 @@ logic and its SRAM column lie east of them.
 ============================ ================================================ =====
 Item                         Figure                                           Run
 ============================ ================================================ =====
-die                          3,176.4 x 2,347.38 um                            T9e
-lane outline                 2,416.8 x 536.76 um, R0, at x = 49.6 um          L6f
-channels                     west 40.0 um, between lanes 39.9 um              T9e
-top region east of lanes     710 um                                           T9e
-SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T9e
+die                          3,176.4 x 2,347.38 um                            T12
+lane outline                 2,215.2 x 536.76 um, R0, at x = 49.6 um          L7d
+channels                     west 40.0 um, between lanes 39.9 um              T12
+top region east of lanes     911.6 um                                         T12
+SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T12
                              power bank 1, north to south at the east edge,
                              R270
 ============================ ================================================ =====
@@ -62,8 +62,8 @@ north  Metal2  ``scan_in``, ``scan_out``, ``scan_clk_out``, ``scan_en``,
                ``test_mode``, ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,
                ``ring_clk``, ``ring_rst_n``, ``ring_rx_valid``, ``ring_rx_data``,
                ``ring_tx_valid`` and ``ring_tx_data`` (44 pins), west to east in
-               this order with buses from bit 0, at a 10.08 um pitch over the
-               top's logic region
+               this order with buses from bit 0, at a 10.08 um pitch from
+               x = 2,431.2 um, as in release 1.0.1
 ====== ======= ==================================================================
 
 1.3 West-edge order
@@ -100,7 +100,7 @@ hand-off (section 10).
 
 The block is fed through five taps per rail on TopMetal2 along the north edge
 and five along the south edge, at the same x positions. The taps alternate
-between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T10h each tap is
+between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T12 each tap is
 a TopMetal2 pad 20 um wide that reaches 32 um in from the die edge, at the end
 of a 30 um TopMetal1 trunk over the full height of the die. Over the SRAM
 column the SRAM grid's stripes are left out of the trunk's path, so every
@@ -332,7 +332,7 @@ Memory   Use                              Macro
 7.1 Staggered shift
 -------------------
 
-The block has eight scan chains of 1,079 to 1,087 flops (T10h with L6f). With
+The block has eight scan chains of 1,079 to 1,087 flops (T12 with L7d). With
 ``test_mode`` and ``scan_en`` high they shift at 25.6 MHz from ``clk`` at
 102.4 MHz. A phase counter enables lane k and top group k on core edge k of
 every four, so no two lanes shift on the same core edge. The counter is
@@ -467,20 +467,20 @@ uncertainty. An output budget b is due b - L before the next edge at the
 pin. For hold, an input's hold arc must be at most the early L less the hold
 uncertainty, and an output must not change before the early L plus that
 uncertainty. The table gives L from the pin, late and early, for the func
-and capture modes (make model-check, hand-off of release 1.0.1). These are
-measured with the nominal SPEF at one reference register, so they differ
-from the 4.401 ns of section 3.3, which sign-off takes as the mean over
-every port register with its own extraction.
+and capture modes (make model-check, hand-off of release 1.1, run T12).
+These are measured with the nominal SPEF at one reference register, so they
+differ from the mean of section 3.3, which sign-off takes over every port
+register with its own extraction.
 
-==================== ================ =================== =================== ==========================
-Clock                Mode             L at slow (ns)      L at fast (ns)      Reference register
-==================== ================ =================== =================== ==========================
-``core_clk``         func, capture    4.285 / 3.877       1.992 / 1.802       ``u_fft/base_im[4]``
-``ring_clk``         func             1.107 / 0.997       0.471 / 0.424       ``u_ring_node/ring_tx_data[0]``
-``tck``              every mode       0.461 / 0.417       0.204 / 0.184       ``u_tap/dr_shift[17]``
-``core_clk``         shift            4.611 / 4.171       2.083 / 1.884       ``u_clkctl/phase[0]``
-``shift_clk_top2``   shift            4.198 / 3.798       1.932 / 1.748       ``u_regs/trim_init[2]``
-==================== ================ =================== =================== ==========================
+==================== ================ ================ ================ ================ ===========================
+Clock                Mode             L at slow (ns)   L at typ (ns)    L at fast (ns)   Reference register
+==================== ================ ================ ================ ================ ===========================
+``core_clk``         func, capture    4.191 / 3.792    2.743 / 2.482    1.941 / 1.756    ``u_fft/refresh_clock[2]``
+``ring_clk``         func             1.042 / 0.940    0.666 / 0.601    0.447 / 0.402    ``u_ring_node/ring_tx_data[7]``
+``tck``              every mode       0.477 / 0.432    0.309 / 0.280    0.211 / 0.191    ``u_tap/state[2]``
+``core_clk``         shift            4.592 / 4.154    --               2.074 / 1.876    ``u_clkctl/phase[0]``
+``shift_clk_top2``   shift            4.120 / 3.727    --               1.894 / 1.714    ``u_ring_node/core_rdata[0]``
+==================== ================ ================ ================ ================ ===========================
 
 ``make model-check`` times every port group at slow and fast in func, shift
 and capture twice, through the model placed as one cell in a wrapper and
@@ -489,18 +489,20 @@ and compares the worst setup and hold slack of each group. In func and
 capture every group agrees within 4 ps. In shift the netlist gives the ring
 and scan ports credit for the clock path that their reference and their
 registers share inside the block, which a model without a clock tree cannot
-carry. The model is pessimistic there by that credit, 0.334 ns for the ring
-inputs and 0.278 ns for the scan inputs at slow, and the check holds those
+carry. The model is pessimistic there by that credit, 0.320 ns for the ring
+inputs and 0.250 ns for the scan inputs at slow, and the check holds those
 groups to the netlist timed without the credit. Both sides rest on the same
 netlist, SPEF and constraints from which the model values were measured, so
 the check shows that the models, their arcs and the mapping above are right,
-not that the block's timing is. The typical model is not checked.
+not that the block's timing is. The func model at the typical corner is
+compared in a run of its own, with every group within 2 ps.
 
 ============================== ==========================================================
 Check                          Result
 ============================== ==========================================================
-``make model-check``           PASS, 54 groups, every one within 20 ps of the netlist
-                               (shift ring and scan without the common clock credit)
+``make model-check``           PASS, 54 groups at slow and fast and 9 at typical, every
+                               one within 20 ps of the netlist (shift ring and scan
+                               without the common clock credit), run T12
 ``make model-check-bad``       the check fails with the fast models at slow (every group)
                                and with the func slow model without the ``fb`` arcs (17
                                ports without an arc)
@@ -509,25 +511,31 @@ Check                          Result
 8.3 Lane abstract
 -----------------
 
-The lane abstract is written from the lane's final database (run L6f). It
+The lane abstract is written from the lane's final database (run L7d). It
 contains and omits the items below.
 
 ======== ========= ========================================================================
 View     Item      Content
 ======== ========= ========================================================================
-LEF      contains  The outline of 2,416.8 x 536.76 um, the sample ports on the west edge in
+LEF      contains  The outline of 2,215.2 x 536.76 um, the sample ports on the west edge in
                    bit order and every other port, the clock included, on the east edge.
 LEF      contains  Supply pins as the lane's vertical TopMetal1 stripes, with a free slot
                    under each tap position for the top's trunks.
 LEF      contains  Metal1 to Metal5 obstructed over the whole lane, apart from an 8 um
                    notch in front of each pin on its own layer, in which the lane's own
                    wires stay obstructions.
+LEF      contains  TopMetal1 obstructions merged over the lane's own shapes between the
+                   slots, and the exact shapes of the two short lane wires inside slots
+                   (run L7d), beside which the top's trunks narrow.
 Liberty  contains  Interface timing of the routed lane with its SPEF and functional
                    constraints at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                    (1.32 V, -40 C), each written in a session of its own, without driving
                    cells and with no source latency.
 Liberty  omits     Paths inside the lane. The top's sign-off times each lane by its Liberty
                    alone, and the flat timing of both levels covers the rest.
+Liberty  omits     Derates. The top's constraints derate every cell delay, the lane's arcs
+                   included, so a view with derates measured in would be derated twice.
+                   The flat timing checks the lane's internal clock latency.
 Liberty  omits     Power. The top's power and drop count each lane with its own run's
                    power.
 LEF      omits     Antenna gate area. Every lane input but the clock has a diode instead.
@@ -554,8 +562,8 @@ The functional workload gives the following drops.
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      34.77         0.056       0.070        0.7       (1,980.96, 94.50) um    L6f
-uic_lane VSS      34.77         0.062       0.078        0.7       (1,325.28, 173.88) um   L6f
+uic_lane VDD      34.37         0.071       0.089        0.7       (1,037.52, 464.43) um   L7d
+uic_lane VSS      34.37         0.053       0.066        0.7       (1,371.60, 294.84) um   L7d
 uic_top  VDD      171.43        0.601       0.751        0.9       (1,260.69, 885.36) um   T10h
 uic_top  VSS      171.43        0.456       0.570        0.9       (11.52, 1,527.12) um    T10h
 ======== ======== ============= =========== ============ ========= ======================= ===
@@ -569,10 +577,10 @@ The shift workload gives the following drops.
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      10.39         0.081       0.101        0.7       (1,353.1, 124.7) um     L6f
-uic_lane VSS      10.39         0.101       0.126        0.7       (1,325.3, 173.9) um     L6f
-uic_top  VDD      60.17         0.313       0.391        0.9       (2,406.0, 1,190.2) um   T10h
-uic_top  VSS      60.17         0.189       0.236        0.9       (2,470.6, 1,602.7) um   T10h
+uic_lane VDD      10.02         0.125       0.156        0.7       (1,037.5, 464.4) um     L7d
+uic_lane VSS      10.02         0.088       0.110        0.7       (1,365.4, 294.4) um     L7d
+uic_top  VDD      58.96         0.300       0.375        0.9       (2,970.4, 1,039.2) um   T12
+uic_top  VSS      58.96         0.203       0.254        0.9       (2,258.6, 1,179.4) um   T12
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -584,11 +592,11 @@ Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
 functional VDD  0.070             0.751            0.821      2.0       met
 functional VSS  0.078             0.570            0.648      2.0       met
-shift      VDD  0.101             0.391            0.492      2.0       met
-shift      VSS  0.126             0.236            0.362      2.0       met
+shift      VDD  0.156             0.375            0.531      2.0       met
+shift      VSS  0.110             0.254            0.364      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T10h both workloads meet the top's own share on both rails.
+In T12 both workloads meet the top's own share on both rails.
 ``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
 and the maps of both rails and both workloads are kept in ``runs/img/``.
 
@@ -596,7 +604,7 @@ and the maps of both rails and both workloads are kept in ``runs/img/``.
 ==================
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
-final databases of both levels (at present runs L6f and T10h).
+final databases of both levels (at present runs L7d and T12).
 
 =================================================== ============================================
 File                                                Content
@@ -625,11 +633,10 @@ File                                                Content
 11. Open items
 ==============
 
-Both levels give SIGNOFF PASS on their final databases, in one
-``make -j3 signoff`` from an empty build folder (commit ef3b2e9, record
-R12) and at the release bars of release 1.0.1 (record R12). The pending list
-holds one row of the project's own checks, for the shift-mode model groups
-below. The items below are still open.
+Both levels give SIGNOFF PASS on their final databases at the release bars
+of release 1.1 (record R13). The pending list holds one row of the
+project's own checks, for the shift-mode model groups below. The items
+below are still open.
 
 ============================= ============================================================
 Item                          State
@@ -637,25 +644,23 @@ Item                          State
 parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
                               have one extraction corner, and the top's models and the
                               latencies of section 8.2 are measured with it
-top models in shift mode      the ring and scan groups are up to 0.334 ns pessimistic
+top models in shift mode      the ring and scan groups are up to 0.320 ns pessimistic
                               against the netlist, which shares part of the clock path
                               between the reference and the port registers (section 8.2)
-derates in timing views       the installed ``write_timing_model`` drops the SDC's
-                              derates, so the lane's views, which the top's sign-off
-                              reads, lack them on the lane's internal clock latency, and
-                              only the flat timing of both levels covers that
-typical model                 ``uic_top_func_typ.lib`` is written like the others but not
-                              compared with the netlist
-size                          29,708 cells a lane and 24,220 in the top, against estimates
+size                          23,678 cells a lane and 23,579 in the top, against estimates
                               of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
-placement step                placement's read-register step takes the wrong edge for the
-                              turned SRAMs' west pins, and the top's ECO moves those
-                              registers afterwards
+RTL comparison                296 of 5,350 compare points of the lane, the Booth
+                              multipliers' products, rest on the sign-off command's random
+                              runs and are not proved
 mutants                       at the release bars, lane mutants 14 and 16 survive because
                               they are not observable at the top's ports, and control
                               mutants 95, 100 and 106 because a memory without a fault
                               passes BIST with those port controls changed (the lane's
                               own bench catches 95 and 100); the top's survivors are 5, 6, 9,
                               27 and control mutant 107 (record R03)
-smallest margin               flat hold +0.050 ns at slow, BIST address into power bank 1
+smallest margin               flat hold +0.056 ns at fast, power bank 1 write data
 ============================= ============================================================
+
+The lane's timing views are written without derates on purpose, because the
+top's constraints derate every cell delay, the lanes' arcs included. The
+flat timing of both levels checks the lanes' internal clock latency.

@@ -34,6 +34,13 @@ override, so the constant is fixed for the whole build. It is set from the
 first synthesis and placement so that a placed lane comes nearest 18,000
 cells (section 9).
 
+Both levels map every multiplier with radix-4 Booth partial products: eight
+in the lane's notch channel (13 x 10 bits), eight in its predictor (14 x 13
+bits) and two in the butterfly (17 x 17 bits). The carry networks are
+Brent-Kung in the lane and Kogge-Stone in the top, whose butterfly sums ahead
+of the multipliers were 65 ps short of the margin with Brent-Kung at
+placement (record R13).
+
 The lane contains the following units.
 
 ====================== ============================================================
@@ -382,34 +389,43 @@ The floorplan figures below come from the runs named in the last column
 ============================== ============================== ==========
 Item                           Figure                         Run
 ============================== ============================== ==========
-lane outline                   2,416.8 x 536.76 um            L6f
-lane core                      2,397.6 x 521.64 um            L6f
-lane cells, synthesized        28,053                         L2
-lane cells, routed             29,708                         L6f
-lane utilization, routed       51.83%                         L6f
-lane SRAM                      east end, R0, pins to the      L6f
+lane outline                   2,215.2 x 536.76 um            L7d
+lane core                      2,196.0 x 521.64 um            L7d
+lane cells, synthesized        21,907                         L7
+lane cells, routed             23,678                         L7d
+lane utilization, routed       52.13%                         L7d
+lane SRAM                      east end, R0, pins to the      L7d
                                south logic strip
-lane position in the top       x = 49.6 um                    T10h
-top cells, synthesized         20,806                         T10h
-top cells, routed              24,220                         T10h
-die                            3,176.4 x 2,347.38 um          T10h
-channels: west, between lanes  40.0 um, 39.9 um               T10h
-top region east of the lanes   710 um                         T10h
-SRAM column, north to south    power bank 0, twiddle, FFT     T10h
+lane position in the top       x = 49.6 um                    T12
+top cells, synthesized         TOP_SYNTH                      T12
+top cells, routed              TOP_ROUTED                     T12
+die                            3,176.4 x 2,347.38 um          T12
+channels: west, between lanes  40.0 um, 39.9 um               T12
+top region east of the lanes   911.6 um, of which the logic   T12
+                               region is 485.3 um
+SRAM column, north to south    power bank 0, twiddle, FFT     T12
                                bank 0, FFT bank 1, power
                                bank 1, turned R270
-top supply teeth               TopMetal1, 10 um, 57.755 um    T10h
+top supply teeth               TopMetal1, 10 um, 57.755 um    T12
                                pitch, in every channel
-top TopMetal2 stripes          10 um, 57.665 um pitch,        T10h
+top TopMetal2 stripes          10 um, 57.665 um pitch,        T12
                                centred on the channels
-top trunks                     TopMetal1, 30 um, at every tap T10h
-top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T10h
-                               apart, nets alternating
+top trunks                     TopMetal1, 30 um, at every tap T12
+top stripes east of the lanes  TopMetal1, 8 um, 28.88 um      T12
+                               apart, nets alternating, the
+                               first east of the 40 um
+                               channel beside the lanes
 ============================== ============================== ==========
 
-The lane's outline is set from its synthesized area, (319,075 x 1.21 +
-264,167) / 0.52 = 1.251 mm2 of core at 540 um height, where 0.21 allows for
-scan, clock tree and repair. It was 0.30 in the first placements (L4), and
-the clock tree of L5 measured 0.20. The routed lane (L6f) is at 51.83%,
-within one point of the 52% target, so the outline stands. The west channel
-is 40 um wide from the top's core edge, which puts the lanes at x = 49.6 um.
+The lane's outline is set from its synthesized area. Scan, the clock tree
+and repair add about the same area to a lane whatever its arithmetic, since
+the registers are the same, so the growth is taken as the 64,988 um2 that
+release 1.0 added from synthesis to the routed lane (L6f). That gives
+(266,392 + 64,988 + 264,167) / 0.52 = 1.145 mm2 of core at 521.64 um height,
+or a lane 2,215.2 um wide. The floorplan script takes the width nearest that
+target at which every trunk of the top, with 5 um clearance, lies wholly in
+a lane slot or east of the 40 um channel beside the lanes. The routed lane
+(L7d) is at 52.13%, within one point of the 52% target. The west channel is
+40 um wide from the top's core edge, which puts the lanes at x = 49.6 um.
+The north pins keep the positions that the chip's ring and test wiring
+assumes, from x = 2,431.2 um at a 10.08 um pitch.

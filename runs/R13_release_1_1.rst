@@ -237,3 +237,36 @@ The causes and fixes, all in commit 5dcbd0a:
 Every other check of the lane passed in that run, among them setup and hold
 in every mode, IR drop, DRC, LVS, equivalence with the synthesized netlist
 and the mutants.
+
+5. Second rebuild (runs L7d and T12)
+====================================
+
+``make -j3 signoff`` ran again from an empty build folder at commit 5dcbd0a,
+from 01:55 to 03:24 UTC. The lane (L7d) passed every check but ``record``,
+whose figures were still those of release 1.0.1. The top (T12r) failed
+``electrical`` on one pin, besides ``record`` and ``levels``, which follow
+from the lane's record:
+
+::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input442/X 302.8 fF (at most 300)
+
+``input442`` is the ``sg13g2_buf_1`` at the die pin of ``adc_data_0[8]``,
+which drives 1,136 um of the west channel to lane 0's pin. The net has
+258 fF of wire at the flow's nominal RC, and sign-off's maximum RC puts it
+over the cell's 300 fF. The ECO's resizer had counted it among the load
+violations and left it. The same run on the development build (T12a) gave
+the same figure. The top's ECO now gives every ``sg13g2_buf_1`` on an input
+port whose net reaches more than 800 um an ``sg13g2_buf_2`` (600 fF), which
+took 26 buffers (commit c7cfb77):
+
+::
+
+  port buffers: 26 on nets over 800 um take sg13g2_buf_2
+  read registers: 0 moved back in front of their SRAM pins
+
+The ECO and what follows it were then run again in the same build folder
+with ``make``, since nothing ahead of the top's ECO had changed: the top's
+ECO (run T12), ``signoff run --record`` on both levels, the own checks and
+the release runs. The second line above shows that the ECO no longer moves
+a read register.
