@@ -198,7 +198,7 @@ wire needs a buffer beside the pin. An input budget is the latest arrival at
 the pin after the clock edge, and an output budget is the time that the
 receiver needs before the next edge. Both count from the mean arrival of the
 clock at the block's port registers, not from the clock pin. For ``core_clk``
-that mean lies 4.401 ns after ``clk`` at slow in func (T10h). Every minimum
+that mean lies 4.288 ns after ``clk`` at slow in func (T12). Every minimum
 delay is 0.
 
 The budgets of each port group are listed below.
@@ -411,7 +411,10 @@ layers are obstructed. The abstract carries no antenna values.
 
 ``make abstract-check`` reads the abstract into OpenROAD, where it gave no
 error and no warning, and compares its outline and every pin shape with the
-final database. The table gives its result on the hand-off of release 1.0.1.
+final database. ``make abstract-compare`` compares the outline, pins and
+taps with an earlier release's abstract, so that a chip wired to that
+release can take this one. The table gives their results on the hand-off of
+release 1.1 (run T12).
 
 ============================== ==========================================================
 Check                          Result
@@ -420,6 +423,10 @@ Check                          Result
                                the database, 0 warnings
 ``make abstract-check-bad``    the check fails on a copy with ``cln_valid_2`` moved one
                                Metal3 track (0.42 um) and ``tdo`` deleted, naming both
+``make abstract-compare``      PASS against release 1.0.1's abstract: outline, 264 signal
+                               pins and 20 tap shapes equal
+``make abstract-compare-bad``  the comparison fails on a copy with ``cln_valid_2`` moved
+                               one track and one tap shape shortened, naming both
 ============================== ==========================================================
 
 8.2 Top timing models
@@ -564,13 +571,13 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.37         0.071       0.089        0.7       (1,037.52, 464.43) um   L7d
 uic_lane VSS      34.37         0.053       0.066        0.7       (1,371.60, 294.84) um   L7d
-uic_top  VDD      171.43        0.601       0.751        0.9       (1,260.69, 885.36) um   T10h
-uic_top  VSS      171.43        0.456       0.570        0.9       (11.52, 1,527.12) um    T10h
+uic_top  VDD      169.55        0.574       0.717        0.9       (2,970.44, 1,039.18) um T12
+uic_top  VSS      169.55        0.450       0.563        0.9       (10.56, 869.40) um      T12
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
-The top's functional worst point on VDD is at lane 2's supply pins, and its
-power includes the four lanes.
+The top's functional worst point on VDD is a hold buffer beside FFT bank 0,
+and its power includes the four lanes.
 
 The shift workload gives the following drops.
 
@@ -590,8 +597,8 @@ different places, so they bound the drop at any lane cell from above.
 ========== ==== ================= ================ ========== ========= ======
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
-functional VDD  0.070             0.751            0.821      2.0       met
-functional VSS  0.078             0.570            0.648      2.0       met
+functional VDD  0.089             0.717            0.806      2.0       met
+functional VSS  0.066             0.563            0.629      2.0       met
 shift      VDD  0.156             0.375            0.531      2.0       met
 shift      VSS  0.110             0.254            0.364      2.0       met
 ========== ==== ================= ================ ========== ========= ======

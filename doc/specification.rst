@@ -397,8 +397,8 @@ lane utilization, routed       52.13%                         L7d
 lane SRAM                      east end, R0, pins to the      L7d
                                south logic strip
 lane position in the top       x = 49.6 um                    T12
-top cells, synthesized         TOP_SYNTH                      T12
-top cells, routed              TOP_ROUTED                     T12
+top cells, synthesized         20,413                         T12
+top cells, routed              23,579                         T12
 die                            3,176.4 x 2,347.38 um          T12
 channels: west, between lanes  40.0 um, 39.9 um               T12
 top region east of the lanes   911.6 um, of which the logic   T12
