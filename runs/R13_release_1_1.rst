@@ -270,3 +270,64 @@ with ``make``, since nothing ahead of the top's ECO had changed: the top's
 ECO (run T12), ``signoff run --record`` on both levels, the own checks and
 the release runs. The second line above shows that the ECO no longer moves
 a read register.
+
+6. Final figures and release runs
+=================================
+
+The own checks passed on L7d and T12 (``make -j3 -k flat-timing
+physical-checks ir-shift scansim xcheck mbist-netlist handoff-checks``, exit
+code 0):
+
+::
+
+  flat-timing: PASS, 8 sessions met timing (383 s)      setup +0.651 ns, hold +0.056 ns worst
+  physical_checks: PASS (utilization, channels, hold)   lane 52.13%, hold buffers 0.90% and 2.13%
+  scansim: PASS lengths 1079 1085 1086 1085 1085 1086 1085 1087   35,032 bits flushed, 0 wrong
+  ir-shift: PASS                                        lane 0.125% / 0.088%, top 0.300% / 0.203%
+  mbist-netlist: PASS, all nine memories
+  pin-order: PASS, 220 west pins in the specification's order
+  abstract-check: PASS, outline, 264 signal pins and 20 tap shapes equal to build/uic_top/eco/results/6_final.odb
+  model-check: PASS, 54 groups within 20 ps (62 s)
+  model-check: PASS, 9 groups within 20 ps (20 s)        the func model at typical
+  abstract-compare: PASS, outline and 266 pins with every shape equal   against release 1.0.1's abstract
+
+The before-and-after table of both releases is in the README. In short, a
+lane lost 13.3% of its standard-cell area (384,023 to 332,977 um2) and 6,030
+cells, and the top 2.0% and 641 cells. Power fell by 1.2% (lane) and 1.1%
+(top with lanes) in the functional workload and by about 3% in shift,
+because the clock tree, the registers and the SRAMs take most of it. The
+lane's setup margin fell from +0.713 to +0.639 ns with Brent-Kung, and the
+top's hold margin from +0.062 to +0.022 ns.
+
+The sign-off runs of release 1.1 are listed below.
+
+::
+
+  uic_lane --record  (c7cfb77): SIGNOFF PASS uic_lane: 29 passed
+  uic_lane --release (af2c959): SIGNOFF PASS uic_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  uic_top  --record  (c7cfb77): SIGNOFF FAIL uic_top: 29 passed; failed: lvs
+      error inside/uic_lane: nothing shows that this macro is clean
+  uic_top  --release (3eba8da): SIGNOFF FAIL uic_top: 30 passed; failed: record
+  uic_top  --release (67b402f): SIGNOFF PASS uic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's record run started while the lane's record run was writing the
+lane's sign-off folder, and its LVS item read the lane's verdict from that
+folder before it existed. Every other check passed, and the figures it
+recorded are those of the top's release runs. The first release run of the
+top started before those figures were committed, so only its ``record``
+check failed. The second ran on the recorded figures.
+
+7. What stays open
+==================
+
+* The shift-mode models of the top are up to 0.320 ns pessimistic in the
+  ring and scan groups (``signoff/pending``, ``model-check``).
+* The hand-off SPEF and the models rest on nominal RC only.
+* The RTL comparison proves the Booth multipliers' products only by the
+  sign-off command's random runs (296 points of the lane, 89 of the top).
+* Power fell by about 1% only. Area, not power, is what the arithmetic
+  held.
+* The top's hold margin is +0.022 ns at sign-off, against +0.062 ns in
+  release 1.0.1, and the flat hold margin +0.056 ns.
+* The placed pictures in ``runs/img/`` are of release 1.0's runs. The routed
+  pictures and the drop maps are of L7d and T12.

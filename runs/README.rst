@@ -71,6 +71,12 @@ T11a   6397613-   uic_top    placement   +0.105   0.000    -0.489   0          -
 T11b   6397613-   uic_top    placement   +0.493   0.000    -0.478   0          --     Kogge-Stone, lane outline of L7a
 T11c   6397613    uic_top    placement   +0.659   0.000    -0.505   0          --     Kogge-Stone, 21,972 cells, 311,973 um2: gate passed
 L7c    19c1b2a    uic_lane   ECO, GDS    +0.639s  0.000s   +0.084s  0          0, 0s  23,674 cells, 52.13%, 34.37 mW; antenna and rtl fail, top grid stops, see R13
+L7d    5dcbd0a    uic_lane   ECO, GDS    +0.639s  0.000s   +0.089s  0          0, 0s  23,678 cells, 52.13%, 34.37 mW; make from an empty build folder, see R13
+T12a   5dcbd0a    uic_top    ECO, GDS    --       --       --       0          0      development build: one load 302.8 fF over 300 at input442, see R13
+T12r   5dcbd0a    uic_top    ECO, GDS    +0.233s  0.000s   +0.022s  0          0, 0s  same in the clean make: electrical fails on input442, see R13
+T12    c7cfb77    uic_top    ECO, GDS    +0.239s  0.000s   +0.022s  --         0, 0s  23,579 cells, 169.55 mW, 26 port buffers sg13g2_buf_2; record run, see R13
+L7d    af2c959    uic_lane   release     +0.639s  0.000s   +0.089s  --         0, 0s  release 1.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
+T12    67b402f    uic_top    release     +0.239s  0.000s   +0.022s  --         0, 0s  release 1.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
