@@ -105,7 +105,7 @@ run T12 of the top. The table gives each release with its sign-off verdicts.
 |---|---|---|---|---|
 | 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
 | 1.0.1 | 0d917c8 | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
-| 1.1 | the commit "Release 1.1" | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
+| 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
 
 `make -j3 signoff` from an empty build folder at commit 5dcbd0a (01:55 to
 03:24 UTC) built both levels. The lane passed every check but `record`, and
