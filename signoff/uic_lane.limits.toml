@@ -28,9 +28,11 @@ uncertainty_ns = [0.05, 0.3]
 name = "*"
 uncertainty_ns = [0.05, 0.3]      # every other clock, generated ones included
 
-# Outline: no larger than release 1.0's (2,416.8 x 536.76 um at 52%
-# utilization). Area recovery re-derives it at 52% of the recovered cell
-# and SRAM area, which the project's own physical check holds.
+# Outline: 52% +/- 1 core utilization of the lane's cell and SRAM area
+# (597,100 um2 since area recovery) at the fixed height of 536.76 um and
+# the core margins of the floorplan. The project's own physical check
+# holds the utilization itself.
 [[goal]]
 figure = "die_area_um2"
-max = 1318000
+min = 1170000
+max = 1215000

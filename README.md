@@ -35,7 +35,7 @@ that of the same build after its ECO gained one step at commit c7cfb77.
 | Flat timing across both levels | closed | PASS in 8 of 8 sessions: setup +0.651 ns worst, hold +0.056 ns worst, TNS 0 (`make flat-timing`) | T12 + L7d | c7cfb77 |
 | Hold buffers | under 8% of cell area per level | lane 0.90%, top 2.13% (`physical_checks.py`) | L7d, T12 | c7cfb77 |
 | Lane utilization | 52% +/- 1 point at the final database | 52.13% (`physical_checks.py`) | L7d | 5dcbd0a |
-| Lane outline | no larger than release 1.0's (1,318,000 um2), for 52% | 2,215.2 x 536.76 um (1,189,031 um2) | L7d | 5dcbd0a |
+| Lane outline | 1,170,000 to 1,215,000 um2, for 52% +/- 1 | 2,215.2 x 536.76 um (1,189,031 um2) | L7d | 5dcbd0a |
 | Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T12 | c7cfb77 |
 | Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
