@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# extract.tcl : nominal extraction as sign-off makes it
+# -----------------------------------------------------------------------------
+# The flow's database carries the platform's cut resistances, a tenth of the
+# technology LEF's. Sign-off extracts with the LEF's values and the kit's
+# rules, so this session sets every cut layer from the LEF before it
+# extracts. rc_corner.py then writes the corner files.
+set db    $::env(EXTRACT_DB)
+set raw   $::env(EXTRACT_RAW)
+set rules $::env(EXTRACT_RULES)
+
+foreach file [list $db $rules] {
+  if {![file readable $file]} {
+    error "missing input $file"
+  }
+}
+read_db $db
+
+source [file join [file dirname [info script]] cut_resistance.tcl]
+foreach {layer ohms} [cut_resistances] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  puts "extract: $layer $ohms ohm"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $raw
+puts "extract: [llength [[ord::get_db_block] getNets]] nets to $raw"
