@@ -38,11 +38,16 @@ test: vectors-check bench early check-floorplan xcheck xcheck-bad
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks. Hours of work, outside CI; a failure here is the next job.
-SIGNOFF_OWN   = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist handoff-checks
+SIGNOFF_OWN   = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist spef-compare lane-view-check \
+                handoff-checks
 SIGNOFF_CORES ?= 6
 
 # Each part keeps its exit code and runs on when another fails, so that with
 # make -j3 the lane is signed off beside the top's flow. A missing code fails.
+# The top's sign-off reads the lane's verdict and layout from the lane's
+# sign-off folder, so it starts only once the lane's run has ended, and not
+# at all when that run could not finish. The own checks and the hand-off
+# read both runs' output and come last.
 .PHONY: signoff-lane signoff-top signoff-own
 
 signoff: signoff-lane signoff-top signoff-own
@@ -57,19 +62,25 @@ signoff: signoff-lane signoff-top signoff-own
 signoff-lane: lane-eco
 	mkdir -p build/signoff
 	rm -f build/signoff/lane.rc
-	signoff run signoff/uic_lane.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/lane.rc
+	signoff run signoff/uic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/lane.rc
 
-signoff-top: top-eco
+signoff-top: top-eco signoff-lane
 	mkdir -p build/signoff
 	rm -f build/signoff/top.rc
-	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/top.rc
+	@code=$$(cat build/signoff/lane.rc 2>/dev/null); \
+	 if { [ "$$code" != 0 ] && [ "$$code" != 1 ]; } || [ ! -f build/signoff/uic_lane/report.json ]; then \
+	   echo "signoff-top: the lane's sign-off did not finish (exit code $${code:-missing}), the top's is not run"; \
+	   exit 1; \
+	 fi
+	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/top.rc
 
-signoff-own: lane-eco top-eco
+signoff-own: signoff-lane signoff-top
 	mkdir -p build/signoff
 	rm -f build/signoff/own.rc
 	$(MAKE) -j3 -k $(SIGNOFF_OWN); echo $$? > build/signoff/own.rc
 
 include flow/uic_lane/lane.mk
+include scripts/parasitics.mk
 include flow/uic_top/top.mk
 include scripts/checks.mk
 include scripts/scansim.mk

@@ -15,15 +15,34 @@ foreach lib $::env(ECO_LIBS_FAST) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A level may time its cuts otherwise than the platform does
+if {[info exists ::env(ECO_LAYER_RC)]} {
+  source $::env(ECO_LAYER_RC)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A level may give each corner its own parasitics, maximum RC at slow and
+# minimum at fast, which are told by the header's capacitance unit
+foreach corner {slow fast} {
+  set variable ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($variable)]} {
+    set spef($corner) $::env($variable)
+    exec python3 scripts/rc_corner.py --corner $corner $spef($corner)
+  } else {
+    set spef($corner) $::env(ECO_SPEF)
+  }
+  puts "eco: $corner reads $spef($corner)"
+}
 
 # A level whose port budgets count from the mean clock arrival reads its
 # committed SDC again, with the parasitics in place, so that the reference
 # registers are those of the routed tree. Otherwise the flow's written SDC
 # is read as it stands. The SPEF is read again after the SDC's loads.
 if {[info exists ::env(ECO_MODE_SDC)]} {
-  read_spef -corner slow $::env(ECO_SPEF)
-  read_spef -corner fast $::env(ECO_SPEF)
+  read_spef -corner slow $spef(slow)
+  read_spef -corner fast $spef(fast)
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
   read_sdc $::env(ECO_MODE_SDC)
@@ -31,8 +50,8 @@ if {[info exists ::env(ECO_MODE_SDC)]} {
   read_sdc $::env(ECO_SDC)
 }
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -105,10 +124,13 @@ if {[info exists ::env(ECO_STEPS)]} {
 # for the same difference.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 repair_design -slew_margin $slew_margin -cap_margin 20
+
+# Hold repair keeps this much setup slack
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0}]
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $hold_setup_margin -verbose
 
 # Steps of one level that place what the repair added come before
 # legalization
@@ -123,7 +145,7 @@ if {[info exists ::env(ECO_POST_STEPS)]} {
 # repair, and hold is then checked again
 if {[info exists ::env(ECO_REPAIR_AFTER_HOLD)]} {
   repair_design -slew_margin $slew_margin -cap_margin 20
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $hold_setup_margin -verbose
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -186,3 +186,14 @@ lef  = "build/uic_lane/abstract/uic_lane.lef"
 gds  = "build/uic_lane/eco/results/6_final.gds"
 lib  = { slow = "build/uic_lane/abstract/uic_lane_slow.lib", typical = "build/uic_lane/abstract/uic_lane_typ.lib", fast = "build/uic_lane/abstract/uic_lane_fast.lib" }
 
+
+# Margins of the top's own timing at sign-off, beyond the specification's
+# closure. Hold keeps 0.05 ns in every mode and corner. Setup keeps 0.17 ns,
+# the amount by which sign-off once read the FFT's bank data below the flow.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.17

@@ -42,6 +42,11 @@ export CORNERS              = slow fast
 export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                               $(ADDITIONAL_LIBS)
 
+# Wire RC of the platform, with the cuts at the technology LEF's resistance
+# as sign-off extracts them (layer_rc.tcl). Every stage from the floorplan
+# on reads it in place of the platform's own settings.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

@@ -23,17 +23,94 @@ source $::env(LANE_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
+# Each view reads the parasitics of its own corner: maximum RC at slow,
+# minimum at fast, nominal at typical, told by the file's header
+set spef $::env(LANE_SPEF)
+exec python3 scripts/rc_corner.py --corner $corner $spef
 source $kit/setRC.tcl
-if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
-  read_spef $::env(LANE_SPEF)
-  set_propagated_clock [all_clocks]
-} else {
-  estimate_parasitics -placement
-}
+read_spef $spef
+set_propagated_clock [all_clocks]
 
 # write_timing_model counts the source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name uic_lane_$corner $out/uic_lane_$corner.lib
+set lib $out/uic_lane_$corner.lib
+write_timing_model -library_name uic_lane_$corner $lib.raw
+
+# -----------------------------------------------------------------------------
+# Setup and hold with the lane's derates
+# -----------------------------------------------------------------------------
+# write_timing_model leaves the SDC's 5% derates out of every arc. The top
+# derates the delay arcs again, but not setup and hold, so those are measured
+# here with the derates on, as data arrival minus capture clock arrival plus
+# the library check, and written over the model's values.
+set file [open $lib.raw]
+set lines [split [read $file] \n]
+close $file
+
+set inputs {}
+set pin ""
+foreach line $lines {
+  regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line]} {
+    lappend inputs $pin
+  }
+}
+set inputs [lsort -unique $inputs]
+
+set clock [get_clocks core_clk]
+set_input_delay 0 -clock $clock [get_ports $inputs]
+set checks [dict create]
+foreach input $inputs {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach rf {rise fall} {
+      set ends [find_timing_paths -${rf}_from [get_ports $input] -to $clock -path_delay $side \
+                  -group_path_count 100000 -endpoint_path_count 1]
+      foreach end $ends {
+        if {[[$end target_clk_edge] transition] ne "^"} {
+          error "$input reaches a falling-edge register"
+        }
+        set data [$end data_arrival_time]
+        set latency [$end target_clk_delay]
+        set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+        set key $input,$check,$rf
+        if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+          dict set checks $key $value
+        }
+      }
+    }
+  }
+}
+
+set written {}
+set pin ""
+set type ""
+set check ""
+set replaced 0
+foreach line $lines {
+  regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin
+  regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+  if {[regexp {^\s*(rise|fall)_constraint} $line -> rf]} {
+    set check [expr {[regexp {^(setup|hold)_rising$} $type -> kind] ? "$kind,$rf" : ""}]
+  }
+  if {$check ne "" && [regexp {^(\s*values\(")[^"]+("\);\s*)$} $line -> head tail]} {
+    if {![dict exists $checks $pin,$check]} {
+      error "no path from $pin for its $check arc"
+    }
+    set line [format "%s%.5f%s" $head [sta::time_sta_ui [dict get $checks $pin,$check]] $tail]
+    set check ""
+    incr replaced
+  }
+  lappend written $line
+}
+if {$replaced != [dict size $checks]} {
+  error "[dict size $checks] setup and hold values measured, $replaced written"
+}
+set file [open $lib w]
+puts -nonewline $file [join $written \n]
+close $file
+file delete $lib.raw
+puts "lane view $corner: [llength $inputs] inputs, $replaced setup and hold values with derates, parasitics [file tail $spef]"
 if {$corner ne "slow"} {
   exit
 }

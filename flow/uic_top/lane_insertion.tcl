@@ -17,6 +17,7 @@ foreach lib $libs($corner) {
 }
 read_db $::env(LANE_DB)
 source $kit/setRC.tcl
+exec python3 scripts/rc_corner.py --corner $corner $::env(LANE_SPEF)
 read_spef $::env(LANE_SPEF)
 
 # The clock port's driving cell would be counted into the arrival, while in

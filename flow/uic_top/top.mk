@@ -9,7 +9,9 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan
 TOP_STAMPS    = $(TOP_BUILD)/stamps
 LANE_ABSTRACT = build/uic_lane/abstract
 LANE_VIEW_DB   ?= build/uic_lane/eco/results/6_final.odb
-LANE_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(LANE_VIEW_DB)),$(dir $(LANE_VIEW_DB))6_final.spef)
+LANE_VIEW_RC   ?= $(PARASITICS_LANE)
+LANE_VIEW_SPEF  = $(LANE_VIEW_RC)/slow_1p08V_125C.spef $(LANE_VIEW_RC)/fast_1p32V_m40C.spef \
+                  $(LANE_VIEW_RC)/typ_1p20V_25C.spef
 LANE_PLAN_JSON = build/uic_lane/floorplan/floorplan.json
 LANE_VIEWS    = $(LANE_ABSTRACT)/uic_lane.lef $(LANE_ABSTRACT)/uic_lane_slow.lib $(LANE_ABSTRACT)/uic_lane_fast.lib \
                 $(LANE_ABSTRACT)/uic_lane_typ.lib
@@ -20,6 +22,7 @@ LANE_VIEW_SDC = constraints/uic_lane_func.sdc
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/uic_top/,tracks.tcl fastroute.tcl scan_replace.tcl tapcell.tcl pdn.tcl \
                         pad_clearance.tcl)
 TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl macro_front.tcl scan_stitch.tcl place_repair.tcl)
+TOP_RC              = flow/uic_top/layer_rc.tcl scripts/cut_resistance.tcl
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -64,21 +67,23 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
 # Lane views from the routed lane
 # -----------------------------------------------------------------------------
 # Each Liberty view is written in a session with its corner alone, since with
-# both corners loaded the fast view takes the slow clock-to-output.
+# both corners loaded the fast view takes the slow clock-to-output. Each
+# reads its own corner's parasitics, extracted as sign-off extracts them.
 lane-abstract: $(LANE_ABSTRACT)/uic_lane.lef
 
-$(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_VIEW_DB)
-	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_PLAN_TCL) flow/uic_top/lane_abstract.tcl,$(NUM_CORES))
+$(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_VIEW_DB) $(LANE_VIEW_RC)/slow_1p08V_125C.spef
+	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_PLAN_TCL) \
+	  flow/uic_top/lane_abstract.tcl scripts/rc_corner.py,$(NUM_CORES))
 
 LANE_PLAN_TCL = build/uic_lane/floorplan/floorplan.tcl
-LANE_VIEW_RUN = LANE_DB=$(LANE_VIEW_DB) LANE_SPEF=$(LANE_VIEW_SPEF) LANE_SDC=$(LANE_VIEW_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT) \
+LANE_VIEW_RUN = LANE_DB=$(LANE_VIEW_DB) LANE_SDC=$(LANE_VIEW_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT) \
                 LANE_PLAN_TCL=$(LANE_PLAN_TCL)
 
 $(LANE_ABSTRACT)/uic_lane.lef: $(TOP_STAMPS)/lane_abstract.sha
 	@mkdir -p $(LANE_ABSTRACT)
-	set -o pipefail; for corner in slow fast typ; do \
-	  $(LANE_VIEW_RUN) LANE_CORNER=$$corner $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 \
-	    | tee $(LANE_ABSTRACT)/$$corner.log || exit 1; \
+	set -o pipefail; for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C; do \
+	  $(LANE_VIEW_RUN) LANE_CORNER=$${corner%%:*} LANE_SPEF=$(LANE_VIEW_RC)/$${corner#*:}.spef \
+	    $(TOP_OPENROAD) flow/uic_top/lane_abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/$${corner%%:*}.log || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------
@@ -95,7 +100,7 @@ $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/plan.sha
 
 $(TOP_STAMPS)/floorplan.sha: .top-always $(TOP_FLOORPLAN)/floorplan.mk
 	$(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TOP_FLOORPLAN)/floorplan.mk $(TOP_FLOORPLAN)/*.tcl \
-	  $(LANE_VIEWS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(NUM_CORES))
+	  $(LANE_VIEWS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) $(TOP_RC),$(NUM_CORES))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ORFS) do-1_synth do-floorplan
@@ -106,7 +111,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 top-place: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_STAMPS)/place.sha: .top-always $(TOP_RESULTS)/2_floorplan.odb
-	$(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(TOP_PLACE_HOOKS),$(NUM_CORES))
+	$(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(TOP_PLACE_HOOKS) $(TOP_RC),$(NUM_CORES))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-place
@@ -127,13 +132,13 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $
   $(TOP_RESULTS)/6_final.gds ;
 
 $(TOP_STAMPS)/cts.sha: .top-always $(TOP_RESULTS)/3_place.odb
-	$(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/uic_top/cts.tcl,$(TOP_ROUTE_CORES))
+	$(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/uic_top/cts.tcl $(TOP_RC),$(TOP_ROUTE_CORES))
 $(TOP_STAMPS)/grt.sha: .top-always $(TOP_RESULTS)/4_cts.odb
-	$(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/uic_top/fastroute.tcl,$(TOP_ROUTE_CORES))
+	$(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/uic_top/fastroute.tcl $(TOP_RC),$(TOP_ROUTE_CORES))
 $(TOP_STAMPS)/route.sha: .top-always $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_stamp,route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG),$(TOP_ROUTE_CORES))
 $(TOP_STAMPS)/final.sha: .top-always $(TOP_RESULTS)/5_route.odb
-	$(call top_stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG),$(TOP_ROUTE_CORES))
+	$(call top_stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_RC),$(TOP_ROUTE_CORES))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	rm -f $(TOP_RESULTS)/4_*
@@ -197,6 +202,12 @@ top-grid-estimate: $(TOP_RESULTS)/3_place.odb
 # on the routed database (hold, slew and load, bare ports) with its extracted
 # parasitics. The cells are the platform's dont-use list.
 #
+# Each pass reads the sign-off's parasitics of its database: the database is
+# extracted as sign-off extracts it, with the technology LEF's cut
+# resistances, and read at maximum RC at slow and minimum RC at fast. The
+# flow's nominal SPEF at both corners had left power bank 1's write data at
+# +0.022 ns of hold at sign-off in release 1.1, against the 0.1 ns asked.
+#
 # It runs in two passes. The first moves the port registers' clocks, buffers
 # the lanes' clock gates and repairs, and is routed and extracted. The second
 # sets the lanes' clocks against the mean on those parasitics, since the
@@ -216,14 +227,19 @@ TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
 # flow's nominal SPEF, which sign-off's maximum RC read as -0.13 ns, and left
 # an SRAM data input 5% over its slew limit. Setup is repaired here with 0.6 ns
 # in hand and slew with 30%, and slew again after hold repair. Run T10f left
-# two nets over the antenna ratio after one round of diodes.
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=0.6 ECO_SLEW_MARGIN=30 ECO_REPAIR_AFTER_HOLD=1 ECO_ANTENNA_ROUNDS=3
+# two nets over the antenna ratio after one round of diodes. Hold is repaired
+# to 0.1 ns for a sign-off target of 0.05 ns, since the nets that the ECO
+# rewires are timed on estimates until they are routed, and hold repair
+# keeps 0.2 ns of setup for the sign-off target of 0.17 ns.
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=0.6 ECO_SLEW_MARGIN=30 ECO_REPAIR_AFTER_HOLD=1 ECO_ANTENNA_ROUNDS=3 \
+                  ECO_HOLD_MARGIN=0.1 ECO_HOLD_SETUP_MARGIN=0.2
 
 TOP_SRAM_HALO := $(shell sed -n 's/^export SRAM_HALO *= *//p' $(TOP_CONFIG))
 
 TOP_ECO_RUN = SRAM_HALO=$(TOP_SRAM_HALO) ECO_MODE_SDC=$(TOP_SDC) ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
               ECO_FASTROUTE=flow/uic_top/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \
-              ECO_PORT_BUFFER=sg13g2_buf_2 ECO_HOLD_MARGIN=0.1 ECO_POST_STEPS="$(TOP_ECO_POST_STEPS)" $(TOP_ECO_MARGINS) \
+              ECO_PORT_BUFFER=sg13g2_buf_2 ECO_POST_STEPS="$(TOP_ECO_POST_STEPS)" $(TOP_ECO_MARGINS) \
+              ECO_LAYER_RC=flow/uic_top/layer_rc.tcl \
               PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(TOP_DONT_USE)" \
               FILL_CELLS="$(TOP_FILL)" openroad -no_init -no_splash -threads $(TOP_ROUTE_CORES) -exit flow/eco.tcl
 
@@ -238,6 +254,7 @@ $(TOP_STAMPS)/eco.sha: .top-always $(TOP_RESULTS)/6_final.gds
 	  flow/eco.tcl flow/uic_top/fastroute.tcl flow/uic_top/supply_patch.tcl $(TOP_ECO_STEPS) $(TOP_ECO_CLOCK_STEPS) $(TOP_ECO_POST_STEPS) \
 	  flow/uic_top/macro_front.tcl \
 	  flow/uic_top/lane_insertion.tcl $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(TOP_SDC) \
+	  $(TOP_RC) $(PARASITICS_TOOLS) \
 	  $(TOP_FLOORPLAN)/power.tcl,$(TOP_ROUTE_CORES) $(TOP_ECO_MARGINS))
 
 $(TOP_FINAL)/6_final.gds: $(TOP_STAMPS)/eco.sha
@@ -246,17 +263,22 @@ $(TOP_FINAL)/6_final.gds: $(TOP_STAMPS)/eco.sha
 	set -o pipefail; \
 	PATCH_DB=$(TOP_RESULTS)/6_final.odb PATCH_POWER=$(TOP_FLOORPLAN)/power.tcl PATCH_OUT=$(TOP_ECO)/supply_patch.odb \
 	  openroad -no_init -no_splash -exit flow/uic_top/supply_patch.tcl 2>&1 | tee $(TOP_ECO)/logs/supply_patch.log
+	$(call extract_corners,$(TOP_ECO)/supply_patch.odb,$(TOP_ECO)/parasitics)
 	set -o pipefail; \
-	ECO_DB=$(TOP_ECO)/supply_patch.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_STEPS="$(TOP_ECO_STEPS)" \
+	ECO_DB=$(TOP_ECO)/supply_patch.odb ECO_SPEF_SLOW=$(TOP_ECO)/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef ECO_STEPS="$(TOP_ECO_STEPS)" \
 	ECO_RESULTS=$(TOP_FIRST)/results ECO_REPORTS=$(TOP_FIRST)/reports \
 	  $(TOP_ECO_RUN) 2>&1 | tee $(TOP_FIRST)/logs/eco.log
 	$(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_FIRST)/results LOG_DIR=$(TOP_FIRST)/logs REPORTS_DIR=$(TOP_FIRST)/reports \
 	  OBJECTS_DIR=$(TOP_ECO)/objects do-6_final.sdc do-6_report
+	$(call extract_corners,$(TOP_FIRST)/results/6_final.odb,$(TOP_FIRST)/parasitics)
 	set -o pipefail; \
-	$(LANE_VIEW_RUN) LANE_CORNER=slow LANE_INSERTION_OUT=$(TOP_ECO)/lane_insertion.tcl \
+	$(LANE_VIEW_RUN) LANE_CORNER=slow LANE_SPEF=$(LANE_VIEW_RC)/slow_1p08V_125C.spef \
+	LANE_INSERTION_OUT=$(TOP_ECO)/lane_insertion.tcl \
 	  openroad -no_init -no_splash -exit flow/uic_top/lane_insertion.tcl 2>&1 | tee $(TOP_ECO)/logs/lane_insertion.log
 	set -o pipefail; \
-	ECO_DB=$(TOP_FIRST)/results/6_final.odb ECO_SPEF=$(TOP_FIRST)/results/6_final.spef \
+	ECO_DB=$(TOP_FIRST)/results/6_final.odb ECO_SPEF_SLOW=$(TOP_FIRST)/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(TOP_FIRST)/parasitics/fast_1p32V_m40C.spef \
 	ECO_STEPS="$(TOP_ECO_CLOCK_STEPS)" LANE_INSERTION=$(TOP_ECO)/lane_insertion.tcl \
 	ECO_RESULTS=$(TOP_FINAL) ECO_REPORTS=$(TOP_ECO)/reports \
 	  $(TOP_ECO_RUN) 2>&1 | tee $(TOP_ECO)/logs/eco.log
