@@ -227,12 +227,16 @@ TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
 # flow's nominal SPEF, which sign-off's maximum RC read as -0.13 ns, and left
 # an SRAM data input 5% over its slew limit. Setup is repaired here with 0.6 ns
 # in hand and slew with 30%, and slew again after hold repair. Run T10f left
-# two nets over the antenna ratio after one round of diodes. Hold is repaired
-# to 0.1 ns for a sign-off target of 0.05 ns, since the nets that the ECO
-# rewires are timed on estimates until they are routed, and hold repair
-# keeps 0.2 ns of setup for the sign-off target of 0.17 ns.
+# two nets over the antenna ratio after one round of diodes.
+#
+# Hold is repaired to 0.15 ns for a sign-off target of 0.05 ns. A net that
+# the ECO rebuilds is timed on wire-load estimates until it is routed. In
+# release 1.1 the second pass's slew repair sped up power bank 1's write data
+# by 0.15 ns, and that path, passed at +0.101 ns on the estimates, was timed
+# at +0.056 ns once routed and extracted. Hold repair keeps 0.2 ns of setup
+# for the sign-off target of 0.17 ns.
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=0.6 ECO_SLEW_MARGIN=30 ECO_REPAIR_AFTER_HOLD=1 ECO_ANTENNA_ROUNDS=3 \
-                  ECO_HOLD_MARGIN=0.1 ECO_HOLD_SETUP_MARGIN=0.2
+                  ECO_HOLD_MARGIN=0.15 ECO_HOLD_SETUP_MARGIN=0.2
 
 TOP_SRAM_HALO := $(shell sed -n 's/^export SRAM_HALO *= *//p' $(TOP_CONFIG))
 
