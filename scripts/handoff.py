@@ -14,16 +14,20 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rc_corner  # noqa: E402
+
 LANE  = "uic_lane"
 TOP   = "uic_top"
 LANES = 4
 MODES = ("func", "shift", "capture", "mbist")
 
-# The platform's OpenRCX rules hold a single density model, so each level has
-# one extraction corner, the nominal one. The slow and fast timing corners
-# both read that SPEF.
-RC_RULES  = "platforms/ihp-sg13g2/rcx_patterns.rules"
-RC_CORNER = "nominal"
+# The parasitics are sign-off's own extraction of each RC corner, copied as
+# LEVEL_rcmax.spef, LEVEL_rcmin.spef and LEVEL_rcnom.spef. The timing
+# corners read them as rc_corner.RC_OF_CORNER says (slow max, fast min, typ
+# nominal).
+SIGNOFF  = Path("build/signoff")
+RC_NAMES = {"max": "rcmax", "min": "rcmin", "nominal": "rcnom"}
 
 ABSTRACT       = Path("build/uic_lane/abstract")
 ABSTRACT_STAMP = Path("build/uic_top/stamps/lane_abstract")
@@ -68,12 +72,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def rc_rules():
-    rules = require(Path(os.environ.get("FLOW_HOME", "")) / RC_RULES, "RC rules")
-    models = [line for line in rules.read_text().splitlines() if line.startswith("DensityModel")]
-    if len(models) != 1:
-        raise Failure(f"{rules} holds {len(models)} density models, the handoff extracts one")
-    return rules
+def spef_name(level, corner):
+    return f"{level}_{RC_NAMES[rc_corner.RC_OF_CORNER[corner]]}.spef"
 
 
 # -----------------------------------------------------------------------------
@@ -94,14 +94,12 @@ def openroad(name, logs, **settings):
     return text
 
 
-def level_views(level, database, out, logs, rules):
-    settings = {"task": "views", "level": level, "db": database, "out": out,
-                "rc_corner": RC_CORNER if rules else "", "rc_rules": rules or ""}
+def level_views(level, database, out, logs):
+    settings = {"task": "views", "level": level, "db": database, "out": out}
     if level == TOP:
         settings["pins"] = out / PINS
     openroad(f"{level}_views", logs, **settings)
-    wanted = [f"{level}.v", f"{level}_pg.v"] + ([f"{level}_{RC_CORNER}.spef"] if rules else [])
-    wanted += [PINS] if level == TOP else []
+    wanted = [f"{level}.v", f"{level}_pg.v"] + ([PINS] if level == TOP else [])
     for name in wanted:
         if not (out / name).is_file() or not (out / name).stat().st_size:
             raise Failure(f"{level}: {name} not written, see {logs}/{level}_views.log")
@@ -116,7 +114,8 @@ def pins_only(database, out, logs):
 def mode_constraints(mode, database, spef, tree, libraries, out, logs):
     """The mode's SDC written back resolved, then read alone and written again."""
     written = out / f"{TOP}_{mode}.sdc"
-    openroad(f"sdc_{mode}", logs, task="sdc", level=TOP, db=database, out=out, spef=spef or "", tree=tree,
+    openroad(f"sdc_{mode}", logs, task="sdc", level=TOP, db=database, out=out,
+             spef_slow=spef["slow"] if spef else "", spef_fast=spef["fast"] if spef else "", tree=tree,
              sdc=f"constraints/{TOP}_{mode}.sdc", sdc_out=written,
              libs_slow=libraries["slow"], libs_fast=libraries["fast"])
     text = require(written, "constraints").read_text()
@@ -125,11 +124,45 @@ def mode_constraints(mode, database, spef, tree, libraries, out, logs):
             raise Failure(f"{written} still refers to another file ({pattern})")
 
     reread = logs / f"{TOP}_{mode}.reread.sdc"
-    openroad(f"sdc_{mode}_reread", logs, task="sdc", level=TOP, db=database, out=out, spef="", tree=0,
-             sdc=written, sdc_out=reread, libs_slow=libraries["slow"], libs_fast=libraries["fast"])
+    openroad(f"sdc_{mode}_reread", logs, task="sdc", level=TOP, db=database, out=out, spef_slow="", spef_fast="",
+             tree=0, sdc=written, sdc_out=reread, libs_slow=libraries["slow"], libs_fast=libraries["fast"])
     if require(reread, "constraints").read_text() != text:
         raise Failure(f"{written} read alone writes back differently, see {reread}")
     return [written.name]
+
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The sign-off report holds the checksum of every input, so a run made on
+# another database than the hand-off's is refused.
+def parasitics(level, database_sum, out):
+    folder = SIGNOFF / level
+    report = json.loads(require(folder / "report.json", f"{level} sign-off report").read_text())
+    inputs = report.get("inputs") if isinstance(report, dict) else None
+    if not isinstance(inputs, dict):
+        raise Failure(f"{folder}/report.json lists no inputs")
+    if database_sum not in inputs.values():
+        raise Failure(f"{folder} was signed off on another database than the hand-off's "
+                      f"(sha256 {database_sum[:12]})")
+    names = []
+    sources = {}
+    for corner, stem in rc_corner.CORNER_FILE.items():
+        source = require(folder / "parasitics" / f"{stem}.spef", f"{level} {corner} SPEF")
+        name = spef_name(level, corner)
+        shutil.copyfile(source, out / name)
+        wanted = rc_corner.RC_OF_CORNER[corner]
+        try:
+            found = rc_corner.rc_of(out / name)
+        except rc_corner.CornerError as error:
+            (out / name).unlink()
+            raise Failure(str(error)) from None
+        if found != wanted:
+            (out / name).unlink()
+            raise Failure(f"{source} holds {found} RC by its header, not the {wanted} RC of {name}")
+        names.append(name)
+        sources[f"{level} {RC_NAMES[wanted]} spef"] = {"file": str(source), "sha256": sha256(out / name)}
+    return names, sources
 
 
 # -----------------------------------------------------------------------------
@@ -285,13 +318,25 @@ def manifest(out, stage, sources, views, left_out):
         "tree": "dirty" if modified else "clean",
         "modified": modified,
         "stage": stage,
-        "rc_corners": [RC_CORNER],
+        "rc_corners": {corner: RC_NAMES[rc] for corner, rc in rc_corner.RC_OF_CORNER.items()},
         "sources": sources,
         "views": [{"file": name, "bytes": (out / name).stat().st_size, "sha256": sha256(out / name)}
                   for name in sorted(views)],
         "not_built": left_out,
     }
     (out / "manifest.json").write_text(json.dumps(record, indent=1) + "\n")
+
+    # Every file of the folder but the manifest must be listed, and the logs
+    # are its only subfolder
+    listed = [view["file"] for view in record["views"]]
+    present = sorted(path.name for path in out.iterdir() if path.is_file() and path.name != "manifest.json")
+    folders = sorted(path.name + "/" for path in out.iterdir() if path.is_dir() and path != out / "logs")
+    if listed != present or folders:
+        unlisted = sorted(set(present) - set(listed)) + folders
+        missing = sorted(set(listed) - set(present))
+        twice = sorted({name for name in listed if listed.count(name) > 1})
+        raise Failure(f"the manifest of {out} differs from the folder, unlisted {unlisted}, "
+                      f"missing {missing}, listed twice {twice}")
     return record
 
 
@@ -336,7 +381,6 @@ def main():
             for file in files:
                 require(file, f"{corner} Liberty")
         libraries = {corner: " ".join(files) for corner, files in libraries.items()}
-        rules = rc_rules()
 
         if args.out.exists():
             shutil.rmtree(args.out)
@@ -348,17 +392,21 @@ def main():
                 sources[label] = {"file": str(path), "sha256": sha256(require(path, label))}
         left_out = []
         if not final:
-            left_out = [{"view": f"{TOP}.gds", "reason": f"no GDS at the {args.stage} stage"},
-                        {"view": f"{TOP}_{RC_CORNER}.spef", "reason": f"no routing at the {args.stage} stage"}]
+            left_out = [{"view": f"{TOP}.gds", "reason": f"no GDS at the {args.stage} stage"}]
+            left_out += [{"view": spef_name(TOP, corner), "reason": f"no routing at the {args.stage} stage"}
+                         for corner in rc_corner.CORNER_FILE]
             left_out += [{"view": f"{TOP}_{name}.lib", "reason": f"no routing at the {args.stage} stage"}
                          for name in MODEL_SETS]
 
         views = abstract(lane_database, sources["uic_lane odb"]["sha256"], args.out)
-        top_rules = rules if final else None
-        top_spef = args.out / f"{TOP}_{RC_CORNER}.spef" if final else None
+        for level in (LANE, TOP) if final else (LANE,):
+            names, spef_sources = parasitics(level, sources[f"{level} odb"]["sha256"], args.out)
+            views += names
+            sources.update(spef_sources)
+        top_spef = {corner: args.out / spef_name(TOP, corner) for corner in rc_corner.CORNER_FILE} if final else None
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            first = [pool.submit(level_views, LANE, lane_database, args.out, logs, rules),
-                     pool.submit(level_views, TOP, top_database, args.out, logs, top_rules)]
+            first = [pool.submit(level_views, LANE, lane_database, args.out, logs),
+                     pool.submit(level_views, TOP, top_database, args.out, logs)]
             for job in first:
                 views += job.result()
             second = [pool.submit(layouts, lane_gds, top_gds, lane_database, top_database, args.out),
@@ -369,15 +417,15 @@ def main():
             for job in second:
                 views += job.result()
             if final:
-                third = [pool.submit(top_model, name, top_database, top_spef, args.out, logs)
+                third = [pool.submit(top_model, name, top_database, top_spef[name.split("_")[1]], args.out, logs)
                          for name in MODEL_SETS]
                 for job in third:
                     views += job.result()
-    except (Failure, OSError, subprocess.CalledProcessError, KeyError) as error:
+        record = manifest(args.out, args.stage, sources, views, left_out)
+    except (Failure, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         print(f"handoff: ERROR, {error}")
         return STATUS_ERROR
 
-    record = manifest(args.out, args.stage, sources, views, left_out)
     for view in record["views"]:
         print(f"{view['file']:32s} {view['bytes']:12d}  {view['sha256']}")
     for item in left_out:

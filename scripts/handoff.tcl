@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# handoff.tcl : netlists, parasitics, pins and constraints of a level
+# handoff.tcl : netlists, pins and constraints of a level
 # -----------------------------------------------------------------------------
 set task  $::env(HANDOFF_TASK)
 set level $::env(HANDOFF_LEVEL)
@@ -10,8 +10,9 @@ set out   $::env(HANDOFF_OUT)
 # -----------------------------------------------------------------------------
 # The mode's SDC is read against the layout and written back with every
 # value resolved. With a built tree the port budgets take their reference
-# register at the mean clock arrival of both corners, as in sign-off. Six
-# digits keep the core clock's 9.765625 ns period exact.
+# register at the mean clock arrival of both corners, as in sign-off, each
+# corner with its own RC. Six digits keep the core clock's 9.765625 ns period
+# exact.
 if {$task eq "sdc"} {
   define_corners slow fast
   foreach lib $::env(HANDOFF_LIBS_SLOW) {
@@ -21,9 +22,9 @@ if {$task eq "sdc"} {
     read_liberty -corner fast $lib
   }
   read_db $::env(HANDOFF_DB)
-  if {$::env(HANDOFF_SPEF) ne ""} {
-    read_spef -corner slow $::env(HANDOFF_SPEF)
-    read_spef -corner fast $::env(HANDOFF_SPEF)
+  if {$::env(HANDOFF_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $::env(HANDOFF_SPEF_SLOW)
+    read_spef -corner fast $::env(HANDOFF_SPEF_FAST)
   }
   set ::clock_tree_built $::env(HANDOFF_TREE)
   read_sdc $::env(HANDOFF_SDC)
@@ -92,21 +93,3 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/$level.v
 write_verilog -include_pwr_gnd $out/${level}_pg.v
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-if {$::env(HANDOFF_RC_CORNER) ne ""} {
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      incr routed
-    }
-  }
-  if {!$routed} {
-    error "$level has no routed net to extract"
-  }
-  define_process_corner -ext_model_index 0 $::env(HANDOFF_RC_CORNER)
-  extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-  write_spef $out/${level}_$::env(HANDOFF_RC_CORNER).spef
-}
