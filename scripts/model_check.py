@@ -17,10 +17,14 @@ ROOT    = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "model_check.tcl"
 PASS, FAIL, ERROR = 0, 1, 2
 
+sys.path.insert(0, str(ROOT / "scripts"))
+import rc_corner  # noqa: E402
+
 CELL     = "uic_top"
 WRAPPER  = "uic_top_wrapper"
 INSTANCE = "u_model"
 LIMIT_NS = 0.020
+EPSILON  = 5e-5
 
 GROUPS = (
     ("adc",  "in",  ("adc_data_*", "adc_valid_*")),
@@ -35,6 +39,16 @@ GROUPS = (
 )
 RESETS = ("rst_n", "ring_rst_n", "trst_n")
 
+# Checks of a port by direction, each with the slack that it reads, of the
+# late (setup) or early (hold) paths
+CHECKS = {"in": (("setup", "setup"), ("hold", "hold")),
+          "out": (("clock-to-output max", "setup"), ("clock-to-output min", "hold"))}
+SHOWN = 12
+
+# A model's library comment names the RC corner of the parasitics it was
+# written from, as model.mk puts it there
+RC_NOTE = re.compile(r"RC corner (\w+), C_UNIT ([0-9.eE+-]+) PF")
+
 
 class Problem(Exception):
     pass
@@ -45,6 +59,17 @@ def group_of(port):
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
             return name, direction
     return None
+
+
+def group_name(port):
+    group = group_of(port)
+    return group[0] if group else "-"
+
+
+def port_order(port):
+    group = group_of(port)
+    index = next((number for number, item in enumerate(GROUPS) if group and item[:2] == group), len(GROUPS))
+    return index, [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", port)]
 
 
 # -----------------------------------------------------------------------------
@@ -258,6 +283,41 @@ def strip_timing(source, target, patterns):
     return removed
 
 
+def rc_comment(spef, corner):
+    """Library comment of a model written from SPEF, refused unless it holds the corner's RC."""
+    found = rc_corner.require(spef, corner)
+    return f"RC corner {found}, C_UNIT {rc_corner.c_unit(spef):g} PF, parasitics {spef}"
+
+
+def model_rc(path):
+    """RC corner recorded in a model's library comment."""
+    with open(path, errors="replace") as file:
+        for number, line in enumerate(file):
+            if re.match(r"\s*(cell|type|lu_table_template)\s*\(", line) or number > 100:
+                break
+            match = re.match(r'\s*comment\s*:\s*"([^"]*)"', line)
+            if match:
+                note = RC_NOTE.search(match.group(1))
+                if not note or note.group(1) not in rc_corner.SCALE:
+                    raise Problem(f"{path}: the library comment records no RC corner ('{match.group(1)}')")
+                return note.group(1)
+    raise Problem(f"{path}: no library comment, so no RC corner recorded")
+
+
+def relabel(source, target, spef):
+    """Copy of a model whose comment names the RC corner of SPEF, its own kept after it."""
+    text = Path(source).read_text()
+    found = rc_corner.rc_of(spef)
+    note = (f"RC corner {found}, C_UNIT {rc_corner.c_unit(spef):g} PF, parasitics {spef}, "
+            f"relabelled copy of {source} ({model_rc(source)} RC)")
+    text, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"', lambda match: f'{match.group(1)}"{note}"', text,
+                          count=1, flags=re.M)
+    if count != 1:
+        raise Problem(f"{source}: no library comment to relabel")
+    Path(target).write_text(text)
+    return found
+
+
 def wrapper_netlist(ports, path):
     declarations, connections = [], []
     for name, port in ports.items():
@@ -397,21 +457,20 @@ class Run:
         self.roots = {}
         self.no_arc = []
         self.seconds = {}
+        self.rows = None
 
 
 def run_pair(run, arguments, constraints, model):
     run.folder.mkdir(parents=True, exist_ok=True)
-    ports = sorted({delay["port"] for delay in constraints.delays} - set(RESETS))
-    unknown = [port for port in ports if group_of(port) is None]
-    if unknown:
-        raise Problem(f"{run.name}: {len(unknown)} ports in no group, first {unknown[0]}")
+    ports = sorted({delay["port"] for delay in constraints.delays} - set(RESETS), key=port_order)
 
     # Netlist: sign-off's view of the ports and the reference latencies
     references = constraints.references()
     records, run.seconds["netlist"] = session(
         ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(SESSION)],
         {"CHECK_TASK": "netlist", "CHECK_LIBS": " ".join(arguments.liberty[run.corner]),
-         "CHECK_DESIGN": str(arguments.db), "CHECK_SPEF": str(arguments.spef), "CHECK_SDC": str(constraints.path),
+         "CHECK_DESIGN": str(arguments.db), "CHECK_SPEF": str(arguments.spef[run.corner]),
+         "CHECK_SDC": str(constraints.path),
          "CHECK_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in references),
          "CHECK_PORTS": " ".join(ports)},
         run.folder, "netlist", arguments.timeout)
@@ -452,82 +511,190 @@ def run_pair(run, arguments, constraints, model):
 # -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
-def worst(slacks, group, check):
-    values = [slack[check] for port, slack in slacks.items() if group_of(port) == group and slack[check] is not None]
-    return min(values) if values else None
-
-
 def compare(run):
-    rows = []
-    for name, direction, _ in GROUPS:
-        group = (name, direction)
-        if not any(group_of(port) == group for port in run.netlist):
-            continue
-        row = {"group": f"{name} {direction}", "results": {}, "fail": []}
-        missing = [port for port in run.no_arc if group_of(port) == group]
-        if missing:
-            row["fail"].append(f"no arc in the model for {', '.join(missing[:4])}"
-                               f"{' and more' if len(missing) > 4 else ''} ({len(missing)} ports)")
-        for check in ("setup", "hold"):
-            netlist, model = worst(run.netlist, group, check), worst(run.model, group, check)
+    """One row for each port and check: both slacks, their difference, credit and result."""
+    if run.rows is not None:
+        return run.rows
+    run.rows = []
+    for port in sorted(run.netlist, key=port_order):
+        direction = run.netlist[port]["direction"]
+        for check, key in CHECKS[direction]:
+            netlist, bare = run.netlist[port][key], run.netlist[port][f"{key} bare"]
+            model = run.model.get(port, {}).get(key)
+            row = {"port": port, "direction": direction, "group": group_name(port), "check": check,
+                   "model": model, "netlist": netlist, "difference": None,
+                   "credit": max(0.0, netlist - bare) if bare is not None else 0.0, "result": "PASS", "note": ""}
+            run.rows.append(row)
             if model is None:
-                row["results"][check] = (None, netlist, None, None)
-                row["fail"].append(f"{check}: the model times no port of the group")
+                row["result"] = "FAIL"
+                row["note"] = "no arc in the model" if port in run.no_arc else "the model times no path"
                 continue
-            credit = max(0.0, netlist - worst(run.netlist, group, f"{check} bare"))
-            difference = model - netlist
-            row["results"][check] = (model, netlist, difference, credit)
-            if difference > LIMIT_NS + 5e-5:
-                row["fail"].append(f"{check} {difference * 1000:+.0f} ps, the model is optimistic")
-            elif difference < -(LIMIT_NS + credit) - 5e-5:
-                row["fail"].append(f"{check} {difference * 1000:+.0f} ps, more pessimistic than the "
-                                   f"{credit * 1000:.0f} ps of common clock credit")
-        rows.append(row)
-    return rows
+            difference = row["difference"] = model - netlist
+            if difference > LIMIT_NS + EPSILON:
+                row["result"] = "FAIL"
+                row["note"] = f"{difference * 1000:+.0f} ps, the model is optimistic"
+            elif difference < -(LIMIT_NS + row["credit"]) - EPSILON:
+                row["result"] = "FAIL"
+                row["note"] = (f"{difference * 1000:+.0f} ps, more pessimistic than the "
+                               f"{row['credit'] * 1000:.0f} ps of common clock credit")
+            elif difference < -LIMIT_NS - EPSILON:
+                row["result"] = "CREDIT"
+                row["note"] = (f"{difference * 1000:+.0f} ps, within the {row['credit'] * 1000:.0f} ps "
+                               f"of common clock credit")
+    return run.rows
 
 
-def number(value, digits=3):
-    return f"{value:.{digits}f}" if value is not None else "-"
+def explained(row):
+    """Part of the model's pessimism that the netlist's common clock credit accounts for."""
+    if row["difference"] is None:
+        return None
+    return min(row["credit"], max(0.0, -row["difference"]))
 
 
-def report(runs, arguments, elapsed):
+def port_results(run):
+    """Result of each port, its worst check's."""
+    rank = {"PASS": 0, "CREDIT": 1, "FAIL": 2}
+    results = {}
+    for row in compare(run):
+        if rank[row["result"]] >= rank[results.get(row["port"], "PASS")]:
+            results[row["port"]] = row["result"]
+    return results
+
+
+def plural(count, word):
+    return f"{count} {word}{'' if count == 1 else 's'}"
+
+
+def number(value, digits=3, sign=""):
+    return f"{value:{sign}.{digits}f}" if value is not None else "-"
+
+
+def row_line(row):
+    return (f"{row['port']:20} {row['direction']:3} {row['group']:5} {row['check']:19} {number(row['model']):>8} "
+            f"{number(row['netlist']):>8} {number(row['difference'], sign='+'):>7} {number(row['credit']):>7}  "
+            f"{row['result']:6} {row['note']}").rstrip()
+
+
+ROW_HEAD = (f"{'port':20} {'dir':3} {'group':5} {'check':19} {'model':>8} {'netlist':>8} {'diff':>7} "
+            f"{'crpr':>7}  result")
+
+
+def by_size(row):
+    return -abs(row["difference"]) if row["difference"] is not None else float("-inf")
+
+
+def write_ports(run):
+    lines = [f"Port slack of uic_top, {run.name}: model against netlist (ns)", "",
+             ROW_HEAD, "-" * len(ROW_HEAD)]
+    lines += [row_line(row) for row in compare(run)]
+    (run.folder / "ports.txt").write_text("\n".join(lines) + "\n")
+
+
+def credit_table(runs, arguments):
+    """Common clock credit of the shift-mode ports whose model slack lacks it, each corner."""
+    head = (f"{'corner':6} {'port':20} {'dir':3} {'group':5} {'check':19} {'model':>8} {'netlist':>8} {'diff':>7} "
+            f"{'crpr':>7} {'credit':>7} {'rest':>7}")
+    lines = ["Common clock credit of the uic_top ports in shift mode (ns)", ""]
+    lines += [f"  {run.corner:6} {rc_corner.rc_of(arguments.spef[run.corner])} RC, {arguments.spef[run.corner]}"
+              for run in runs]
+    lines += ["",
+              "Crpr is the netlist's slack less its slack without common clock path pessimism removal, for the",
+              "clock path that the reference register and the port's register share inside the block. Credit is",
+              "the part of the model's pessimism (diff, model minus netlist) that crpr accounts for, and rest is",
+              "what remains of diff. A model carries no such credit, so the chip times these ports pessimistic",
+              "by the credit. Only checks with a credit are listed.", "", head, "-" * len(head)]
+    count = 0
+    for run in runs:
+        for row in compare(run):
+            credit = explained(row)
+            if credit is None or credit < 0.0005:
+                continue
+            count += 1
+            lines.append(f"{run.corner:6} {row['port']:20} {row['direction']:3} {row['group']:5} {row['check']:19} "
+                         f"{number(row['model']):>8} {number(row['netlist']):>8} "
+                         f"{number(row['difference'], sign='+'):>7} {number(row['credit']):>7} "
+                         f"{number(credit):>7} {number(row['difference'] + credit, sign='+'):>7}")
+    return "\n".join(lines) + "\n", count
+
+
+def report(runs, arguments, elapsed, credit_file):
+    corners = list(dict.fromkeys(run.corner for run in runs))
     lines = ["Port slack of the uic_top models against the netlist", ""]
     lines.append(f"  database       {arguments.db}")
-    lines.append(f"  parasitics     {arguments.spef}")
+    for index, corner in enumerate(corners):
+        spef = arguments.spef[corner]
+        lines.append(f"  {'' if index else 'parasitics':14} {corner:5} {rc_corner.rc_of(spef):7} RC  {spef}")
     lines.append(f"  constraints    {arguments.sdc_dir}/uic_top_MODE.sdc")
     lines.append(f"  models         {arguments.models}/uic_top_MODE_CORNER.lib"
                  + (f", replaced: {', '.join(f'{k}={v}' for k, v in arguments.replaced.items())}"
                     if arguments.replaced else ""))
-    lines.append(f"  limit          {LIMIT_NS * 1000:.0f} ps on each group's worst setup and hold slack")
+    lines.append(f"  limit          {LIMIT_NS * 1000:.0f} ps on every port: setup and hold of an input, "
+                 f"clock-to-output max and min of an output")
     lines.append("")
-    head = (f"{'mode':8} {'corner':6} {'group':9} {'setup model':>11} {'netlist':>8} {'diff':>7} {'credit':>7} "
-            f"{'hold model':>11} {'netlist':>8} {'diff':>7} {'credit':>7}  result")
-    lines += ["Worst slack of each group in ns and its difference, model minus netlist. Credit is the netlist's",
-              "common clock path credit, which a model without a clock tree cannot give, so the model may be",
-              f"pessimistic by that much more. Limit {LIMIT_NS * 1000:.0f} ps.", "", head, "-" * len(head)]
-    failures, errors = 0, 0
+
+    head = (f"{'mode':8} {'corner':6} {'RC':7} {'ports':>5} {'pass':>5} {'credit':>6} {'fail':>5}  "
+            f"{'worst diff':>10}  {'port':20} {'check':19} {'rest':>7}")
+    limit = f"{LIMIT_NS * 1000:.0f} ps"
+    lines += ["Each port's slack through the model less its slack through the netlist with the corner's SPEF.",
+              f"A port passes within {limit}. A port that is more pessimistic, but by no more than the",
+              "netlist's common clock credit (crpr), counts as credit. A model without a clock tree cannot",
+              "give that credit, so these ports are known pessimism, listed but not passed. Rest is the worst",
+              "difference once the credit is taken off. Every port's rows are in MODE.CORNER/ports.txt.", "",
+              head, "-" * len(head)]
+    errors, failed, credited, passed = 0, 0, 0, 0
     for run in runs:
         if run.problem:
             errors += 1
-            lines.append(f"{run.mode:8} {run.corner:6} {'-':9} ERROR  {run.problem}")
+            lines.append(f"{run.mode:8} {run.corner:6} {'-':7} ERROR  {run.problem}")
             continue
-        for row in compare(run):
-            setup, hold = row["results"]["setup"], row["results"]["hold"]
-            failures += bool(row["fail"])
-            lines.append(f"{run.mode:8} {run.corner:6} {row['group']:9} {number(setup[0]):>11} {number(setup[1]):>8} "
-                         f"{number(setup[2]):>7} {number(setup[3]):>7} {number(hold[0]):>11} {number(hold[1]):>8} "
-                         f"{number(hold[2]):>7} {number(hold[3]):>7}  {'FAIL' if row['fail'] else 'PASS'}")
+        results = list(port_results(run).values())
+        counts = {result: results.count(result) for result in ("PASS", "CREDIT", "FAIL")}
+        failed += counts["FAIL"]
+        credited += counts["CREDIT"]
+        passed += counts["PASS"]
+        timed = sorted((row for row in compare(run) if row["difference"] is not None), key=by_size)
+        worst = timed[0] if timed else None
+        rest = max((row["difference"] + explained(row) for row in timed), key=abs, default=None)
+        lines.append(f"{run.mode:8} {run.corner:6} {rc_corner.rc_of(arguments.spef[run.corner]):7} "
+                     f"{len(results):5d} {counts['PASS']:5d} {counts['CREDIT']:6d} {counts['FAIL']:5d}  "
+                     + (f"{worst['difference']:+10.3f}  {worst['port']:20} {worst['check']:19} {rest:+7.3f}"
+                        if worst else f"{'-':>10}"))
+    lines.append("")
+
+    lines += ["Largest differences of each mode and corner (ns)", "",
+              f"{'mode/corner':14} {ROW_HEAD}", "-" * (15 + len(ROW_HEAD))]
+    for run in runs:
+        if run.problem:
+            continue
+        for row in sorted(compare(run), key=by_size)[:5]:
+            lines.append(f"{run.name:14} {row_line(row)}")
     lines.append("")
 
     lines.append("Findings")
     for run in runs:
         if run.problem:
             continue
-        for row in compare(run):
-            for text in row["fail"]:
-                lines.append(f"  {run.name:14} {row['group']:9} {text}")
+        rows = compare(run)
+        missing = list(dict.fromkeys(row["port"] for row in rows if row["note"] == "no arc in the model"))
+        if missing:
+            lines.append(f"  {run.name:14} no arc in the model for {len(missing)} ports: {' '.join(missing)}")
+        failing = sorted((row for row in rows if row["result"] == "FAIL" and row["note"] != "no arc in the model"),
+                         key=by_size)
+        for row in failing[:SHOWN]:
+            lines.append(f"  {run.name:14} {row['port']:20} {row['direction']:3} {row['check']:19} {row['note']}")
+        if len(failing) > SHOWN:
+            lines.append(f"  {run.name:14} and {len(failing) - SHOWN} more failing checks, "
+                         f"see {run.folder}/ports.txt")
+        pending = [row for row in rows if row["result"] == "CREDIT"]
+        if pending:
+            worst = min(pending, key=lambda row: row["difference"])
+            lines.append(f"  {run.name:14} credit: {len({row['port'] for row in pending})} ports pessimistic "
+                         f"within their common clock credit, worst {worst['port']} {worst['check']} "
+                         f"{worst['difference'] * 1000:+.0f} ps against {worst['credit'] * 1000:.0f} ps")
         lines.append(f"  {run.name:14} sessions: netlist {run.seconds.get('netlist', 0):.0f} s, "
                      f"model {run.seconds.get('model', 0):.0f} s")
+    if credit_file:
+        lines.append(f"  common clock credit of the shift-mode ports in {credit_file}")
     lines.append("")
 
     lines.append("Reference latency L, clock arrival at the reference register from the clock's edge (ns)")
@@ -535,13 +702,17 @@ def report(runs, arguments, elapsed):
     lines += latency_table(runs)
     lines.append("")
 
-    total = sum(len(compare(run)) for run in runs if not run.problem)
+    total = passed + credited + failed
     if errors:
         verdict, status = f"model-check: ERROR, {errors} of {len(runs)} runs could not be timed", ERROR
-    elif failures:
-        verdict, status = f"model-check: FAIL, {failures} of {total} groups differ or lack arcs", FAIL
+    elif failed:
+        verdict, status = (f"model-check: FAIL, {failed} of {total} port results differ or lack arcs "
+                           f"({plural(len(runs), 'run')})"), FAIL
     else:
-        verdict, status = f"model-check: PASS, {total} groups within {LIMIT_NS * 1000:.0f} ps", PASS
+        verdict, status = (f"model-check: PASS, {passed} of {total} port results within {LIMIT_NS * 1000:.0f} ps "
+                           f"({plural(len(runs), 'run')})"), PASS
+        if credited:
+            verdict += f", {credited} pessimistic within their common clock credit (pending)"
     lines.append(f"{verdict} ({elapsed:.0f} s)")
     return "\n".join(lines) + "\n", status
 
@@ -574,12 +745,16 @@ def pairs(values, what):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Worst port slack of each group through the uic_top models "
-                                                 "and through the netlist, one session each per mode and corner.")
+    parser = argparse.ArgumentParser(description="Slack of every port through the uic_top models and through the "
+                                                 "netlist, one session each per mode and corner.")
     parser.add_argument("--strip", nargs=3, metavar=("MODEL", "COPY", "PATTERNS"),
                         help="only write a copy of MODEL without the timing groups of the pins in PATTERNS")
+    parser.add_argument("--relabel", nargs=3, metavar=("MODEL", "COPY", "SPEF"),
+                        help="only write a copy of MODEL that records the RC corner of SPEF")
+    parser.add_argument("--rc-comment", nargs=2, metavar=("SPEF", "CORNER"),
+                        help="only print the library comment of a CORNER model written from SPEF")
     parser.add_argument("--db", type=Path)
-    parser.add_argument("--spef", type=Path)
+    parser.add_argument("--spef", action="append", help="CORNER=FILE, the parasitics of the corner")
     parser.add_argument("--sdc-dir", type=Path)
     parser.add_argument("--models", type=Path)
     parser.add_argument("--model", action="append", help="MODE_CORNER=FILE in place of the folder's model")
@@ -600,15 +775,28 @@ def main():
         removed = strip_timing(model, copy, patterns.split(","))
         print(f"model-check: {removed} timing groups of {patterns} removed in {copy}")
         return PASS
+    if arguments.relabel:
+        model, copy, spef = arguments.relabel
+        print(f"model-check: {copy} records {relabel(model, copy, spef)} RC, a copy of {model}")
+        return PASS
+    if arguments.rc_comment:
+        spef, corner = arguments.rc_comment
+        try:
+            print(rc_comment(spef, corner))
+        except (rc_corner.CornerError, KeyError, OSError) as error:
+            print(f"model: REFUSED, {error}", file=sys.stderr)
+            return ERROR
+        return PASS
 
     started = time.monotonic()
     arguments.modes = arguments.modes.split()
     arguments.corners = arguments.corners.split()
     arguments.replaced = pairs(arguments.model, "--model")
+    arguments.spef = {key: Path(value) for key, value in pairs(arguments.spef, "--spef").items()}
     arguments.liberty = {key: value.split() for key, value in pairs(arguments.liberty, "--liberty").items()}
     arguments.cells = {key: value.split() for key, value in pairs(arguments.cells, "--cells").items()}
 
-    missing = [f"--{name}" for name in ("db", "spef", "sdc_dir", "models") if getattr(arguments, name) is None]
+    missing = [f"--{name}" for name in ("db", "sdc_dir", "models") if getattr(arguments, name) is None]
     work = []
     for mode in arguments.modes:
         for corner in arguments.corners:
@@ -624,11 +812,38 @@ def main():
             if not table.get(corner):
                 missing.append(f"{what} {corner}=...")
             missing += [path for path in table.get(corner, []) if not Path(path).is_file()]
-    missing += [str(path) for path in (arguments.db, arguments.spef) if path and not path.is_file()]
+        if corner not in arguments.spef:
+            missing.append(f"--spef {corner}=...")
+        elif not arguments.spef[corner].is_file():
+            missing.append(str(arguments.spef[corner]))
+    missing += [str(path) for path in (arguments.db,) if path and not path.is_file()]
     if missing:
         for item in missing:
             print(f"model-check: missing {item}")
         print("model-check: ERROR, inputs missing, no session run")
+        return ERROR
+
+    # Each corner's SPEF must hold its RC, and each model must have been
+    # written from parasitics of that RC, both by the files' own records
+    refused = []
+    for corner in arguments.corners:
+        try:
+            rc_corner.require(arguments.spef[corner], corner)
+        except (rc_corner.CornerError, KeyError) as error:
+            refused.append(str(error))
+    for mode, corner, model in work:
+        try:
+            recorded, found = model_rc(model), rc_corner.rc_of(arguments.spef[corner])
+        except (Problem, rc_corner.CornerError) as error:
+            refused.append(str(error))
+            continue
+        if recorded != found:
+            refused.append(f"{model} was written from {recorded} RC parasitics, but the {corner} SPEF "
+                           f"{arguments.spef[corner]} holds {found} RC by its header")
+    if refused:
+        for text in refused:
+            print(f"model-check: REFUSED, {text}")
+        print("model-check: ERROR, parasitics or models refused for their RC corner, no session run")
         return ERROR
 
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -642,7 +857,8 @@ def main():
 
     runs = []
     jobs = max(1, min(arguments.jobs, len(work)))
-    print(f"model-check: {len(work)} runs of two sessions, {jobs} at a time, in {arguments.out}", flush=True)
+    print(f"model-check: {plural(len(work), 'run')} of two sessions, {jobs} at a time, in {arguments.out}",
+          flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = {}
         for mode, corner, model in work:
@@ -659,10 +875,24 @@ def main():
                 run.problem = str(error)
             print(f"model-check: {run.name} {'ERROR' if run.problem else 'timed'}", flush=True)
 
-    text, status = report(runs, arguments, time.monotonic() - started)
+    timed = [run for run in runs if not run.problem]
+    for run in timed:
+        write_ports(run)
+    shifted = [run for run in timed if run.mode == "shift"]
+    credit_file = None
+    if shifted:
+        credit_file = arguments.out / f"{CELL}_shift_credit.txt"
+        text, count = credit_table(shifted, arguments)
+        credit_file.write_text(text)
+        print(f"model-check: {count} shift-mode port checks with common clock credit in {credit_file}")
+
+    text, status = report(runs, arguments, time.monotonic() - started, credit_file)
     (arguments.out / "summary.txt").write_text(text)
     if arguments.latency and not any(run.problem for run in runs):
-        arguments.latency.write_text("Reference latency of each clock, uic_top (ns)\n\n" +
+        parasitics = [f"  {corner:5} {rc_corner.rc_of(arguments.spef[corner]):7} RC  {arguments.spef[corner]}"
+                      for corner in arguments.corners]
+        arguments.latency.write_text("Reference latency of each clock, uic_top (ns), each corner timed with its "
+                                     "own parasitics\n\n" + "\n".join(parasitics) + "\n\n" +
                                      "\n".join(latency_table(runs)) + "\n")
     sys.stdout.write("\n" + text)
     return status

@@ -23,6 +23,27 @@ set lines [split [read $file] \n]
 close $file
 
 # -----------------------------------------------------------------------------
+# RC corner of the parasitics
+# -----------------------------------------------------------------------------
+# model.mk reads it from the SPEF's header. The library comment keeps it, so
+# that a check can refuse parasitics of another corner.
+if {![info exists ::env(MODEL_RC)] || ![regexp {^RC corner \w+, C_UNIT \S+ PF} $::env(MODEL_RC)]} {
+  error "no RC corner of the parasitics in MODEL_RC"
+}
+set noted 0
+set lines [lmap line $lines {
+  if {!$noted && [regexp {^(\s*comment\s*:\s*)"[^"]*"\s*;} $line -> head]} {
+    set line "$head\"$::env(MODEL_RC)\";"
+    incr noted
+  }
+  set line
+}]
+if {!$noted} {
+  error "no library comment in $work.raw.lib"
+}
+report $::env(MODEL_RC)
+
+# -----------------------------------------------------------------------------
 # Pins of the model
 # -----------------------------------------------------------------------------
 # A timer that reads the model adds the driver's delay into the model's pin
