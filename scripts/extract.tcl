@@ -1,10 +1,11 @@
 # -----------------------------------------------------------------------------
 # extract.tcl : nominal extraction as sign-off makes it
 # -----------------------------------------------------------------------------
-# The flow's database carries the platform's cut resistances, a tenth of the
-# technology LEF's. Sign-off extracts with the LEF's values and the kit's
-# rules, so this session sets every cut layer from the LEF before it
-# extracts. rc_corner.py then writes the corner files.
+# Sign-off sets every cut layer to the technology LEF's resistance and
+# extracts with the kit's rules, and so does this session. The extractor
+# takes a via's resistance from the via's own definition, which carries the
+# LEF's value, so the database's cut layers do not change the nets written.
+# rc_corner.py then writes the corner files.
 set db    $::env(EXTRACT_DB)
 set raw   $::env(EXTRACT_RAW)
 set rules $::env(EXTRACT_RULES)
