@@ -15,6 +15,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "flat_timing.tcl"
+sys.path.insert(0, str(ROOT / "scripts"))
+import rc_corner  # noqa: E402
+
 # Exit status 1 is missed timing alone. Anything that keeps a session from a
 # full result, a missing input, a crash, a time-out or a line not understood,
 # gives 2.
@@ -34,11 +37,10 @@ def pairs(values, what):
 
 
 # -----------------------------------------------------------------------------
-# Netlist of a database
+# Netlist of a placed database
 # -----------------------------------------------------------------------------
-# ORFS leaves every physical-only cell out of 6_final.v, the antenna diodes
-# too, but its SPEF still holds their pins, which leaves those nets partly
-# annotated. Only cells without a signal pin (fill, decap) are left out here.
+# Only cells without a signal pin (fill, decap) are left out, as in the
+# sign-off's netlist, so the antenna diodes stay in.
 WRITE_NETLIST = """
 read_db {%s}
 set empty {}
@@ -79,8 +81,9 @@ def write_netlist(database, netlist):
 # One session
 # -----------------------------------------------------------------------------
 class Session:
-    def __init__(self, mode, corner, folder):
+    def __init__(self, mode, corner, folder, targets):
         self.mode, self.corner, self.folder = mode, corner, folder
+        self.targets = targets
         self.status = ERROR
         self.problem = "not run"
         self.slack = {}
@@ -100,13 +103,17 @@ class Session:
     def worst(self, check):
         return min(self.crossing[check], key=lambda row: row["slack"])
 
+    # Slack is judged as the timer prints it, to the picosecond
     def reasons(self):
         found = []
         for check in ("setup", "hold"):
-            if self.slack[check]["wns"] < 0:
-                found.append(f"{check} {self.slack[check]['wns']:.3f} ns at {self.slack[check]['failing']} endpoints")
+            target = self.targets[check]
+            slack = self.slack[check]
+            if slack["wns"] < target:
+                count = f"{slack['failing']} endpoint{'' if slack['failing'] == 1 else 's'}"
+                found.append(f"{check} {slack['wns']:.3f} ns, {count} under {target:.3f} ns")
             row = self.worst(check)
-            if row["slack"] < 0:
+            if row["slack"] < target:
                 found.append(f"crossing {check} {row['slack']:.3f} ns ({row['lane']} {row['way']}, {row['route']})")
         if self.unconstrained:
             found.append(f"{self.unconstrained} unconstrained endpoints")
@@ -209,15 +216,19 @@ def summary(sessions, arguments, elapsed):
     for corner in arguments.corners:
         if arguments.no_spef:
             lines.append(f"  parasitics     {corner}: none, wires count as zero delay")
-        else:
-            lines.append(f"  parasitics     {corner}: {arguments.top_spef[corner][0]}, {arguments.lane_spef[corner][0]}")
+            continue
+        for level, table in (("top", arguments.top_spef), ("lane", arguments.lane_spef)):
+            path = table[corner][0]
+            lines.append(f"  {level + ' SPEF':14} {corner}: {path} ({arguments.rc[path]} RC)")
     lines.append(f"  clocks         {'ideal' if arguments.ideal_clocks else 'propagated'}")
+    lines.append(f"  targets        setup slack at least 0.000 ns, hold slack at least {arguments.hold_target:.3f} ns")
     design = next((session.facts["design"].split() for session in sessions if "design" in session.facts), None)
     if design:
         lines.append(f"  design         {design[0]} with {design[2].replace(',', ', ')}, {int(design[4]):,} cells")
     lines.append("")
 
     lines.append("Slack in ns. Setup includes recovery and clock gating checks, hold includes removal.")
+    lines.append("Fail counts the endpoints under the check's target.")
     lines.append("Crossing is the worst path through a port of a lane instance.")
     lines.append("")
     head = (f"{'mode':8} {'corner':6} {'setup wns':>10} {'setup tns':>10} {'fail':>6} {'hold wns':>10} "
@@ -237,16 +248,23 @@ def summary(sessions, arguments, elapsed):
                      f"{'PASS' if session.status == PASS else 'FAIL'}")
     lines.append("")
 
+    if any(not session.problem for session in sessions):
+        lines.append("Worst path of each check")
+    for session in sessions:
+        if session.problem:
+            continue
+        for check, path in session.paths.items():
+            lines.append(f"{session.name:14} {check:5} {path['slack']:8.3f}  {path['route']:26} "
+                         f"{path['start']} -> {path['end']}")
+    lines.append("")
+
     lines.append("Findings")
     for session in sessions:
         if session.problem:
             lines.append(f"{session.name:14} ERROR  {session.problem}, see {session.folder / 'session.log'}")
             continue
         lines.append(f"{session.name:14} {'FAIL ' if session.status == FAIL else 'PASS '}  "
-                     f"{'; '.join(session.reasons()) or 'no negative slack, no unconstrained endpoint'}")
-        for check, path in session.paths.items():
-            lines.append(f"{'':14}        worst {check} {path['slack']:.3f} ns, {path['route']}: "
-                         f"{path['start']} -> {path['end']}")
+                     f"{'; '.join(session.reasons()) or 'slack within the targets, no unconstrained endpoint'}")
         for kind, text in (("unconstrained", "unconstrained"), ("clock_port", "left out, clock source"),
                            ("bounded", "left out, timed only by set_max_delay")):
             for name in session.endpoints.get(kind, []):
@@ -305,6 +323,7 @@ def main():
     parser.add_argument("--lane-spef", action="append", help="CORNER=FILE")
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics")
     parser.add_argument("--ideal-clocks", action="store_true", help="leave clocks ideal, for a layout without a tree")
+    parser.add_argument("--hold-target", type=float, default=0.0, help="least hold slack in ns")
     parser.add_argument("--modes", default="func shift capture mbist")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--paths", type=int, default=1, help="paths listed for each lane, direction and check")
@@ -349,6 +368,26 @@ def main():
         print("flat-timing: ERROR, inputs missing, no session run")
         return ERROR
 
+    # RC corner of each SPEF, by its header
+    arguments.rc = {}
+    refused = []
+    spef_corners = [] if arguments.no_spef else arguments.corners
+    for corner in spef_corners:
+        if corner not in rc_corner.RC_OF_CORNER:
+            refused.append(f"no RC corner is known for the {corner} corner")
+            continue
+        for table in (arguments.top_spef, arguments.lane_spef):
+            path = table[corner][0]
+            try:
+                arguments.rc[path] = rc_corner.require(path, corner)
+            except (rc_corner.CornerError, OSError) as error:
+                refused.append(str(error))
+    if refused:
+        for item in refused:
+            print(f"flat-timing: ERROR, {item}")
+        print("flat-timing: ERROR, parasitics without the RC of their corner, no session run")
+        return ERROR
+
     # Sessions
     arguments.out = arguments.out.resolve()
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -356,10 +395,11 @@ def main():
     work = []
     for mode in arguments.modes:
         for corner in arguments.corners:
-            session = Session(mode, corner, arguments.out / f"{mode}.{corner}")
+            session = Session(mode, corner, arguments.out / f"{mode}.{corner}",
+                              {"setup": 0.0, "hold": arguments.hold_target})
             environment = dict(os.environ,
                                FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(session.folder),
-                               FLAT_PATHS=str(arguments.paths),
+                               FLAT_PATHS=str(arguments.paths), FLAT_HOLD_TARGET=f"{arguments.hold_target:.3f}",
                                FLAT_TOP_MODULE=arguments.top_module, FLAT_LANE_MODULE=arguments.lane_module,
                                FLAT_TOP_NETLIST=str(arguments.top_netlist.resolve()),
                                FLAT_LANE_NETLIST=str(arguments.lane_netlist.resolve()),

@@ -187,14 +187,27 @@ flat::emit clocks [expr {$flat::propagated ? "propagated" : "ideal"}] [llength [
 # -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
-foreach {flat::side flat::check} {max setup min hold} {
+# Endpoints are counted against the check's target as printed, to the
+# picosecond, the way flat_timing.py judges the worst slack
+foreach {flat::side flat::check flat::target} [list max setup 0 min hold $::env(FLAT_HOLD_TARGET)] {
   lassign [flat::run { sta::worst_slack_cmd $flat::side }] flat::worst
   if {abs($flat::worst) > 1e20} {
     error "no $flat::check path is constrained"
   }
   lassign [flat::run { sta::total_negative_slack_cmd $flat::side }] flat::total
-  lassign [flat::run { sta::endpoint_violation_count $flat::side }] flat::failing
-  flat::emit slack $flat::check wns [flat::ns $flat::worst] tns [flat::ns $flat::total] failing $flat::failing
+
+  lassign [flat::run {
+    find_timing_paths -path_delay $flat::side -slack_max $flat::target -sort_by_slack \
+      -group_path_count [sta::endpoint_count] -endpoint_path_count 1
+  }] flat::ends
+  set flat::short {}
+  foreach flat::end $flat::ends {
+    if {[format %.3f [get_property $flat::end slack]] < $flat::target} {
+      dict set flat::short [get_full_name [get_property $flat::end endpoint]] 1
+    }
+  }
+  flat::emit slack $flat::check wns [flat::ns $flat::worst] tns [flat::ns $flat::total] \
+    failing [dict size $flat::short]
 
   lassign [flat::run { find_timing_paths -path_delay $flat::side -sort_by_slack -group_path_count 1 }] flat::ends
   set flat::end [lindex [lsort -real -index 0 [lmap flat::item $flat::ends { list [get_property $flat::item slack] $flat::item }]] 0 1]
