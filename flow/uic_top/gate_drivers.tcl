@@ -8,7 +8,8 @@
 # 569 fF with 3.55 ns of slew and lane 2's 315 fF. A gate whose net reaches
 # more than 200 um gets a strong buffer beside it, and each load more than
 # 400 um away gets repeaters every 400 um on the way, in the channel east of
-# the lanes.
+# the lanes. Each load has repeaters of its own, numbered through the level,
+# since the flow's repair may already have split a gate's net (run T13).
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set gate_cell  [[ord::get_db] findMaster sg13g2_buf_8]
@@ -58,11 +59,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lassign $load iterm distance x y
     set feed  $driven
     set count [expr {int($distance / $repeat)}]
-    for {set step 1} {$step <= $count} {incr step} {
-      set fraction [expr {double($step) / ($count + 1)}]
-      set feed [new_buffer $block $gate_cell "eco_gate_repeater_${lane}_$step" \
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set fraction [expr {double($stage) / ($count + 1)}]
+      set feed [new_buffer $block $gate_cell "eco_gate_repeater_${lane}_[incr repeaters]" \
         [expr {round($gate_x + $fraction * ($x - $gate_x))}] [expr {round($gate_y + $fraction * ($y - $gate_y))}] $feed]
-      incr repeaters
     }
     $iterm disconnect
     $iterm connect $feed
