@@ -167,3 +167,44 @@ B4   The trunk test passed on any failure   The test requires the generator's   
      of the lane generator, the             message naming the trunk.              refused widths per generator.
      utilization check included.
 ==== ======================================= ====================================== ===============================================
+
+Release 1.1.1 carries the sign-off's own parasitics of each corner through
+the lane views, the top's ECO, the flat timing, the top's models and the
+hand-off. The change was reviewed once before design work by one reviewer
+who took no part in it and read the requirements, the plan, the as-built
+project and the sign-off command's help. The findings are C1 to C5 below.
+
+==== ======================================= ====================================== ===============================================
+ID   Failing case                            Fix                                    Covered by
+==== ======================================= ====================================== ===============================================
+C1   A first draft scaled the flow's         Each corner's parasitics are the       ``make spef-compare``: the own extraction of
+     nominal SPEF by the sign-off's spread.  sign-off's own extraction, or an own   both levels equals sign-off's net by net at
+     The flow's database carries a tenth of  extraction shown equal to it net by    every corner. ``make spef-compare-bad``: the
+     the technology LEF's cut resistance,    net, and a file is known by the        lane flow's nominal SPEF is refused at slow
+     and a view checked against its own      capacitance unit of its header. The    and fast, and a changed resistor is named.
+     source SPEF would pass anyway.          top's flow and ECO time cuts at the
+                                             technology LEF's resistance.
+C2   The top's worst hold, +0.022 ns at      The ECO reads maximum RC at slow and   The top's sign-off hold and setup in every
+     power bank 1's write data, is a top     minimum RC at fast of each database    mode, with goals of +0.05 ns and +0.17 ns in
+     path that sign-off already times at     it repairs, repairs hold to 0.15 ns    its configuration. ``make flat-timing`` at
+     minimum RC, so new lane views cannot    and keeps 0.2 ns of setup while doing  fast with a hold target of +0.05 ns.
+     move it. The ECO read the flow's        so.
+     nominal SPEF at both corners.
+C3   ``write_timing_model`` leaves the 5%    Delay arcs stay without derates (A5).  ``make lane-view-check`` at slow, fast and
+     derates out, and the top derates only   Setup and hold arcs are measured       typical, per port. ``make lane-view-check-bad``:
+     delay arcs, so the lanes' setup and     again on the lane with its             release 1.1's views, and the fast view timed
+     hold arcs reach the top's sign-off      constraints' derates, and a check of   at slow.
+     about 80 ps optimistic at slow.         each view against the routed lane
+                                             compares per port with derates.
+C4   ``make -j3 signoff`` started the        The top's sign-off waits for the       ``make -j3 signoff`` from an empty build folder
+     top's sign-off while the lane's run     lane's and stops when the lane's run   at the release candidate.
+     could still be rewriting its folder,    could not finish. The own checks and
+     which the top's LVS and levels items    the hand-off come after both.
+     read (record R13).
+C5   A common clock credit folded into a     The shift-mode models keep no credit.  ``make model-check`` per port, with the credit
+     shift-mode Liberty arc holds per        The credit is published per port and   table and the pending row.
+     group, while it belongs to each pair    corner in the integration notes, and
+     of reference and port register, and a   the model check compares per port.
+     check of group worsts would hide an
+     optimistic port.
+==== ======================================= ====================================== ===============================================

@@ -57,3 +57,30 @@ pin-order-bad: handoff-pins
 	      && grep -q '^position .*fb_data\[4\] built' $(HANDOFF_BAD)/pin_order.log; then \
 	   echo "pin-order-bad: PASS, the swapped pair was found"; \
 	 else echo "pin-order-bad: FAIL, check returned $$status on the swapped copy"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Pictures of the final databases
+# -----------------------------------------------------------------------------
+# Placed pictures draw the final database without fill and without signal
+# wires, routed ones draw one level of hierarchy so that fill does not hide
+# the wires. runs/img keeps copies.
+PICTURES     ?= build/pictures
+PICTURE_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_SRAMS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                  RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+PICTURE_LEFS  = $(PICTURE_KIT)/sg13g2_tech.lef $(PICTURE_KIT)/sg13g2_stdcell.lef $(PICTURE_SRAMS) \
+                build/uic_lane/abstract/uic_lane.lef
+picture = klayout -zz -r scripts/layout_picture.py -rd def=$(1) -rd png=$(PICTURES)/$(2).png -rd lefs="$(PICTURE_LEFS)" $(3)
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURES)
+	set -e; for level in uic_lane uic_top; do \
+	  PICTURE_DB=build/$$level/eco/results/6_final.odb PICTURE_DEF=$(PICTURES)/$${level}_placed.def \
+	    openroad -no_init -no_splash -exit scripts/placed_def.tcl > $(PICTURES)/$${level}_placed.log 2>&1; \
+	done
+	$(call picture,$(PICTURES)/uic_lane_placed.def,uic_lane_placed,-rd routing=0)
+	$(call picture,build/uic_lane/eco/results/6_final.def,uic_lane_routed,-rd levels=1)
+	$(call picture,$(PICTURES)/uic_top_placed.def,uic_top_placed,-rd routing=0)
+	$(call picture,build/uic_top/eco/results/6_final.def,uic_top_routed,-rd levels=1)

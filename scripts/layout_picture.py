@@ -2,7 +2,7 @@
 # layout_picture.py : small PNG of a placed or routed DEF
 # -----------------------------------------------------------------------------
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=X.def -rd png=X.png
-#         -rd lefs="a.lef b.lef" [-rd width=800] [-rd levels=1]
+#         -rd lefs="a.lef b.lef" [-rd width=800] [-rd levels=1] [-rd routing=0]
 import os
 
 import klayout.db as db
@@ -16,6 +16,12 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_routing_blockages = False
+
+# A placed picture of a routed database leaves the signal wires out and keeps
+# the supply grid
+if names.get("routing", "1") == "0":
+    options.lefdef_config.produce_routing = False
+    options.lefdef_config.produce_special_routing = True
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -5,15 +5,16 @@
 # kit's only gate cell (sg13g2_slgcp_1). It drives its lane's clock pin, and
 # lane 3's gate also drives scan_clk_out's port buffer at the north edge. The
 # tree builder leaves these nets alone, so in run T10 lane 3's gate drove
-# 569 fF with 3.55 ns of slew and lane 2's 315 fF. A gate whose net reaches
-# more than 200 um gets a strong buffer beside it, and each load more than
-# 400 um away gets repeaters every 400 um on the way, in the channel east of
-# the lanes. Each load has repeaters of its own, numbered through the level,
+# 569 fF with 3.55 ns of slew and lane 2's 315 fF. Every gate gets a strong
+# buffer beside it, and each load more than 400 um away gets repeaters every
+# 400 um on the way, in the channel east of the lanes. Lane 1's gate, whose
+# net reaches less than 200 um, drove its lane's clock pin with 1.11 ns of
+# slew at slow (run T13), while the lane's views are written for a sharp
+# clock. Each load has repeaters of its own, numbered through the level,
 # since the flow's repair may already have split a gate's net (run T13).
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set gate_cell  [[ord::get_db] findMaster sg13g2_buf_8]
-set reach      [expr {200 * $dbu}]
 set repeat     [expr {400 * $dbu}]
 
 proc pin_centre {iterm} {
@@ -41,18 +42,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lassign [pin_centre $source] gate_x gate_y
 
   set loads {}
-  set far   0
   foreach iterm [$net getITerms] {
     if {$iterm ne $source && [$iterm isInputSignal]} {
       lassign [pin_centre $iterm] x y
       lappend loads [list $iterm [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y]
-      set far [expr {max($far, abs($x - $gate_x) + abs($y - $gate_y))}]
     }
   }
-  if {$far < $reach} {
-    continue
-  }
-
   set driven [new_buffer $block $gate_cell "eco_gate_driver_$lane" $gate_x $gate_y $net]
   incr gate_buffers
   foreach load $loads {
