@@ -89,6 +89,7 @@ include scripts/flat.mk
 include scripts/ir.mk
 include scripts/mbist.mk
 include scripts/handoff.mk
+include scripts/view.mk
 include scripts/abstract.mk
 include scripts/model.mk
 

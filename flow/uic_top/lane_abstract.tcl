@@ -37,80 +37,189 @@ set lib $out/uic_lane_$corner.lib
 write_timing_model -library_name uic_lane_$corner $lib.raw
 
 # -----------------------------------------------------------------------------
-# Setup and hold with the lane's derates
+# Arcs at the slews and loads that the top gives
 # -----------------------------------------------------------------------------
-# write_timing_model leaves the SDC's 5% derates out of every arc. The top
-# derates the delay arcs again, but not setup and hold, so those are measured
-# here with the derates on, as data arrival minus capture clock arrival plus
-# the library check, and written over the model's values.
+# write_timing_model gives scalar setup and hold values at ideal slews, and
+# rebuilds each output's table from its driver and a lumped load, which
+# leaves out the wire to the pin. In the top a lane input sees up to 1.5 ns
+# of slew across the channels and an output up to 0.37 pF (run T13b), where
+# those values were off by up to 0.42 ns. Every arc is therefore measured
+# again on the routed lane over a grid of clock slew and data slew or load,
+# and written as a table. Setup and hold carry the lane's 5% derates, since
+# the top's constraints derate delay arcs only. Delay arcs are measured
+# without derates, which the top applies to them (design review A5).
 set file [open $lib.raw]
 set lines [split [read $file] \n]
 close $file
 
-set inputs {}
+set clock_slews {0.01 0.1 0.2 0.3 0.45 0.6}
+set data_slews  {0.01 0.2 0.45 0.8 1.3 2.0}
+set loads       {0.001 0.025 0.05 0.1 0.15 0.2 0.3 0.4 0.5 0.6}
+set inputs      {}
+set outputs     {}
 set pin ""
 foreach line $lines {
   regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin
   if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line]} {
     lappend inputs $pin
   }
+  if {[regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line]} {
+    lappend outputs $pin
+  }
 }
-set inputs [lsort -unique $inputs]
+set inputs  [lsort -unique $inputs]
+set outputs [lsort -unique $outputs]
 
-set clock [get_clocks core_clk]
-set_input_delay 0 -clock $clock [get_ports $inputs]
+set clock  [get_clocks core_clk]
+set ns     {value {sta::time_sta_ui $value}}
 set checks [dict create]
-foreach input $inputs {
-  foreach side {max min} {
-    set check [expr {$side eq "max" ? "setup" : "hold"}]
-    foreach rf {rise fall} {
-      set ends [find_timing_paths -${rf}_from [get_ports $input] -to $clock -path_delay $side \
-                  -group_path_count 100000 -endpoint_path_count 1]
-      foreach end $ends {
-        if {[[$end target_clk_edge] transition] ne "^"} {
-          error "$input reaches a falling-edge register"
-        }
-        set data [$end data_arrival_time]
-        set latency [$end target_clk_delay]
-        set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
-        set key $input,$check,$rf
-        if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
-          dict set checks $key $value
+set delays [dict create]
+
+# Setup and hold of each input, with the SDC's derates
+set_input_delay 0 -clock $clock [get_ports $inputs]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [get_ports $inputs]
+    foreach input $inputs {
+      foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        foreach rf {rise fall} {
+          set ends [find_timing_paths -${rf}_from [get_ports $input] -to $clock -path_delay $side \
+                      -group_path_count 100000 -endpoint_path_count 1]
+          set worst ""
+          foreach end $ends {
+            if {[[$end target_clk_edge] transition] ne "^"} {
+              error "$input reaches a falling-edge register"
+            }
+            set data    [$end data_arrival_time]
+            set latency [$end target_clk_delay]
+            set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+            if {$worst eq "" || $value > $worst} {
+              set worst $value
+            }
+          }
+          if {$worst ne ""} {
+            dict lappend checks $input,$check,$rf [apply $ns $worst]
+          }
         }
       }
     }
   }
 }
+unset_input_delay -clock $clock [get_ports $inputs]
+set_input_transition 0 [get_ports $inputs]
+
+# Clock-to-output and output slew of each output, without derates
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set_output_delay 0 -clock $clock [get_ports $outputs]
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  foreach load $loads {
+    set_load $load [get_ports $outputs]
+    foreach output $outputs {
+      foreach rf {rise fall} {
+        set ends [find_timing_paths -rise_from $clock -${rf}_to [get_ports $output] -path_delay max]
+        if {![llength $ends]} {
+          error "no path from the clock to $output, $rf"
+        }
+        dict lappend delays $output,cell_$rf [apply $ns [[lindex $ends 0] data_arrival_time]]
+        dict lappend delays $output,${rf}_transition \
+          [apply $ns [get_property [get_ports $output] slew_max_$rf]]
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Tables written over the model's own
+# -----------------------------------------------------------------------------
+proc index {values} {
+  join [lmap value $values {format %.5f $value}] ", "
+}
+
+proc table {indent name template rows columns values} {
+  if {[llength $values] != [llength $rows] * [llength $columns]} {
+    error "$name: [llength $values] values for a [llength $rows] by [llength $columns] table"
+  }
+  set text "$indent$name\($template\) \{\n"
+  append text "$indent  index_1(\"[index $rows]\");\n"
+  append text "$indent  index_2(\"[index $columns]\");\n"
+  set lines {}
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set first [expr {$row * [llength $columns]}]
+    lappend lines "\"[index [lrange $values $first [expr {$first + [llength $columns] - 1}]]]\""
+  }
+  append text "$indent  values([join $lines ", \\\n$indent         "]);\n"
+  append text "$indent\}"
+}
+
+set templates "  lu_table_template(check_slews) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1(\"[index $clock_slews]\");
+    index_2(\"[index $data_slews]\");
+  }
+  lu_table_template(clock_load) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[index $clock_slews]\");
+    index_2(\"[index $loads]\");
+  }"
 
 set written {}
 set pin ""
 set type ""
-set check ""
+set skip 0
 set replaced 0
+set templated 0
 foreach line $lines {
+  if {$skip} {
+    if {[regexp {^\s*\}\s*$} $line]} {
+      set skip 0
+    }
+    continue
+  }
   regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin
   regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
-  if {[regexp {^\s*(rise|fall)_constraint} $line -> rf]} {
-    set check [expr {[regexp {^(setup|hold)_rising$} $type -> kind] ? "$kind,$rf" : ""}]
-  }
-  if {$check ne "" && [regexp {^(\s*values\(")[^"]+("\);\s*)$} $line -> head tail]} {
-    if {![dict exists $checks $pin,$check]} {
-      error "no path from $pin for its $check arc"
+  if {[regexp {^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} \
+         $line -> indent name]} {
+    if {[regexp {^(setup|hold)_rising$} $type -> kind] && [string match *_constraint $name]} {
+      set key $pin,$kind,[lindex [split $name _] 0]
+      if {![dict exists $checks $key]} {
+        error "no path from $pin for its $kind arc"
+      }
+      lappend written [table $indent $name check_slews $clock_slews $data_slews [dict get $checks $key]]
+    } elseif {$type eq "rising_edge"} {
+      lappend written [table $indent $name clock_load $clock_slews $loads [dict get $delays $pin,$name]]
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+      lappend written $line
+      continue
+    } else {
+      error "$pin: $name of a $type arc is not measured"
     }
-    set line [format "%s%.5f%s" $head [sta::time_sta_ui [dict get $checks $pin,$check]] $tail]
-    set check ""
     incr replaced
+    set skip [expr {![regexp {\}\s*$} $line]}]
+    continue
   }
   lappend written $line
+  if {!$templated && [regexp {^\s*lu_table_template\(} $line]} {
+    set templated 1
+    set written [lreplace $written end end]
+    lappend written $templates $line
+  }
 }
-if {$replaced != [dict size $checks]} {
-  error "[dict size $checks] setup and hold values measured, $replaced written"
+set expected [expr {[dict size $checks] + [dict size $delays]}]
+if {$replaced != $expected} {
+  error "$expected tables measured, $replaced written"
 }
 set file [open $lib w]
 puts -nonewline $file [join $written \n]
 close $file
 file delete $lib.raw
-puts "lane view $corner: [llength $inputs] inputs, $replaced setup and hold values with derates, parasitics [file tail $spef]"
+puts "lane view $corner: [llength $inputs] inputs, [llength $outputs] outputs, $replaced tables over\
+  [llength $clock_slews] clock slews, parasitics [file tail $spef]"
 if {$corner ne "slow"} {
   exit
 }
