@@ -77,6 +77,9 @@ T12r   5dcbd0a    uic_top    ECO, GDS    +0.233s  0.000s   +0.022s  0          0
 T12    c7cfb77    uic_top    ECO, GDS    +0.239s  0.000s   +0.022s  --         0, 0s  23,579 cells, 169.55 mW, 26 port buffers sg13g2_buf_2; record run, see R13
 L7d    af2c959    uic_lane   release     +0.639s  0.000s   +0.089s  --         0, 0s  release 1.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
 T12    67b402f    uic_top    release     +0.239s  0.000s   +0.022s  --         0, 0s  release 1.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
+T13    12edc79    uic_top    ECO         --       --       --       0          --     first ECO pass stopped: two gate repeaters with one name, see R14
+T13    fb30217    uic_top    ECO, GDS    +0.607   0.000    +0.071   0          --     own extraction, max RC slow, min RC fast; lane 1's clock pin at 1.11 ns of slew, see R14
+T13b   78b9321    uic_top    ECO, GDS    +0.604s  0.000s   +0.079s  0          --     every lane gate buffered, lane 1's pin at 0.162 ns; sign-off timing and layout items only
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:

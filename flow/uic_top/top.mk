@@ -72,10 +72,15 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
 lane-abstract: $(LANE_ABSTRACT)/uic_lane.lef
 
 $(TOP_STAMPS)/lane_abstract.sha: .top-always $(LANE_VIEW_DB) $(LANE_VIEW_RC)/slow_1p08V_125C.spef
-	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_PLAN_TCL) \
-	  flow/uic_top/lane_abstract.tcl scripts/rc_corner.py,$(NUM_CORES))
+	$(call top_stamp,lane_abstract,$(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_VIEW_SDC_PARTS) \
+	  $(LANE_VIEW_LIBS) $(LANE_PLAN_TCL) flow/uic_top/lane_abstract.tcl scripts/rc_corner.py,$(NUM_CORES))
 
 LANE_PLAN_TCL = build/uic_lane/floorplan/floorplan.tcl
+LANE_VIEW_SDC_PARTS = constraints/uic_lane_common.tcl
+LANE_VIEW_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C, \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib) \
+                 $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(corner).lib)
 LANE_VIEW_RUN = LANE_DB=$(LANE_VIEW_DB) LANE_SDC=$(LANE_VIEW_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT) \
                 LANE_PLAN_TCL=$(LANE_PLAN_TCL)
 
