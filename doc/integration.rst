@@ -534,25 +534,15 @@ LEF      contains  Metal1 to Metal5 obstructed over the whole lane, apart from a
 LEF      contains  TopMetal1 obstructions merged over the lane's own shapes between the
                    slots, and the exact shapes of the two short lane wires inside slots
                    (run L7d), beside which the top's trunks narrow.
-Liberty  contains  Interface timing of the routed lane with its functional constraints at
-                   slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC)
-                   and fast (1.32 V, -40 C, minimum RC), each written in a session of its
-                   own from the sign-off extraction of its corner, without driving cells
-                   and with no source latency.
-Liberty  contains  Setup and hold of every input as a table over the clock pin's slew
-                   (0.01 to 0.6 ns) and the data pin's slew (0.01 to 2.0 ns), measured on
-                   the routed lane with its constraints' 5% derates, since the top's
-                   constraints derate delay arcs only.
-Liberty  contains  Clock-to-output and output slew of every output as a table over the
-                   clock pin's slew (0.01 to 0.6 ns) and the load (0.001 to 0.6 pF),
-                   measured on the routed lane from the clock pin to the output pin,
-                   the lane's own wire to the pin included.
+Liberty  contains  Interface timing of the routed lane with its SPEF and functional
+                   constraints at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                   (1.32 V, -40 C), each written in a session of its own, without driving
+                   cells and with no source latency.
 Liberty  omits     Paths inside the lane. The top's sign-off times each lane by its Liberty
                    alone, and the flat timing of both levels covers the rest.
-Liberty  omits     Derates on delay arcs. The top's constraints derate every cell delay,
-                   the lane's arcs included, so a delay arc with derates measured in would
-                   be derated twice. The flat timing checks the lane's internal clock
-                   latency.
+Liberty  omits     Derates. The top's constraints derate every cell delay, the lane's arcs
+                   included, so a view with derates measured in would be derated twice.
+                   The flat timing checks the lane's internal clock latency.
 Liberty  omits     Power. The top's power and drop count each lane with its own run's
                    power.
 LEF      omits     Antenna gate area. Every lane input but the clock has a diode instead.
@@ -635,29 +625,17 @@ File                                                Content
 ``uic_lane.lef``                                    the lane's abstract of section 8.3
 ``uic_lane_<corner>.lib``                           the lane's Liberty views, corner slow, typ
                                                     or fast
-``uic_top_rcmax.spef``, ``uic_lane_rcmax.spef``     parasitics at maximum RC, for the slow
-                                                    Liberty corner (1.08 V, 125 C)
-``uic_top_rcmin.spef``, ``uic_lane_rcmin.spef``     parasitics at minimum RC, for the fast
-                                                    Liberty corner (1.32 V, -40 C)
-``uic_top_rcnom.spef``, ``uic_lane_rcnom.spef``     nominal parasitics, for the typical Liberty
-                                                    corner (1.20 V, 25 C)
+``uic_top_nominal.spef``, ``uic_lane_nominal.spef`` parasitics of the one extraction corner of
+                                                    the kit's RC rules (nominal), which the slow
+                                                    and fast timing corners both read
 ``uic_top_<mode>.sdc``                              self-contained constraints of each mode
                                                     (func, shift, capture, mbist), func and
                                                     mbist being the same file (section 3.2)
 ``uic_top_west_pins.csv``                           the west pins in order, with position, pin,
                                                     layer, x_um and y_um
-``manifest.json``                                   commit, source databases and sign-off runs,
-                                                    and the size and SHA-256 of every other file
+``manifest.json``                                   commit, source databases, and the size and
+                                                    SHA-256 of every file
 =================================================== ============================================
-
-The SPEF files are the sign-off's own extraction of each level, copied from
-its run on the same database. The kit's extraction has one set of rules, so
-the three files hold the same resistances and the same capacitances scaled
-by the unit in their header: 1.12 PF at maximum RC, 1 PF at nominal and
-0.88 PF at minimum RC. The spread is therefore in capacitance alone, coupling
-included, at nominal resistance. A tool must read each file with the Liberty
-corner it is paired with above, and the lane's file with each lane
-instance's path.
 
 11. Open items
 ==============

@@ -43,7 +43,16 @@ from the floorplan on). The lane's flow still uses the platform's.
 sign-off's, net by net (total, ground and coupling capacitance, resistance
 and the number of resistors, 1e-4 relative):
 
-@@SPEF_TABLE@@
+======== ======== ======== ==========================
+Level    Corner   Nets     Result (release 1.1's DBs)
+======== ======== ======== ==========================
+uic_lane slow     23,650   equal
+uic_lane fast     23,650   equal
+uic_lane typical  23,650   equal
+uic_top  slow     23,714   equal
+uic_top  fast     23,714   equal
+uic_top  typical  23,714   equal
+======== ======== ======== ==========================
 
 ``make spef-compare-bad`` shows the check failing. The lane flow's nominal
 SPEF is refused against sign-off's slow and fast files, and a copy of the own
@@ -185,27 +194,60 @@ common clock credit in the model (design review C5), and the check writes
 the credit per port and corner to ``uic_top_shift_credit.txt``, which the
 integration notes publish.
 
-@@MODEL@@
+On release 1.1's top (T12) with its sign-off SPEFs the check gave 1,480 of
+1,530 port results within 20 ps at slow and fast and 255 of 255 at typical.
+The 50 others are the 25 shift ring and scan ports at each corner, whose
+credit reaches 0.327 ns at slow (ring inputs; scan in 0.255, scan out 0.186)
+and 0.145 ns at fast. ``make model-check-bad`` fails the fast models at slow,
+the slow func model without the ``fb`` arcs, and refuses the fast func model
+with the slow SPEF.
 
 6. Build order and the rebuild
 ==============================
 
 ``make signoff`` now starts the top's sign-off only once the lane's has
 ended, and not at all when it could not finish. The own checks and the
-hand-off come after both. @@BUILD@@
+hand-off come after both.
+
+The release candidate, commit d438894, was built with ``make -j3 signoff
+SIGNOFF_ARGS=--record`` from an empty build folder (09:08 UTC). The lane
+rebuilt bit-identical to L7d (its database's SHA-256 begins ee6b9623, as in
+release 1.1) and its sign-off passed 29 checks with its record unchanged.
+The top's placement then stopped in ``repair_design``:
+
+::
+
+    18000 |     +0.2% |      16 |    1233 |           267 |      2239
+  Command terminated by signal 11
+
+The step stopped again at the same net count from a copy of its database.
+Three sessions of ``repair_design`` alone on that database were then run
+with lane views that differ in their arcs: the new views, the new setup and
+hold tables with ``write_timing_model``'s clock-to-output arcs, and the
+scalar setup and hold values with the new clock-to-output tables. Only the
+second finished. The crash therefore comes with the clock-to-output arcs as
+tables over the clock pin's slew and the load. The top's sign-off, the own
+checks and the hand-off of the candidate were not run.
 
 7. Release
 ==========
 
-@@RELEASE@@
+Release 1.1.1 is not made, and release 1.1 (commit 0fd6ec0, runs L7d and
+T12) stays the release. This is the first failed attempt. The next one
+keeps the setup and hold tables, which the top's repair reads without fault,
+and writes each clock-to-output arc as a table over load alone, measured at
+a clock slew in the range the top gives (0.16 to 0.22 ns at slow), then
+rebuilds the top and runs the release candidate again.
 
 8. Open
 =======
 
+- Release 1.1.1 itself, with the rebuilt top, its sign-off, the own checks
+  on it, the hand-off and the placed pictures of the final databases.
 - The lane's own flow still times cuts at the platform's resistance. Its
   database and sign-off are release 1.1's and stay so until the lane is
   next rebuilt.
 - The shift-mode ring and scan arcs of the top's models keep their
-  pessimism, up to @@CREDIT@@, listed in ``signoff/pending``.
+  pessimism, up to 0.327 ns at slow on release 1.1's top, listed in ``signoff/pending``.
 - The hand-off SPEF of each corner spreads capacitance only, at nominal
   resistance, as the kit's extraction does.

@@ -80,6 +80,8 @@ T12    67b402f    uic_top    release     +0.239s  0.000s   +0.022s  --         0
 T13    12edc79    uic_top    ECO         --       --       --       0          --     first ECO pass stopped: two gate repeaters with one name, see R14
 T13    fb30217    uic_top    ECO, GDS    +0.607   0.000    +0.071   0          --     own extraction, max RC slow, min RC fast; lane 1's clock pin at 1.11 ns of slew, see R14
 T13b   78b9321    uic_top    ECO, GDS    +0.604s  0.000s   +0.079s  0          --     every lane gate buffered, lane 1's pin at 0.162 ns; sign-off timing and layout items only
+L7d    d438894    uic_lane   ECO, GDS    +0.639s  0.000s   +0.089s  --         0, 0s  release candidate, make from an empty folder: bit-identical to L7d, SIGNOFF PASS 29, see R14
+T14    d438894    uic_top    placement   --       --       --       --         --     release candidate with the table views: repair_design stopped on signal 11, see R14
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
