@@ -158,7 +158,7 @@ were run on earlier final databases.
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
 | `make physical-checks` | lane utilization and outline, channel widths, hold-buffer share of both levels | PASS: 52.13%, channels at most 40.00 um, hold buffers 0.90% and 2.13% | `make physical-checks-bad`: a lane moved 10 um |
-| `make flat-timing` | both levels' sign-off netlists and sign-off SPEFs of the corner linked, every mode at both corners, setup at least 0 and hold at least +0.05 ns | not passed: on release 1.1's databases hold is +0.022 ns at fast in every mode (power bank 1 write data), setup +0.239 ns; listed in `signoff/pending` | `make flat-timing-bad`: a 5 ns core clock; `make flat-timing-corner-bad`: the flow's nominal SPEFs at fast, refused |
+| `make flat-timing` | both levels' sign-off netlists and sign-off SPEFs of the corner linked, every mode at both corners, setup at least 0 and hold at least +0.05 ns | not passed: on release 1.1's databases hold is +0.022 ns at fast in every mode (power bank 1 write data), setup +0.239 ns; listed in `signoff/pending` (R14, commit 0bbb5bc) | `make flat-timing-bad`: a 5 ns core clock; `make flat-timing-corner-bad`: the flow's nominal SPEFs at fast, refused |
 | `make scansim` | scan shift through all eight chains at the staggered timing | PASS on the final netlists: 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed and 1,410 captured bits unloaded, 0 wrong | `make scansim-bad`: chain 5 cut between lane 2 and top group 2 |
 | `make xcheck` | no control output unknown after reset (Icarus, four-state, RTL) | PASS, 0 findings in 11,872 samples | `make xcheck-bad`: `cln_valid` without its reset |
 | `make ir-shift` | static drop of the scan shift workload on both levels | PASS: the lane 0.125% and 0.088%, the top 0.300% on VDD and 0.203% on VSS | `make ir-shift-bad` |
@@ -166,9 +166,9 @@ were run on earlier final databases.
 | `make mbist-netlist` | the top bench's MBIST run on the final netlists of both levels (Verilator, kit cell and SRAM models), status of all nine SRAMs | PASS on the final netlists: all nine memories, MBIST_STAT 0x002 after 10,469 clocks | `make mbist-netlist-bad`: a stuck read-data bit on one SRAM of each kind, reported with its memory number |
 | `make pin-order` | west-edge pin order as built against the specification's order | PASS: 220 pins in order, all on Metal3 | `make pin-order-bad`: fb_data[4] and fb_data[3] swapped |
 | `make abstract-check` | the top's LEF read by OpenROAD (no error, warnings listed), its outline and every pin (name, direction, layer, rectangle) against the final database | PASS: outline, 264 signal pins and 20 tap shapes equal, 0 warnings | `make abstract-check-bad`: `cln_valid_2` moved one Metal3 track and `tdo` deleted, both named |
-| `make model-check` | setup, hold and clock-to-output of every port through the top's Liberty models against the final netlist with the SPEF of the model's corner, func, shift and capture at slow and fast and func at typical, 20 ps at most; a model and SPEF of different RC corners are refused | PASS on release 1.1's top with its sign-off SPEFs: 1,480 of 1,530 port results within 20 ps and 255 of 255 at typical; 50 shift ring and scan results pessimistic by their common clock credit, up to 0.327 ns at slow (pending) | `make model-check-bad`: the fast models at slow, the func model at slow without the fb arcs, and the fast func model with the slow SPEF (refused) |
-| `make spef-compare` | each level's own extraction against the sign-off's, net by net, at every corner | PASS on release 1.1's databases: 23,650 lane and 23,714 top nets equal at slow, fast and typical | `make spef-compare-bad`: the lane flow's nominal SPEF at slow and fast, and one resistor changed |
-| `make lane-view-check` | each lane Liberty view against the routed lane with its corner's parasitics and derates, per port and lane instance, at the slews and loads of the top: setup, hold and clock-to-output within 20 ps | not passed: release 1.1's views are off by up to 0.87 ns; the new table views pass within 15 ps on run T13b's top, but the top's placement repair crashes on them (R14); listed in `signoff/pending` | `make lane-view-check-bad`: release 1.1's views, and the fast view at slow |
+| `make model-check` | setup, hold and clock-to-output of every port through the top's Liberty models against the final netlist with the SPEF of the model's corner, func, shift and capture at slow and fast and func at typical, 20 ps at most; a model and SPEF of different RC corners are refused | PASS on release 1.1's top with its sign-off SPEFs: 1,480 of 1,530 port results within 20 ps and 255 of 255 at typical; 50 shift ring and scan results pessimistic by their common clock credit, up to 0.327 ns at slow (pending; R14, commit 8a3ac54) | `make model-check-bad`: the fast models at slow, the func model at slow without the fb arcs, and the fast func model with the slow SPEF (refused) |
+| `make spef-compare` | each level's own extraction against the sign-off's, net by net, at every corner | PASS on release 1.1's databases: 23,650 lane and 23,714 top nets equal at slow, fast and typical (R14, commit 1cd35a2) | `make spef-compare-bad`: the lane flow's nominal SPEF at slow and fast, and one resistor changed |
+| `make lane-view-check` | each lane Liberty view against the routed lane with its corner's parasitics and derates, per port and lane instance, at the slews and loads of the top: setup, hold and clock-to-output within 20 ps | not passed: release 1.1's views are off by up to 0.87 ns; the new table views pass within 15 ps on run T13b's top, but the top's placement repair crashes on them (R14, views of commit 0d53336 on T13b of commit 78b9321); listed in `signoff/pending` | `make lane-view-check-bad`: release 1.1's views, and the fast view at slow |
 | `make abstract-compare ABSTRACT_REFERENCE=FILE` | outline, every pin and every tap shape of the top's abstract against an earlier release's | PASS against release 1.0.1's `uic_top.lef`: outline and 266 pins equal | `make abstract-compare-bad`: `cln_valid_2` moved one track and one tap shortened, both named |
 | `make floorplan-trunk-bad` | both floorplan generators refuse a lane width whose edge meets a supply trunk or leaves one in the channel beside the lanes (in CI) | PASS: both refuse 2,015.2 um and 2,305.92 um | it is the bad input |
 | `make booth-count-bad` | synthesis stops when Booth maps another count of multipliers than planned | PASS: stops at 16 of 17 expected | it is the bad input |
