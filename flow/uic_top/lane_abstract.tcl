@@ -125,8 +125,7 @@ foreach clock_slew $clock_slews {
           error "no path from the clock to $output, $rf"
         }
         dict lappend delays $output,cell_$rf [apply $ns [[lindex $ends 0] data_arrival_time]]
-        dict lappend delays $output,${rf}_transition \
-          [apply $ns [get_property [get_ports $output] slew_max_$rf]]
+        dict lappend delays $output,${rf}_transition [get_property [get_ports $output] slew_max_$rf]
       }
     }
   }
@@ -210,6 +209,16 @@ foreach line $lines {
     lappend written $templates $line
   }
 }
+# A value in the wrong unit (seconds counted as nanoseconds) crashed the
+# top's repair_design, so every delay and transition is held to its range.
+dict for {key values} $delays {
+  foreach value $values {
+    if {!($value > 0.0 && $value < 10.0)} {
+      error "$key: $value ns is outside 0 to 10 ns"
+    }
+  }
+}
+
 set expected [expr {[dict size $checks] + [dict size $delays]}]
 if {$replaced != $expected} {
   error "$expected tables measured, $replaced written"
