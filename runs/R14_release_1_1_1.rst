@@ -225,9 +225,38 @@ Three sessions of ``repair_design`` alone on that database were then run
 with lane views that differ in their arcs: the new views, the new setup and
 hold tables with ``write_timing_model``'s clock-to-output arcs, and the
 scalar setup and hold values with the new clock-to-output tables. Only the
-second finished. The crash therefore comes with the clock-to-output arcs as
-tables over the clock pin's slew and the load. The top's sign-off, the own
-checks and the hand-off of the candidate were not run.
+second finished, which placed the fault in the clock-to-output group. The
+top's sign-off, the own checks and the hand-off of the candidate were not
+run.
+
+A fourth session with those arcs as tables over load alone crashed as well,
+so the table's shape was not the cause. The views' output transitions were:
+
+::
+
+  rise_transition(clock_load) {
+    values("39151001.10727, 102153002.88908, 172554004.88016, ...
+
+``get_property slew_max_rise`` already gives nanoseconds, and the writer
+converted it a second time as if it were in seconds, so every output
+transition of the views stood 1e9 too large. The top's repair then drove
+its buffering from slews of millions of nanoseconds. The clock-to-output
+delays, setup and hold were in the right unit, which is why
+``lane-view-check``, which compares those three, passed. Commit 52f6fc5
+takes the property as it is and stops the writer on any delay or
+transition outside 0 to 10 ns. Fed the old line on purpose, the writer
+stops:
+
+::
+
+  Error: bad.tcl, 220 cap_grant,rise_transition: 23163000.655094396 ns is outside 0 to 10 ns
+
+With the corrected views, ``repair_design`` on the candidate's placed
+database finished (2,261 buffers in 551 nets), and ``lane-view-check`` on
+T13b's top gave the same figures as before (slow -15 ps, fast -13 ps,
+typical -14 ps, all at ``cln_data[22]`` of u_lane3). The check compares no
+output transition, so a view's transitions are held only by the writer's
+range test and by the top's own timing; that weakness stays listed.
 
 7. Release
 ==========
