@@ -15,11 +15,11 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L7d of the lane and run T12 of the top
-(release 1.1). One ``make -j3 signoff`` from an empty build folder rebuilt
-both levels, the top's ECO was then run again with one added step, and both
-levels give SIGNOFF PASS at the release bars with every own check passing
-(record R13). Section 11 lists what is still open. Every measured figure
+The final databases are run L7d of the lane and run T15 of the top
+(release 1.1.1). One ``make -j3 signoff`` from an empty build folder built
+both levels, the lane bit-identical to release 1.1's, and both levels give
+SIGNOFF PASS at the release bars with every own check passing (record
+R14). Section 11 lists what is still open. Every measured figure
 names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
@@ -37,11 +37,11 @@ logic and its SRAM column lie east of them.
 ============================ ================================================ =====
 Item                         Figure                                           Run
 ============================ ================================================ =====
-die                          3,176.4 x 2,347.38 um                            T12
+die                          3,176.4 x 2,347.38 um                            T15
 lane outline                 2,215.2 x 536.76 um, R0, at x = 49.6 um          L7d
-channels                     west 40.0 um, between lanes 39.9 um              T12
-top region east of lanes     911.6 um                                         T12
-SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T12
+channels                     west 40.0 um, between lanes 39.9 um              T15
+top region east of lanes     911.6 um                                         T15
+SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T15
                              power bank 1, north to south at the east edge,
                              R270
 ============================ ================================================ =====
@@ -100,7 +100,7 @@ hand-off (section 10).
 
 The block is fed through five taps per rail on TopMetal2 along the north edge
 and five along the south edge, at the same x positions. The taps alternate
-between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T12 each tap is
+between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T15 each tap is
 a TopMetal2 pad 20 um wide that reaches 32 um in from the die edge, at the end
 of a 30 um TopMetal1 trunk over the full height of the die. Over the SRAM
 column the SRAM grid's stripes are left out of the trunk's path, so every
@@ -198,7 +198,8 @@ wire needs a buffer beside the pin. An input budget is the latest arrival at
 the pin after the clock edge, and an output budget is the time that the
 receiver needs before the next edge. Both count from the mean arrival of the
 clock at the block's port registers, not from the clock pin. For ``core_clk``
-that mean lies 4.288 ns after ``clk`` at slow in func (T12). Every minimum
+that mean lies 4.246 ns after ``clk`` at slow in func, by the ECO's own
+timing with maximum RC (T15). Every minimum
 delay is 0.
 
 The budgets of each port group are listed below.
@@ -332,7 +333,7 @@ Memory   Use                              Macro
 7.1 Staggered shift
 -------------------
 
-The block has eight scan chains of 1,079 to 1,087 flops (T12 with L7d). With
+The block has eight scan chains of 1,079 to 1,087 flops (T15 with L7d). With
 ``test_mode`` and ``scan_en`` high they shift at 25.6 MHz from ``clk`` at
 102.4 MHz. A phase counter enables lane k and top group k on core edge k of
 every four, so no two lanes shift on the same core edge. The counter is
@@ -414,7 +415,7 @@ error and no warning, and compares its outline and every pin shape with the
 final database. ``make abstract-compare`` compares the outline, pins and
 taps with an earlier release's abstract, so that a chip wired to that
 release can take this one. The table gives their results on the hand-off of
-release 1.1 (run T12).
+release 1.1.1 (run T15).
 
 ============================== ==========================================================
 Check                          Result
@@ -423,8 +424,8 @@ Check                          Result
                                the database, 0 warnings
 ``make abstract-check-bad``    the check fails on a copy with ``cln_valid_2`` moved one
                                Metal3 track (0.42 um) and ``tdo`` deleted, naming both
-``make abstract-compare``      PASS against release 1.0.1's abstract: outline, 264 signal
-                               pins and 20 tap shapes equal
+``make abstract-compare``      PASS against release 1.1's abstract: outline and 266 pins,
+                               the 20 tap shapes among them, equal
 ``make abstract-compare-bad``  the comparison fails on a copy with ``cln_valid_2`` moved
                                one track and one tap shape shortened, naming both
 ============================== ==========================================================
@@ -449,7 +450,9 @@ File                          Mode         Corner
 ============================= ============ =============================================
 
 Each model is written in an OpenROAD session with one corner loaded, from
-the final netlist, the hand-off's nominal SPEF and the mode's resolved SDC,
+the final netlist, the sign-off's SPEF of that corner (maximum RC at slow,
+minimum RC at fast, nominal RC at typical, recorded in the library's
+comment) and the mode's resolved SDC,
 with the lanes, SRAMs and cells by their Liberty of that corner. The
 installed ``write_timing_model`` leaves the SDC's 5% derates out of its
 values, so the setup, hold and clock-to-output values are measured again on
@@ -473,46 +476,83 @@ model's setup arc must not exceed the period less L + b and the setup
 uncertainty. An output budget b is due b - L before the next edge at the
 pin. For hold, an input's hold arc must be at most the early L less the hold
 uncertainty, and an output must not change before the early L plus that
-uncertainty. The table gives L from the pin, late and early, for the func
-and capture modes (make model-check, hand-off of release 1.1, run T12).
-These are measured with the nominal SPEF at one reference register, so they
-differ from the mean of section 3.3, which sign-off takes over every port
-register with its own extraction.
+uncertainty. The table gives L from the pin, late and early, for every mode
+(make model-check on the hand-off of release 1.1.1, run T15), each corner
+timed with the sign-off's SPEF of its RC corner. L is taken at one
+reference register, so it differs from the mean of section 3.3, which
+sign-off takes over every port register.
 
-==================== ================ ================ ================ ================ ===========================
+==================== ================ ================ ================ ================ ===============================
 Clock                Mode             L at slow (ns)   L at typ (ns)    L at fast (ns)   Reference register
-==================== ================ ================ ================ ================ ===========================
-``core_clk``         func, capture    4.191 / 3.792    2.743 / 2.482    1.941 / 1.756    ``u_fft/refresh_clock[2]``
-``ring_clk``         func             1.042 / 0.940    0.666 / 0.601    0.447 / 0.402    ``u_ring_node/ring_tx_data[7]``
-``tck``              every mode       0.477 / 0.432    0.309 / 0.280    0.211 / 0.191    ``u_tap/state[2]``
-``core_clk``         shift            4.592 / 4.154    --               2.074 / 1.876    ``u_clkctl/phase[0]``
-``shift_clk_top2``   shift            4.120 / 3.727    --               1.894 / 1.714    ``u_ring_node/core_rdata[0]``
-==================== ================ ================ ================ ================ ===========================
+==================== ================ ================ ================ ================ ===============================
+``core_clk``         func, mbist      4.231 / 3.828    2.731 / 2.471    1.905 / 1.723    ``u_power/pb_din[24]``
+``core_clk``         capture          4.228 / 3.825    --               1.902 / 1.721    ``u_power/pb_addr[5]``
+``ring_clk``         func             1.094 / 0.986    0.672 / 0.606    0.433 / 0.390    ``u_ring_node/req_data[3]``
+``tck``              every mode       0.482 / 0.436    0.307 / 0.278    0.206 / 0.186    ``u_tap/dr_shift[11]``
+``core_clk``         shift            4.708 / 4.260    --               2.099 / 1.899    ``u_clkctl/phase[0]``
+``shift_clk_top2``   shift            4.172 / 3.774    --               1.868 / 1.691    ``u_ring_node/reg_wdata[14]``
+==================== ================ ================ ================ ================ ===============================
 
-``make model-check`` times every port group at slow and fast in func, shift
-and capture twice, through the model placed as one cell in a wrapper and
-through the final netlist with the SPEF, with the budgets of section 3.3,
-and compares the worst setup and hold slack of each group. In func and
-capture every group agrees within 4 ps. In shift the netlist gives the ring
-and scan ports credit for the clock path that their reference and their
-registers share inside the block, which a model without a clock tree cannot
-carry. The model is pessimistic there by that credit, 0.320 ns for the ring
-inputs and 0.250 ns for the scan inputs at slow, and the check holds those
-groups to the netlist timed without the credit. Both sides rest on the same
-netlist, SPEF and constraints from which the model values were measured, so
-the check shows that the models, their arcs and the mapping above are right,
-not that the block's timing is. The func model at the typical corner is
-compared in a run of its own, with every group within 2 ps.
+``make model-check`` times every port at slow and fast in func, shift and
+capture, through the model placed as one cell in a wrapper and through the
+final netlist with the sign-off's SPEF of the model's corner, with the
+budgets of section 3.3, and compares the setup and hold slack of each port
+and check. It refuses a model whose recorded RC corner differs from the
+SPEF's header. In func and capture every port agrees within 4 ps, and the
+func model at the typical corner within 2 ps in a run of its own. Both
+sides rest on the same netlist, SPEF and constraints from which the model
+values were measured, so the check shows that the models, their arcs and
+the mapping above are right, not that the block's timing is.
+
+In shift mode the netlist gives the ring and scan ports credit for the clock
+path that their reference register and their port register share inside
+the block. A Liberty arc is given against the clock pin and cannot hold
+that credit for each port, so the shift models carry none, and the chip
+times these ports pessimistic by the credit below. The table is taken from
+``uic_top_shift_credit.txt``, which ``make model-check`` writes (run T15).
+Late is setup for an input and the latest clock-to-output for an output,
+early is hold and the earliest clock-to-output. Values are in ns.
+
+=================== === ===== ========== ========== ========== ==========
+Port                Dir Group Slow late  Slow early Fast late  Fast early
+=================== === ===== ========== ========== ========== ==========
+``ring_rx_data[0]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[1]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[2]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[3]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[4]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[5]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[6]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_data[7]`` in  ring  0.324      0.324      0.144      0.144
+``ring_rx_valid``   in  ring  0.324      0.324      0.144      0.144
+``scan_in[0]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[1]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[2]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[3]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[4]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[5]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[6]``      in  scan  0.251      0.253      0.109      0.110
+``scan_in[7]``      in  scan  0.251      0.253      0.109      0.110
+``scan_out[0]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[1]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[2]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[3]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[4]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[5]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[6]``     out scan  0.181      0.180      0.080      0.079
+``scan_out[7]``     out scan  0.181      0.180      0.080      0.079
+=================== === ===== ========== ========== ========== ==========
 
 ============================== ==========================================================
 Check                          Result
 ============================== ==========================================================
-``make model-check``           PASS, 54 groups at slow and fast and 9 at typical, every
-                               one within 20 ps of the netlist (shift ring and scan
-                               without the common clock credit), run T12
-``make model-check-bad``       the check fails with the fast models at slow (every group)
-                               and with the func slow model without the ``fb`` arcs (17
-                               ports without an arc)
+``make model-check``           PASS, 1,480 of 1,530 port results within 20 ps at slow and
+                               fast and 255 of 255 at typical; the 25 shift ring and scan
+                               ports at each corner pessimistic by their credit alone
+                               (pending), run T15
+``make model-check-bad``       the check fails with the fast models at slow and with the
+                               func slow model without the ``fb`` arcs, and refuses the
+                               fast func model with the slow SPEF
 ============================== ==========================================================
 
 8.3 Lane abstract
@@ -534,19 +574,35 @@ LEF      contains  Metal1 to Metal5 obstructed over the whole lane, apart from a
 LEF      contains  TopMetal1 obstructions merged over the lane's own shapes between the
                    slots, and the exact shapes of the two short lane wires inside slots
                    (run L7d), beside which the top's trunks narrow.
-Liberty  contains  Interface timing of the routed lane with its SPEF and functional
-                   constraints at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-                   (1.32 V, -40 C), each written in a session of its own, without driving
-                   cells and with no source latency.
+Liberty  contains  Interface timing of the routed lane with its functional constraints
+                   at slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal
+                   RC) and fast (1.32 V, -40 C, minimum RC), each written in a session of
+                   its own from the extraction of its RC corner, without driving cells and
+                   with no source latency.
+Liberty  contains  Setup and hold of every input as tables over six clock slews (0.01 to
+                   0.6 ns) and six data slews (0.01 to 2.0 ns), with the lane's 5%
+                   derates. Clock-to-output and output transition of every output as
+                   tables over the same clock slews and ten loads (0.001 to 0.6 pF),
+                   without derates. Each value is measured on the routed lane.
 Liberty  omits     Paths inside the lane. The top's sign-off times each lane by its Liberty
                    alone, and the flat timing of both levels covers the rest.
-Liberty  omits     Derates. The top's constraints derate every cell delay, the lane's arcs
-                   included, so a view with derates measured in would be derated twice.
-                   The flat timing checks the lane's internal clock latency.
+Liberty  omits     Derates on delay arcs. The top's constraints derate every cell delay,
+                   the lane's arcs included, so a delay arc with derates measured in
+                   would be derated twice. They derate no check arc, so the setup and
+                   hold arcs carry the lane's own.
 Liberty  omits     Power. The top's power and drop count each lane with its own run's
                    power.
 LEF      omits     Antenna gate area. Every lane input but the clock has a diode instead.
 ======== ========= ========================================================================
+
+``make lane-view-check`` times each view against the routed lane with the
+parasitics and derates of its corner, for every port of every lane
+instance, at the input slew and output load that the port sees in the top.
+On run T15 the setup, hold and clock-to-output values of all 158 ports
+agree within 20 ps at every corner. The worst is the clock-to-output of
+``cln_data[23]`` at u_lane3 (-18 ps at slow, -13 ps at fast, -16 ps at
+typical), where the view gives less delay than the lane into the pin's
+0.34 pF. Output transitions are not compared.
 
 The top's DRC and LVS run on its GDS with the lanes' GDS merged, not on the
 abstract.
@@ -571,13 +627,13 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.37         0.071       0.089        0.7       (1,037.52, 464.43) um   L7d
 uic_lane VSS      34.37         0.053       0.066        0.7       (1,371.60, 294.84) um   L7d
-uic_top  VDD      169.55        0.574       0.717        0.9       (2,970.44, 1,039.18) um T12
-uic_top  VSS      169.55        0.450       0.563        0.9       (10.56, 869.40) um      T12
+uic_top  VDD      169.91        0.576       0.720        0.9       (21.08, 857.61) um      T15
+uic_top  VSS      169.91        0.447       0.559        0.9       (21.80, 854.07) um      T15
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
-The top's functional worst point on VDD is a hold buffer beside FFT bank 0,
-and its power includes the four lanes.
+The top's functional worst points on both rails lie in the west channel
+(x = 21 um), and its power includes the four lanes.
 
 The shift workload gives the following drops.
 
@@ -586,8 +642,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      10.02         0.125       0.156        0.7       (1,037.5, 464.4) um     L7d
 uic_lane VSS      10.02         0.088       0.110        0.7       (1,365.4, 294.4) um     L7d
-uic_top  VDD      58.96         0.300       0.375        0.9       (2,970.4, 1,039.2) um   T12
-uic_top  VSS      58.96         0.203       0.254        0.9       (2,258.6, 1,179.4) um   T12
+uic_top  VDD      59.08         0.312       0.390        0.9       (2,382.0, 1,341.4) um   T15
+uic_top  VSS      59.08         0.266       0.333        0.9       (2,252.7, 1,187.1) um   T15
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -597,21 +653,22 @@ different places, so they bound the drop at any lane cell from above.
 ========== ==== ================= ================ ========== ========= ======
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
-functional VDD  0.089             0.717            0.806      2.0       met
-functional VSS  0.066             0.563            0.629      2.0       met
-shift      VDD  0.156             0.375            0.531      2.0       met
-shift      VSS  0.110             0.254            0.364      2.0       met
+functional VDD  0.089             0.720            0.809      2.0       met
+functional VSS  0.066             0.559            0.625      2.0       met
+shift      VDD  0.156             0.390            0.546      2.0       met
+shift      VSS  0.110             0.333            0.443      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T12 both workloads meet the top's own share on both rails.
+In T15 both workloads meet the top's own share on both rails.
 ``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
-and the maps of both rails and both workloads are kept in ``runs/img/``.
+and the maps of both rails and both workloads in ``runs/img/`` are those of
+release 1.1 (runs L7d and T12), not redrawn for T15.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
-final databases of both levels (at present runs L7d and T12).
+final databases of both levels (at present runs L7d and T15).
 
 =================================================== ============================================
 File                                                Content
@@ -625,9 +682,9 @@ File                                                Content
 ``uic_lane.lef``                                    the lane's abstract of section 8.3
 ``uic_lane_<corner>.lib``                           the lane's Liberty views, corner slow, typ
                                                     or fast
-``uic_top_nominal.spef``, ``uic_lane_nominal.spef`` parasitics of the one extraction corner of
-                                                    the kit's RC rules (nominal), which the slow
-                                                    and fast timing corners both read
+``uic_top_<rc>.spef``, ``uic_lane_<rc>.spef``       the sign-off's parasitics of each level, rc
+                                                    being rcmax, rcmin or rcnom, paired with the
+                                                    Liberty corners in the table below
 ``uic_top_<mode>.sdc``                              self-contained constraints of each mode
                                                     (func, shift, capture, mbist), func and
                                                     mbist being the same file (section 3.2)
@@ -637,24 +694,45 @@ File                                                Content
                                                     SHA-256 of every file
 =================================================== ============================================
 
+The SPEF files pair with the Liberty corners as below. The kit's RC rules
+have one extraction corner, so the sign-off extracts once with the
+technology LEF's cut resistances and writes the maximum and minimum corners
+by scaling every capacitance, coupling included, through the capacitance
+unit of the header (1.12 and 0.88 pF). The spread is therefore capacitance
+only, at nominal resistance. A tool that reads the files must honour that
+header unit.
+
+================== ================================= ==========================================
+SPEF               Header                            Liberty corner
+================== ================================= ==========================================
+``*_rcmax.spef``   ``*C_UNIT 1.12 PF``, maximum RC   slow (``*_slow.lib``, 1.08 V, 125 C)
+``*_rcmin.spef``   ``*C_UNIT 0.88 PF``, minimum RC   fast (``*_fast.lib``, 1.32 V, -40 C)
+``*_rcnom.spef``   ``*C_UNIT 1 PF``, nominal RC      typical (``*_typ.lib``, 1.20 V, 25 C)
+================== ================================= ==========================================
+
 11. Open items
 ==============
 
 Both levels give SIGNOFF PASS on their final databases at the release bars
-of release 1.1 (record R13). The pending list holds one row of the
-project's own checks, for the shift-mode model groups below. The items
-below are still open.
+of release 1.1.1 (record R14). The pending list holds one row of the
+project's own checks, for the shift-mode model ports of section 8.2. The
+items below are still open.
 
 ============================= ============================================================
 Item                          State
 ============================= ============================================================
-parasitics                    the hand-off SPEF is nominal only, because the kit's RC rules
-                              have one extraction corner, and the top's models and the
-                              latencies of section 8.2 are measured with it
-top models in shift mode      the ring and scan groups are up to 0.320 ns pessimistic
-                              against the netlist, which shares part of the clock path
-                              between the reference and the port registers (section 8.2)
-size                          23,678 cells a lane and 23,579 in the top, against estimates
+top models in shift mode      the ring and scan ports are pessimistic against the netlist
+                              by their common clock credit, up to 0.324 ns at slow and
+                              0.144 ns at fast (section 8.2)
+lane flow                     the lane's own flow still times cuts at the platform's
+                              resistance, a tenth of the technology LEF's; its database
+                              and sign-off are release 1.1's until it is next rebuilt
+lane view check               setup, hold and clock-to-output are compared, output
+                              transitions are not
+lane 3 ADC inputs             ``adc_data_3[12]`` passes 2.0 ns of the flow's hold buffers
+                              at slow and keeps 1.09 ns of hold slack at fast; it sets the
+                              shift mode's worst setup, +0.222 ns
+size                          23,678 cells a lane and 24,042 in the top, against estimates
                               of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
 RTL comparison                296 of 5,350 compare points of the lane, the Booth
                               multipliers' products, rest on the sign-off command's random
@@ -665,9 +743,9 @@ mutants                       at the release bars, lane mutants 14 and 16 surviv
                               passes BIST with those port controls changed (the lane's
                               own bench catches 95 and 100); the top's survivors are 5, 6, 9,
                               27 and control mutant 107 (record R03)
-smallest margin               flat hold +0.056 ns at fast, power bank 1 write data
+smallest margin               flat hold +0.087 ns at fast in shift mode, ``cln_data_3[1]``
 ============================= ============================================================
 
-The lane's timing views are written without derates on purpose, because the
-top's constraints derate every cell delay, the lanes' arcs included. The
-flat timing of both levels checks the lanes' internal clock latency.
+The lane's timing views carry no derates on their delay arcs on purpose,
+because the top's constraints derate every cell delay, the lanes' arcs
+included. Their setup and hold arcs carry the lane's own 5% derates.

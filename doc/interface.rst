@@ -561,18 +561,18 @@ next refresh is a first refresh.
 
 Each reset affects its own domain only.
 
-============= =================================================================
-Reset         Effect
-============= =================================================================
-``rst_n``     Core of the top and all lanes. Asynchronous assertion, release
-              synchronized to ``clk``. Memory contents, the twiddle table
-              among them, are kept. Outputs ``cln_*`` and ``fb_ready`` are 0,
-              registers take their reset values, capture blocks are invalid and
-              ``det_enable`` is 0. The ring node answers with an error.
+============== =================================================================
+Reset          Effect
+============== =================================================================
+``rst_n``      Core of the top and all lanes. Asynchronous assertion, release
+               synchronized to ``clk``. Memory contents, the twiddle table
+               among them, are kept. Outputs ``cln_*`` and ``fb_ready`` are 0,
+               registers take their reset values, capture blocks are invalid and
+               ``det_enable`` is 0. The ring node answers with an error.
 ``ring_rst_n`` Ring node only. See section 7.3.
-``trst_n``    TAP only: the controller enters Test-Logic-Reset and IDCODE is
-              selected. A BIST already running completes.
-============= =================================================================
+``trst_n``     TAP only: the controller enters Test-Logic-Reset and IDCODE is
+               selected. A BIST already running completes.
+============== =================================================================
 
 Under ``test_mode`` every reset synchronizer is bypassed, so the reset pins
 alone control the domains. With ``test_mode`` high and ``scan_en`` low the

@@ -219,9 +219,10 @@ it and its inputs are taken with the same margin as the top's own.
 A lane's registers are clocked at the arrival at its ``clk`` pin plus the
 lane's own mean insertion. The lane's Liberty view folds its tree into its
 arcs, so the insertion is measured on the routed lane at the slow corner
-(1.532 ns for run L6f) and added by the top's ECO. The top's registers sit
-behind the delay chain that the tree builder puts ahead of them, at about
-4.3 ns at the slow corner, while the lane gates hang ahead of that chain.
+with maximum RC (1.511 ns for run L7d) and added by the top's ECO. The top's
+registers sit behind the delay chain that the tree builder puts ahead of
+them, at about 4.25 ns at the slow corner, while the lane gates hang ahead
+of that chain.
 The ECO puts delay cells in front of each lane's root gate until the lane's
 registers lie within 0.1 ns of the top's mean. The chain sits ahead of the
 gate, so ``scan_clk_out`` follows lane 3's clock.
@@ -231,14 +232,14 @@ The following table gives the result for the final top database.
 ========= ====================== ====================== ============
 Lane      Registers before (ns)  Registers after (ns)   Stages
 ========= ====================== ====================== ============
-0         3.420                  4.212                  5
-1         4.245                  4.245                  0
-2         3.272                  4.261                  6
-3         3.626                  4.243                  4
+0         3.277                  4.150                  5
+1         3.689                  4.230                  4
+2         3.387                  4.202                  5
+3         3.781                  4.222                  3
 ========= ====================== ====================== ============
 
-The figures are from the ECO's own timing at the slow corner, with the top's
-mean at 4.300 ns (runs T10g and T10h).
+The figures are from the ECO's own timing at the slow corner with maximum
+RC, with the top's mean at 4.246 ns (run T15).
 
 6. Floorplan
 ============
@@ -398,7 +399,7 @@ lane SRAM                      east end, R0, pins to the      L7d
                                south logic strip
 lane position in the top       x = 49.6 um                    T12
 top cells, synthesized         20,413                         T12
-top cells, routed              23,579                         T12
+top cells, routed              24,042                         T15
 die                            3,176.4 x 2,347.38 um          T12
 channels: west, between lanes  40.0 um, 39.9 um               T12
 top region east of the lanes   911.6 um, of which the logic   T12

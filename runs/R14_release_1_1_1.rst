@@ -258,25 +258,122 @@ typical -14 ps, all at ``cln_data[22]`` of u_lane3). The check compares no
 output transition, so a view's transitions are held only by the writer's
 range test and by the top's own timing; that weakness stays listed.
 
-7. Release
+7. The second release candidate
+===============================
+
+The second release candidate, commit 52f6fc5, was built with ``make -j3
+signoff SIGNOFF_ARGS=--record`` from an empty build folder (13:28 to 15:23
+UTC). The lane rebuilt bit-identical to L7d again (SHA-256 ee6b9623) and
+passed its sign-off. The top (run T15) went through placement, where
+``repair_design`` inserted 2,261 buffers in 551 nets, and through its flow
+and ECO. Its sign-off started once the lane's had ended, and the own checks
+ran after both:
+
+::
+
+  SIGNOFF PASS uic_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS uic_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  make signoff, lane: exit code 0
+  make signoff, top: exit code 0
+  make signoff, own: exit code 0
+
+The ECO took the lane's insertion as 1.511 ns at slow with maximum RC and
+balanced the lanes against the top's mean of 4.246 ns:
+
+::
+
+  lane clock: lane 0 registers from 3.277 to 4.150 ns with 5 stages
+  lane clock: lane 1 registers from 3.689 to 4.230 ns with 4 stages
+  lane clock: lane 2 registers from 3.387 to 4.202 ns with 5 stages
+  lane clock: lane 3 registers from 3.781 to 4.222 ns with 3 stages
+
+The own checks on the candidate gave the figures below.
+
+::
+
+  spef_compare: PASS, 23650 nets equal within 0.0001 relative, 1e-06 pF or 0.001 ohm   (lane, slow, fast, typ)
+  spef_compare: PASS, 24014 nets equal within 0.0001 relative, 1e-06 pF or 0.001 ohm   (top, slow, fast, typ)
+  lane-view-check slow: PASS, 2520 values of 158 ports within 20 ps, worst out_max_rise cln_data[23] at u_lane3 -18 ps
+  lane-view-check fast: PASS, 2520 values of 158 ports within 20 ps, worst out_max_rise cln_data[23] at u_lane3 -13 ps
+  lane-view-check typ: PASS, 2520 values of 158 ports within 20 ps, worst out_max_rise cln_data[23] at u_lane3 -16 ps
+  flat-timing: PASS, 8 sessions met timing (306 s)
+  physical_checks: PASS (utilization, channels, hold)          hold share uic_top 3.33%
+  model-check: PASS, 1480 of 1530 port results within 20 ps (6 runs), 50 pessimistic within their common clock credit (pending) (47 s)
+  model-check: PASS, 255 of 255 port results within 20 ps (1 run) (18 s)
+
+The table gives the top's sign-off and the flat timing of both releases in
+every mode, worst over the corner named. Release 1.1's flat figures are
+those of the present ``make flat-timing`` on its databases with their
+sign-off SPEFs (section 4).
+
+================================ ================== ==================
+Figure (ns)                      Release 1.1 (T12)  Release 1.1.1 (T15)
+================================ ================== ==================
+top func, setup slow / hold fast +0.239 / +0.022    +0.599 / +0.136
+top shift, setup / hold          +1.481 / +0.022    +0.222 / +0.096
+top capture, setup / hold        +0.239 / +0.022    +0.599 / +0.089
+top mbist, setup / hold          +0.239 / +0.022    +0.599 / +0.136
+flat at slow, setup / hold       +0.239 / +0.256    +0.204 / +0.283
+flat at fast, setup / hold       +3.150 / +0.022    +3.106 / +0.087
+hold buffers, lane / top         0.90% / 2.13%      0.90% / 3.33%
+top standard cells               23,579             24,042
+top cell area (um2)              356,579            362,891
+power, func, top with lanes (mW) 169.55             169.91
+power, shift, top with lanes     58.96              59.08
+================================ ================== ==================
+
+Power bank 1's write data, release 1.1's worst hold, now has +0.173 ns at
+fast in func mode (``u_power_bank1/u_macro/A_DIN[11]``, against +0.022 ns).
+Hold at fast is now set at sign-off by the ring node in capture mode
+(``u_ring_node/armed``, +0.089 ns) and in the flat timing by lane 3's
+``cln_data_3[1]`` output in shift mode (+0.087 ns). The shift mode's worst setup is now
+``adc_data_3[12]`` into lane 3, at +0.222 ns:
+
+::
+
+  adc_data_3[12] (in)                                 28.8485
+  hold2999/X (sg13g2_dlygate4sd3_1)          0.5834   29.4319
+  input495/X (sg13g2_buf_1)                  0.4502   29.8821
+  hold3000/X (sg13g2_dlygate4sd3_1)          1.4376   31.3197
+  u_lane3/adc_data[12] (uic_lane)            0.0351   31.3549   data arrival time
+                                                      31.5773   data required time
+                                                       0.2225   slack (MET)
+
+Both hold buffers come from the flow's own hold repair, ahead of the ECO
+(they are in the flow's ``6_final.v``), and the input keeps 1.09 ns of hold
+slack at fast in func mode. Why the flow put 2.0 ns there was not traced.
+The path meets the +0.17 ns goal and the buffers stay.
+
+8. Release
 ==========
 
-Release 1.1.1 is not made, and release 1.1 (commit 0fd6ec0, runs L7d and
-T12) stays the release. This is the first failed attempt. The next one
-keeps the setup and hold tables, which the top's repair reads without fault,
-and writes each clock-to-output arc as a table over load alone, measured at
-a clock slew in the range the top gives (0.16 to 0.22 ns at slow), then
-rebuilds the top and runs the release candidate again.
+The recorded figures were committed as 71412fb. ``signoff run --release``
+then ran on the lane and, once it had ended, on the top, at that commit:
 
-8. Open
+::
+
+  uic_lane --release (71412fb): SIGNOFF PASS uic_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  uic_top  --release (71412fb): SIGNOFF PASS uic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` then wrote the hand-off views from the final databases
+with a clean tree at commit 71412fb (29 views, 3 RC corners), and ``make abstract-compare`` against
+release 1.1's abstract found the outline and 266 pins, the 20 tap shapes
+among them, equal. ``make pictures`` drew the placed and routed pictures of
+both final databases into ``runs/img/``. Release 1.1.1 is made as commit
+"Release 1.1.1". It is the second attempt; the first is in section 6.
+
+9. Open
 =======
 
-- Release 1.1.1 itself, with the rebuilt top, its sign-off, the own checks
-  on it, the hand-off and the placed pictures of the final databases.
 - The lane's own flow still times cuts at the platform's resistance. Its
   database and sign-off are release 1.1's and stay so until the lane is
   next rebuilt.
 - The shift-mode ring and scan arcs of the top's models keep their
-  pessimism, up to 0.327 ns at slow on release 1.1's top, listed in ``signoff/pending``.
+  pessimism, up to 0.324 ns at slow on T15, listed in ``signoff/pending``.
+- ``lane-view-check`` compares no output transition; the view writer's
+  range test is all that holds them.
+- The hold buffers on ``adc_data_3[12]`` (2.0 ns at slow) are not traced to
+  their cause.
 - The hand-off SPEF of each corner spreads capacitance only, at nominal
   resistance, as the kit's extraction does.
+- The drop maps in ``runs/img/`` are release 1.1's.

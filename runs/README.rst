@@ -81,7 +81,11 @@ T13    12edc79    uic_top    ECO         --       --       --       0          -
 T13    fb30217    uic_top    ECO, GDS    +0.607   0.000    +0.071   0          --     own extraction, max RC slow, min RC fast; lane 1's clock pin at 1.11 ns of slew, see R14
 T13b   78b9321    uic_top    ECO, GDS    +0.604s  0.000s   +0.079s  0          --     every lane gate buffered, lane 1's pin at 0.162 ns; sign-off timing and layout items only
 L7d    d438894    uic_lane   ECO, GDS    +0.639s  0.000s   +0.089s  --         0, 0s  release candidate, make from an empty folder: bit-identical to L7d, SIGNOFF PASS 29, see R14
-T14    d438894    uic_top    placement   --       --       --       --         --     release candidate with the table views: repair_design stopped on signal 11, see R14
+T14    d438894    uic_top    placement   --       --       --       --         --     release candidate with the table views: repair_design stopped on signal 11 (output transitions 1e9 too large), see R14
+L7d    52f6fc5    uic_lane   ECO, GDS    +0.639s  0.000s   +0.089s  --         0, 0s  second release candidate, make from an empty folder: bit-identical to L7d, SIGNOFF PASS 29, see R14
+T15    52f6fc5    uic_top    ECO, GDS    +0.222s  0.000s   +0.089s  0          0, 0s  24,042 cells, 169.91 mW, hold buffers 3.33%; record run, SIGNOFF PASS 30, see R14
+L7d    71412fb    uic_lane   release     +0.639s  0.000s   +0.089s  --         0, 0s  release 1.1.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
+T15    71412fb    uic_top    release     +0.222s  0.000s   +0.089s  --         0, 0s  release 1.1.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -107,3 +111,6 @@ Records:
   models with their checks, the step change and the release runs.
 * ``R13_release_1_1.rst``: release 1.1, Booth multipliers and carry networks
   per level, the narrower lane, the gate and the rebuild.
+* ``R14_release_1_1_1.rst``: release 1.1.1, the sign-off's parasitics of
+  each corner through the lane views, the top's ECO, the flat timing, the
+  models and the hand-off; two release candidates (runs T13 to T15).
