@@ -97,7 +97,7 @@ put them there is not traced (record R14). Power rises by 0.2%.
 
 ## Status
 
-The design is signed off as release 1.1.1 (the commit titled "Release 1.1.1"), whose commit
+The design is signed off as release 1.1.1 (commit cbe25bf), whose commit
 rebuilds it with `make signoff`; its final databases, runs L7d and T15, are
 the final ones. Release 1.1.1 carries the sign-off's own parasitics of each
 corner through the lane views, the top's ECO, the flat timing, the top's
@@ -110,7 +110,7 @@ each release with its sign-off verdicts.
 | 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
 | 1.0.1 | 0d917c8 | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
 | 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
-| 1.1.1 | "Release 1.1.1" | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
+| 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 
 `make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder at
 commit 52f6fc5 (13:28 to 15:23 UTC) built both levels and passed at every
