@@ -201,7 +201,10 @@ def check_chains(design, segments, failures):
             loads[net].append((owner, pin))
     net_of = {(owner, pin): net for net, connections in design["nets"].items() for owner, pin in connections}
     components = design["components"]
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+
+    # Spare cells stand apart from the chains, and the spare check holds them
+    spares = {n for n in components if n.startswith("spare_")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and n not in spares}
 
     def next_stops(net, wanted="SCD"):
         """Ports and the wanted flop pins behind the net, through buffers."""
@@ -246,14 +249,15 @@ def check_chains(design, segments, failures):
     missing = scan_flops - covered
     unenabled = scan_flops - enable
     print(f"chains        {segments} segments of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(covered)} of {len(scan_flops)} scan flops, {len(unenabled)} off scan_en")
+          f"{len(covered)} of {len(scan_flops)} scan flops, {len(unenabled)} off scan_en, "
+          f"{len(spares)} spare cells left out")
     if missing:
         failures.append(f"{len(missing)} scan flops are on no segment: {sorted(missing)[:3]}")
     if unenabled:
         failures.append(f"{len(unenabled)} scan flops are not on scan_en: {sorted(unenabled)[:3]}")
     if max(lengths) - min(lengths) > 1:
         failures.append(f"segments are unbalanced: {lengths}")
-    plain = [n for n, c in components.items() if re.match(r"sg13g2_dfr", c["master"])]
+    plain = [n for n, c in components.items() if re.match(r"sg13g2_dfr", c["master"]) and n not in spares]
     if plain:
         failures.append(f"{len(plain)} flops were not replaced by scan flops: {plain[:3]}")
 

@@ -23,15 +23,24 @@ export TAPCELL_TCL           = $(LANE_FLOW)/tapcell.tcl
 export PDN_TCL               = $(LANE_FLOW)/pdn.tcl
 export POST_PDN_TCL          = $(LANE_FLOW)/supply_check.tcl
 
+# Wire RC of the platform, with the cuts at the technology LEF's resistance
+# as sign-off extracts them. Every stage from the floorplan on reads it in
+# place of the platform's own settings.
+export LAYER_PARASITICS_FILE = $(LANE_FLOW)/layer_rc.tcl
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(LANE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LANE_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL         = $(LANE_FLOW)/constraint_check.tcl
 export PRE_DETAIL_PLACE_TCL   = $(LANE_FLOW)/place_repair.tcl
+
+# Spare clusters at most 250 um apart, clear of the SRAM's halo
+export SPARE_PITCH            = 250
+export SPARE_HALO             = 20
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

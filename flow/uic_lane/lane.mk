@@ -36,9 +36,10 @@ LANE_FLOORPLAN_ARGS ?= --die-width 3176.4 --growth 0.244 --growth-placed 0.159 -
 LANE_SYNTH_INPUTS     = $(LANE_SOURCES) flow/uic_lane/synth.mk flow/synth_booth.tcl $(LANE_SDC)
 LANE_FLOORPLAN_INPUTS = $(addprefix $(LANE_RESULTS)/,1_synth.odb 1_synth.sdc) $(LANE_CONFIG) flow/lane_floorplan.py \
                         $(addprefix flow/uic_lane/,pins.tcl tracks.tcl fastroute.tcl scan_replace.tcl \
-                        macro_place.tcl tapcell.tcl pdn.tcl supply_check.tcl)
+                        macro_place.tcl tapcell.tcl pdn.tcl supply_check.tcl layer_rc.tcl) scripts/cut_resistance.tcl
 LANE_PLACE_INPUTS     = $(addprefix $(LANE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(LANE_CONFIG) \
-                        $(addprefix flow/uic_lane/,scan_stitch.tcl constraint_check.tcl place_repair.tcl)
+                        $(addprefix flow/uic_lane/,global_place.tcl scan_stitch.tcl constraint_check.tcl place_repair.tcl) \
+                        flow/spare_cells.tcl
 LANE_CTS_INPUTS       = $(addprefix $(LANE_RESULTS)/,3_place.odb 3_place.sdc) $(LANE_CONFIG) $(LANE_SDC) \
                         flow/uic_lane/cts.tcl
 LANE_GRT_INPUTS       = $(addprefix $(LANE_RESULTS)/,4_cts.odb 4_cts.sdc) $(LANE_CONFIG) \
@@ -194,14 +195,14 @@ booth-count-bad:
 # ECO on the routed lane
 # -----------------------------------------------------------------------------
 # The lane's final views are those of the ECO: hold into the SRAM, slew and
-# load misses and bare input ports, repaired on the routed database with its
-# extracted parasitics. The cells are the platform's dont-use list. One round
+# load misses and bare input ports, repaired on the routed database with the
+# parasitics that sign-off extracts, maximum RC at slow and minimum at fast. The cells are the platform's dont-use list. One round
 # of diodes left three nets of the SRAM's input buffers over the antenna
 # ratio (run L7c), so the ECO may take three.
 LANE_ECO        := $(LANE_BUILD)/eco
 LANE_FINAL      := $(LANE_ECO)/results
-LANE_ECO_INPUTS  = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(LANE_CONFIG) \
-                   flow/eco.tcl flow/uic_lane/fastroute.tcl
+LANE_ECO_INPUTS  = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc) $(LANE_CONFIG) \
+                   flow/eco.tcl flow/uic_lane/fastroute.tcl flow/uic_lane/layer_rc.tcl $(PARASITICS_TOOLS)
 LANE_DONT_USE    = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 LANE_FILL        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 LANE_ECO_MARGINS = ECO_HOLD_MARGIN=0.1 ECO_ANTENNA_ROUNDS=3
@@ -218,8 +219,11 @@ $(LANE_STAMPS)/eco.sha: $(LANE_ECO_INPUTS) FORCE
 $(LANE_FINAL)/6_final.gds: $(LANE_STAMPS)/eco.sha
 	rm -rf $(LANE_ECO)
 	mkdir -p $(LANE_FINAL) $(LANE_ECO)/reports $(LANE_ECO)/logs
+	$(call extract_corners,$(LANE_RESULTS)/6_final.odb,$(LANE_ECO)/parasitics)
 	set -o pipefail; \
-	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
+	ECO_SPEF_SLOW=$(LANE_ECO)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(LANE_ECO)/parasitics/fast_1p32V_m40C.spef \
+	ECO_LAYER_RC=flow/uic_lane/layer_rc.tcl \
 	ECO_RESULTS=$(LANE_FINAL) ECO_REPORTS=$(LANE_ECO)/reports \
 	ECO_LIBS_SLOW="$(LANE_SLOW_LIBS)" ECO_LIBS_FAST="$(LANE_FAST_LIBS)" \
 	ECO_FASTROUTE=flow/uic_lane/fastroute.tcl ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=TopMetal1 \

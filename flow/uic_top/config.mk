@@ -91,6 +91,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_repair.tcl
 
+# Spare clusters at most 250 um apart, clear of the SRAMs' halos
+export SPARE_PITCH            = 250
+export SPARE_HALO             = $(SRAM_HALO)
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl : SRAM read registers, then scan stitching
+# global_place.tcl : SRAM read registers, scan stitching, spare cells
 # -----------------------------------------------------------------------------
 # The read data of every SRAM is registered next to its pins. The placer
 # left those registers up to 200 um away (run T7), which put 85 fF on the
@@ -41,3 +41,11 @@ foreach inst [$block getInsts] {
 puts "SRAM read registers moved beside their pins: $moved"
 
 source flow/uic_top/scan_stitch.tcl
+
+# Spares in the logic region east of the lanes' channel, which the floorplan
+# generator gives
+package require json
+set plan [open $::env(TOP_FLOORPLAN_DIR)/floorplan.json]
+set ::env(SPARE_WEST) [lindex [dict get [json::json2dict [read $plan]] logic_region] 0]
+close $plan
+source flow/spare_cells.tcl

@@ -21,7 +21,8 @@ TOP_SDC       = constraints/uic_top_flow.sdc
 LANE_VIEW_SDC = constraints/uic_lane_func.sdc
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/uic_top/,tracks.tcl fastroute.tcl scan_replace.tcl tapcell.tcl pdn.tcl \
                         pad_clearance.tcl)
-TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl macro_front.tcl scan_stitch.tcl place_repair.tcl)
+TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl macro_front.tcl scan_stitch.tcl place_repair.tcl) \
+                      flow/spare_cells.tcl
 TOP_RC              = flow/uic_top/layer_rc.tcl scripts/cut_resistance.tcl
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
