@@ -18,6 +18,7 @@ LANE_MASTER  = "uic_lane"
 LANES        = 4
 HOLD_NAME    = re.compile(r"hold\d+$")
 DELAY_MASTER = re.compile(r"sg13g2_dlygate")
+SPARE_PREFIX = "spare_"
 FILL_TYPES   = ("CORE_SPACER",)
 FILL_NAMES   = re.compile(r"sg13g2_(fill|decap)_")
 TAP_TYPES    = ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT",
@@ -51,8 +52,11 @@ def dump(database, target):
         name = master.getName()
         entry = masters.setdefault(name, {"type": str(master.getType()), "width": master.getWidth(),
                                           "height": master.getHeight(), "count": 0,
-                                          "hold_named": 0, "hold_delay": 0, "delay_other": 0})
+                                          "hold_named": 0, "hold_delay": 0, "delay_other": 0,
+                                          "spare": 0})
         entry["count"] += 1
+        if inst.getName().startswith(SPARE_PREFIX):
+            entry["spare"] += 1
 
         # Hold buffers carry the resizer's hold<N> name. Delay cells that the
         # resizer added under another name are counted with them.
@@ -100,7 +104,7 @@ def read_database(database, target, openroad):
 # -----------------------------------------------------------------------------
 def cell_areas(figures):
     scale = figures["dbu"] ** 2
-    areas = {"standard": 0.0, "block": 0.0, "fill": 0.0, "tap": 0.0, "antenna": 0.0, "hold": 0.0}
+    areas = {"standard": 0.0, "block": 0.0, "fill": 0.0, "tap": 0.0, "antenna": 0.0, "hold": 0.0, "spare": 0.0}
     counts = {key: 0 for key in areas}
     counts.update(hold_named=0, hold_delay=0, delay_other=0)
     for name, master in figures["masters"].items():
@@ -122,6 +126,8 @@ def cell_areas(figures):
             areas["antenna"] += master["count"] * area
             counts["antenna"] += master["count"]
         if group == "standard":
+            areas["spare"] += master.get("spare", 0) * area
+            counts["spare"] += master.get("spare", 0)
             hold = master["hold_named"] + master["hold_delay"]
             areas["hold"] += hold * area
             counts["hold"] += hold
@@ -174,6 +180,9 @@ def check_utilization(lane, results):
     print(f"core                 {core_width:9.2f} x {core_height:7.2f} um  {core_area:12.1f} um2")
     print(f"standard cells       {counts['standard']:9d} cells          {areas['standard']:12.1f} um2"
           f"  ({counts['antenna']} antenna diodes counted)")
+    print(f"  of them spares     {counts['spare']:9d} cells          {areas['spare']:12.1f} um2")
+    print(f"  without spares     {counts['standard'] - counts['spare']:9d} cells          "
+          f"{areas['standard'] - areas['spare']:12.1f} um2")
     print(f"macros               {counts['block']:9d}                {areas['block']:12.1f} um2")
     print(f"excluded             {counts['fill']:9d} fill and decap, {counts['tap']} tap cells")
     print(f"die area at {UTILIZATION_TARGET:.0f}%      {target_die_width:9.2f} x {die_height:7.2f} um"
@@ -183,7 +192,8 @@ def check_utilization(lane, results):
     results.append(("lane utilization", f"{percent:.2f}%", passed))
     return {"die_um": [die_width, die_height], "die_um2": die_width * die_height,
             "core_um": [core_width, core_height], "core_um2": core_area,
-            "standard_um2": areas["standard"], "macro_um2": areas["block"],
+            "standard_um2": areas["standard"], "spare_um2": areas["spare"], "spare_cells": counts["spare"],
+            "standard_cells": counts["standard"], "macro_um2": areas["block"],
             "utilization_percent": percent, "die_um2_at_target": target_die_area,
             "die_width_at_target": target_die_width, "pass": passed}
 
@@ -237,18 +247,24 @@ def check_hold(figures, level, results):
     areas, counts = cell_areas(figures)
     if areas["standard"] <= 0:
         raise Unreadable(f"{figures['database']} has no standard cells")
-    share = 100 * areas["hold"] / areas["standard"]
+    # The spares are left out of the cell area, so the share is the larger one
+    design = areas["standard"] - areas["spare"]
+    share = 100 * areas["hold"] / design
     passed = share < HOLD_LIMIT
     print(f"hold buffers         {counts['hold']:9d} cells  {areas['hold']:12.1f} um2"
           f"  ({counts['hold_named']} named hold<N>, {counts['hold_delay']} other resizer delay cells)")
     print(f"standard cells       {counts['standard']:9d} cells  {areas['standard']:12.1f} um2"
           f"  (fill and decap excluded)")
+    print(f"  without spares     {counts['standard'] - counts['spare']:9d} cells  {design:12.1f} um2"
+          f"  ({counts['spare']} spare cells, {areas['spare']:.1f} um2)")
     if counts["delay_other"]:
         print(f"delay cells          {counts['delay_other']:9d} cells from the netlist, not counted")
     print(f"hold share           {share:9.2f}%  limit below {HOLD_LIMIT:.2f}%  {verdict(passed)}")
     results.append((f"hold share {level}", f"{share:.2f}%", passed))
     return {"hold_cells": counts["hold"], "hold_um2": areas["hold"], "standard_um2": areas["standard"],
-            "share_percent": share, "pass": passed}
+            "standard_cells": counts["standard"], "spare_cells": counts["spare"], "spare_um2": areas["spare"],
+            "share_percent": share, "share_with_spares_percent": 100 * areas["hold"] / areas["standard"],
+            "pass": passed}
 
 
 # -----------------------------------------------------------------------------

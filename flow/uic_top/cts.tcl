@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl : ring test clock, tree fanout and port budgets after the tree
+# cts.tcl : ring test clock, tree fanout, gate drivers, repair after the tree
 # -----------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the top's registers,
 # which exists only once the tree is built. The SDC is read again for that
@@ -189,6 +189,14 @@ foreach inst [$block getInsts] {
 }
 puts "tree buffers added for fanout: $split"
 global_connect
+
+# -----------------------------------------------------------------------------
+# Lane gate drivers
+# -----------------------------------------------------------------------------
+# The tree builder leaves the lanes' gate nets alone. Their drivers go in
+# before the repair, so that hold is repaired against the lanes' clocks as
+# the routed database will have them.
+source flow/uic_top/gate_drivers.tcl
 
 # -----------------------------------------------------------------------------
 # Repair against the built tree

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # gate_drivers.tcl : buffers behind the lanes' root clock gates
 # -----------------------------------------------------------------------------
-# Sourced by the ECO on the routed database. A lane's root clock gate is the
-# kit's only gate cell (sg13g2_slgcp_1). It drives its lane's clock pin, and
+# Sourced by the clock tree step ahead of its repair. A lane's root clock
+# gate is the kit's only gate cell (sg13g2_slgcp_1). It drives its lane's clock pin, and
 # lane 3's gate also drives scan_clk_out's port buffer at the north edge. The
 # tree builder leaves these nets alone, so in run T10 lane 3's gate drove
 # 569 fF with 3.55 ns of slew and lane 2's 315 fF. Every gate gets a strong
@@ -10,8 +10,14 @@
 # 400 um on the way, in the channel east of the lanes. Lane 1's gate, whose
 # net reaches less than 200 um, drove its lane's clock pin with 1.11 ns of
 # slew at slow (run T13), while the lane's views are written for a sharp
-# clock. Each load has repeaters of its own, numbered through the level,
-# since the flow's repair may already have split a gate's net (run T13).
+# clock. Each load has repeaters of its own, numbered through the level.
+#
+# Until release 1.1.1 the ECO placed these buffers. The clock tree step's
+# repair then saw lane 3's gate drive 2.2 mm of wire to the north edge alone,
+# timed lane 3's clock about 0.5 ns late at fast, and put 2.0 ns of hold
+# buffers on every input into lane 3 (run T15). The ECO's drivers moved that
+# clock back, and the buffers stayed as surplus hold slack and a loss of
+# setup in shift mode.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set gate_cell  [[ord::get_db] findMaster sg13g2_buf_8]
@@ -48,7 +54,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
       lappend loads [list $iterm [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y]
     }
   }
-  set driven [new_buffer $block $gate_cell "eco_gate_driver_$lane" $gate_x $gate_y $net]
+  set driven [new_buffer $block $gate_cell "gate_driver_$lane" $gate_x $gate_y $net]
   incr gate_buffers
   foreach load $loads {
     lassign $load iterm distance x y
@@ -56,7 +62,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set count [expr {int($distance / $repeat)}]
     for {set stage 1} {$stage <= $count} {incr stage} {
       set fraction [expr {double($stage) / ($count + 1)}]
-      set feed [new_buffer $block $gate_cell "eco_gate_repeater_${lane}_[incr repeaters]" \
+      set feed [new_buffer $block $gate_cell "gate_repeater_${lane}_[incr repeaters]" \
         [expr {round($gate_x + $fraction * ($x - $gate_x))}] [expr {round($gate_y + $fraction * ($y - $gate_y))}] $feed]
     }
     $iterm disconnect

@@ -138,7 +138,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $
   $(TOP_RESULTS)/6_final.gds ;
 
 $(TOP_STAMPS)/cts.sha: .top-always $(TOP_RESULTS)/3_place.odb
-	$(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/uic_top/cts.tcl $(TOP_RC),$(TOP_ROUTE_CORES))
+	$(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/uic_top/cts.tcl flow/uic_top/gate_drivers.tcl $(TOP_RC),$(TOP_ROUTE_CORES))
 $(TOP_STAMPS)/grt.sha: .top-always $(TOP_RESULTS)/4_cts.odb
 	$(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/uic_top/fastroute.tcl $(TOP_RC),$(TOP_ROUTE_CORES))
 $(TOP_STAMPS)/route.sha: .top-always $(TOP_RESULTS)/5_1_grt.odb
@@ -214,18 +214,17 @@ top-grid-estimate: $(TOP_RESULTS)/3_place.odb
 # flow's nominal SPEF at both corners had left power bank 1's write data at
 # +0.022 ns of hold at sign-off in release 1.1, against the 0.1 ns asked.
 #
-# It runs in two passes. The first moves the port registers' clocks, buffers
-# the lanes' clock gates and repairs, and is routed and extracted. The second
-# sets the lanes' clocks against the mean on those parasitics, since the
-# buffers move the lanes' clocks by up to 0.9 ns and a net that a step rewires
-# keeps its old extracted load until it is routed again (run T10e2).
+# It runs in two passes. The first moves the port registers' clocks and
+# repairs, and is routed and extracted. The second sets the lanes' clocks
+# against the mean on those parasitics, since a net that a step rewires keeps
+# its old extracted load until it is routed again (run T10e2). The lanes'
+# gate drivers are placed by the clock tree step since release 1.2.
 TOP_ECO        = $(TOP_BUILD)/eco
 TOP_FIRST      = $(TOP_ECO)/first
 TOP_FINAL      = $(TOP_ECO)/results
 TOP_DONT_USE   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_FILL       = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/gate_drivers.tcl flow/uic_top/read_registers.tcl \
-                 flow/uic_top/port_buffers.tcl
+TOP_ECO_STEPS  = flow/uic_top/port_clock.tcl flow/uic_top/read_registers.tcl flow/uic_top/port_buffers.tcl
 TOP_ECO_CLOCK_STEPS = flow/uic_top/lane_clock.tcl
 TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
 
