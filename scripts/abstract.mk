@@ -120,3 +120,40 @@ abstract-compare-bad:
 	      && grep -q "pin VDD differs" $(ABSTRACT_BAD)/compare.log; then \
 	   echo "abstract-compare-bad: PASS, the moved pin and the shortened tap were found"; \
 	 else echo "abstract-compare-bad: FAIL, status $$status"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Outline and pins of the lane against an earlier release's lane abstract
+# -----------------------------------------------------------------------------
+# make lane-pin-compare LANE_PIN_REFERENCE=FILE, the uic_lane.lef of the
+# release whose pins the top was built on. The bad case moves one pin of a
+# copy of that abstract by one track of its layer, and the comparison must
+# end with status 1 and name that pin.
+LANE_PIN_CHECKED ?= $(HANDOFF_OUT)/uic_lane.lef
+LANE_PIN_OUT     ?= build/lane-pin-compare
+LANE_PIN_MOVE     = cln_data[5]
+LANE_PIN_COMPARE  = $(PYTHON) scripts/abstract_compare.py --cell uic_lane
+
+.PHONY: lane-pin-compare lane-pin-compare-bad
+
+lane-pin-compare:
+	@test -n "$(LANE_PIN_REFERENCE)" || { echo "lane-pin-compare: ERROR, set LANE_PIN_REFERENCE"; exit 2; }
+	@test -f $(LANE_PIN_CHECKED) || { echo "lane-pin-compare: ERROR, no abstract $(LANE_PIN_CHECKED) (make handoff)"; exit 2; }
+	$(LANE_PIN_COMPARE) $(LANE_PIN_REFERENCE) $(LANE_PIN_CHECKED)
+
+lane-pin-compare-bad:
+	@test -n "$(LANE_PIN_REFERENCE)" || { echo "lane-pin-compare-bad: ERROR, set LANE_PIN_REFERENCE"; exit 2; }
+	@mkdir -p $(LANE_PIN_OUT)
+	@layer=$$(awk -v pin='$(LANE_PIN_MOVE)' '$(ABSTRACT_PIN_LAYER)' $(LANE_PIN_REFERENCE)); \
+	 read direction pitch <<< "$$(awk -v layer="$$layer" '$(ABSTRACT_TRACK)' $(ABSTRACT_TECH_LEF))"; \
+	 if [ -z "$$layer" ] || [ -z "$$pitch" ]; then \
+	   echo "lane-pin-compare-bad: FAIL, no layer or pitch for $(LANE_PIN_MOVE)"; exit 1; fi; \
+	 echo "lane-pin-compare-bad: $(LANE_PIN_MOVE) moved $$pitch um on $$layer ($$direction)"; \
+	 awk -v move='$(LANE_PIN_MOVE)' -v drop= -v direction="$$direction" -v pitch="$$pitch" \
+	   '$(ABSTRACT_EDIT)' $(LANE_PIN_REFERENCE) > $(LANE_PIN_OUT)/uic_lane_moved.lef
+	@if cmp -s $(LANE_PIN_REFERENCE) $(LANE_PIN_OUT)/uic_lane_moved.lef; then \
+	   echo "lane-pin-compare-bad: FAIL, the move changed nothing"; exit 1; fi
+	@$(LANE_PIN_COMPARE) $(LANE_PIN_REFERENCE) $(LANE_PIN_OUT)/uic_lane_moved.lef > $(LANE_PIN_OUT)/compare.log; \
+	 status=$$?; cat $(LANE_PIN_OUT)/compare.log; \
+	 if [ $$status -eq 1 ] && grep -qF '  pin $(LANE_PIN_MOVE) differs' $(LANE_PIN_OUT)/compare.log; then \
+	   echo "lane-pin-compare-bad: PASS, the moved pin was found"; \
+	 else echo "lane-pin-compare-bad: FAIL, status $$status on the edited copy"; exit 1; fi

@@ -26,7 +26,12 @@ INSTANCE = "u_lane"
 LIMIT_NS = 0.020
 CORNERS  = ("slow", "fast", "typ")
 QUANTITIES = ("setup_rise", "setup_fall", "hold_rise", "hold_fall",
-              "out_max_rise", "out_max_fall", "out_min_rise", "out_min_fall")
+              "out_max_rise", "out_max_fall", "out_min_rise", "out_min_fall",
+              "transition_rise", "transition_fall")
+
+# Output transitions: 10 % of the lane's value or 20 ps, the larger
+TRANSITION_SHARE    = 0.10
+TRANSITION_FLOOR_NS = 0.020
 FINDINGS_SHOWN = 12
 
 # The top's clocks have no common period, which the timer may warn about
@@ -71,6 +76,8 @@ def view_ports(path):
             kind = match.group(1)
         elif (match := re.match(r'\s*(rise|fall)_constraint\s*\(|\s*cell_(rise|fall)\s*\(', line)) and pin:
             arcs[pin].add((kind, match.group(1) or match.group(2)))
+        elif (match := re.match(r'\s*(rise|fall)_transition\s*\(', line)) and pin:
+            arcs[pin].add((kind, f"transition_{match.group(1)}"))
         elif re.match(r'\s*timing\s*\(', line):
             kind = None
     if not ports:
@@ -256,6 +263,8 @@ def run_corner(corner, arguments, slots):
     corner.rows = compare(corner, arguments.instances)
     if not any(row["difference"] is not None for row in corner.rows):
         raise Problem("no port timed by both sessions")
+    if not any(row["difference"] is not None for row in corner.rows if transition(row["quantity"])):
+        raise Problem("no output transition measured by both sessions")
     return corner
 
 
@@ -268,7 +277,7 @@ def quantity_order(quantity):
 
 
 def expected(arcs):
-    """Port and quantity of every check and clock-to-output arc in the view."""
+    """Port and quantity of every check, clock-to-output and output transition arc in the view."""
     found = set()
     for pin, kinds in arcs.items():
         for kind, rf in kinds:
@@ -277,8 +286,22 @@ def expected(arcs):
                 check = {"recovery": "setup", "removal": "hold"}.get(match.group(1), match.group(1))
                 found.add((pin, f"{check}_{rf}{'' if match.group(2) == 'rising' else '_falling'}"))
             elif kind in ("rising_edge", "falling_edge"):
-                found |= {(pin, f"out_{side}_{rf}{'' if kind == 'rising_edge' else '_falling'}") for side in ("max", "min")}
+                edge = "" if kind == "rising_edge" else "_falling"
+                if rf.startswith("transition"):
+                    found.add((pin, f"{rf}{edge}"))
+                else:
+                    found |= {(pin, f"out_{side}_{rf}{edge}") for side in ("max", "min")}
     return found
+
+
+def transition(quantity):
+    return quantity.startswith("transition")
+
+
+def limit(quantity, lane):
+    if transition(quantity) and lane is not None:
+        return max(TRANSITION_SHARE * abs(lane), TRANSITION_FLOOR_NS)
+    return LIMIT_NS
 
 
 def compare(corner, instances):
@@ -292,7 +315,7 @@ def compare(corner, instances):
         ideal = corner.ideal.get((place, port, quantity))
         row = {"place": place, "port": port, "quantity": quantity, "lane": lane[0] if lane else None,
                "view": view[0] if view else None, "difference": None, "ideal": None, "finding": "",
-               "where": lane[1] if lane else "-"}
+               "where": lane[1] if lane else "-", "limit": limit(quantity, lane[0] if lane else None)}
         if view and ideal:
             row["ideal"] = view[0] - ideal[0]
         if not lane and not view:
@@ -303,18 +326,18 @@ def compare(corner, instances):
             row["finding"] = "no path in the lane"
         else:
             row["difference"] = view[0] - lane[0]
-            if abs(row["difference"]) > LIMIT_NS + 5e-6:
+            if abs(row["difference"]) > row["limit"] + 5e-6:
                 row["finding"] = "over the limit"
         rows.append(row)
     for place, port, end in corner.through:
         rows.append({"place": place, "port": port, "quantity": "through", "lane": None, "view": None,
                      "difference": None, "ideal": None, "finding": f"feedthrough to {end}, no arc in the view",
-                     "where": end})
+                     "where": end, "limit": LIMIT_NS})
     return rows
 
 
 def setting(corner, row):
-    if row["quantity"].startswith("out"):
+    if row["quantity"].startswith(("out", "transition")):
         value = corner.loads.get((row["place"], row["port"]))
         return f"load {value:.4f} pF" if value is not None else "no load"
     edge = "fall" if "_fall" in row["quantity"] else "rise"
@@ -330,17 +353,31 @@ def picoseconds(value):
     return f"{value * 1000:+.0f}" if value is not None else "-"
 
 
+# Rows are ranked by the share of their own limit that they take
 def size(row):
-    return abs(row["difference"]) if row["difference"] is not None else float("inf")
+    return abs(row["difference"]) / row["limit"] if row["difference"] is not None else float("inf")
+
+
+def difference_text(row):
+    text = f"{picoseconds(row['difference'])} ps"
+    if transition(row["quantity"]) and row["lane"]:
+        text += f" ({100 * row['difference'] / row['lane']:+.0f} %)"
+    return text
+
+
+def worst_text(rows):
+    worst = max(rows, key=size)
+    text = difference_text(worst) if worst["difference"] is not None else worst["finding"]
+    return f"worst {worst['quantity']} {worst['port']} at {worst['place']} {text}"
 
 
 def corner_table(corner):
-    head = (f"{'instance':9} {'port':16} {'quantity':14} {'lane ns':>9} {'view ns':>9} {'diff ps':>8} {'ideal ps':>8}  "
+    head = (f"{'instance':9} {'port':16} {'quantity':15} {'lane ns':>9} {'view ns':>9} {'diff ps':>8} {'ideal ps':>8}  "
             f"{'slew or load':20} lane end")
     lines = [f"Lane view {corner.view} against the routed lane, corner {corner.name}, view minus lane", "",
              head, "-" * len(head)]
     for row in corner.rows:
-        lines.append(f"{row['place']:9} {row['port']:16} {row['quantity']:14} {number(row['lane']):>9} "
+        lines.append(f"{row['place']:9} {row['port']:16} {row['quantity']:15} {number(row['lane']):>9} "
                      f"{number(row['view']):>9} {picoseconds(row['difference']):>8} {picoseconds(row['ideal']):>8}  "
                      f"{setting(corner, row):20} "
                      f"{row['where']}{'  ' + row['finding'].upper() if row['finding'] else ''}")
@@ -362,7 +399,7 @@ def corner_report(corner, instances, clock_port):
         worst = max(rows, key=size)
         lines.append(f"  {place:9} {corner.slews[(place, clock_port, 'rise')]:11.3f} {len(rows):6d} {len(off):5d}  "
                      f"{worst['quantity']} {worst['port']} "
-                     f"{picoseconds(worst['difference']) + ' ps' if worst['difference'] is not None else worst['finding']}")
+                     f"{difference_text(worst) if worst['difference'] is not None else worst['finding']}")
     lines.append("")
 
     worst = {}
@@ -370,13 +407,14 @@ def corner_report(corner, instances, clock_port):
         if row["quantity"] != "through" and (row["quantity"] not in worst or size(row) > size(worst[row["quantity"]])):
             worst[row["quantity"]] = row
     lines += ["  Worst port of each quantity", ""]
-    head = (f"  {'quantity':14} {'instance':9} {'port':16} {'lane ns':>9} {'view ns':>9} {'diff ps':>8} "
+    head = (f"  {'quantity':15} {'instance':9} {'port':16} {'lane ns':>9} {'view ns':>9} {'diff ps':>8} "
             f"{'ideal ps':>8}  slew or load")
     lines += [head, "  " + "-" * (len(head) - 2)]
     for quantity in sorted(worst, key=quantity_order):
         row = worst[quantity]
-        lines.append(f"  {quantity:14} {row['place']:9} {row['port']:16} {number(row['lane']):>9} {number(row['view']):>9} "
-                     f"{picoseconds(row['difference']):>8} {picoseconds(row['ideal']):>8}  {setting(corner, row)}"
+        lines.append(f"  {quantity:15} {row['place']:9} {row['port']:16} {number(row['lane']):>9} "
+                     f"{number(row['view']):>9} {picoseconds(row['difference']):>8} {picoseconds(row['ideal']):>8}  "
+                     f"{setting(corner, row)}"
                      f"{'  ' + row['finding'] if row['finding'] and row['difference'] is None else ''}")
     lines.append("")
 
@@ -388,7 +426,9 @@ def corner_report(corner, instances, clock_port):
                 text = row["finding"]
             else:
                 text = f"{picoseconds(row['difference'])} ps, {picoseconds(row['ideal'])} ps at ideal slews"
-            lines.append(f"  {corner.name:5} {row['place']:8} {row['quantity']:14} {row['port']:16} "
+                if transition(row["quantity"]):
+                    text += f", limit {row['limit'] * 1000:.0f} ps"
+            lines.append(f"  {corner.name:5} {row['place']:8} {row['quantity']:15} {row['port']:16} "
                          f"lane {number(row['lane'])} view {number(row['view'])}  {text}")
         lines.append("")
     return lines, bad
@@ -401,14 +441,18 @@ def report(corners, arguments, elapsed):
     lines.append(f"  top database     {arguments.top_db}")
     lines.append(f"  top SDC          {arguments.top_sdc}, its derates on the view's delay arcs")
     lines.append(f"  slew and load    each of {' '.join(arguments.instances)} with its own, from the top")
-    lines.append(f"  limit            {LIMIT_NS * 1000:.0f} ps on every value, difference view minus lane")
+    lines.append(f"  limit            {LIMIT_NS * 1000:.0f} ps on setup, hold and clock-to-output, "
+                 f"difference view minus lane")
+    lines.append(f"                   {TRANSITION_SHARE * 100:.0f} % of the lane's value or "
+                 f"{TRANSITION_FLOOR_NS * 1000:.0f} ps, the larger, on output transitions")
     lines.append("")
     lines.append("Setup and hold are data minus capture clock arrival plus the library check, against the rising")
     lines.append("clock, for a data rise or fall. out_max and out_min are the latest and earliest arrival at an")
-    lines.append("output after the clock's rising edge, clock tree included. The ideal column is the difference")
-    lines.append("to the lane timed at ideal input slews, clock included. The rest of a difference is the slew")
-    lines.append("dependence that the view's arcs, scalar checks and load tables, cannot follow. Each corner's")
-    lines.append("full table is in")
+    lines.append("output after the clock's rising edge, clock tree included. transition_rise and transition_fall")
+    lines.append("are the output's late slew at the same clock slew and load, with the pin that drives the port")
+    lines.append("as the lane end. The ideal column is the difference to the lane timed at ideal input slews,")
+    lines.append("clock included. The rest of a difference is the slew dependence that the view's arcs, scalar")
+    lines.append("checks and load tables, cannot follow. Each corner's full table is in")
     lines.append(f"{arguments.out}/CORNER/table.txt.")
     lines.append("")
 
@@ -422,18 +466,18 @@ def report(corners, arguments, elapsed):
             continue
         body, bad = corner_report(corner, arguments.instances, corner.clock_port)
         lines += body
-        compared = [row for row in corner.rows if row["difference"] is not None]
         ports = len({row["port"] for row in corner.rows})
-        worst = max(corner.rows, key=size)
-        text = f"{picoseconds(worst['difference'])} ps" if worst["difference"] is not None else worst["finding"]
-        where = f"worst {worst['quantity']} {worst['port']} at {worst['place']} {text}"
+        timing = [row for row in corner.rows if not transition(row["quantity"])]
+        transitions = [row for row in corner.rows if transition(row["quantity"])]
         if bad:
             summaries.append(f"lane-view-check {corner.name}: FAIL, {len(bad)} of {len(corner.rows)} values of "
-                             f"{ports} ports off, {where}")
+                             f"{ports} ports off ({sum(transition(row['quantity']) for row in bad)} transitions), "
+                             f"{worst_text(corner.rows)}")
             status = max(status, FAIL)
         else:
-            summaries.append(f"lane-view-check {corner.name}: PASS, {len(compared)} values of {ports} ports within "
-                             f"{LIMIT_NS * 1000:.0f} ps, {where}")
+            summaries.append(f"lane-view-check {corner.name}: PASS, {len(timing)} values of {ports} ports within "
+                             f"{LIMIT_NS * 1000:.0f} ps, {worst_text(timing)}, {len(transitions)} transitions within "
+                             f"limit, {worst_text(transitions)}")
     lines += summaries
     verdict = {PASS: "PASS", FAIL: "FAIL", ERROR: "ERROR"}[status]
     lines.append(f"lane-view-check: {verdict}, {len(corners)} corners ({elapsed:.0f} s)")

@@ -153,7 +153,8 @@ source $::env(CHECK_LOADS)
 # as the lane's own views are measured. A path from an input to an output is
 # a feedthrough, which the view has no arc for. Clock-to-output is the
 # latest and earliest arrival at the output after the clock's rising edge,
-# clock tree included.
+# clock tree included. The output transition is the port's late slew under
+# the same clock slew and load, reported with the pin that drives the port.
 lassign [$clock waveform] rise
 
 proc measure {step} {
@@ -194,6 +195,11 @@ proc measure {step} {
           set end [lindex $ends 0]
           emit value $step $place $output out_${side}_$rf rising [ns [expr {[$end data_arrival_time] - $rise}]] \
             [get_full_name [get_property $end startpoint]]
+          if {$side eq "max"} {
+            set driver [lindex [[$end path] pins] 1]
+            emit value $step $place $output transition_$rf rising \
+              [format %.5f [get_property [get_ports $output] slew_max_$rf]] [get_full_name $driver]
+          }
         }
       }
     }

@@ -9,6 +9,7 @@ LANE_VIEW_CHECK_SPEF_DIR ?= build/signoff/uic_lane/parasitics
 LANE_VIEW_CHECK_VIEWS    ?= $(LANE_ABSTRACT)
 LANE_VIEW_CHECK_OUT      ?= build/lane-view-check
 LANE_VIEW_CHECK_BAD      ?= build/lane-view-check-bad
+LANE_VIEW_CHECK_SCALED   ?= build/lane-view-check-transition-bad
 LANE_VIEW_CHECK_JOBS     ?= 3
 LANE_VIEW_CHECK_CORNERS  ?= slow fast typ
 
@@ -61,10 +62,10 @@ lane_view_inputs = $(foreach c,slow fast typ,--spef $(c)=$(LANE_VIEW_CHECK_SPEF_
 lane_view_check = $(PYTHON) scripts/lane_view_check.py --db $(LANE_VIEW_CHECK_DB) --sdc $(LANE_VIEW_CHECK_SDC) \
   --top-db $(LANE_VIEW_CHECK_TOP_DB) --top-sdc $(LANE_VIEW_CHECK_TOP_SDC) $(lane_view_inputs) --jobs $(LANE_VIEW_CHECK_JOBS)
 
-.PHONY: lane-view-check lane-view-check-bad
+.PHONY: lane-view-check lane-view-check-bad lane-view-check-transition-bad
 
 # -----------------------------------------------------------------------------
-# Setup, hold and clock-to-output of each lane port
+# Setup, hold, clock-to-output and output transition of each lane port
 # -----------------------------------------------------------------------------
 lane-view-check:
 	$(lane_view_check) --corners "$(LANE_VIEW_CHECK_CORNERS)" --out $(LANE_VIEW_CHECK_OUT) \
@@ -104,3 +105,29 @@ lane-view-check-bad:
 	 if [ $$status -eq 1 ] && awk -v quantity='.' '$(LANE_VIEW_OFF)' $(LANE_VIEW_CHECK_BAD)/fast-at-slow.log; then \
 	   echo "lane-view-check-bad: PASS, both wrong views were found (status $$status)"; \
 	 else echo "lane-view-check-bad: FAIL, status $$status with the fast view at slow"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Same check on a slow view with one output transition scaled
+# -----------------------------------------------------------------------------
+# The rise transition table of one output is made 1.5 times as slow in a copy
+# of the slow view. The check must end with status 1 and list that pin with
+# a transition finding. A run that cannot time exits with 2 and fails here.
+LANE_VIEW_SCALE_PIN    = cln_data[5]
+LANE_VIEW_SCALE_TABLE  = rise_transition
+LANE_VIEW_SCALE_FACTOR = 1.5
+LANE_VIEW_SCALED_LIB   = $(LANE_VIEW_CHECK_SCALED)/uic_lane_slow.lib
+
+LANE_VIEW_SCALED_FOUND = $$1 == "slow" && $$3 ~ /^transition_/ && $$4 == pin && $$10 == "ps," { found = 1 } \
+  END { exit !found }
+
+lane-view-check-transition-bad:
+	rm -rf $(LANE_VIEW_CHECK_SCALED)
+	@mkdir -p $(LANE_VIEW_CHECK_SCALED)
+	$(PYTHON) scripts/lib_scale.py $(LANE_VIEW_CHECK_LIB_slow) $(LANE_VIEW_SCALED_LIB) --pin '$(LANE_VIEW_SCALE_PIN)' \
+	  --table $(LANE_VIEW_SCALE_TABLE) --factor $(LANE_VIEW_SCALE_FACTOR)
+	@$(lane_view_check) --corners slow --out $(LANE_VIEW_CHECK_SCALED)/check --view slow=$(LANE_VIEW_SCALED_LIB) \
+	   > $(LANE_VIEW_CHECK_SCALED)/check.log 2>&1; \
+	 status=$$?; grep -E '$(LANE_VIEW_SHOWN)' $(LANE_VIEW_CHECK_SCALED)/check.log; \
+	 if [ $$status -eq 1 ] && awk -v pin='$(LANE_VIEW_SCALE_PIN)' '$(LANE_VIEW_SCALED_FOUND)' $(LANE_VIEW_CHECK_SCALED)/check.log; then \
+	   echo "lane-view-check-transition-bad: PASS, the scaled transition of $(LANE_VIEW_SCALE_PIN) was found (status $$status)"; \
+	 else echo "lane-view-check-transition-bad: FAIL, status $$status with $(LANE_VIEW_SCALE_PIN) scaled"; exit 1; fi
