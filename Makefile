@@ -39,7 +39,7 @@ test: vectors-check bench early check-floorplan xcheck xcheck-bad
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks. Hours of work, outside CI; a failure here is the next job.
 SIGNOFF_OWN   = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist spef-compare lane-view-check \
-                handoff-checks
+                spare-check handoff-checks
 SIGNOFF_CORES ?= 6
 
 # Each part keeps its exit code and runs on when another fails, so that with
@@ -92,6 +92,7 @@ include scripts/handoff.mk
 include scripts/view.mk
 include scripts/abstract.mk
 include scripts/model.mk
+include scripts/spare.mk
 
 # The hand-off views first, then the checks that read them. The full
 # hand-off empties its folder, so nothing else may write there meanwhile.

@@ -110,22 +110,27 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sha
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
 	rm -f $(LANE_RESULTS)/3_*
 	$(LANE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-place
+	$(call spare_count,$@,place,$(LANE_BUILD)/reports/spares_place.txt)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha
 	rm -f $(LANE_RESULTS)/4_*
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-cts
+	$(call spare_count,$@,cts,$(LANE_BUILD)/reports/spares_cts.txt)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/grt.sha
 	rm -f $(LANE_RESULTS)/5_*
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-grt
+	$(call spare_count,$@,grt,$(LANE_BUILD)/reports/spares_grt.txt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sha
 	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.*
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call spare_count,$@,route,$(LANE_BUILD)/reports/spares_route.txt)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/final.sha
 	rm -f $(LANE_RESULTS)/6_*
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" do-finish do-gds
+	$(call spare_count,$(LANE_RESULTS)/6_final.odb,final,$(LANE_BUILD)/reports/spares_final.txt)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -232,3 +237,4 @@ $(LANE_FINAL)/6_final.gds: $(LANE_STAMPS)/eco.sha
 	  openroad -no_init -no_splash -threads $(LANE_ROUTE_CORES) -exit flow/eco.tcl 2>&1 | tee $(LANE_ECO)/logs/eco.log
 	$(LANE_ROUTE_ORFS) LANE_SOURCES="$(LANE_SOURCES)" RESULTS_DIR=$(LANE_FINAL) LOG_DIR=$(LANE_ECO)/logs \
 	  REPORTS_DIR=$(LANE_ECO)/reports OBJECTS_DIR=$(LANE_ECO)/objects do-6_final.sdc do-6_report do-gds
+	$(call spare_count,$(LANE_FINAL)/6_final.odb,eco,$(LANE_ECO)/reports/spares_eco.txt)

@@ -121,6 +121,7 @@ $(TOP_STAMPS)/place.sha: .top-always $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-place
+	$(call spare_count,$@,place,$(TOP_REPORTS)/spares_place.txt)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -149,18 +150,22 @@ $(TOP_STAMPS)/final.sha: .top-always $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	rm -f $(TOP_RESULTS)/4_*
 	$(TOP_ROUTE_ORFS) do-cts
+	$(call spare_count,$@,cts,$(TOP_REPORTS)/spares_cts.txt)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
 	rm -f $(TOP_RESULTS)/5_*
 	$(TOP_ROUTE_ORFS) do-grt
+	$(call spare_count,$@,grt,$(TOP_REPORTS)/spares_grt.txt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call spare_count,$@,route,$(TOP_REPORTS)/spares_route.txt)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ROUTE_ORFS) do-finish do-gds
+	$(call spare_count,$(TOP_RESULTS)/6_final.odb,final,$(TOP_REPORTS)/spares_final.txt)
 
 # -----------------------------------------------------------------------------
 # Placed timing per mode, channels and congestion
@@ -293,3 +298,4 @@ $(TOP_FINAL)/6_final.gds: $(TOP_STAMPS)/eco.sha
 	  $(TOP_ECO_RUN) 2>&1 | tee $(TOP_ECO)/logs/eco.log
 	$(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_FINAL) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
 	  OBJECTS_DIR=$(TOP_ECO)/objects do-6_final.sdc do-6_report do-gds
+	$(call spare_count,$(TOP_FINAL)/6_final.odb,eco,$(TOP_ECO)/reports/spares_eco.txt)
