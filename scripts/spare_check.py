@@ -475,7 +475,7 @@ def areas(figures):
         if group is None:
             raise Unreadable(f"{figures['database']}: master {name} of type {master['type']} fits no group")
         area = master["width"] * master["height"] / scale
-        if group == "standard":
+        if group in ("standard", "antenna"):
             standard += master["count"] * area
         spare += master["spares"] * area
     return standard, spare
@@ -522,14 +522,15 @@ def check_level(level, figures, with_distances):
     standard, spare = areas(figures)
     if standard <= 0:
         raise Unreadable(f"{figures['database']} has no standard cells")
-    share = 100 * spare / standard
+    share = 100 * spare / (standard - spare)
 
     lines.append(f"clusters             {len(clusters)}, {len(cells)} cells")
     for kind, master, count in KINDS:
         expected = count * len(clusters)
         lines.append(f"  {kind:<6} {master:<18} {kinds[kind]:6d}  of {expected}")
-    lines.append(f"spare area           {spare:12.1f} um2  {share:6.2f}% of standard cells")
-    lines.append(f"standard cells       {standard:12.1f} um2  ({standard - spare:.1f} um2 without spares)")
+    lines.append(f"spare area           {spare:12.1f} um2  {share:6.2f}% of the standard cells without spares")
+    lines.append(f"standard cells       {standard:12.1f} um2  ({standard - spare:.1f} um2 without spares, "
+                 f"antenna diodes counted)")
     lines.append(f"largest centroid     {worst_centroid[0]:8.2f} um  grid point {worst_centroid[1]}, "
                  f"limit {CENTROID_LIMIT:.0f} um")
     lines.append(f"largest cell offset  {worst_cell[0]:8.2f} um  {worst_cell[1]}")
