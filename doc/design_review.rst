@@ -225,3 +225,58 @@ C4   the lane's sign-off ended before the top's started, and the own checks ran 
 C5   1,480 of 1,530 port results within 20 ps; the 25 shift ring and scan ports at each corner
      pessimistic by their credit alone, published per port in the integration notes
 ==== ==========================================================================================
+
+Release 1.2 (spare cells)
+=========================
+
+Release 1.2 places spare cell clusters in both levels for metal-only changes
+(specification, section on spare cells). The change was reviewed once by one
+reviewer, who read the requirements, the plan, the as-built project, the
+kit's Liberty and the sign-off command's help. The findings are D1 to D5
+below.
+
+==== ====================================== ====================================== ================================================
+ID   Failing case                           Fix                                    Covered by
+==== ====================================== ====================================== ================================================
+D1   CI's placed-design check reads the     The placed-design check leaves         ``make lane-check`` on the trial lane, with
+     lane's placed database, where the      ``spare_*`` out of its scan rules, and the spares counted as left out.
+     spares already stand. It would fail    the spare check covers them.
+     every spare flop as off the chains
+     and off ``scan_en``.
+D2   ``sg13g2_dfrbpq_1`` has no scan pins,  The spare flops are                    ``make spare-check``: flop master and tied
+     so a register added on a spare flop    ``sg13g2_sdfrbpq_1`` with scan data    scan pins in every cluster.
+     could not join a chain in metal        and enable tied low, to be spliced
+     without spending a cluster's mux.      into a segment of their clock group.
+D3   33 clusters a lane would move the      A pitch of at most 250 um over the     Lane utilization at the trial and at sign-off
+     lane from 52.13% to 52.88%, inside     standard-cell region outside halos,    (``physical_checks.py``).
+     the estimate error of the 53% bound,   about 15 clusters a lane. The outline
+     and widening the lane moves every      and pins stay, and the pitch widens
+     east-edge pin.                         above 52.7% at the trial.
+D4   A cluster's 32 to 36 inputs on one     Five tie cells a cluster, none         ``make spare-check`` (tie fanout) and the
+     ``tielo`` and one ``tiehi`` give 15    driving more than 8 inputs.            sign-off's electrical item of both levels.
+     to 17 loads a tie net, against the
+     kit's fanout limit of 8.
+D5   The first cluster table held 16        The cluster is restated from the       ``make spare-check``: counts per cluster and
+     cells of 259 um2, and its 1% to 2%     kit's Liberty, 19 cells and 310 um2,   spare area per level.
+     share held for neither level.          and the counts and shares are derived
+                                            from the grid.
+==== ====================================== ====================================== ================================================
+
+The covering runs gave the results below on the trial (run L8a, commit
+a5d86e5) and on the release candidate, commit 3966167, built by ``make -j3
+signoff`` from an empty build folder (record R15, runs L8 and T16).
+
+==== ==========================================================================================
+ID   Result
+==== ==========================================================================================
+D1   the placed-design check passed on the trial lane with 285 spare cells left out of its
+     scan rules, 1,639 of 1,639 scan flops on the eight segments
+D2   every cluster of both levels holds two ``sg13g2_sdfrbpq_1`` with scan data, scan enable,
+     clock and data on tielo nets and the reset on a tiehi net, none on a chain
+D3   lane utilization 52.40% at the trial after global routing and 52.54% at sign-off, with the
+     250 um pitch kept
+D4   every tie net at most 8 loads (spare check); sign-off's electrical item passed on both
+     levels
+D5   15 clusters of 19 cells and 4,653.9 um2 in the lane (1.40% of its cells without spares),
+     24 clusters and 7,446.3 um2 in the top (2.05%)
+==== ==========================================================================================

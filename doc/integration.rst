@@ -15,11 +15,11 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L7d of the lane and run T15 of the top
-(release 1.1.1). One ``make -j3 signoff`` from an empty build folder built
-both levels, the lane bit-identical to release 1.1's, and both levels give
+The final databases are run L8 of the lane and run T16 of the top
+(release 1.2). One ``make -j3 signoff`` from an empty build folder built
+both levels with their spare cells (section 11), and both levels give
 SIGNOFF PASS at the release bars with every own check passing (record
-R14). Section 11 lists what is still open. Every measured figure
+R15). Section 12 lists what is still open. Every measured figure
 names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
@@ -37,11 +37,11 @@ logic and its SRAM column lie east of them.
 ============================ ================================================ =====
 Item                         Figure                                           Run
 ============================ ================================================ =====
-die                          3,176.4 x 2,347.38 um                            T15
-lane outline                 2,215.2 x 536.76 um, R0, at x = 49.6 um          L7d
-channels                     west 40.0 um, between lanes 39.9 um              T15
-top region east of lanes     911.6 um                                         T15
-SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T15
+die                          3,176.4 x 2,347.38 um                            T16
+lane outline                 2,215.2 x 536.76 um, R0, at x = 49.6 um          L8
+channels                     west 40.0 um, between lanes 39.9 um              T16
+top region east of lanes     911.6 um                                         T16
+SRAM column                  power bank 0, twiddle table, FFT banks 0 and 1,  T16
                              power bank 1, north to south at the east edge,
                              R270
 ============================ ================================================ =====
@@ -100,7 +100,7 @@ hand-off (section 10).
 
 The block is fed through five taps per rail on TopMetal2 along the north edge
 and five along the south edge, at the same x positions. The taps alternate
-between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T15 each tap is
+between ``VDD`` and ``VSS`` at a pitch of 317.64 um. In run T16 each tap is
 a TopMetal2 pad 20 um wide that reaches 32 um in from the die edge, at the end
 of a 30 um TopMetal1 trunk over the full height of the die. Over the SRAM
 column the SRAM grid's stripes are left out of the trunk's path, so every
@@ -198,8 +198,8 @@ wire needs a buffer beside the pin. An input budget is the latest arrival at
 the pin after the clock edge, and an output budget is the time that the
 receiver needs before the next edge. Both count from the mean arrival of the
 clock at the block's port registers, not from the clock pin. For ``core_clk``
-that mean lies 4.246 ns after ``clk`` at slow in func, by the ECO's own
-timing with maximum RC (T15). Every minimum
+that mean lies 4.359 ns after ``clk`` at slow in func, by the ECO's own
+timing with maximum RC (T16). Every minimum
 delay is 0.
 
 The budgets of each port group are listed below.
@@ -333,7 +333,7 @@ Memory   Use                              Macro
 7.1 Staggered shift
 -------------------
 
-The block has eight scan chains of 1,079 to 1,087 flops (T15 with L7d). With
+The block has eight scan chains of 1,079 to 1,087 flops (T16 with L8). With
 ``test_mode`` and ``scan_en`` high they shift at 25.6 MHz from ``clk`` at
 102.4 MHz. A phase counter enables lane k and top group k on core edge k of
 every four, so no two lanes shift on the same core edge. The counter is
@@ -415,7 +415,7 @@ error and no warning, and compares its outline and every pin shape with the
 final database. ``make abstract-compare`` compares the outline, pins and
 taps with an earlier release's abstract, so that a chip wired to that
 release can take this one. The table gives their results on the hand-off of
-release 1.1.1 (run T15).
+release 1.2 (run T16).
 
 ============================== ==========================================================
 Check                          Result
@@ -424,8 +424,8 @@ Check                          Result
                                the database, 0 warnings
 ``make abstract-check-bad``    the check fails on a copy with ``cln_valid_2`` moved one
                                Metal3 track (0.42 um) and ``tdo`` deleted, naming both
-``make abstract-compare``      PASS against release 1.1's abstract: outline and 266 pins,
-                               the 20 tap shapes among them, equal
+``make abstract-compare``      PASS against release 1.1.1's abstract: outline and 266
+                               pins, the 20 tap shapes among them, equal
 ``make abstract-compare-bad``  the comparison fails on a copy with ``cln_valid_2`` moved
                                one track and one tap shape shortened, naming both
 ============================== ==========================================================
@@ -477,7 +477,7 @@ uncertainty. An output budget b is due b - L before the next edge at the
 pin. For hold, an input's hold arc must be at most the early L less the hold
 uncertainty, and an output must not change before the early L plus that
 uncertainty. The table gives L from the pin, late and early, for every mode
-(make model-check on the hand-off of release 1.1.1, run T15), each corner
+(make model-check on the hand-off of release 1.2, run T16), each corner
 timed with the sign-off's SPEF of its RC corner. L is taken at one
 reference register, so it differs from the mean of section 3.3, which
 sign-off takes over every port register.
@@ -485,12 +485,12 @@ sign-off takes over every port register.
 ==================== ================ ================ ================ ================ ===============================
 Clock                Mode             L at slow (ns)   L at typ (ns)    L at fast (ns)   Reference register
 ==================== ================ ================ ================ ================ ===============================
-``core_clk``         func, mbist      4.231 / 3.828    2.731 / 2.471    1.905 / 1.723    ``u_power/pb_din[24]``
-``core_clk``         capture          4.228 / 3.825    --               1.902 / 1.721    ``u_power/pb_addr[5]``
-``ring_clk``         func             1.094 / 0.986    0.672 / 0.606    0.433 / 0.390    ``u_ring_node/req_data[3]``
-``tck``              every mode       0.482 / 0.436    0.307 / 0.278    0.206 / 0.186    ``u_tap/dr_shift[11]``
-``core_clk``         shift            4.708 / 4.260    --               2.099 / 1.899    ``u_clkctl/phase[0]``
-``shift_clk_top2``   shift            4.172 / 3.774    --               1.868 / 1.691    ``u_ring_node/reg_wdata[14]``
+``core_clk``         func, mbist      4.352 / 3.938    2.804 / 2.537    1.953 / 1.767    ``u_fft/twiddle_s[14]``
+``core_clk``         capture          4.338 / 3.925    --               1.937 / 1.752    ``u_fft/product_b[23]``
+``ring_clk``         func             1.170 / 1.054    0.716 / 0.645    0.458 / 0.413    ``u_ring_node/req_data[1]``
+``tck``              every mode       0.487 / 0.440    0.312 / 0.282    0.210 / 0.191    ``u_tap/dr_shift[22]``
+``core_clk``         shift            4.697 / 4.250    --               2.095 / 1.895    ``u_clkctl/phase[0]``
+``shift_clk_top2``   shift            4.279 / 3.872    --               1.919 / 1.737    ``u_regs/threshold[14]``
 ==================== ================ ================ ================ ================ ===============================
 
 ``make model-check`` times every port at slow and fast in func, shift and
@@ -509,38 +509,38 @@ path that their reference register and their port register share inside
 the block. A Liberty arc is given against the clock pin and cannot hold
 that credit for each port, so the shift models carry none, and the chip
 times these ports pessimistic by the credit below. The table is taken from
-``uic_top_shift_credit.txt``, which ``make model-check`` writes (run T15).
+``uic_top_shift_credit.txt``, which ``make model-check`` writes (run T16).
 Late is setup for an input and the latest clock-to-output for an output,
 early is hold and the earliest clock-to-output. Values are in ns.
 
 =================== === ===== ========== ========== ========== ==========
 Port                Dir Group Slow late  Slow early Fast late  Fast early
 =================== === ===== ========== ========== ========== ==========
-``ring_rx_data[0]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[1]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[2]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[3]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[4]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[5]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[6]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_data[7]`` in  ring  0.324      0.324      0.144      0.144
-``ring_rx_valid``   in  ring  0.324      0.324      0.144      0.144
-``scan_in[0]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[1]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[2]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[3]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[4]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[5]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[6]``      in  scan  0.251      0.253      0.109      0.110
-``scan_in[7]``      in  scan  0.251      0.253      0.109      0.110
-``scan_out[0]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[1]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[2]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[3]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[4]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[5]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[6]``     out scan  0.181      0.180      0.080      0.079
-``scan_out[7]``     out scan  0.181      0.180      0.080      0.079
+``ring_rx_data[0]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[1]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[2]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[3]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[4]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[5]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[6]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_data[7]`` in  ring  0.335      0.335      0.149      0.149
+``ring_rx_valid``   in  ring  0.335      0.335      0.149      0.149
+``scan_in[0]``      in  scan  0.265      0.266      0.115      0.116
+``scan_in[1]``      in  scan  0.264      0.266      0.115      0.116
+``scan_in[2]``      in  scan  0.264      0.266      0.115      0.116
+``scan_in[3]``      in  scan  0.264      0.266      0.115      0.116
+``scan_in[4]``      in  scan  0.265      0.266      0.115      0.116
+``scan_in[5]``      in  scan  0.264      0.266      0.115      0.116
+``scan_in[6]``      in  scan  0.264      0.266      0.115      0.116
+``scan_in[7]``      in  scan  0.264      0.266      0.115      0.116
+``scan_out[0]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[1]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[2]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[3]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[4]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[5]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[6]``     out scan  0.183      0.182      0.081      0.080
+``scan_out[7]``     out scan  0.183      0.182      0.081      0.080
 =================== === ===== ========== ========== ========== ==========
 
 ============================== ==========================================================
@@ -549,7 +549,7 @@ Check                          Result
 ``make model-check``           PASS, 1,480 of 1,530 port results within 20 ps at slow and
                                fast and 255 of 255 at typical; the 25 shift ring and scan
                                ports at each corner pessimistic by their credit alone
-                               (pending), run T15
+                               (pending), run T16
 ``make model-check-bad``       the check fails with the fast models at slow and with the
                                func slow model without the ``fb`` arcs, and refuses the
                                fast func model with the slow SPEF
@@ -558,7 +558,7 @@ Check                          Result
 8.3 Lane abstract
 -----------------
 
-The lane abstract is written from the lane's final database (run L7d). It
+The lane abstract is written from the lane's final database (run L8). It
 contains and omits the items below.
 
 ======== ========= ========================================================================
@@ -572,8 +572,8 @@ LEF      contains  Metal1 to Metal5 obstructed over the whole lane, apart from a
                    notch in front of each pin on its own layer, in which the lane's own
                    wires stay obstructions.
 LEF      contains  TopMetal1 obstructions merged over the lane's own shapes between the
-                   slots, and the exact shapes of the two short lane wires inside slots
-                   (run L7d), beside which the top's trunks narrow.
+                   slots, and the exact shapes of the lane's short wires inside slots
+                   (three in run L8), beside which the top's trunks narrow.
 Liberty  contains  Interface timing of the routed lane with its functional constraints
                    at slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal
                    RC) and fast (1.32 V, -40 C, minimum RC), each written in a session of
@@ -598,11 +598,20 @@ LEF      omits     Antenna gate area. Every lane input but the clock has a diode
 ``make lane-view-check`` times each view against the routed lane with the
 parasitics and derates of its corner, for every port of every lane
 instance, at the input slew and output load that the port sees in the top.
-On run T15 the setup, hold and clock-to-output values of all 158 ports
-agree within 20 ps at every corner. The worst is the clock-to-output of
-``cln_data[23]`` at u_lane3 (-18 ps at slow, -13 ps at fast, -16 ps at
-typical), where the view gives less delay than the lane into the pin's
-0.34 pF. Output transitions are not compared.
+It also compares the output transition of every output, within 10% of the
+lane's value or 20 ps, whichever is larger. On run T16 the setup, hold and
+clock-to-output values of all 158 ports agree within 20 ps at every corner,
+and all 536 transitions within their limit. The worst value is the
+clock-to-output of ``cln_data[23]`` at u_lane3 (-16 ps at slow, -12 ps at
+fast, -15 ps at typical), where the view gives less delay than the lane
+into the pin's load. The worst transition is the rise of
+``cap_rd_data[27]`` at u_lane2, +19 ps (16%) at slow, against a limit of
+20 ps. ``make lane-view-check-transition-bad`` scales the rise transition
+of ``cln_data[5]`` by 1.5 in a copy of the slow view, and the check names
+that pin at all four lane instances. ``make lane-pin-compare`` holds the
+lane's LEF to release 1.1.1's: outline and 163 pins with direction, use and
+every shape equal. ``make lane-pin-compare-bad`` moves ``cln_data[5]`` one
+Metal3 track in a copy, and the comparison names it.
 
 The top's DRC and LVS run on its GDS with the lanes' GDS merged, not on the
 abstract.
@@ -625,25 +634,26 @@ The functional workload gives the following drops.
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      34.37         0.071       0.089        0.7       (1,037.52, 464.43) um   L7d
-uic_lane VSS      34.37         0.053       0.066        0.7       (1,371.60, 294.84) um   L7d
-uic_top  VDD      169.91        0.576       0.720        0.9       (21.08, 857.61) um      T15
-uic_top  VSS      169.91        0.447       0.559        0.9       (21.80, 854.07) um      T15
+uic_lane VDD      34.30         0.059       0.074        0.7       (1,060.56, 139.35) um   L8
+uic_lane VSS      34.30         0.048       0.060        0.7       (400.08, 325.47) um     L8
+uic_top  VDD      169.43        0.563       0.704        0.9       (2,972.16, 1,130.22) um T16
+uic_top  VSS      169.43        0.448       0.560        0.9       (19.44, 1,670.76) um    T16
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
-The top's functional worst points on both rails lie in the west channel
-(x = 21 um), and its power includes the four lanes.
+The top's functional worst point on VDD lies in the SRAM column between
+the FFT banks, and on VSS in the west channel. Its power includes the four
+lanes.
 
 The shift workload gives the following drops.
 
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      10.02         0.125       0.156        0.7       (1,037.5, 464.4) um     L7d
-uic_lane VSS      10.02         0.088       0.110        0.7       (1,365.4, 294.4) um     L7d
-uic_top  VDD      59.08         0.312       0.390        0.9       (2,382.0, 1,341.4) um   T15
-uic_top  VSS      59.08         0.266       0.333        0.9       (2,252.7, 1,187.1) um   T15
+uic_lane VDD      10.00         0.097       0.121        0.7       (1,060.6, 139.4) um     L8
+uic_lane VSS      10.00         0.073       0.091        0.7       (404.2, 241.9) um       L8
+uic_top  VDD      58.96         0.357       0.446        0.9       (2,972.2, 1,130.2) um   T16
+uic_top  VSS      58.96         0.256       0.320        0.9       (2,263.8, 1,179.7) um   T16
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -653,22 +663,22 @@ different places, so they bound the drop at any lane cell from above.
 ========== ==== ================= ================ ========== ========= ======
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
-functional VDD  0.089             0.720            0.809      2.0       met
-functional VSS  0.066             0.559            0.625      2.0       met
-shift      VDD  0.156             0.390            0.546      2.0       met
-shift      VSS  0.110             0.333            0.443      2.0       met
+functional VDD  0.074             0.704            0.778      2.0       met
+functional VSS  0.060             0.560            0.620      2.0       met
+shift      VDD  0.121             0.446            0.567      2.0       met
+shift      VSS  0.091             0.320            0.411      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T15 both workloads meet the top's own share on both rails.
+In T16 both workloads meet the top's own share on both rails.
 ``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
-and the maps of both rails and both workloads in ``runs/img/`` are those of
-release 1.1 (runs L7d and T12), not redrawn for T15.
+and the maps of both rails and both workloads in ``runs/img/`` are drawn
+from the final databases (runs L8 and T16).
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
-final databases of both levels (at present runs L7d and T15).
+final databases of both levels (at present runs L8 and T16).
 
 =================================================== ============================================
 File                                                Content
@@ -710,11 +720,77 @@ SPEF               Header                            Liberty corner
 ``*_rcnom.spef``   ``*C_UNIT 1 PF``, nominal RC      typical (``*_typ.lib``, 1.20 V, 25 C)
 ================== ================================= ==========================================
 
-11. Open items
+11. Spare cells
+===============
+
+Both levels carry spare cell clusters for metal-only changes. A cluster holds
+14 spare cells and 5 tie cells (design specification, section 6.1), and the
+clusters lie on a 250 um grid over each level's standard-cell region. Each
+instance is named by its grid point and kind, so that a change script finds
+it by query (``spare_3_1_mux0`` is the first select of the cluster in column
+3, row 1).
+
+========== ================== ====== ====== ====== =======================================
+Kind       Cell               Each   Lane   Top    Names
+========== ================== ====== ====== ====== =======================================
+flop       sg13g2_sdfrbpq_1   2      30     48     ``spare_<c>_<r>_flop0``, ``flop1``
+mux        sg13g2_mux2_2      2      30     48     ``spare_<c>_<r>_mux0``, ``mux1``
+nand       sg13g2_nand2_2     2      30     48     ``spare_<c>_<r>_nand0``, ``nand1``
+nor        sg13g2_nor2_2      2      30     48     ``spare_<c>_<r>_nor0``, ``nor1``
+aoi        sg13g2_a22oi_1     1      15     24     ``spare_<c>_<r>_aoi0``
+oai        sg13g2_o21ai_1     1      15     24     ``spare_<c>_<r>_oai0``
+xor        sg13g2_xor2_1      1      15     24     ``spare_<c>_<r>_xor0``
+inv        sg13g2_inv_2       2      30     48     ``spare_<c>_<r>_inv0``, ``inv1``
+buf        sg13g2_buf_4       1      15     24     ``spare_<c>_<r>_buf0``
+tiehi      sg13g2_tiehi       1      15     24     ``spare_<c>_<r>_tiehi0``, net ``..._net``
+tielo      sg13g2_tielo       4      60     96     ``spare_<c>_<r>_tielo0`` to ``tielo3``
+========== ================== ====== ====== ====== =======================================
+
+The grid of each level is given below. Column c and row r count from the
+south-west point, and the point of a cluster is at (x0 + 250 c, y0 + 250 r)
+in the level's own coordinates. The block also carries the grid as the
+database properties ``spare_grid`` and ``spare_points``.
+
+======= ============ ============== ======== ============ ============================
+Level   x0 (um)      y0 (um)        Clusters Spare area   Largest distance to a spare
+======= ============ ============== ======== ============ ============================
+lane    134.6        65.7           15       4,653.9 um2  213 to 222 um
+top     2,429.8      132.56         24       7,446.3 um2  2,418 to 2,433 um
+======= ============ ============== ======== ============ ============================
+
+A change in metal reaches a spare as follows.
+
+1. Disconnect the spare's inputs from its tie net. The tie cell stays, and
+   its other loads stay tied.
+2. Connect the inputs and the output in the routing layers only. Every base
+   layer, the cells' places and the fill stay as they are, which a
+   ``[frozen]`` table of the sign-off configuration holds with
+   ``base_layers``.
+3. A spare flop used as a register gets its clock from a leaf net of its
+   clock group's tree, its reset from the group's reset net, its scan enable
+   from ``scan_en``, and is spliced into a chain segment of that group (the
+   scan data of the next flop moves to the spare's Q). The scan shift
+   simulation then runs on the changed netlist, since the chain lengths
+   change.
+4. Route the touched nets again on the routed database and sign off the
+   change like any other release.
+
+The largest distance is taken from the centre of every standard cell of
+the level to the nearest spare of each of the nine kinds (``make
+spare-check``, runs L8 and T16). In the lane every cell lies within 222 um
+of a spare of each kind. In the top the farthest cells are the port buffers
+at the west edge, in the plain channel where the plan puts no spares, up to
+2.43 mm from the nearest cluster. A change there reaches a spare over a
+long wire, for which each cluster holds a ``sg13g2_buf_4``.
+
+The spares draw leakage only. Their outputs are unloaded, and every input is
+held by a tie cell.
+
+12. Open items
 ==============
 
 Both levels give SIGNOFF PASS on their final databases at the release bars
-of release 1.1.1 (record R14). The pending list holds one row of the
+of release 1.2 (record R15). The pending list holds one row of the
 project's own checks, for the shift-mode model ports of section 8.2. The
 items below are still open.
 
@@ -722,18 +798,21 @@ items below are still open.
 Item                          State
 ============================= ============================================================
 top models in shift mode      the ring and scan ports are pessimistic against the netlist
-                              by their common clock credit, up to 0.324 ns at slow and
-                              0.144 ns at fast (section 8.2)
-lane flow                     the lane's own flow still times cuts at the platform's
-                              resistance, a tenth of the technology LEF's; its database
-                              and sign-off are release 1.1's until it is next rebuilt
-lane view check               setup, hold and clock-to-output are compared, output
-                              transitions are not
-lane 3 ADC inputs             ``adc_data_3[12]`` passes 2.0 ns of the flow's hold buffers
-                              at slow and keeps 1.09 ns of hold slack at fast; it sets the
-                              shift mode's worst setup, +0.222 ns
-size                          23,678 cells a lane and 24,042 in the top, against estimates
-                              of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
+                              by their common clock credit, up to 0.335 ns at slow and
+                              0.149 ns at fast (section 8.2)
+lane view transitions         the worst output transition, the rise of ``cap_rd_data[27]``
+                              at slow, is +19 ps against a limit of 20 ps (run T16)
+spare cells                   placed and checked, not yet used by a change; a change that
+                              uses a spare flop must splice it into a chain and run the
+                              scan shift simulation on its netlist (section 11)
+flow-only test paths          the flow's constraints leave ``test_mode`` free, and its
+                              path through the reset bypass into a lane's ``rst_n`` ends
+                              the flow's setup repair at -0.763 ns after global routing
+                              (run T16); ``test_mode`` is static in every sign-off mode,
+                              where the path is not timed
+size                          23,686 cells a lane and 24,066 in the top without spares,
+                              against estimates of 18,000 and 16,000, with
+                              ``NOTCH_CHANNELS`` at 1
 RTL comparison                296 of 5,350 compare points of the lane, the Booth
                               multipliers' products, rest on the sign-off command's random
                               runs and are not proved
@@ -743,7 +822,8 @@ mutants                       at the release bars, lane mutants 14 and 16 surviv
                               passes BIST with those port controls changed (the lane's
                               own bench catches 95 and 100); the top's survivors are 5, 6, 9,
                               27 and control mutant 107 (record R03)
-smallest margin               flat hold +0.087 ns at fast in shift mode, ``cln_data_3[1]``
+smallest margin               top hold +0.080 ns at fast in capture mode,
+                              ``ring_rx_valid`` into ``u_ring_node/armed`` (run T16)
 ============================= ============================================================
 
 The lane's timing views carry no derates on their delay arcs on purpose,

@@ -219,9 +219,9 @@ it and its inputs are taken with the same margin as the top's own.
 A lane's registers are clocked at the arrival at its ``clk`` pin plus the
 lane's own mean insertion. The lane's Liberty view folds its tree into its
 arcs, so the insertion is measured on the routed lane at the slow corner
-with maximum RC (1.511 ns for run L7d) and added by the top's ECO. The top's
+with maximum RC (1.516 ns for run L8) and added by the top's ECO. The top's
 registers sit behind the delay chain that the tree builder puts ahead of
-them, at about 4.25 ns at the slow corner, while the lane gates hang ahead
+them, at about 4.36 ns at the slow corner, while the lane gates hang ahead
 of that chain.
 The ECO puts delay cells in front of each lane's root gate until the lane's
 registers lie within 0.1 ns of the top's mean. The chain sits ahead of the
@@ -232,14 +232,14 @@ The following table gives the result for the final top database.
 ========= ====================== ====================== ============
 Lane      Registers before (ns)  Registers after (ns)   Stages
 ========= ====================== ====================== ============
-0         3.277                  4.150                  5
-1         3.689                  4.230                  4
-2         3.387                  4.202                  5
-3         3.781                  4.222                  3
+0         3.294                  4.288                  6
+1         3.710                  4.319                  4
+2         3.392                  4.329                  6
+3         3.800                  4.363                  4
 ========= ====================== ====================== ============
 
 The figures are from the ECO's own timing at the slow corner with maximum
-RC, with the top's mean at 4.246 ns (run T15).
+RC, with the top's mean at 4.359 ns (run T16).
 
 6. Floorplan
 ============
@@ -259,6 +259,67 @@ vertical wires at its middle. This channel is the top's main congestion risk.
 
 The figures of the floorplan are given in section 9 with the run that made
 them.
+
+6.1 Spare cells
+---------------
+
+Both levels carry spare cell clusters, so that a functional change after
+tapeout can be made in metal alone. A cluster holds the cells below, chosen
+for the changes that a block like this one meets late: an inverted or gated
+control, a changed reset value (a flop between two inverters), a new status
+bit, a decode term and a select. The areas are the kit's Liberty areas.
+
+====================== ===== ========== ===============================================
+Cell                   Count Area (um2) Use
+====================== ===== ========== ===============================================
+``sg13g2_sdfrbpq_1``   2     63.50      a register bit that can join a scan chain
+``sg13g2_mux2_2``      2     19.96      a select
+``sg13g2_nand2_2``     2     10.89      gating and decode
+``sg13g2_nor2_2``      2     10.89      gating and decode
+``sg13g2_a22oi_1``     1     10.85      a decode term
+``sg13g2_o21ai_1``     1     9.07       a decode term
+``sg13g2_xor2_1``      1     14.52      a polarity or compare
+``sg13g2_inv_2``       2     7.26       polarity
+``sg13g2_buf_4``       1     14.52      a long new net
+``sg13g2_tiehi``       1     7.26       the flops' resets, the NAND and inverter inputs
+``sg13g2_tielo``       4     7.26       every other input
+====================== ===== ========== ===============================================
+
+A cluster is 14 spare cells with 36 inputs and 5 tie cells, 19 cells and
+310.26 um2. Every spare input is tied to a tie cell of its own cluster, and
+no tie cell drives more than 8 inputs, the kit's fanout limit: the tiehi
+takes the two resets and six other inputs, and each tielo seven inputs. No
+spare output is loaded. Each flop has its reset inactive and its clock, data,
+scan data and scan enable tied low. The combinational spares, the tie cells
+and the tie nets are dont_touch, so that no repair resizes or buffers them.
+The flops are left free, since a dont_touch flop stops the tree builder.
+An instance is named ``spare_<column>_<row>_<kind><n>`` by its grid point
+and kind (flop, mux, nand, nor, aoi, oai, xor, inv, buf, tiehi, tielo).
+
+The clusters lie on a square grid of 250 um pitch over each level's
+standard-cell region: the lane's core outside its SRAM's 20 um halo, and
+the top's core east of the 40 um channel beside the lanes, outside the SRAMs'
+10 um halos. A grid point must leave 15 um to every halo and core edge. The
+first column lies half a pitch inside the region's west edge. In the lane the
+strip below the SRAM is 116 um tall, less than a pitch, so the first row runs
+along its middle (y = 65.7 um) and the strip gets spares too. In the top the
+first row lies half a pitch above the core's south edge.
+
+===== ========================= ======== ============ ================
+Level Grid                      Clusters Spare area   Share of cells
+===== ========================= ======== ============ ================
+lane  9 columns x 2 rows, less  15       4,653.9 um2  1.40%
+      3 points in the halo
+top   3 columns x 9 rows, less  24       7,446.3 um2  2.05%
+      3 points in the halos
+===== ========================= ======== ============ ================
+
+The share is of the level's standard-cell area without the spares. Every size
+figure is given with and without the spares, and the lane's utilization,
+which the outline is held to, counts them. The clusters are created after
+global placement and after its scan stitch, so no spare flop is on a chain,
+and are legalized with the rest. The integration notes give how a metal-only
+change reaches them.
 
 7. Power grid
 =============
@@ -390,16 +451,16 @@ The floorplan figures below come from the runs named in the last column
 ============================== ============================== ==========
 Item                           Figure                         Run
 ============================== ============================== ==========
-lane outline                   2,215.2 x 536.76 um            L7d
-lane core                      2,196.0 x 521.64 um            L7d
+lane outline                   2,215.2 x 536.76 um            L8
+lane core                      2,196.0 x 521.64 um            L8
 lane cells, synthesized        21,907                         L7
-lane cells, routed             23,678                         L7d
-lane utilization, routed       52.13%                         L7d
-lane SRAM                      east end, R0, pins to the      L7d
+lane cells, routed             23,686, and 285 spares         L8
+lane utilization, routed       52.54%, spares counted         L8
+lane SRAM                      east end, R0, pins to the      L8
                                south logic strip
 lane position in the top       x = 49.6 um                    T12
 top cells, synthesized         20,413                         T12
-top cells, routed              24,042                         T15
+top cells, routed              24,066, and 456 spares         T16
 die                            3,176.4 x 2,347.38 um          T12
 channels: west, between lanes  40.0 um, 39.9 um               T12
 top region east of the lanes   911.6 um, of which the logic   T12
@@ -426,7 +487,8 @@ release 1.0 added from synthesis to the routed lane (L6f). That gives
 or a lane 2,215.2 um wide. The floorplan script takes the width nearest that
 target at which every trunk of the top, with 5 um clearance, lies wholly in
 a lane slot or east of the 40 um channel beside the lanes. The routed lane
-(L7d) is at 52.13%, within one point of the 52% target. The west channel is
+(L8) is at 52.54% with its 15 spare clusters counted, within one point of
+the 52% target. The west channel is
 40 um wide from the top's core edge, which puts the lanes at x = 49.6 um.
 The north pins keep the positions that the chip's ring and test wiring
 assumes, from x = 2,431.2 um at a 10.08 um pitch.

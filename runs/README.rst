@@ -86,6 +86,12 @@ L7d    52f6fc5    uic_lane   ECO, GDS    +0.639s  0.000s   +0.089s  --         0
 T15    52f6fc5    uic_top    ECO, GDS    +0.222s  0.000s   +0.089s  0          0, 0s  24,042 cells, 169.91 mW, hold buffers 3.33%; record run, SIGNOFF PASS 30, see R14
 L7d    71412fb    uic_lane   release     +0.639s  0.000s   +0.089s  --         0, 0s  release 1.1.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
 T15    71412fb    uic_top    release     +0.222s  0.000s   +0.089s  --         0, 0s  release 1.1.1: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
+L8a    a5d86e5    uic_lane   global rte  +0.063   0.000    +0.050   0          --     trial with 15 spare clusters: 52.40%, logic group passes, see R15
+T16a   48e9b1f    uic_top    ECO, GDS    +0.572   0.000    +0.150   0          --     trial of the gate drivers at the clock tree step on 1.1.1's lane views, see R15
+L8     3966167    uic_lane   ECO, GDS    +0.664s  0.000s   +0.073s  0          0, 0s  23,686 cells and 285 spares, 52.54%, 34.30 mW; release candidate, SIGNOFF PASS 29, see R15
+T16    3966167    uic_top    ECO, GDS    +0.521s  0.000s   +0.080s  0          0, 0s  24,066 cells and 456 spares, 169.43 mW, hold buffers 3.33%; SIGNOFF PASS 30, see R15
+L8     c6d384f    uic_lane   release     +0.664s  0.000s   +0.073s  --         0, 0s  release 1.2: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
+T16    c6d384f    uic_top    release     +0.521s  0.000s   +0.080s  --         0, 0s  release 1.2: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -114,3 +120,6 @@ Records:
 * ``R14_release_1_1_1.rst``: release 1.1.1, the sign-off's parasitics of
   each corner through the lane views, the top's ECO, the flat timing, the
   models and the hand-off; two release candidates (runs T13 to T15).
+* ``R15_release_1_2.rst``: release 1.2, spare cell clusters in both levels,
+  the trial, the flow's hold buffers on lane 3's inputs traced to the lane
+  gates' drivers, and the rebuild (runs L8a to T16).
