@@ -105,7 +105,7 @@ capture mode, stays above the goal of +0.05 ns.
 
 ## Status
 
-The design is signed off as release 1.2 (the commit "Release 1.2"), whose commit
+The design is signed off as release 1.2 (commit 3c99e41), whose commit
 rebuilds it with `make signoff`; its final databases, runs L8 and T16, are
 the final ones. Release 1.2 is a base-layer revision of both levels with
 spare cell clusters for metal-only changes (design specification, section
@@ -120,7 +120,7 @@ each release with its sign-off verdicts.
 | 1.0.1 | 0d917c8 | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
 | 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
-| 1.2 | "Release 1.2" | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
+| 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
 
 `make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder at
 commit 3966167 (18:51 to 21:17 UTC) built both levels and passed at every
