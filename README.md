@@ -140,13 +140,13 @@ integration notes gives them in full:
 | Item | State |
 |---|---|
 | Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.335 ns at slow (ring in; scan in 0.266, scan out 0.183) and 0.149 ns at fast, because a Liberty arc cannot carry that credit per port; the credit of each port and corner is in the integration notes, section 8.2; listed in `signoff/pending` (T16, 3966167) |
-| Lane view transitions | every output transition within its limit, the closest the rise of `cap_rd_data[27]` at slow, +19 ps against 20 ps (T16) |
-| Spare cells | placed and checked, not yet used; the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T16) |
-| Flow-only test paths | the flow's setup repair ends at -0.763 ns after global routing on `test_mode` through the reset bypass into a lane's `rst_n`, a path that no sign-off mode times, since `test_mode` is static there (T16) |
-| RTL comparison | 296 of 5,350 compare points of the lane, the Booth multipliers' products, rest on the sign-off command's random runs and are not proved (L8) |
-| Size | 23,686 cells a lane (L8) and 24,066 in the top (T16) without spares, against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
-| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (reasons in R03) |
-| Smallest margins | top hold +0.080 ns (s) in capture mode at fast, `ring_rx_valid` into `u_ring_node/armed`; lane hold +0.073 ns (s) (T16, L8) |
+| Lane view transitions | every output transition within its limit, the closest the rise of `cap_rd_data[27]` at slow, +19 ps against 20 ps (T16, 3966167) |
+| Spare cells | placed and checked, not yet used; the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T16, c6d384f) |
+| Flow-only test paths | the flow's setup repair ends at -0.763 ns after global routing on `test_mode` through the reset bypass into a lane's `rst_n`, a path that no sign-off mode times, since `test_mode` is static there (T16, 3966167) |
+| RTL comparison | 296 of 5,350 compare points of the lane, the Booth multipliers' products, rest on the sign-off command's random runs and are not proved (L8, c6d384f) |
+| Size | 23,686 cells a lane (L8) and 24,066 in the top (T16) without spares, against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 (3966167) |
+| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (reasons in R03; release runs at c6d384f) |
+| Smallest margins | top hold +0.080 ns (s) in capture mode at fast, `ring_rx_valid` into `u_ring_node/armed`; lane hold +0.073 ns (s) (T16, L8, 3966167) |
 
 The lane's timing views carry no derates on their delay arcs, since the
 top's constraints derate every cell delay, the lanes' arcs included (design
