@@ -50,9 +50,9 @@ SIGNOFF_CORES ?= 6
 # read both runs' output and come last.
 .PHONY: signoff-lane signoff-top signoff-own
 
-signoff: signoff-lane signoff-top signoff-own
+signoff: signoff-lane signoff-top signoff-eco1 signoff-own
 	@status=0; \
-	for part in lane top own; do \
+	for part in lane top eco1 own; do \
 	  code=$$(cat build/signoff/$$part.rc 2>/dev/null); \
 	  echo "make signoff, $$part: exit code $${code:-missing}"; \
 	  [ "$$code" = 0 ] || status=1; \
@@ -74,10 +74,10 @@ signoff-top: top-eco signoff-lane
 	 fi
 	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/top.rc
 
-signoff-own: signoff-lane signoff-top
+signoff-own: signoff-lane signoff-top signoff-eco1
 	mkdir -p build/signoff
 	rm -f build/signoff/own.rc
-	$(MAKE) -j3 -k $(SIGNOFF_OWN); echo $$? > build/signoff/own.rc
+	$(MAKE) -j3 -k $(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1); echo $$? > build/signoff/own.rc
 
 include flow/uic_lane/lane.mk
 include scripts/parasitics.mk

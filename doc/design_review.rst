@@ -280,3 +280,44 @@ D4   every tie net at most 8 loads (spare check); sign-off's electrical item pas
 D5   15 clusters of 19 cells and 4,653.9 um2 in the lane (1.40% of its cells without spares),
      24 clusters and 7,446.3 um2 in the top (2.05%)
 ==== ==========================================================================================
+
+Release 1.2.1 (metal-only functional change)
+============================================
+
+Release 1.2.1 adds ``CTRL[2]`` ``trim_hold`` and IDCODE version 2 in metal
+alone, on spare cells of release 1.2's final top database (specification,
+section on ECO 1). The change was reviewed once by one reviewer, who read the
+requirements, the plan, the as-built RTL, scripts and documents of release
+1.2 and the sign-off command's help. The findings are E1 to E5 below.
+
+==== ====================================== ====================================== ================================================
+ID   Failing case                           Fix                                    Covered by
+==== ====================================== ====================================== ================================================
+E1   The first draft gated ``mean_valid``   The hold gates ``square_valid`` into   The bench case that holds with the error
+     and let the sums run. A window filled  the sums and word counts, so no word   power above ``TRIM_HI``, releases the hold
+     during the hold, released mid-window,  taken during the hold enters a         mid-window and checks every port's step
+     gives a mean above ``TRIM_HI`` that    window.                                against the reference model; the same case
+     lowers the step for good.                                                     run on the first draft (``make
+                                                                                   eco1-bench-bad``) must fail.
+E2   The frozen synthesis reads its design  The copy is synthesized in a build     ``make eco1-release-check`` in ``make
+     file from the working folder and       folder of its own, with one design     signoff``: release 1.2's synthesis, final
+     writes release 1.2's netlist, which    file for the flow and one for          databases and stage stamps unchanged after
+     is also a stamp input. A patched       sign-off, and release 1.2's outputs    ECO 1; release 1.2's sign-off in the same
+     design file in place would rebuild     stay untouched.                        run.
+     release 1.2 from the patched RTL.
+E3   Group 2's tree includes the ring       The leaf already clocks ``u_regs``'s   The edit script's check of the leaf's driver
+     domain's branch behind the ring clock  settings registers and is reached      chain; sign-off's ``equiv`` and
+     multiplexer. A leaf there clocks       from group 2's root gate through       ``crossings``.
+     ``trim_hold`` on ``ring_clk``, catches buffers alone.
+     about one write in four and fails
+     equivalence.
+E4   A segment's first flop takes lane 2's  The spare goes between two top group   The ECO's own timing of both links in shift
+     scan data on the same core edge, the   2 flops inside a segment, and both     at fast on its extracted parasitics; sign-off's
+     shift mode's fast hold risk, and no    links are timed in shift at fast       shift hold; ``make eco1-scansim`` with the
+     cell may be added to mend a miss.      before the splice is kept.             splice record.
+E5   The router moves neighbours and        Only the ECO's nets are routed, every  Sign-off's ``nets_rerouted`` against the
+     clock trunks. Release 1.2's worst      other net is held as special wiring    listed count; ``wiring_compare.py``, which
+     hold had 30 ps over the goal, and a    in a session of its own, and no clock  holds every unlisted net and every clock net
+     goal of 1% of the nets would pass a    net but the chosen leaf may change.    but the chosen leaf to release 1.2's wiring.
+     moved trunk.
+==== ====================================== ====================================== ================================================

@@ -89,10 +89,21 @@ run(f"source {env['ROUTE_FASTROUTE']}")
 run("global_route -verbose")
 run(f"detailed_route -output_drc {drc_report} -verbose 1")
 
+# A held net whose wiring blocks a routed net's pin shows up in a violation
+# with it. Such neighbours are named, so that the next round routes them too.
 violations = 0
+neighbours = set()
 if os.path.exists(drc_report):
-    violations = sum(1 for line in open(drc_report) if line.startswith("violation type"))
+    for line in open(drc_report):
+        if line.startswith("violation type"):
+            violations += 1
+        elif line.strip().startswith("srcs:"):
+            for source in line.split()[1:]:
+                if source.startswith("net:") and source[4:] not in nets:
+                    neighbours.add(source[4:])
 print(f"route_nets: {violations} routing violations")
+for name in sorted(neighbours):
+    print(f"route_nets: held net {name} is in a violation")
 
 # -----------------------------------------------------------------------------
 # Wiring of the routed nets
@@ -109,7 +120,7 @@ for entry in section.split("\n    - ")[1:]:
     name = entry.split(None, 1)[0]
     if name in nets:
         entries[name] = entry
-result = {"violations": violations, "nets": {}}
+result = {"violations": violations, "neighbours": sorted(neighbours), "nets": {}}
 for name in nets:
     if name not in entries:
         sys.exit(f"route_nets: {name} missing from the session's DEF")
