@@ -219,7 +219,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets that eco/eco1/eco1.tcl lists in build/eco1/top/reports/eco1_nets.txt
+# The 28 nets that the ECO lists in build/eco1/top/reports/eco1_nets.txt:
+# the 27 whose pins the edit moved and the scan net that the routing took in
+# as a neighbour (record R16)
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 28

@@ -146,9 +146,11 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/top.sha
 	done
 	$(PYTHON) eco/eco1/timing_table.py $(ECO1_REPORTS) | tee $(ECO1_REPORTS)/timing.txt; test $${PIPESTATUS[0]} -eq 0
 
-# The digest of release 1.2's GDS, written again only by hand
+# The digest of release 1.2's GDS, written again only by hand, with the
+# commit that built it
 eco1-digest:
-	$(PYTHON) eco/eco1/gds_digest.py $(ECO1_START)/6_final.gds --write $(ECO1_DIGEST)
+	$(PYTHON) eco/eco1/gds_digest.py $(ECO1_START)/6_final.gds --write $(ECO1_DIGEST) \
+	  --note "$(ECO1_DIGEST_NOTE)"
 
 # -----------------------------------------------------------------------------
 # Function and sign-off of ECO 1

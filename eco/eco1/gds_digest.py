@@ -60,12 +60,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("--write", help="digest file to write")
 parser.add_argument("--compare", help="digest file to compare with")
+parser.add_argument("--note", help="comment line for the written digest")
 arguments = parser.parse_args()
 
 layers = digest(arguments.gds)
 if arguments.write:
     with open(arguments.write, "w") as stream:
         stream.write("# layer/datatype, shapes, SHA-256 of the sorted shapes (gds_digest.py)\n")
+        if arguments.note:
+            stream.write(f"# {arguments.note}\n")
         write(layers, stream)
 if arguments.compare:
     reference = read(arguments.compare)
