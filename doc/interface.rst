@@ -14,6 +14,10 @@ registers, and the arithmetic that the reference model reproduces bit for bit.
 The floorplan, clocking and implementation are given in the Pimpernel-UIC
 design specification.
 
+This edition describes release 1.2.1, a metal-only revision of release 1.2.
+The two releases differ in ``CTRL[2]`` (sections 6.6 and 8) and in the TAP's
+IDCODE (section 9) alone.
+
 1. Notation
 ===========
 
@@ -407,6 +411,16 @@ falls by one, down to ``TRIM_CFG.min``. Below ``TRIM_LO`` it rises by one, up to
 ``det_enable`` is set, and a new step takes effect at the port's next
 refresh.
 
+While ``CTRL.trim_hold`` is 1 the trim takes no feedback words. Each port's
+sum and word count stand still, so no step changes, and each window resumes
+where it stopped when the hold is cleared. The first mean after a hold is
+therefore made of words from before and after it, and never of a word that
+arrived during it. Setting ``det_enable`` during a hold still sets every step
+to ``TRIM_CFG.init``. The hold acts where a word enters the sums, three clocks
+after ``fb_data`` is sampled, so a word sampled in either of the two clocks
+before the write that changes ``trim_hold`` already follows its new value.
+Release 1.2 has no hold.
+
 7. Register ring
 ================
 
@@ -481,8 +495,8 @@ Registers are 32 bits wide and addressed by word. Unused bits read as 0.
 Address  Name             Acc  Fields                                                 Reset
 ======== ================ ==== ====================================================== ============
 0x0000   ``ID``           RO   [31:8] 0x554943, [7:0] ``NOTCH_CHANNELS``               0x55494301
-0x0001   ``CTRL``         RW   [0] det_enable, [1] pred_enable, [7:4] pred_step,      0x00000A80
-                               [11:8] dc_shift
+0x0001   ``CTRL``         RW   [0] det_enable, [1] pred_enable, [2] trim_hold,        0x00000A80
+                               [7:4] pred_step, [11:8] dc_shift
 0x0002   ``STATUS``       RO   [0] engine busy, [1] BIST running, [2] BIST done,       0
                                [3] BIST failed, [7:4] port has a valid average
 0x0003   ``THRESHOLD``    RW   [31:0] peak threshold                                   0x00010000
@@ -499,7 +513,10 @@ Address  Name             Acc  Fields                                           
 
 A write of any value to ``REFRESH_MAX`` succeeds and clears it. ``ASSIGN``
 words of channels from ``NOTCH_CHANNELS`` up are not decoded. A BIST start
-clears ``det_enable`` even when a write to ``CTRL`` falls in the same clock. The predictor and DC
+clears ``det_enable`` even when a write to ``CTRL`` falls in the same clock.
+``CTRL.trim_hold`` is cleared by ``rst_n`` alone, so a ring reset and a BIST
+start leave it set. In release 1.2, ``CTRL[2]`` reads 0 and ignores writes.
+The predictor and DC
 fields of ``CTRL`` reach the lanes at each port's next refresh. A refresh is
 the interval between two consecutive spectrum completions. The first one
 after ``det_enable`` is set runs from the start of its block load.
@@ -521,11 +538,15 @@ instructions select BYPASS.
 =========== ====== ============================================================
 Instruction Code   Data register
 =========== ====== ============================================================
-IDCODE      0001   32 bits, 0x10554943 (selected in Test-Logic-Reset)
+IDCODE      0001   32 bits, 0x20554943 (selected in Test-Logic-Reset)
 MBIST_CTRL  1000   1 bit: Update-DR with 1 starts memory BIST
 MBIST_STAT  1001   11 bits: [0] running, [1] done, [10:2] fail of memory 0 to 8
 BYPASS      1111   1 bit
 =========== ====== ============================================================
+
+The IDCODE's version field [31:28] marks the metal revision. It is 2 in
+release 1.2.1, and release 1.2 reads 0x10554943. The ``ID`` register is the
+same in both.
 
 The TAP has no tristate output, so ``tdo`` is 0 outside Shift-IR and
 Shift-DR. Instructions and Update-DR take effect on the rising edge of ``tck``
