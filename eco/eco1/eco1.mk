@@ -212,3 +212,6 @@ eco1-digest-bad:
 	 if [ $$status -eq 1 ] && grep -q '^gds_digest: 30/0 differs' $(ECO1)/digest-bad/compare.txt; then \
 	   echo "eco1-digest-bad: PASS, the added Metal3 shape was found"; \
 	 else echo "eco1-digest-bad: FAIL, comparison returned $$status"; exit 1; fi
+
+# Bench against the first draft of the hold
+include eco/eco1/bench.mk
