@@ -69,7 +69,7 @@ ECO1_REPORTS   = $(ECO1_TOP)/reports
 ECO1_DIGEST    = eco/eco1/release_1_2_gds.digest
 ECO1_THREADS   = 8
 ECO1_SCRIPTS   = eco/eco1/eco1.tcl eco/eco1/route_nets.py eco/eco1/splice_nets.py eco/eco1/cells_compare.py \
-                 eco/eco1/eco1_antenna.tcl eco/eco1/eco1_timing.tcl eco/eco1/timing_table.py \
+                 eco/eco1/eco1_antenna.tcl eco/eco1/eco1_timing.tcl eco/eco1/timing_table.py eco/eco1/eco1_drc.tcl \
                  eco/eco1/wiring_compare.py eco/eco1/gds_digest.py
 ECO1_LEFS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -104,20 +104,29 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/top.sha
 	ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PARASITICS=$(ECO1_TOP)/start_parasitics $(ECO1_TIMING) \
 	ECO1_EDIT=$(ECO1_TOP)/edit ECO1_REPORTS=$(ECO1_REPORTS) \
 	  openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit eco/eco1/eco1.tcl 2>&1 | tee $(ECO1_TOP)/logs/edit.log
-	set -eo pipefail; for round in 1 2 3; do \
+	set -o pipefail; for round in 1 2 3 4; do \
 	  ROUTE_LEFS="$(ECO1_LEFS)" ROUTE_DEF=$(ECO1_TOP)/edit.def ROUTE_NETS=$(ECO1_REPORTS)/eco1_nets.txt \
 	  ROUTE_FASTROUTE=flow/uic_top/fastroute.tcl ROUTE_DRC=$(ECO1_REPORTS)/route_drc.rpt \
 	  ROUTE_OUT=$(ECO1_TOP)/wiring.json ROUTE_THREADS=$(ECO1_THREADS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	    openroad -python -no_splash -exit eco/eco1/route_nets.py 2>&1 | tee $(ECO1_TOP)/logs/route_$$round.log; \
+	    openroad -python -no_splash -exit eco/eco1/route_nets.py 2>&1 | tee $(ECO1_TOP)/logs/route_$$round.log || exit 1; \
 	  $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["neighbours"]))' \
 	    $(ECO1_TOP)/wiring.json | sed '/^$$/d' > $(ECO1_TOP)/neighbours.txt; \
-	  [ -s $(ECO1_TOP)/neighbours.txt ] || break; \
-	  cat $(ECO1_TOP)/neighbours.txt >> $(ECO1_REPORTS)/eco1_nets.txt; \
-	  echo "eco1: round $$round, neighbours routed again: $$(cat $(ECO1_TOP)/neighbours.txt)"; \
-	done
-	set -o pipefail; \
-	SPLICE_DB=$(ECO1_TOP)/edit.odb SPLICE_WIRING=$(ECO1_TOP)/wiring.json SPLICE_OUT=$(ECO1_RESULTS)/6_1_fill.odb \
-	  openroad -python -no_splash -exit eco/eco1/splice_nets.py 2>&1 | tee $(ECO1_TOP)/logs/splice.log
+	  if [ -s $(ECO1_TOP)/neighbours.txt ]; then \
+	    cat $(ECO1_TOP)/neighbours.txt >> $(ECO1_REPORTS)/eco1_nets.txt; \
+	    echo "eco1: round $$round, held nets in routing violations, routed again: $$(cat $(ECO1_TOP)/neighbours.txt)"; \
+	    continue; \
+	  fi; \
+	  SPLICE_DB=$(ECO1_TOP)/edit.odb SPLICE_WIRING=$(ECO1_TOP)/wiring.json SPLICE_OUT=$(ECO1_RESULTS)/6_1_fill.odb \
+	    openroad -python -no_splash -exit eco/eco1/splice_nets.py 2>&1 | tee $(ECO1_TOP)/logs/splice_$$round.log || exit 1; \
+	  ECO1_DB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_REPORTS=$(ECO1_REPORTS) \
+	    openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit eco/eco1/eco1_drc.tcl 2>&1 \
+	    | tee $(ECO1_TOP)/logs/drc_$$round.log && break; \
+	  [ -s $(ECO1_REPORTS)/eco1_drc_neighbours.txt ] || exit 1; \
+	  cat $(ECO1_REPORTS)/eco1_drc_neighbours.txt >> $(ECO1_REPORTS)/eco1_nets.txt; \
+	  echo "eco1: round $$round, held nets in markers of the check, routed again: $$(cat $(ECO1_REPORTS)/eco1_drc_neighbours.txt)"; \
+	  rm $(ECO1_RESULTS)/6_1_fill.odb; \
+	done; \
+	test -f $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report do-gds

@@ -8,6 +8,7 @@
 # the listed nets alone. Their wiring is written out for the database.
 import json
 import os
+import re
 import sys
 
 import odb
@@ -61,12 +62,32 @@ def hold(net):
     net.setSpecial()
 
 
+# The path iterator gives segments and vias but not the patches that the
+# router drew for minimum area, and the decoder cannot hand their rectangles
+# to Python. They are taken from the DEF, where each is a RECT relative to
+# its own point.
+PATCH = re.compile(r"(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+text = open(env["ROUTE_DEF"]).read()
+patches = {}
+for entry in text[text.index("\nNETS "):text.index("\nEND NETS")].split("\n    - ")[1:]:
+    found = PATCH.findall(" ".join(entry.split()))
+    if found:
+        patches[entry.split(None, 1)[0]] = found
+
 held = 0
+patched = 0
 for net in block.getNets():
     if net.getName() in nets or net.isSpecial():
         continue
     hold(net)
+    for layer, x, y, dx1, dy1, dx2, dy2 in patches.get(net.getName(), []):
+        x, y = int(x), int(y)
+        swire = net.getSWires()[0]
+        odb.dbSBox_create(swire, block.getTech().findLayer(layer), x + int(dx1), y + int(dy1), x + int(dx2),
+                          y + int(dy2), "NONE")
+        patched += 1
     held += 1
+print(f"route_nets: {patched} patches of held nets drawn")
 for net in nets.values():
     wire = net.getWire()
     if wire is not None:
