@@ -321,6 +321,67 @@ global placement and after its scan stitch, so no spare flop is on a chain,
 and are legalized with the rest. The integration notes give how a metal-only
 change reaches them.
 
+6.2 ECO 1 (release 1.2.1)
+-------------------------
+
+Release 1.2.1 adds ``CTRL[2]`` ``trim_hold`` and changes the TAP's IDCODE to
+0x20554943 in metal alone, on release 1.2's final top database. The lane is
+not changed. The RTL, testbench and model of release 1.2 stay as they are,
+and the change to them is a set of patches in ``eco/eco1/`` that ``make``
+applies to a copy under ``build/eco1/src``. The copy is synthesized by the
+frozen synthesis script in a build folder of its own, and its netlist is the
+reference of the change's equivalence check.
+
+The change is mapped onto seven spare cells of three clusters near the
+logic that each part touches. The table gives each used spare and its new
+function, as ``eco/eco1/eco1.tcl`` chose them on run T17.
+
+==================== ===================== ================================================
+Spare                Cell                  Function
+==================== ===================== ================================================
+``spare_0_6_flop1``  ``sg13g2_sdfrbpq_1``  the ``trim_hold`` register, on chain 2
+``spare_0_6_mux1``   ``sg13g2_mux2_2``     its next state: hold, or ``reg_wdata[2]`` while
+                                           the CTRL write strobe is low
+``spare_0_6_nor1``   ``sg13g2_nor2_2``     a copy of the CTRL address decode for the read
+                                           select, since the decode already drives 8 loads
+``spare_0_6_mux0``   ``sg13g2_mux2_2``     ``reg_rdata[2]``'s read value, ``trim_hold`` at
+                                           the CTRL address
+``spare_0_4_mux1``   ``sg13g2_mux2_2``     ``square_valid`` into the trim's sums and word
+                                           counts, 0 while ``trim_hold`` is 1 (A1 stays on
+                                           its tie low)
+``spare_1_6_mux1``   ``sg13g2_mux2_2``     IDCODE bit 28, 0 under Capture-DR (A1 stays on
+                                           its tie low)
+``spare_1_6_xor0``   ``sg13g2_xor2_1``     IDCODE bit 29, set under Capture-DR, where the
+                                           old capture value is 0
+==================== ===================== ================================================
+
+Every object is found by name or by its place in a named register's input
+cone, and the script stops when the database is not built as expected. The
+CTRL decode, the CTRL write strobe and the read value of bit 2 are taken
+from the cones of ``pred_cfg[4]`` (``CTRL[1]``) and of ``reg_rdata[1]`` and
+``reg_rdata[2]``. The IDCODE capture term is the AOI input that enters every
+set bit of the code. Each added connection goes to the leaf of its net's
+buffer tree nearest the spare that has fewer than 8 loads, so every net
+stays within the kit's fanout limit.
+
+The register's clock is ``clknet_leaf_2_group_clk[2]_regs``, a leaf of five
+sinks among ``u_regs``'s settings registers, reached from group 2's root
+gate through clock buffers alone and never through the ring clock
+multiplexer, so ``trim_hold`` runs on ``core_clk`` in every functional mode.
+The register is spliced into chain 2 between ``trim_hi[2]`` and
+``trim_lo[2]`` of ``u_regs``, two top group 2 flops on the same leaf inside
+the segment, so it is neither the first nor the last flop of a segment. The
+splice is recorded in ``eco1_splice.tsv``, which the scan shift simulation
+reads.
+
+Only the nets whose pins changed are routed, 27 of them, in a session read
+from the DEF in which every other net is special wiring. The router may
+find a held net covering a pin that it must reach. That net is then routed
+again as well, which was the case for ``scan_chain_1_in`` at the output of
+``spare_0_4_mux1``. The router's checker then runs around the routed nets on
+the real wiring, and a held net in any marker joins the next round. No cell
+is added, removed, moved or resized, and the fill stays.
+
 7. Power grid
 =============
 

@@ -130,6 +130,9 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/top.sha
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report do-gds
+	@$(PYTHON) eco/eco1/gds_digest.py $(ECO1_RESULTS)/6_final.gds --compare $(ECO1_DIGEST) \
+	  > $(ECO1_REPORTS)/masks.txt; status=$$?; grep differs $(ECO1_REPORTS)/masks.txt | cut -d' ' -f2 \
+	  | tr '\n' ' ' | sed 's/^/eco1: layers changed against release 1.2: /'; echo; [ $$status -le 1 ]
 	set -o pipefail; $(PYTHON) eco/eco1/wiring_compare.py $(ECO1_START)/6_final.def $(ECO1_RESULTS)/6_final.def \
 	  --listed $(ECO1_REPORTS)/eco1_nets.txt --clock $$(cat $(ECO1_REPORTS)/eco1_clock.txt) \
 	  | tee $(ECO1_REPORTS)/wiring_compare.txt
