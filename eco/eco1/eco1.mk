@@ -170,6 +170,9 @@ eco1-digest:
 # The bench, mutants and coverage run on the patched copy, in CI as well.
 .PHONY: bench-eco1 early-eco1 signoff-eco1
 
+# ECO 1's own checks and hand-off, run by make signoff after every sign-off
+SIGNOFF_OWN_ECO1 = eco1-own eco1-handoff-checks
+
 bench-eco1: $(ECO1_DESIGN)
 	signoff run signoff/uic_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/uic_top_eco1.bench
 
