@@ -363,7 +363,7 @@ def check_clusters(figures, points, obstacle, findings):
 # -----------------------------------------------------------------------------
 # Ties, loads, scan, dont_touch and supplies
 # -----------------------------------------------------------------------------
-def check_connections(figures, cells, findings):
+def check_connections(figures, cells, findings, used=None):
     nets = figures["nets"]
 
     def cluster(name):
@@ -424,6 +424,14 @@ def check_connections(figures, cells, findings):
                         findings.append(f"{where}: tie net {net} loads {term['name']}, outside the cluster")
             continue
 
+        # Spares of a metal change, held to its list
+        if used is not None:
+            if name in used:
+                check_used(name, cell, signals, used[name], nets, cells, findings)
+                continue
+            if in_use(name, signals, nets, tie_of):
+                findings.append(f"{name}: in use, but not in the list of used spares")
+
         # Signal pins
         for pin in signals:
             where = f"{name}/{pin['pin']}"
@@ -462,6 +470,75 @@ def check_connections(figures, cells, findings):
                 reasons.append(f"Q on {scan_out['net']} with loads")
             if reasons:
                 findings.append(f"{name}: may be on a scan chain ({', '.join(reasons)})")
+
+
+# -----------------------------------------------------------------------------
+# Used spares
+# -----------------------------------------------------------------------------
+# The list of a metal change has the header "instance master function" and
+# one used spare a line, tab-separated.
+USED_HEADER = ["instance", "master", "function"]
+
+
+def read_used(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"list of used spares: {error}")
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise Unreadable(f"{path}: header is not '{' '.join(USED_HEADER)}' (tab-separated)")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(field.strip() for field in fields):
+            raise Unreadable(f"{path} line {number} not understood: '{line}'")
+        instance, master, function = (field.strip() for field in fields)
+        if instance in used:
+            raise Unreadable(f"{path} line {number}: {instance} is listed twice")
+        used[instance] = {"master": master, "function": function}
+    return used
+
+
+def in_use(name, signals, nets, tie_of):
+    for pin in signals:
+        if pin["io"] == "OUTPUT":
+            if pin["net"] and any(term["name"] != f"{name}/{pin['pin']}" for term in nets.get(pin["net"], [])):
+                return True
+        elif pin["net"] is not None and tie_of(pin["net"], name) is None:
+            return True
+    return False
+
+
+# A listed spare must be wired in, every input off the spare ties and every
+# output loaded. The tie, load and scan rules of the unused spares do not
+# apply to it.
+def check_used(name, cell, signals, entry, nets, cells, findings):
+    if entry["master"] != cell["master"]:
+        findings.append(f"{name}: listed as {entry['master']}, but the cell is {cell['master']}")
+
+    def spare_tie(net):
+        return [term["name"] for term in nets.get(net, [])
+                if term["drives"] and term["inst"] in cells and cells[term["inst"]]["kind"] in TIE_KINDS]
+
+    for pin in signals:
+        where = f"{name}/{pin['pin']}"
+        net = pin["net"]
+        if pin["io"] == "OUTPUT":
+            loads = [term for term in nets.get(net, []) if term["loads"] and term["name"] != where] if net else []
+            if not loads:
+                findings.append(f"{where}: listed as used ({entry['function']}), but the output has no load")
+        elif net is None:
+            findings.append(f"{where}: listed as used ({entry['function']}), but the input is open")
+        elif spare_tie(net):
+            findings.append(f"{where}: listed as used ({entry['function']}), but still on {net} "
+                            f"from {', '.join(spare_tie(net))}")
+
+
+def used_lines(used):
+    lines = [f"used spares          {len(used)} listed"]
+    for instance, entry in sorted(used.items()):
+        lines.append(f"  {instance:<28} {entry['master']:<18} {entry['function']}")
+    return lines
 
 
 # -----------------------------------------------------------------------------
@@ -509,14 +586,21 @@ def distances(figures, cells):
 # -----------------------------------------------------------------------------
 # One level
 # -----------------------------------------------------------------------------
-def check_level(level, figures, with_distances):
+def check_level(level, figures, with_distances, used=None):
     findings, lines = [], []
     if level and figures["design"] != level:
         raise Unreadable(f"{figures['database']} holds {figures['design']}, not {level}")
     grid, points = parse_grid(figures)
     grid_figures, obstacle = check_grid(figures, grid, points, findings, lines)
     cells, clusters, worst_centroid, worst_cell = check_clusters(figures, points, obstacle, findings)
-    check_connections(figures, cells, findings)
+    check_connections(figures, cells, findings, used)
+    if used is not None:
+        for instance in sorted(used):
+            if instance not in cells:
+                findings.append(f"{instance}: listed as used, but no spare of that name is in the database")
+            elif cells[instance]["kind"] in TIE_KINDS:
+                findings.append(f"{instance}: listed as used, but a tie cell")
+        lines += used_lines(used)
 
     kinds = {kind: sum(1 for c in cells.values() if c["kind"] == kind) for kind, _, _ in KINDS}
     standard, spare = areas(figures)
@@ -548,6 +632,8 @@ def check_level(level, figures, with_distances):
         for kind, value in result["distances"].items():
             text = f"{value['um']:8.2f} um  {value['cell']}" if value["um"] is not None else "    none  (no spare)"
             lines.append(f"  {kind:<6} {text}")
+    if used is not None:
+        result["used"] = used
     result["findings"] = findings
     return result, lines
 
@@ -571,9 +657,20 @@ def main():
     parser.add_argument("--stage", help="print the counts of this stage on one line")
     parser.add_argument("--distances", action="store_true")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--used", action="append", default=[], metavar="DESIGN=LIST",
+                        help="a metal change's list of used spares in that level")
     args = parser.parse_args()
     if args.stage and args.distances:
         parser.error("--distances is not run with --stage")
+    used_lists = {}
+    for entry in args.used:
+        level, sign, path = entry.partition("=")
+        if not sign or not level or not path:
+            parser.error(f"--used needs DESIGN=LIST, got '{entry}'")
+        used_lists[level] = path
+    unmatched = set(used_lists) - {entry.rpartition("=")[0] for entry in args.level}
+    if unmatched:
+        parser.error(f"--used names {', '.join(sorted(unmatched))}, which no --level names")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -584,9 +681,10 @@ def main():
         level, _, database = entry.rpartition("=")
         label = level or database
         try:
+            used = read_used(used_lists[level]) if level in used_lists else None
             dumped = read_database(database, out / f"{level or f'level{number}'}.dump.json", args.openroad, args.distances)
             label = level or dumped["design"]
-            result, lines = check_level(level, dumped, args.distances)
+            result, lines = check_level(level, dumped, args.distances, used)
         except Exception as error:
             message = str(error) if isinstance(error, Unreadable) else f"{type(error).__name__}: {error}"
             errors.append(f"{label}: {message}")
