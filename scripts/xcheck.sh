@@ -8,13 +8,19 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 source_root=$repo
 build=$repo/build/xcheck
 limit=600
+design=$repo/designs/uic_top.json
+bench=$repo/tests/xcheck/uic_xcheck_tb.sv
 
-while getopts "r:o:t:" option; do
+# -d and -b take the design file and testbench of a patched copy
+while getopts "r:o:t:d:b:" option; do
   case $option in
     r) source_root=$(cd "$OPTARG" && pwd) || exit 2 ;;
     o) build=$OPTARG ;;
     t) limit=$OPTARG ;;
-    *) echo "usage: xcheck.sh [-r source root] [-o build folder] [-t seconds]" >&2; exit 2 ;;
+    d) design=$(realpath "$OPTARG") || exit 2 ;;
+    b) bench=$(realpath "$OPTARG") || exit 2 ;;
+    *) echo "usage: xcheck.sh [-r source root] [-o build folder] [-t seconds] [-d design file] [-b testbench]" >&2
+       exit 2 ;;
   esac
 done
 
@@ -34,7 +40,6 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 memories=$kit/sg13g2_sram/verilog
 
-design=$repo/designs/uic_top.json
 rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
   || finish 2 "FAIL cannot read $design"
 macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design") \
@@ -46,7 +51,7 @@ list=$build/files.f
 {
   echo "+timescale+1ns/1ps"
   echo "+define+FUNCTIONAL"
-  echo "$repo/tests/xcheck/uic_xcheck_tb.sv"
+  echo "$bench"
   for file in $rtl; do
     echo "$source_root/$file"
   done
