@@ -11,6 +11,7 @@ THREADS=${NUM_CORES:-4}
 STAGE=${MBIST_STAGE:-final}
 LANE_STAGE=${MBIST_LANE_STAGE:-$STAGE}
 TOP_STAGE=${MBIST_TOP_STAGE:-$STAGE}
+SOURCE=${MBIST_SOURCE:-}
 
 export TMPDIR=${TMPDIR:-/tmp}
 
@@ -69,13 +70,21 @@ for name, value in config.get("vars", {}).items():
 print(path)' "$1" "$2"
 }
 
+# MBIST_TOP_VIEW or MBIST_LANE_VIEW names a database or netlist in place of
+# the configuration's
 for level in uic_lane uic_top; do
   if [[ $level == uic_lane ]]; then
     stage=$LANE_STAGE
+    view=${MBIST_LANE_VIEW:-}
   else
     stage=$TOP_STAGE
+    view=${MBIST_TOP_VIEW:-}
   fi
-  source=$(stage_source "$level" "$stage") || fail 2 "no $stage view in signoff/$level.toml"
+  if [[ -n $view ]]; then
+    source=$view
+  else
+    source=$(stage_source "$level" "$stage") || fail 2 "no $stage view in signoff/$level.toml"
+  fi
   [[ -f $source ]] || fail 2 "no $stage view $source"
   netlist=$source
   if [[ $source == *.odb ]]; then
@@ -174,9 +183,24 @@ fi
 # The testbench of the top, the fault module bound into the kit's memory
 # cores, and the netlists in place of the RTL. The bench imports its sizes
 # from the RTL package alone. Verilator skips the build when no source has
-# changed.
-BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("designs/uic_top.json"))["bench"]["files"]))') \
-  || fail 2 "no bench files in designs/uic_top.json"
+# changed. MBIST_SOURCE names another source tree (a patched copy), whose
+# design file, package, bench and test data are read instead, so the runs
+# start in that tree.
+PACKAGE=rtl/uic_pkg.sv
+FAULT_MODULE=tb/uic_tb_mbist_fault.sv
+if [[ -n $SOURCE ]]; then
+  [[ -d $SOURCE ]] || fail 2 "no source tree $SOURCE"
+  PACKAGE=$SOURCE/$PACKAGE
+  FAULT_MODULE=$SOURCE/$FAULT_MODULE
+  BENCH=$(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1] + "/designs/uic_top.json"))
+print(" ".join(sys.argv[1] + "/" + file for file in design["bench"]["files"]))' "$SOURCE") \
+    || fail 2 "no bench files in $SOURCE/designs/uic_top.json"
+else
+  BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("designs/uic_top.json"))["bench"]["files"]))') \
+    || fail 2 "no bench files in designs/uic_top.json"
+fi
 BUILD_LIMIT=5400
 model=$WORK/obj_dir
 build_log=$WORK/build.log
@@ -186,7 +210,7 @@ echo "mbist-netlist: building in $model"
 timeout "$BUILD_LIMIT" verilator --binary --timing -O1 -j "$THREADS" --build-jobs "$THREADS" \
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
   --Mdir "$model" --top-module uic_tb \
-  rtl/uic_pkg.sv $BENCH tb/uic_tb_mbist_fault.sv "$TOP_NETLIST" "$LANE_NETLIST" \
+  "$PACKAGE" $BENCH "$FAULT_MODULE" "$TOP_NETLIST" "$LANE_NETLIST" \
   "$WORK/sg13g2_stdcell_sim.v" "${MEMORY_MODELS[@]}" \
   > "$build_log" 2>&1
 status=$?
@@ -235,13 +259,23 @@ print_memories() {
 
 RUN_LIMIT=3600
 
+run_bench() {
+  if [[ -n $SOURCE ]]; then
+    local executable
+    executable=$(realpath "$model/Vuic_tb")
+    (cd "$SOURCE" && exec timeout "$RUN_LIMIT" "$executable" "$@")
+  else
+    timeout "$RUN_LIMIT" "$model/Vuic_tb" "$@"
+  fi
+}
+
 # -----------------------------------------------------------------------------
 # Check run
 # -----------------------------------------------------------------------------
 if [[ $task == check ]]; then
   log=$WORK/run.log
   echo "mbist-netlist: running +test=mbist"
-  timeout "$RUN_LIMIT" "$model/Vuic_tb" +test=mbist > "$log" 2>&1
+  run_bench +test=mbist > "$log" 2>&1
   status=$?
   (( status == 124 )) && fail 2 "simulation time-out after $RUN_LIMIT s"
   finished=$(date +%s)
@@ -278,7 +312,7 @@ wait_batch() {
 for fault in "${faults[@]}"; do
   IFS=: read -r memory index value <<< "$fault"
   echo "mbist-netlist: running +test=mbist, memory $memory bit $index stuck at $value"
-  timeout "$RUN_LIMIT" "$model/Vuic_tb" +test=mbist \
+  run_bench +test=mbist \
     +mbist_fault="$memory" +mbist_fault_bit="$index" +mbist_fault_value="$value" \
     > "$WORK/fault_${memory}_$index.log" 2>&1 &
   run_pid[$fault]=$!
