@@ -57,26 +57,31 @@ SPEF_COMPARE_LEVELS = uic_lane:$(PARASITICS_LANE):$(SPEF_SIGNOFF_LANE) uic_top:$
 SPEF_COMPARE_FILES  = $(foreach c,$(SPEF_CORNERS),$(c):$(SPEF_FILE_$(c)))
 
 # A log per level and corner, and one row each in the summary. A comparison
-# that cannot run (status 2) fails as well.
+# that cannot run (status 2) fails as well. $(1) levels as name:own:signoff
+# folders, $(2) output folder, $(3) target name.
+define spef_compare_run
+@mkdir -p $(2)
+@summary=$(2)/summary.txt; status=0; \
+ printf '%-9s %-5s %7s  %-42s %s\n' level corner nets "worst difference" result > $$summary; \
+ for level in $(1); do \
+   IFS=: read name own signoff <<< "$$level"; \
+   for pair in $(SPEF_COMPARE_FILES); do \
+     corner=$${pair%%:*}; file=$${pair#*:}.spef; log=$(2)/$${name}_$$corner.log; \
+     $(PYTHON) scripts/spef_compare.py $$signoff/$$file $$own/$$file > $$log 2>&1; code=$$?; \
+     nets=$$(awk '$$1 == "nets" && $$2 == "compared" { print $$3 }' $$log); \
+     worst=$$(sed -n 's/^worst difference  //p' $$log); \
+     case $$code in 0) result=PASS ;; 1) result=FAIL ;; *) result="ERROR ($$code)" ;; esac; \
+     [ $$code -eq 0 ] || status=1; \
+     printf '%-9s %-5s %7s  %-42s %s\n' $$name $$corner "$${nets:--}" "$${worst:--}" "$$result" >> $$summary; \
+   done; \
+ done; \
+ cat $$summary; \
+ if [ $$status -ne 0 ]; then echo "$(3): FAIL, see the logs in $(2)"; fi; \
+ exit $$status
+endef
+
 spef-compare: lane-parasitics top-parasitics
-	@mkdir -p $(SPEF_COMPARE_OUT)
-	@summary=$(SPEF_COMPARE_OUT)/summary.txt; status=0; \
-	 printf '%-9s %-5s %7s  %-42s %s\n' level corner nets "worst difference" result > $$summary; \
-	 for level in $(SPEF_COMPARE_LEVELS); do \
-	   IFS=: read name own signoff <<< "$$level"; \
-	   for pair in $(SPEF_COMPARE_FILES); do \
-	     corner=$${pair%%:*}; file=$${pair#*:}.spef; log=$(SPEF_COMPARE_OUT)/$${name}_$$corner.log; \
-	     $(PYTHON) scripts/spef_compare.py $$signoff/$$file $$own/$$file > $$log 2>&1; code=$$?; \
-	     nets=$$(awk '$$1 == "nets" && $$2 == "compared" { print $$3 }' $$log); \
-	     worst=$$(sed -n 's/^worst difference  //p' $$log); \
-	     case $$code in 0) result=PASS ;; 1) result=FAIL ;; *) result="ERROR ($$code)" ;; esac; \
-	     [ $$code -eq 0 ] || status=1; \
-	     printf '%-9s %-5s %7s  %-42s %s\n' $$name $$corner "$${nets:--}" "$${worst:--}" "$$result" >> $$summary; \
-	   done; \
-	 done; \
-	 cat $$summary; \
-	 if [ $$status -ne 0 ]; then echo "spef-compare: FAIL, see the logs in $(SPEF_COMPARE_OUT)"; fi; \
-	 exit $$status
+	$(call spef_compare_run,$(SPEF_COMPARE_LEVELS),$(SPEF_COMPARE_OUT),spef-compare)
 
 # -----------------------------------------------------------------------------
 # Same check on the flow's nominal SPEF and on a changed resistor
