@@ -13,6 +13,7 @@ LANE_NETLIST=$NETLISTS/uic_lane.v
 THREADS=${NUM_CORES:-4}
 STAGE=${SCANSIM_STAGE:-final}
 WINDOW=${SCANSIM_WINDOW:-64}
+SPLICE=${SCANSIM_SPLICE:-}
 
 export TMPDIR=${TMPDIR:-/tmp}
 
@@ -86,6 +87,54 @@ done
 
 if [[ $task == netlists ]]; then
   exit 0
+fi
+
+# -----------------------------------------------------------------------------
+# Splices of a metal change
+# -----------------------------------------------------------------------------
+# A record of spare flops spliced into top segments, header "chain group
+# previous spare next", tab-separated. Each adds one flop to its chain's
+# stitched count. Every name must be a cell of the top netlist.
+splices=()
+if [[ -n $SPLICE ]]; then
+  [[ -f $SPLICE ]] || fail 2 "no splice record $SPLICE"
+  parsed=$(python3 - "$SPLICE" "$TOP_NETLIST" <<'PYTHON'
+import re, sys
+record, netlist = sys.argv[1:]
+lines = open(record).read().splitlines()
+if not lines or lines[0].split("\t") != ["chain", "group", "previous", "spare", "next"]:
+    sys.exit(f"header of {record} is not 'chain group previous spare next'")
+rows = []
+for number, line in enumerate(lines[1:], 2):
+    fields = [field.strip() for field in line.split("\t")]
+    if (len(fields) != 5 or not re.fullmatch(r"[0-7]", fields[0]) or not re.fullmatch(r"[0-3]", fields[1])
+            or not all(fields[2:])):
+        sys.exit(f"{record} line {number} not understood: '{line}'")
+    if not re.fullmatch(r"spare_-?\d+_-?\d+_flop\d+", fields[3]):
+        sys.exit(f"{record} line {number}: {fields[3]} is not named as a spare flop")
+    rows.append(fields)
+if not rows:
+    sys.exit(f"{record} holds no splice")
+if len({row[3] for row in rows}) != len(rows):
+    sys.exit(f"{record} lists a spare twice")
+cells = set()
+for match in re.finditer(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", open(netlist).read(), re.M):
+    cells.add(match[1].removeprefix("\\"))
+for row in rows:
+    for name in row[2:]:
+        if name not in cells:
+            print(f"missing {name}")
+    print("\t".join(row))
+PYTHON
+  ) || fail 2 "splice record $SPLICE not read"
+  mapfile -t splices <<< "$parsed"
+  for line in "${splices[@]}"; do
+    [[ $line == missing\ * ]] && fail 1 "splice record names ${line#missing }, not a cell of $TOP_NETLIST"
+  done
+  for line in "${splices[@]}"; do
+    IFS=$'\t' read -r chain group previous spare next <<< "$line"
+    echo "splice: chain $chain, top group $group, $spare between $previous and $next"
+  done
 fi
 
 # -----------------------------------------------------------------------------
@@ -205,10 +254,25 @@ if [[ -n $lane_log && -n $top_log ]]; then
     FNR == NR && /FLW-0912/ { lane[$5 + 0] = $6; next }
     /FLW-0932/ { chain = $4 + 0; printf "%d ", 4 * lane[chain] + $5 + $6 + $7 + $8 }' \
     "$lane_log" "$top_log")
-  if [[ $measured != "$expected" ]]; then
-    fail 1 "lengths $measured, stitched flops $expected"
+  if (( ${#splices[@]} )); then
+    stitched=$expected
+    expected=$(printf '%s\n' "${splices[@]}" | awk -v stitched="$stitched" '
+      { added[$1 + 0]++ }
+      END { count = split(stitched, length_of, " ")
+            for (chain = 0; chain < count; chain++) printf "%d ", length_of[chain + 1] + added[chain] }')
+    names=$(printf '%s\n' "${splices[@]}" | awk -F'\t' '{ printf "%s%s on chain %s", NR > 1 ? ", " : "", $4, $1 }')
+    if [[ $measured != "$expected" ]]; then
+      fail 1 "lengths $measured, stitched flops $stitched with the splices ($names) give $expected"
+    fi
+    echo "lengths: equal to the stitched flop counts with the splices ($names)"
+  else
+    if [[ $measured != "$expected" ]]; then
+      fail 1 "lengths $measured, stitched flops $expected"
+    fi
+    echo "lengths: equal to the stitched flop counts"
   fi
-  echo "lengths: equal to the stitched flop counts"
+elif (( ${#splices[@]} )); then
+  fail 2 "stitching logs not found, the splice record cannot be checked"
 else
   echo "lengths: stitching logs not found, not compared"
 fi
