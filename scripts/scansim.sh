@@ -262,7 +262,7 @@ if [[ -n $lane_log && -n $top_log ]]; then
             for (chain = 0; chain < count; chain++) printf "%d ", length_of[chain + 1] + added[chain] }')
     names=$(printf '%s\n' "${splices[@]}" | awk -F'\t' '{ printf "%s%s on chain %s", (NR > 1 ? ", " : ""), $4, $1 }')
     if [[ $measured != "$expected" ]]; then
-      fail 1 "lengths $measured, stitched flops $stitched with the splices ($names) give $expected"
+      fail 1 "lengths ${measured% }, stitched flops ${stitched% } with the splices ($names) give ${expected% }"
     fi
     echo "lengths: equal to the stitched flop counts with the splices ($names)"
   else
