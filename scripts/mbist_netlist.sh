@@ -82,6 +82,7 @@ for level in uic_lane uic_top; do
   fi
   if [[ -n $view ]]; then
     source=$view
+    stage=given
   else
     source=$(stage_source "$level" "$stage") || fail 2 "no $stage view in signoff/$level.toml"
   fi
