@@ -9,6 +9,7 @@ ECO1_SPARES       ?= $(ECO1)/top/reports/eco1_spares.tsv
 ECO1_SIGNOFF      ?= uic_top_eco1
 ECO1_SIGNOFF_LANE ?= uic_lane
 ECO1_PARASITICS   ?= $(ECO1_CHECKS)/spef-compare/parasitics
+ECO1_SIGNOFF_RC   ?= build/signoff/$(ECO1_SIGNOFF)/parasitics
 
 ECO1_OWN = eco1-flat-timing eco1-scansim eco1-xcheck eco1-mbist-netlist eco1-spef-compare eco1-spare-check
 
@@ -114,7 +115,7 @@ eco1-mbist-netlist: $(ECO1_DESIGN)
 $(eval $(call parasitics_rules,eco1-top-parasitics,$(ECO1_TOP_DB),$(ECO1_PARASITICS)))
 
 eco1-spef-compare: eco1-top-parasitics
-	$(call spef_compare_run,uic_top:$(ECO1_PARASITICS):build/signoff/$(ECO1_SIGNOFF)/parasitics,$(ECO1_CHECKS)/spef-compare,eco1-spef-compare)
+	$(call spef_compare_run,uic_top:$(ECO1_PARASITICS):$(ECO1_SIGNOFF_RC),$(ECO1_CHECKS)/spef-compare,eco1-spef-compare)
 
 # -----------------------------------------------------------------------------
 # Four-state outputs
