@@ -94,7 +94,8 @@ fi
 # -----------------------------------------------------------------------------
 # A record of spare flops spliced into top segments, header "chain group
 # previous spare next", tab-separated. Each adds one flop to its chain's
-# stitched count. Every name must be a cell of the top netlist.
+# stitched count. Every name must be a cell of the top netlist, where the
+# database's escaped brackets (\[) are written plain.
 splices=()
 if [[ -n $SPLICE ]]; then
   [[ -f $SPLICE ]] || fail 2 "no splice record $SPLICE"
@@ -122,7 +123,7 @@ for match in re.finditer(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", 
     cells.add(match[1].removeprefix("\\"))
 for row in rows:
     for name in row[2:]:
-        if name not in cells:
+        if re.sub(r"\\(.)", r"\1", name) not in cells:
             print(f"missing {name}")
     print("\t".join(row))
 PYTHON
