@@ -230,3 +230,6 @@ eco1-digest-bad:
 
 # Bench against the first draft of the hold
 include eco/eco1/bench.mk
+
+# Release 1.2's own checks on ECO 1
+include eco/eco1/checks.mk
