@@ -48,9 +48,9 @@ class Failure(Exception):
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-def final_file(level, key):
+def final_file(level, key, source=None):
     """A file of the level's sign-off configuration, its [vars] filled in."""
-    with open(f"signoff/{level}.toml", "rb") as file:
+    with open(source or f"signoff/{level}.toml", "rb") as file:
         config = tomllib.load(file)
     path = config["files"][key]
     for name, value in config.get("vars", {}).items():
@@ -136,8 +136,7 @@ def mode_constraints(mode, database, spef, tree, libraries, out, logs):
 # -----------------------------------------------------------------------------
 # The sign-off report holds the checksum of every input, so a run made on
 # another database than the hand-off's is refused.
-def parasitics(level, database_sum, out):
-    folder = SIGNOFF / level
+def signed_off(folder, level, database_sum):
     report = json.loads(require(folder / "report.json", f"{level} sign-off report").read_text())
     inputs = report.get("inputs") if isinstance(report, dict) else None
     if not isinstance(inputs, dict):
@@ -145,6 +144,11 @@ def parasitics(level, database_sum, out):
     if database_sum not in inputs.values():
         raise Failure(f"{folder} was signed off on another database than the hand-off's "
                       f"(sha256 {database_sum[:12]})")
+
+
+def parasitics(level, database_sum, out, folder=None):
+    folder = Path(folder or SIGNOFF / level)
+    signed_off(folder, level, database_sum)
     names = []
     sources = {}
     for corner, stem in rc_corner.CORNER_FILE.items():
@@ -163,6 +167,20 @@ def parasitics(level, database_sum, out):
         names.append(name)
         sources[f"{level} {RC_NAMES[wanted]} spef"] = {"file": str(source), "sha256": sha256(out / name)}
     return names, sources
+
+
+def signoff_spef(level, database_sum, folder):
+    """Sign-off's SPEF of the slow and fast corners, read in place."""
+    signed_off(folder, level, database_sum)
+    found = {}
+    for corner in ("slow", "fast"):
+        source = require(folder / "parasitics" / f"{rc_corner.CORNER_FILE[corner]}.spef", f"{level} {corner} SPEF")
+        try:
+            rc_corner.require(source, corner)
+        except rc_corner.CornerError as error:
+            raise Failure(str(error)) from None
+        found[corner] = source
+    return found
 
 
 # -----------------------------------------------------------------------------
@@ -283,12 +301,29 @@ def make(name, logs, *words):
         raise Failure(f"{name}: make ended with status {run.returncode}, see {log}")
 
 
-def top_abstract(database, stage, out, logs):
+def top_abstract(database, stage, out, logs, layout=None, config=None):
     work = logs / "abstract"
+    extra = ([f"ABSTRACT_GDS={layout}"] if layout else []) + ([f"ABSTRACT_CONFIG={config}"] if config else [])
     make("uic_top_abstract", logs, "top-abstract", f"ABSTRACT_STAGE={stage}", f"ABSTRACT_DB={database}",
-         f"ABSTRACT_OUT={work}")
+         f"ABSTRACT_OUT={work}", *extra)
     shutil.copyfile(require(work / f"{TOP}.lef", "top abstract"), out / f"{TOP}.lef")
     return [f"{TOP}.lef"]
+
+
+# A metal-only ECO keeps the abstract of the release that it was made on,
+# since the chip has been wired to that abstract
+def abstract_unchanged(reference, out, logs):
+    log = logs / "abstract_compare.log"
+    command = [sys.executable, "scripts/abstract_compare.py", str(require(reference, "reference abstract")),
+               str(out / f"{TOP}.lef")]
+    with open(log, "w") as file:
+        run = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
+    verdict = log.read_text(errors="replace").strip().splitlines()[-1:] or [""]
+    if run.returncode:
+        raise Failure(f"the top's abstract differs from {reference} or could not be compared "
+                      f"(status {run.returncode}), see {log}")
+    return {"reference": str(reference), "sha256": sha256(reference), "unchanged": True,
+            "result": verdict[0].removeprefix("abstract-compare: ")}
 
 
 def top_model(name, database, spef, out, logs):
@@ -310,10 +345,11 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
 
 
-def manifest(out, stage, sources, views, left_out):
+def manifest(out, stage, sources, views, left_out, release=None):
     modified = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     record = {
         "design": TOP,
+        **(release or {}),
         "commit": git("rev-parse", "HEAD").strip(),
         "tree": "dirty" if modified else "clean",
         "modified": modified,
@@ -349,21 +385,33 @@ def main():
                         help="floorplan reads the top's floorplan database, for work before the final one")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--only", choices=("pins",))
+    parser.add_argument("--only", choices=("pins", "constraints"),
+                        help="constraints writes the resolved SDC of every mode alone")
     parser.add_argument("--lane-odb")
     parser.add_argument("--top-odb")
     parser.add_argument("--lane-gds")
     parser.add_argument("--top-gds")
     parser.add_argument("--libs-slow", default="", help="Liberty of the top's slow corner, lane included")
     parser.add_argument("--libs-fast", default="")
+    parser.add_argument("--top-config", default=f"signoff/{TOP}.toml",
+                        help="the top's sign-off configuration, for its final files, sign-off folder and taps")
+    parser.add_argument("--top-signoff", type=Path, help="sign-off folder of the top, by default its configuration's")
+    parser.add_argument("--release", help="release name, for the manifest")
+    parser.add_argument("--eco", help="name of the ECO that the release was made by")
+    parser.add_argument("--eco-file", action="append", default=[], help="script or patch of the ECO")
+    parser.add_argument("--base-release", help="release whose final top database the ECO was made on")
+    parser.add_argument("--base-odb", help="that database")
+    parser.add_argument("--abstract-reference", type=Path, help="abstract of the base release, to be kept")
     args = parser.parse_args()
     os.chdir(Path(__file__).resolve().parent.parent)
 
     final = args.stage == "final"
+    default_config = args.top_config == f"signoff/{TOP}.toml"
     lane_database = Path(args.lane_odb or final_file(LANE, "odb"))
-    top_database = Path(args.top_odb or (final_file(TOP, "odb") if final else FLOORPLAN_DB))
+    top_database = Path(args.top_odb or (final_file(TOP, "odb", args.top_config) if final else FLOORPLAN_DB))
     lane_gds = Path(args.lane_gds or final_file(LANE, "gds"))
-    top_gds = Path(args.top_gds) if args.top_gds else (final_file(TOP, "gds") if final else None)
+    top_gds = Path(args.top_gds) if args.top_gds else (final_file(TOP, "gds", args.top_config) if final else None)
+    top_signoff = args.top_signoff or SIGNOFF / Path(args.top_config).stem
     logs = args.out / "logs"
 
     try:
@@ -372,6 +420,18 @@ def main():
             logs.mkdir(parents=True, exist_ok=True)
             pins_only(top_database, args.out, logs)
             return 0
+        release = {"release": args.release} if args.release else {}
+        if args.eco:
+            if not (args.release and args.base_release and args.base_odb and args.abstract_reference
+                    and args.eco_file):
+                raise Failure("an ECO's hand-off names its release, base release and database, "
+                              "the base release's abstract and the ECO's files")
+            release = {"release": args.release,
+                       "eco": {"name": args.eco,
+                               "base": {"release": args.base_release, "file": args.base_odb,
+                                        "sha256": sha256(require(args.base_odb, "base database"))},
+                               "files": [{"file": name, "sha256": sha256(require(name, "ECO file"))}
+                                         for name in args.eco_file]}}
 
         require(lane_database, "lane database")
         libraries = {"slow": args.libs_slow.split(), "fast": args.libs_fast.split()}
@@ -381,6 +441,19 @@ def main():
             for file in files:
                 require(file, f"{corner} Liberty")
         libraries = {corner: " ".join(files) for corner, files in libraries.items()}
+
+        if args.only == "constraints":
+            logs.mkdir(parents=True, exist_ok=True)
+            spef = signoff_spef(TOP, sha256(top_database), top_signoff) if final else None
+            with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+                jobs = [pool.submit(mode_constraints, mode, top_database, spef, int(final), libraries,
+                                    args.out, logs)
+                        for mode in MODES]
+                written = [name for job in jobs for name in job.result()]
+            for corner, path in (spef or {}).items():
+                print(f"handoff: {corner} parasitics {path}")
+            print(f"handoff: {' '.join(written)} in {args.out} from {top_database}")
+            return 0
 
         if args.out.exists():
             shutil.rmtree(args.out)
@@ -400,7 +473,8 @@ def main():
 
         views = abstract(lane_database, sources["uic_lane odb"]["sha256"], args.out)
         for level in (LANE, TOP) if final else (LANE,):
-            names, spef_sources = parasitics(level, sources[f"{level} odb"]["sha256"], args.out)
+            names, spef_sources = parasitics(level, sources[f"{level} odb"]["sha256"], args.out,
+                                             top_signoff if level == TOP else None)
             views += names
             sources.update(spef_sources)
         top_spef = {corner: args.out / spef_name(TOP, corner) for corner in rc_corner.CORNER_FILE} if final else None
@@ -410,18 +484,25 @@ def main():
             for job in first:
                 views += job.result()
             second = [pool.submit(layouts, lane_gds, top_gds, lane_database, top_database, args.out),
-                      pool.submit(top_abstract, top_database, args.stage, args.out, logs)]
+                      pool.submit(top_abstract, top_database, args.stage, args.out, logs,
+                                  *(() if default_config else (top_gds, args.top_config)))]
             second += [pool.submit(mode_constraints, mode, top_database, top_spef, int(final), libraries,
                                    args.out, logs)
                        for mode in MODES]
             for job in second:
                 views += job.result()
+            if args.abstract_reference:
+                kept = abstract_unchanged(args.abstract_reference, args.out, logs)
+                if "eco" in release:
+                    release["eco"]["abstract"] = kept
+                else:
+                    release["abstract"] = kept
             if final:
                 third = [pool.submit(top_model, name, top_database, top_spef[name.split("_")[1]], args.out, logs)
                          for name in MODEL_SETS]
                 for job in third:
                     views += job.result()
-        record = manifest(args.out, args.stage, sources, views, left_out)
+        record = manifest(args.out, args.stage, sources, views, left_out, release)
     except (Failure, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         print(f"handoff: ERROR, {error}")
         return STATUS_ERROR
@@ -430,6 +511,9 @@ def main():
         print(f"{view['file']:32s} {view['bytes']:12d}  {view['sha256']}")
     for item in left_out:
         print(f"{item['view']:32s} not built, {item['reason']}")
+    if "eco" in record:
+        print(f"handoff: release {record['release']}, {record['eco']['name']} on release "
+              f"{record['eco']['base']['release']}, abstract unchanged ({record['eco']['abstract']['result']})")
     print(f"handoff: {len(views)} views in {args.out} from commit {record['commit'][:12]} "
           f"({record['tree']} tree), stage {args.stage}")
     return 0

@@ -52,3 +52,6 @@ eco1-synth: $(ECO1_SYNTH)
 
 $(ECO1_SYNTH): .eco1-always $(ECO1_DESIGN)
 	$(MAKE) -C $(ECO1_SRC) --no-print-directory top-synth
+
+# Timing models, abstract, pin order and hand-off of release 1.2.1
+include eco/eco1/handoff.mk
