@@ -233,3 +233,6 @@ include eco/eco1/bench.mk
 
 # Release 1.2's own checks on ECO 1
 include eco/eco1/checks.mk
+
+# Timing models, abstract, pin order and hand-off of release 1.2.1
+include eco/eco1/handoff.mk
