@@ -530,8 +530,13 @@ def check_used(name, cell, signals, entry, nets, cells, findings):
         elif net is None:
             findings.append(f"{where}: listed as used ({entry['function']}), but the input is open")
         elif spare_tie(net):
+            ties = spare_tie(net)
+            kept = re.search(rf"\b{pin['pin']} on its tie (low|high)\b", entry["function"])
+            wanted = f"tie{'lo' if kept and kept.group(1) == 'low' else 'hi'}"
+            if kept and all(cells[tie.split('/')[0]]["kind"] == wanted for tie in ties):
+                continue
             findings.append(f"{where}: listed as used ({entry['function']}), but still on {net} "
-                            f"from {', '.join(spare_tie(net))}")
+                            f"from {', '.join(ties)}")
 
 
 def used_lines(used):

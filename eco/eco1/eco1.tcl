@@ -653,7 +653,7 @@ connect [pin $gate_mux X] $take_net
 foreach iterm $square_loads {
   connect $iterm $take_net
 }
-use_spare $gate_mux "square_valid gated by trim_hold into the trim's sums and word counts"
+use_spare $gate_mux "square_valid gated by trim_hold into the trim's sums and word counts, A1 on its tie low"
 
 # -----------------------------------------------------------------------------
 # IDCODE version 2
@@ -668,7 +668,7 @@ connect [pin $code_mux A0] $old28
 connect [pin $code_mux S] $capture_leaf
 connect [pin $code_mux X] $code28
 connect [pin $bit28 D] $code28
-use_spare $code_mux "IDCODE bit 28 captured as 0"
+use_spare $code_mux "IDCODE bit 28 captured as 0, A1 on its tie low"
 
 connect [pin $code_xor A] $old29
 connect [pin $code_xor B] $capture_leaf
