@@ -15,11 +15,13 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L8 of the lane and run T16 of the top
-(release 1.2). One ``make -j3 signoff`` from an empty build folder built
-both levels with their spare cells (section 11), and both levels give
-SIGNOFF PASS at the release bars with every own check passing (record
-R15). Section 12 lists what is still open. Every measured figure
+The final databases are run L8 of the lane and run T17 of the top
+(release 1.2.1). Run T17 is ECO 1, a change in metal alone on release 1.2's
+top (run T16) that adds ``CTRL[2]`` ``trim_hold`` and IDCODE version 2 on
+spare cells (section 13). One ``make -j3 signoff`` from an empty build
+folder built both levels of release 1.2 and ECO 1 on them, and the lane,
+release 1.2's top and ECO 1 give SIGNOFF PASS with every own check passing
+(record R16). Section 12 lists what is still open. Every measured figure
 names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
@@ -288,7 +290,8 @@ four bits wide and captures 0b0001.
 =========== ====== ==============================================================
 Instruction Code   Data register
 =========== ====== ==============================================================
-IDCODE      0001   32 bits, 0x10554943, selected in Test-Logic-Reset
+IDCODE      0001   32 bits, 0x20554943 from release 1.2.1 (0x10554943 in 1.2), selected
+                   in Test-Logic-Reset
 MBIST_CTRL  1000   1 bit, Update-DR with 1 starts memory BIST
 MBIST_STAT  1001   11 bits: [0] running, [1] done, [10:2] fail of memories 0 to 8
 BYPASS      1111   1 bit, also selected by every unknown code
@@ -786,6 +789,21 @@ long wire, for which each cluster holds a ``sg13g2_buf_4``.
 The spares draw leakage only. Their outputs are unloaded, and every input is
 held by a tie cell.
 
+The table gives the spares that ECO 1 uses in the top (section 13). The
+other 449 spare cells of the top and all 285 of the lane are unused.
+
+==================== ===================== ================================================
+Spare                Cell                  Function in release 1.2.1
+==================== ===================== ================================================
+``spare_0_6_flop1``  ``sg13g2_sdfrbpq_1``  ``trim_hold``, on scan chain 2
+``spare_0_6_mux1``   ``sg13g2_mux2_2``     next state of ``trim_hold``
+``spare_0_6_nor1``   ``sg13g2_nor2_2``     CTRL address decode for the read
+``spare_0_6_mux0``   ``sg13g2_mux2_2``     read value of ``reg_rdata[2]``
+``spare_0_4_mux1``   ``sg13g2_mux2_2``     ``square_valid`` gated by ``trim_hold``
+``spare_1_6_mux1``   ``sg13g2_mux2_2``     IDCODE bit 28
+``spare_1_6_xor0``   ``sg13g2_xor2_1``     IDCODE bit 29
+==================== ===================== ================================================
+
 12. Open items
 ==============
 
@@ -829,3 +847,39 @@ smallest margin               top hold +0.080 ns at fast in capture mode,
 The lane's timing views carry no derates on their delay arcs on purpose,
 because the top's constraints derate every cell delay, the lanes' arcs
 included. Their setup and hold arcs carry the lane's own 5% derates.
+
+13. Release 1.2.1
+=================
+
+Release 1.2.1 changes the top in metal alone. ``CTRL[2]`` ``trim_hold``
+stops the step trim from taking feedback words, and the TAP's IDCODE reads
+0x20554943 (interface specification, sections on registers and the TAP).
+No port, pin, cell or cell place changes, and the base layers, the fill and
+the power masks (TopVia2 and TopMetal2) are those of release 1.2, which
+sign-off's ``frozen`` item holds. The lane is release 1.2's (run L8).
+
+The chip takes the views below again from the hand-off of release 1.2.1
+(``make eco1-handoff``, ``build/eco1/handoff/``), whose manifest names the
+release, ECO 1's script and patches, and the start database.
+
+============================================ ===============================================
+View                                         Release 1.2.1
+============================================ ===============================================
+top GDS (``uic_top.gds``)                    taken again: Metal2 to TopMetal1 and their vias
+                                             changed on 28 nets
+top netlists (``uic_top.v``,                 taken again: 7 spares connected, 28 nets
+``uic_top_pg.v``)                            changed
+top SPEF of each RC corner                   taken again
+top Liberty models                           taken again, rebuilt from ECO 1's parasitics
+top SDC of each mode                         unchanged in content
+top abstract (``uic_top.lef``)               unchanged: outline, 266 pins and taps equal to
+                                             release 1.2's (``make eco1-abstract-compare``)
+west-edge pin order                          unchanged
+lane GDS, LEF, Liberty, netlists and SPEF    unchanged, run L8
+IR drop results                              unchanged within the figures of section 9
+============================================ ===============================================
+
+Software that reads the IDCODE must accept version 2. Software that wrote
+``CTRL`` with bit 2 set on release 1.2, where the bit was ignored, now sets
+``trim_hold`` and must write 0 there to keep the trim running.
+
