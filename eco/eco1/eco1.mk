@@ -211,6 +211,17 @@ eco1-release-check: $(ECO1)/release_1_2.sha256
 	@sha256sum --quiet -c $< && echo "eco1-release-check: PASS, $$(wc -l < $<) files of release 1.2 unchanged"
 
 # -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The routed top as in release 1.2's pictures. The change's wires are too
+# few to see at this scale, so the picture shows that nothing else moved.
+.PHONY: eco1-pictures
+
+eco1-pictures:
+	@mkdir -p $(PICTURES)
+	$(call picture,$(ECO1_RESULTS)/6_final.def,uic_top_eco1_routed,-rd levels=1)
+
+# -----------------------------------------------------------------------------
 # Bad input of the start comparison
 # -----------------------------------------------------------------------------
 # A copy of release 1.2's GDS with one Metal3 rectangle added to the top cell

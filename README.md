@@ -10,10 +10,10 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Routed top, run T16: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
+![Routed top, run T17: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
 
-The picture shows the routed top of run T16 (3,176.4 x 2,347.4 um, release
-1.2): the four lanes stacked along the west edge as blocks under the top's
+The picture shows the routed top of run T17 (3,176.4 x 2,347.4 um, release
+1.2.1): the four lanes stacked along the west edge as blocks under the top's
 30 um supply trunks and TopMetal2 straps, the top's own cells east of them,
 and its five SRAMs in a column at the east edge. The routed lane (run L8) is
 in `runs/img/uic_lane_routed.png`, and the placed pictures of both levels
@@ -24,11 +24,14 @@ from the final databases.
 
 The table gives every target of the specification against its measured
 figure, with the run and commit that gave it. Figures marked (s) are the
-sign-off command's. The final databases are run L8 of the lane and run T16
-of the top (release 1.2, record R15). Both come from one `make -j3 signoff`
-from an empty build folder at commit 3966167. Both levels carry spare cell
-clusters for metal-only changes, and every size figure below counts the
-design without them, with the spares beside it.
+sign-off command's. The final databases are run L8 of the lane and run T17
+of the top (release 1.2.1, record R16). Run T17 is ECO 1, a change in metal
+alone on release 1.2's top (run T16) that adds `CTRL[2]` `trim_hold` and
+IDCODE version 2 on seven spare cells. L8, T16 and T17 come from one `make
+-j3 signoff` from an empty build folder (commit 0c895ad, record R16), in
+which every figure of L8 and T16 came out as in release 1.2. Both levels
+carry spare cell clusters for metal-only changes, and every size figure
+below counts the design without them, with the spares beside it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -186,6 +189,25 @@ databases.
 | `make floorplan-trunk-bad` | both floorplan generators refuse a lane width whose edge meets a supply trunk or leaves one in the channel beside the lanes (in CI) | PASS: both refuse 2,015.2 um and 2,305.92 um | it is the bad input |
 | `make booth-count-bad` | synthesis stops when Booth maps another count of multipliers than planned | PASS: stops at 16 of 17 expected | it is the bad input |
 
+ECO 1 has checks of its own, run by `make eco1-top`, and runs release 1.2's
+own checks on its database through `make eco1-own` and `make
+eco1-handoff-checks`. Both are part of `make signoff`. The table gives
+their results on run T17.
+
+| Command | Checks | Result on T17 | Bad input |
+|---|---|---|---|
+| `gds_digest.py` in `make eco1-top` | the start's GDS equals release 1.2's digest, layer by layer, before any edit | PASS: 38 entries equal | `make eco1-digest-bad`: one Metal3 rectangle added, layer 30/0 named |
+| `eco1_drc.tcl` in `make eco1-top` | the router's checker on the real wiring around the routed nets | PASS: 0 markers | T17a's database: the three Metal2 faults that sign-off found |
+| `wiring_compare.py` in `make eco1-top` | every net but the routed ones, and every clock net but the chosen leaf, equal to release 1.2's wiring | PASS: 28 of 24,136 nets changed, all listed, 743 clock nets compared | a listed clock net that is not the chosen leaf, on the lane trial |
+| `cells_compare.py` in `make eco1-top` | no cell added, removed, moved or resized, fill included; every routed net 1 to 8 loads | PASS: 150,331 cells | -- |
+| `timing_table.py` in `make eco1-top` | both splice links in shift at fast and the clock leaf's sinks at or above +0.05 ns, changed cones at or above +0.17 ns of setup | PASS: links +0.246 and +0.329 ns | -- |
+| `make eco1-release-check` | release 1.2's synthesis, final databases and stage stamps unchanged after ECO 1 | PASS | -- |
+| `make eco1-scansim` | scan shift through all eight chains of ECO 1's netlist, the splice record adding one flop to chain 2 | PASS: 1,079 to 1,087 flops, chain 2 at 1,087 | an unspliced netlist with the record |
+| `make eco1-spare-check` | release 1.2's spare check, the used spares held to the ECO's list | PASS: 7 used spares as listed, 0 findings | `make eco1-spare-check-bad`: a used spare left out of the list, an unused one added |
+| `make eco1-flat-timing`, `eco1-mbist-netlist`, `eco1-spef-compare`, `eco1-xcheck` | release 1.2's checks on ECO 1's netlist, parasitics and patched RTL | PASS | release 1.2's bad inputs |
+| `make eco1-abstract-compare`, `eco1-model-check`, `eco1-pin-order` | release 1.2's checks on ECO 1's abstract, models and pins | PASS: abstract equal to release 1.2's | release 1.2's bad inputs |
+| `make eco1-bench-bad` | ECO 1's bench on the E1 first draft, which gates `mean_valid` | PASS: `wanted_channel` fails, every port at step 6 where the model gives 7 | it is the bad input |
+
 ## Repository
 
 | Folder         | Contents                                                          |
@@ -197,6 +219,7 @@ databases.
 | `constraints/` | SDC of both levels for the modes func, shift, capture and mbist   |
 | `flow/`        | ORFS configurations, Tcl hooks, the ECO script and the floorplan generators |
 | `signoff/`     | sign-off configurations, locked limits and the pending list       |
+| `eco/`         | metal-only changes: patches to a copy, the change script and its checks |
 | `designs/`     | design descriptions of both levels                                |
 | `doc/`         | design specification, interface specification, integration notes, design review |
 | `runs/`        | run table, run records and the recorded sign-off figures          |
@@ -213,9 +236,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 ## Use
 
 The test command is `make test`. It runs the sign-off checks lock, design,
-bench, mutants and coverage on both levels, the lane's flow through
-placement, the early sign-off run of both levels, the floorplan check and the
-four-state check. `.ci/run` calls it.
+bench, mutants and coverage on both levels and on ECO 1's patched copy, the
+lane's flow through placement, the early sign-off run of both levels and of
+the copy's synthesis, the floorplan check and the four-state check. `.ci/run`
+calls it.
 
 | Command               | Result                                                   |
 |-----------------------|----------------------------------------------------------|
@@ -230,6 +254,10 @@ four-state check. `.ci/run` calls it.
 | `make handoff-checks` | the hand-off, then `pin-order`, `abstract-check` and `model-check` on it (the last own check of `make signoff`) |
 | `make top-abstract`   | the top's LEF alone, in `build/handoff-abstract/`          |
 | `make top-models`     | the top's Liberty models alone, in `build/model/`, from the sign-off's SPEF of each corner and the resolved SDC |
+| `make eco1-src`       | release 1.2's sources copied to `build/eco1/src` and ECO 1's patches applied |
+| `make eco1-synth`     | the frozen synthesis of the patched copy, in `build/eco1/synth` |
+| `make eco1-top`       | ECO 1 on release 1.2's final top, in `build/eco1/top` |
+| `make eco1-handoff`   | the hand-off of release 1.2.1 in `build/eco1/handoff/` |
 
 `make handoff` writes the hand-off views into `build/handoff/`: the top GDS
 with the lanes merged and the lane's GDS, the netlists of both levels plain
