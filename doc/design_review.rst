@@ -321,3 +321,27 @@ E5   The router moves neighbours and        Only the ECO's nets are routed, ever
      goal of 1% of the nets would pass a    net but the chosen leaf may change.    but the chosen leaf to release 1.2's wiring.
      moved trunk.
 ==== ====================================== ====================================== ================================================
+
+The covering runs gave the results below in ``make -j3 signoff`` from an
+empty build folder (record R16, runs L8, T16 and T17).
+
+==== ==========================================================================================
+ID   Result
+==== ==========================================================================================
+E1   ``wanted_channel`` holds the trim over error power above ``TRIM_HI`` and releases it
+     mid-window; every port's step matched the reference model after every segment on the RTL
+     and on both netlists; on the first draft the run fails with every port at step 6 where
+     the model gives 7
+E2   release 1.2's synthesis, final databases of both levels and every stage stamp were
+     unchanged after ECO 1's synthesis and ECO; release 1.2's top gave SIGNOFF PASS in the same
+     run, and its GDS matched the digest of release 1.2 layer by layer
+E3   the leaf ``clknet_leaf_2_group_clk[2]_regs`` is driven through six clock buffers from group
+     2's root gate and never through the ring clock multiplexer; ``equiv`` and ``crossings``
+     passed
+E4   the spare lies between ``trim_hi[2]`` and ``trim_lo[2]`` of ``u_regs`` on chain 2, with
+     +0.246 and +0.329 ns of hold in shift at fast on the ECO's extraction; the scan shift
+     simulation passed with chain 2 one flop longer
+E5   28 nets rerouted against a goal of at most 28; every other net, and every clock net but the
+     chosen leaf, equal to release 1.2's wiring; ``frozen`` passed with no change of ports,
+     base layers, pins, pin order, outline, TopVia2 or TopMetal2
+==== ==========================================================================================

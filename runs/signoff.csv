@@ -28,3 +28,18 @@ uic_top,setup_slack_ns,0.521207
 uic_top,synth_cells,20413
 uic_top,timed_endpoints,29580
 uic_top,wire_length_um,1.69229e+06
+uic_top_eco1,bench_latency_cycles,5
+uic_top_eco1,bench_refresh_cycles,5731
+uic_top_eco1,cell_area_um2,370109
+uic_top_eco1,core_area_um2,7.36285e+06
+uic_top_eco1,die_area_um2,7.45622e+06
+uic_top_eco1,excepted_endpoints,9752
+uic_top_eco1,exceptions,30
+uic_top_eco1,hold_slack_ns,0.079508
+uic_top_eco1,max_delays_ns,9.76562
+uic_top_eco1,period_ns,9.76562
+uic_top_eco1,power_mw,169.439
+uic_top_eco1,setup_slack_ns,0.521208
+uic_top_eco1,synth_cells,20366
+uic_top_eco1,timed_endpoints,29592
+uic_top_eco1,wire_length_um,1.69526e+06

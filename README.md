@@ -67,72 +67,77 @@ below counts the design without them, with the spares beside it.
 | No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 3966167 |
 | Testbench simulation time | under 40 s for all runs | 5.56 s for the twelve top runs (s) | top release run | c6d384f |
 
-Release 1.2 against release 1.1.1 (runs L7d with T15, and L8 with T16) is
+Release 1.2.1 against release 1.2 (runs L8 with T16, and L8 with T17) is
 given below, from the sign-off runs and own checks of both. Setup is at slow
-and hold at fast, the worst of each mode.
+and hold at fast, the worst of each mode. The lane is release 1.2's.
 
-| Figure | Release 1.1.1 | Release 1.2 |
+| Figure | Release 1.2 (T16) | Release 1.2.1 (T17) |
 |---|---|---|
-| Lane cells, without / with spares | 23,678 / -- | 23,686 / 23,971 |
-| Lane cell area, without / with spares (um2) | 332,977 / -- | 332,986 / 337,640 |
-| Top cells, without / with spares | 24,042 / -- | 24,066 / 24,522 |
-| Top cell area, without / with spares (um2) | 362,891 / -- | 362,662 / 370,109 |
-| Spare clusters, lane / top | 0 / 0 | 15 / 24 (285 and 456 cells) |
-| Lane utilization | 52.13% | 52.54% |
-| Lane setup / hold, func, capture, mbist (ns, s) | +0.639 / +0.089 | +0.664 / +0.073 |
-| Lane setup / hold, shift (ns, s) | +17.324 / +0.089 | +17.209 / +0.073 |
-| Top setup / hold, func (ns, s) | +0.599 / +0.136 | +0.521 / +0.150 |
-| Top setup / hold, shift (ns, s) | +0.222 / +0.096 | +1.347 / +0.114 |
-| Top setup / hold, capture (ns, s) | +0.599 / +0.089 | +0.521 / +0.080 |
-| Top setup / hold, mbist (ns, s) | +0.599 / +0.136 | +0.521 / +0.150 |
-| Flat timing at slow, setup / hold (ns) | +0.204 / +0.283 | +0.521 / +0.307 |
-| Flat timing at fast, setup / hold (ns) | +3.106 / +0.087 | +3.316 / +0.103 |
-| Hold buffers, lane / top | 0.90% / 3.33% | 0.97% / 3.33% |
-| Power, functional workload, lane / top with lanes (mW) | 34.37 / 169.91 | 34.30 / 169.43 |
-| Power, shift workload, lane / top with lanes (mW) | 10.02 / 59.08 | 10.00 / 58.96 |
-| IR drop, functional, lane / top, VDD (%) | 0.071 / 0.576 | 0.059 / 0.563 |
-| IR drop, functional, lane / top, VSS (%) | 0.053 / 0.447 | 0.048 / 0.448 |
-| IR drop, shift, lane / top, VDD (%) | 0.125 / 0.312 | 0.097 / 0.357 |
-| IR drop, shift, lane / top, VSS (%) | 0.088 / 0.266 | 0.073 / 0.256 |
+| `CTRL[2]` | reads 0, writes ignored | `trim_hold`, RW, reset 0 |
+| TAP IDCODE | 0x10554943 | 0x20554943 |
+| Top cells, without / with spares | 24,066 / 24,522 | 24,066 / 24,522 |
+| Top spares used | 0 | 7 (1 flop, 4 mux, 1 nor, 1 xor) |
+| Cells added, removed, moved, resized (s, `frozen`) | -- | 0, 0, 0, 0 |
+| Nets rerouted (s, `frozen`) | -- | 28, the 28 that the ECO lists |
+| Base layers, pins, outline, TopVia2, TopMetal2 (s, `frozen`) | -- | unchanged |
+| Layers changed | -- | Metal2, Metal3, Metal4, Metal5, TopMetal1 and vias |
+| Top setup / hold, func (ns, s) | +0.521 / +0.150 | +0.521 / +0.150 |
+| Top setup / hold, shift (ns, s) | +1.347 / +0.114 | +1.350 / +0.114 |
+| Top setup / hold, capture (ns, s) | +0.521 / +0.080 | +0.521 / +0.080 |
+| Top setup / hold, mbist (ns, s) | +0.521 / +0.150 | +0.521 / +0.150 |
+| Scan links of the splice, shift hold at fast (ns) | +0.230 (one link) | +0.246 and +0.329 |
+| Flat timing at slow, setup / hold (ns) | +0.521 / +0.307 | +0.521 / +0.307 |
+| Flat timing at fast, setup / hold (ns) | +3.316 / +0.103 | +3.317 / +0.103 |
+| Scan chain lengths (flops) | 1,079 to 1,087, chain 2 at 1,086 | 1,079 to 1,087, chain 2 at 1,087 |
+| Power, functional workload, top with lanes (mW, s) | 169.43 | 169.44 |
+| IR drop, functional, top, VDD / VSS (%, s) | 0.563 / 0.448 | 0.563 / 0.448 |
+| Mutants, top (s) | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 
-The shift mode's worst setup rises from +0.222 to +1.347 ns. In release
-1.1.1 it was `adc_data_3[12]` into lane 3, which passed 2.0 ns of the
-flow's hold buffers. The clock tree step's repair had timed lane 3's clock
-0.58 ns late at fast, because lane 3's root gate drove lane 3's clock pin
-and `scan_clk_out`'s buffer 2.2 mm away with no driver: the gate drivers
-were placed only by the ECO. The clock tree step now places them ahead of
-its repair, and no hold buffer lies on a path into a lane (record R15). The
-top's func setup falls from +0.599 to +0.521 ns at the FFT's bank write
-data, above the own goal of +0.17 ns, and its worst hold, +0.080 ns in
-capture mode, stays above the goal of +0.05 ns.
+The change moves no cell, so every margin of release 1.2 stays within a few
+picoseconds. The new paths have several nanoseconds of setup, and the two
+scan links of the spliced flop keep +0.246 and +0.329 ns of hold in shift at
+fast, against the goal of +0.05 ns (record R16).
 
 ## Status
 
-The design is signed off as release 1.2 (commit 3c99e41), whose commit
-rebuilds it with `make signoff`; its final databases, runs L8 and T16, are
-the final ones. Release 1.2 is a base-layer revision of both levels with
-spare cell clusters for metal-only changes (design specification, section
-6.1; integration notes, section 11). The RTL and testbench are those of
-release 1.1, and the die, taps, grid, west-edge pin order, the lane's pins
-and the top's outline, pins and taps are release 1.1.1's. The table gives
-each release with its sign-off verdicts.
+The design is signed off as release 1.2.1 (commit RELEASE_COMMIT), whose
+commit rebuilds it with `make signoff`; its final databases, runs L8 and
+T17, are the final ones. Release 1.2.1 is ECO 1, a change of the top in
+metal alone on release 1.2's final top database (run T16): `CTRL[2]`
+`trim_hold` stops the step trim from taking feedback words, and the TAP's
+IDCODE carries version 2 (interface specification; design specification,
+section 6.2; integration notes, section 13). Release 1.2's RTL, testbench,
+model, constraints, flow scripts and design files are unchanged, and the
+change to them is a set of patches in `eco/eco1/` that `make` applies to a
+copy under `build/eco1/src`. The lane and release 1.2's top are rebuilt
+exactly by the same `make signoff`, and release 1.2 stays buildable at its
+own commit. The table gives each release with its sign-off verdicts.
 
-| Release | Commit | `uic_lane --release` | `uic_top --release` | Record |
+| Release | Commit | `uic_lane --release` | top `--release` | Record |
 |---|---|---|---|---|
 | 1.0 | bfda917 | SIGNOFF PASS, 29 checks (commit d60d885) | SIGNOFF PASS, 30 checks (commit 56776ad) | R10, R11 |
 | 1.0.1 | 0d917c8 | SIGNOFF PASS, 30 checks (commit a535bf3) | SIGNOFF PASS, 31 checks (commit 34f9e38) | R12 |
 | 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 | 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
+| 1.2.1 | RELEASE_COMMIT | LANE_RELEASE | ECO_RELEASE | R16 |
 
-`make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder at
-commit 3966167 (18:51 to 21:17 UTC) built both levels and passed at every
-part: the lane's sign-off (29 checks), the top's (30 checks) once the
-lane's had ended, and every own check after both. The recorded figures were
-committed (c6d384f), and `signoff run --release` then ran on the lane and,
-once it had ended, on the top. `make handoff` wrote the hand-off views from
-the final databases with a clean tree. Release 1.1.1 stays buildable at its
-commit.
+FINAL_RUN_PARAGRAPH
+
+The top carries 24 spare clusters and the lane 15. The table gives the
+spares left unused after ECO 1, by kind.
+
+| Kind | Cell | Lane | Top, of 24 clusters |
+|---|---|---|---|
+| flop | `sg13g2_sdfrbpq_1` | 30 | 47 |
+| mux | `sg13g2_mux2_2` | 30 | 44 |
+| nand | `sg13g2_nand2_2` | 30 | 48 |
+| nor | `sg13g2_nor2_2` | 30 | 47 |
+| aoi | `sg13g2_a22oi_1` | 15 | 24 |
+| oai | `sg13g2_o21ai_1` | 15 | 24 |
+| xor | `sg13g2_xor2_1` | 15 | 23 |
+| inv | `sg13g2_inv_2` | 30 | 48 |
+| buf | `sg13g2_buf_4` | 15 | 24 |
 
 The pending list (`signoff/pending`) holds one row of the project's own,
 `model-check`, for the shift-mode ports below, which differ from the netlist
