@@ -9,7 +9,7 @@ ECO1_CONFIG    = signoff/uic_top_eco1.toml
 ECO1_SCRIPT   ?= eco/eco1/eco1.tcl
 ECO1_TOP_DB   ?= $(ECO1)/top/results/6_final.odb
 ECO1_TOP_GDS  ?= $(ECO1)/top/results/6_final.gds
-ECO1_SIGNOFF  ?= build/signoff/uic_top_eco1
+ECO1_SIGNOFF_DIR ?= build/signoff/uic_top_eco1
 ECO1_JOBS     ?= 4
 
 ECO1_BASE_CONFIG = signoff/uic_top.toml
@@ -33,12 +33,12 @@ ECO1_MODEL_SDC     ?= $(ECO1_MODEL)/constraints
 ECO1_MODEL_CHECKED ?= $(ECO1_MODEL)
 ECO1_MODEL_CHECK   ?= $(ECO1_MODEL)/check
 
-ECO1_MODEL_VARIABLES = MODEL_DB=$(ECO1_TOP_DB) MODEL_PARASITICS=$(ECO1_SIGNOFF)/parasitics
+ECO1_MODEL_VARIABLES = MODEL_DB=$(ECO1_TOP_DB) MODEL_PARASITICS=$(ECO1_SIGNOFF_DIR)/parasitics
 
 eco1-model-constraints:
 	rm -rf $(ECO1_MODEL_SDC)
 	$(PYTHON) scripts/handoff.py --only constraints --out $(ECO1_MODEL_SDC) --jobs $(ECO1_JOBS) \
-	  --top-config $(ECO1_CONFIG) --top-odb $(ECO1_TOP_DB) --top-signoff $(ECO1_SIGNOFF) \
+	  --top-config $(ECO1_CONFIG) --top-odb $(ECO1_TOP_DB) --top-signoff $(ECO1_SIGNOFF_DIR) \
 	  --libs-slow "$(TOP_LIBS_slow)" --libs-fast "$(TOP_LIBS_fast)"
 
 eco1-models: eco1-model-constraints
@@ -100,7 +100,7 @@ ECO1_HANDOFF_FILES = $(ECO1_SCRIPT) $(ECO1_PATCHES)
 
 eco1-handoff: eco1-abstract-base
 	$(PYTHON) scripts/handoff.py --out $(ECO1_HANDOFF) --jobs $(ECO1_JOBS) \
-	  --top-config $(ECO1_CONFIG) --top-odb $(ECO1_TOP_DB) --top-gds $(ECO1_TOP_GDS) --top-signoff $(ECO1_SIGNOFF) \
+	  --top-config $(ECO1_CONFIG) --top-odb $(ECO1_TOP_DB) --top-gds $(ECO1_TOP_GDS) --top-signoff $(ECO1_SIGNOFF_DIR) \
 	  --release $(ECO1_RELEASE) --eco "ECO 1" $(foreach file,$(ECO1_HANDOFF_FILES),--eco-file $(file)) \
 	  --base-release 1.2 --base-odb $(ECO1_BASE_DB) --abstract-reference $(ECO1_ABSTRACT_BASE) \
 	  --libs-slow "$(TOP_LIBS_slow)" --libs-fast "$(TOP_LIBS_fast)"
