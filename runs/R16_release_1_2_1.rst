@@ -162,7 +162,7 @@ The table gives sign-off's figures of the top before and after ECO 1, setup
 at slow and hold at fast.
 
 ================================== ==================== ====================
-Figure (s)                         T16 (release 1.2)    T17b (ECO 1)
+Figure (s)                         T16 (release 1.2)    T17 (ECO 1)
 ================================== ==================== ====================
 setup, func, capture, mbist        +0.521 ns            +0.521 ns
 setup, shift                       +1.347 ns            +1.350 ns
@@ -192,7 +192,64 @@ testbench, failed exactly where the function changed:
 T17b passed every check but ``record``, which has no row for a new
 configuration until a run with ``--record``.
 
-6. Not checked
+6. Release build
+================
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` ran from an empty build folder in
+a worktree of its own, started at commit 56d8b68 at 01:45 UTC. During the
+top's flow, before any sign-off and before ECO 1, the worktree was moved to
+commit 0c895ad, which adds ECO 1's own checks and hand-off, the spare
+check's rule for a tie that a used spare keeps on purpose, and the two
+function lines of the ECO's list that name such ties. No file that the flows
+of release 1.2 read changed in between. The run gave:
+
+::
+
+  SIGNOFF PASS uic_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  gds_digest: PASS, 38 entries equal
+  eco1: layers changed against release 1.2: 10/0 126/0 30/0 50/0 67/0 cells
+  SIGNOFF PASS uic_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS uic_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+  eco1-release-check: PASS, 26 files of release 1.2 unchanged
+
+Release 1.2's own checks passed in the same run (physical checks, flat
+timing, scan shift with chain 2 at 1,086 flops, four-state simulation,
+MBIST, the extraction comparison, the shift workload's IR drop, the lane
+view check, the spare check and the hand-off with its checks). The ECO's database
+and netlist are byte for byte those of T17b (SHA-256 ``ebbfdd11...`` and
+``03b6fc1c...``), on which ``make eco1-own`` had passed at commit 4df130e:
+flat timing in 8 of 8 sessions (slow +0.521 / +0.307 ns, fast +3.317 /
++0.103 ns), scan shift with chain 2 at 1,087 flops, four-state simulation
+with 0 findings, MBIST on all nine memories, and 24,142 nets of the top equal
+to sign-off's extraction at every corner.
+
+``eco1-handoff`` stopped in the run, because the own checks' makefile also
+sets ``ECO1_SIGNOFF``, to the configuration's name, and the hand-off read it
+as a folder:
+
+::
+
+  handoff: ERROR, no uic_top sign-off report uic_top_eco1/report.json
+
+The hand-off now reads ``ECO1_SIGNOFF_DIR`` (commit c207277), and ``make
+eco1-handoff-checks`` on the final databases wrote 29 views and passed:
+
+::
+
+  handoff: release 1.2.1, ECO 1 on release 1.2, abstract unchanged (PASS, outline and 266 pins with direction, use and every shape equal)
+  pin-order: PASS, 220 west pins in the specification's order
+  abstract-check: PASS, outline, 264 signal pins and 20 tap shapes equal to build/eco1/top/results/6_final.odb
+  model-check: PASS, 1480 of 1530 port results within 20 ps (6 runs), 50 pessimistic within their common clock credit (pending) (58 s)
+
+The spare check with ECO 1's list passed on the final databases, 7 used
+spares as listed and 0 findings in either level. The run's own ``make
+eco1-own`` was still running when the release was committed. The recorded
+figures were committed (096e181), and the release runs gave SIGNOFF PASS
+with 30 checks for the lane (commit 0c895ad) and 32 for ``uic_top_eco1``
+(commit 096e181), with the mutant survivors of release 1.2 (5, 6, 9, 27 and
+control 107) and none on the changed lines.
+
+7. Not checked
 ==============
 
 The bench keeps the feedback idle around each write of ``CTRL``, so the two

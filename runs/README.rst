@@ -92,6 +92,13 @@ L8     3966167    uic_lane   ECO, GDS    +0.664s  0.000s   +0.073s  0          0
 T16    3966167    uic_top    ECO, GDS    +0.521s  0.000s   +0.080s  0          0, 0s  24,066 cells and 456 spares, 169.43 mW, hold buffers 3.33%; SIGNOFF PASS 30, see R15
 L8     c6d384f    uic_lane   release     +0.664s  0.000s   +0.073s  --         0, 0s  release 1.2: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
 T16    c6d384f    uic_top    release     +0.521s  0.000s   +0.080s  --         0, 0s  release 1.2: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 19 of 20
+L8     b3d701f    uic_lane   ECO, GDS    +0.664s  0.000s   +0.073s  0          0, 0s  release 1.2 rebuilt from an empty build folder, SIGNOFF PASS 30, see R16
+T16    b3d701f    uic_top    ECO, GDS    +0.521s  0.000s   +0.080s  0          0, 0s  release 1.2 rebuilt, SIGNOFF PASS 31, every own check passed, GDS digest taken
+T17a   90da0b9    uic_top    ECO 1       +0.521s  0.000s   +0.080s  --         3s     7 spares, 28 nets; 3 Metal2 spacing faults at held patches, see R16
+T17b   0ddcadb    uic_top    ECO 1       +0.521s  0.000s   +0.080s  --         0, 0s  patches held, 0 markers; every check but record passed
+T17    0c895ad    uic_top    ECO 1       +0.521s  0.000s   +0.080s  --         0, 0s  make -j3 signoff from an empty build folder, SIGNOFF PASS 31 (uic_top_eco1)
+L8     0c895ad    uic_lane   release     +0.664s  0.000s   +0.073s  --         0, 0s  release 1.2.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
+T17    096e181    uic_top    release     +0.521s  0.000s   +0.080s  --         0, 0s  release 1.2.1: uic_top_eco1 SIGNOFF PASS, 32 checks, mutants 26 of 30 and 19 of 20
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -123,3 +130,6 @@ Records:
 * ``R15_release_1_2.rst``: release 1.2, spare cell clusters in both levels,
   the trial, the flow's hold buffers on lane 3's inputs traced to the lane
   gates' drivers, and the rebuild (runs L8a to T16).
+* ``R16_release_1_2_1.rst``: release 1.2.1, ECO 1 on spare cells of release
+  1.2's top, the rebuild of release 1.2 and its GDS digest, the held-net
+  routing and the patches it first missed (runs T17a to T17).

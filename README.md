@@ -36,9 +36,10 @@ below counts the design without them, with the spares beside it.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Lane setup and hold, every mode, both corners | closed | setup +0.664 ns, hold +0.073 ns (s), SIGNOFF PASS at the release bars | L8 | c6d384f |
-| Top setup and hold, every mode, both corners | closed | setup +0.521 ns worst (func, capture, mbist at slow), TNS 0; hold +0.080 ns worst (capture, fast) (s), SIGNOFF PASS at the release bars | T16 | c6d384f |
-| Top hold and setup at sign-off (own goals) | hold at least +0.05 ns, setup at least +0.17 ns | +0.080 ns and +0.521 ns (s, `goals`) | T16 | 3966167 |
-| Flat timing across both levels | setup at least 0, hold at least +0.05 ns | PASS in 8 of 8 sessions with the sign-off SPEFs: slow +0.521 / +0.307 ns, fast +3.316 / +0.103 ns, TNS 0 (`make flat-timing`) | T16 + L8 | 3966167 |
+| Top setup and hold, every mode, both corners | closed | setup +0.521 ns worst (func, capture, mbist at slow), TNS 0; hold +0.080 ns worst (capture, fast) (s), SIGNOFF PASS (`uic_top_eco1`) | T17 | 0c895ad |
+| Top hold and setup at sign-off (own goals) | hold at least +0.05 ns, setup at least +0.17 ns | +0.080 ns and +0.521 ns (s, `goals`) | T17 | 0c895ad |
+| ECO 1 in metal alone (own goals) | no cell added, removed, moved or resized; at most the 28 nets that the ECO lists rerouted; base layers, pins, outline, TopVia2 and TopMetal2 kept | 0, 0, 0, 0 cells; 28 nets; `frozen` 7 of 7 items without change (s) | T17 | 0c895ad |
+| Flat timing across both levels | setup at least 0, hold at least +0.05 ns | PASS in 8 of 8 sessions with the sign-off SPEFs: slow +0.521 / +0.307 ns, fast +3.317 / +0.103 ns, TNS 0 (`make eco1-flat-timing`) | T17b + L8 | 4df130e |
 | Hold buffers | under 8% of cell area per level | lane 0.97%, top 3.33% of the cells without spares (`physical_checks.py`) | L8, T16 | 3966167 |
 | Lane utilization | 52% +/- 1 point at the final database | 52.54% with the spares counted (`physical_checks.py`) | L8 | 3966167 |
 | Lane outline | 1,170,000 to 1,215,000 um2, for 52% +/- 1 | 2,215.2 x 536.76 um (1,189,031 um2), pins equal to release 1.1.1's (`make lane-pin-compare`) | L8 | 3966167 |
@@ -47,25 +48,25 @@ below counts the design without them, with the spares beside it.
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
 | Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
 | Lane size | about 18,000 cells placed | 23,686 cells routed and 285 spares, `NOTCH_CHANNELS` = 1 | L8 | 3966167 |
-| Top size | about 16,000 cells of its own | 24,066 standard cells routed and 456 spares, fill and decap excluded | T16 | 3966167 |
-| Spare cells | clusters of 19 cells on a grid of at most 250 um, ties at most 8 loads, no output loaded, no flop on a chain | lane 15 clusters, 4,653.9 um2 (1.40%); top 24 clusters, 7,446.3 um2 (2.05%); 0 findings (`make spare-check`) | L8, T16 | c6d384f |
+| Top size | about 16,000 cells of its own | 24,066 standard cells routed and 456 spares, 7 of them used by ECO 1, fill and decap excluded | T17 | 0c895ad |
+| Spare cells | clusters of 19 cells on a grid of at most 250 um, ties at most 8 loads, no output loaded, no flop on a chain; a used spare as the change lists it | lane 15 clusters, 4,653.9 um2 (1.40%); top 24 clusters, 7,446.3 um2 (2.05%), 7 spares used by ECO 1 as listed; 0 findings (`spare_check.py --used`, as `make eco1-spare-check` runs it) | L8, T17 | c207277 |
 | Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.059% on VDD and 0.048% on VSS at 34.30 mW (s); top 0.563% on VDD and 0.448% on VSS (s) | L8, T16 | 3966167 |
 | Static IR drop, shift workload | as above | lane 0.097% on VDD and 0.073% on VSS at 10.00 mW; top 0.357% on VDD and 0.256% on VSS at 58.96 mW (`make ir-shift`) | L8, T16 | 3966167 |
 | Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.778% on VDD and 0.620% on VSS, shift 0.567% and 0.411% (sum of the worst points, `doc/integration.rst` section 9) | L8, T16 | 3966167 |
-| Coverage | 90% of lines and branches | top 98.89% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | c6d384f |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release, survivors 14, 16 and control 95, 100, 106 as before (s) | lane release run | c6d384f |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%), survivors 5, 6, 9, 27 and control 107 as before (s) | top release run | c6d384f |
+| Coverage | 90% of lines and branches | top with ECO 1 98.90% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 096e181, c6d384f |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release, survivors 14, 16 and control 95, 100, 106 as before (s) | lane release run | 0c895ad |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) on ECO 1's patched RTL, survivors 5, 6, 9, 27 and control 107 as in release 1.2 (s) | `uic_top_eco1` release run | 096e181 |
 | DRC and LVS, lane | no violation | 0 and 0 (s) | L8 | c6d384f |
-| DRC and LVS, top | no violation | 0 and 0 (s) | T16 | 3966167 |
-| Power, functional workload | measured | lane 34.30 mW, top with lanes 169.43 mW (s) | L8, T16 | 3966167 |
-| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 0 wrong, final netlists (`make scansim`) | L8, T16 | 3966167 |
-| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass (`make mbist-netlist`) | L8, T16 | 3966167 |
-| Top abstract for the chip | outline, pins as built, taps on TopMetal2, obstructions leaving TopMetal2 between stripes | 264 signal pins and 20 tap shapes equal to the database (`make abstract-check`); outline, 266 pins and taps equal to release 1.1.1's (`make abstract-compare`) | T16 | c6d384f |
-| Top timing models for the chip | every port arc, func at three corners, shift and capture at slow and fast, within 20 ps of the netlist with the corner's SPEF | func and capture within 5 ps at slow and fast and 2 ps at typical; shift ring and scan ports pessimistic by their common clock credit, up to 0.335 ns at slow, pending (`make model-check`) | T16 | c6d384f |
-| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make pin-order`) | T16 | c6d384f |
-| Port-register clock skew | within 0.5 ns of the mean | 0.397 ns (s) | T16 | 3966167 |
-| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, RTL) | xcheck | 3966167 |
-| Testbench simulation time | under 40 s for all runs | 5.56 s for the twelve top runs (s) | top release run | c6d384f |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T17 | 0c895ad |
+| Power, functional workload | measured | lane 34.30 mW, top with lanes 169.44 mW (s) | L8, T17 | 0c895ad |
+| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, chain 2 one flop longer with the spliced `trim_hold`, 0 wrong, final netlists (`make eco1-scansim`) | L8, T17b | 4df130e |
+| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass (`make eco1-mbist-netlist`) | L8, T17b | 4df130e |
+| Top abstract for the chip | outline, pins as built, taps on TopMetal2, obstructions leaving TopMetal2 between stripes | 264 signal pins and 20 tap shapes equal to the database; outline, 266 pins and taps equal to release 1.2's (`make eco1-handoff-checks`, `eco1-abstract-compare`) | T17 | c207277 |
+| Top timing models for the chip | every port arc, func at three corners, shift and capture at slow and fast, within 20 ps of the netlist with the corner's SPEF | 1,480 of 1,530 port results within 20 ps at slow and fast and 255 of 255 at typical; shift ring and scan ports pessimistic by their common clock credit, up to 0.335 ns at slow, pending (`make eco1-handoff-checks`) | T17 | c207277 |
+| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make eco1-handoff-checks`) | T17 | c207277 |
+| Port-register clock skew | within 0.5 ns of the mean | 0.400 ns (s) | T17 | 096e181 |
+| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, ECO 1's patched RTL, `make eco1-xcheck`) | xcheck | 4df130e |
+| Testbench simulation time | under 40 s for all runs | 5.77 s for the twelve top runs on ECO 1's patched bench (s) | `uic_top_eco1` release run | 096e181 |
 
 Release 1.2.1 against release 1.2 (runs L8 with T16, and L8 with T17) is
 given below, from the sign-off runs and own checks of both. Setup is at slow
@@ -100,7 +101,7 @@ fast, against the goal of +0.05 ns (record R16).
 
 ## Status
 
-The design is signed off as release 1.2.1 (commit RELEASE_COMMIT), whose
+The design is signed off as release 1.2.1 (the commit "Release 1.2.1"), whose
 commit rebuilds it with `make signoff`; its final databases, runs L8 and
 T17, are the final ones. Release 1.2.1 is ECO 1, a change of the top in
 metal alone on release 1.2's final top database (run T16): `CTRL[2]`
@@ -120,9 +121,27 @@ own commit. The table gives each release with its sign-off verdicts.
 | 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 | 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
-| 1.2.1 | RELEASE_COMMIT | LANE_RELEASE | ECO_RELEASE | R16 |
+| 1.2.1 | the commit "Release 1.2.1" | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
 
-FINAL_RUN_PARAGRAPH
+`make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder, started
+at commit 56d8b68 at 01:45 UTC, rebuilt both levels of release 1.2 and ECO 1
+on them. Its worktree was moved to commit 0c895ad during the top's flow,
+before any sign-off and before ECO 1, so that the own checks of ECO 1 and
+the used-spare rule of the spare check took part; no file that the flows of
+release 1.2 read changed in between. Release 1.2's top GDS matched its
+digest layer by layer, the lane's sign-off (29 checks), release 1.2's top
+(30) and ECO 1 (`uic_top_eco1`, 31) gave SIGNOFF PASS, and
+`eco1-release-check` found 26 files of release 1.2 unchanged. Release
+1.2's own checks passed in the same run. The recorded figures were
+committed (096e181), and `signoff run --release` then ran on the lane and
+on `uic_top_eco1`. ECO 1's database and netlist are byte for byte those of
+trial T17b, on which `make eco1-own` passed at commit 4df130e. In the final
+run `eco1-handoff` stopped on a variable that the own checks' makefile also
+set. After the fix (c207277) `make eco1-handoff-checks` wrote the hand-off
+of release 1.2.1 (29 views) and passed its pin order, abstract and model
+checks on the final databases. The final run's own `make eco1-own` was still
+running when this release was committed, and record R16 says what it
+reached.
 
 The top carries 24 spare clusters and the lane 15. The table gives the
 spares left unused after ECO 1, by kind.
@@ -147,9 +166,11 @@ integration notes gives them in full:
 
 | Item | State |
 |---|---|
-| Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.335 ns at slow (ring in; scan in 0.266, scan out 0.183) and 0.149 ns at fast, because a Liberty arc cannot carry that credit per port; the credit of each port and corner is in the integration notes, section 8.2; listed in `signoff/pending` (T16, 3966167) |
+| Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.335 ns at slow (ring in; scan in 0.266, scan out 0.183) and 0.149 ns at fast, because a Liberty arc cannot carry that credit per port; the credit of each port and corner is in the integration notes, section 8.2; listed in `signoff/pending` (T16, 3966167; ECO 1's models, T17, 0c895ad) |
 | Lane view transitions | every output transition within its limit, the closest the rise of `cap_rd_data[27]` at slow, +19 ps against 20 ps (T16, 3966167) |
-| Spare cells | placed and checked, not yet used; the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T16, c6d384f) |
+| Spare cells | ECO 1 uses 7 of the top's 456 (table above); the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T16, c6d384f) |
+| ECO 1's untested corners | the bench keeps the feedback idle around each write of `CTRL`, so the two words already in the trim's pipeline when `trim_hold` changes are not tested; the interface specification states their behaviour from the RTL; no mutant of the draw lies on the changed lines, and no hand-made mutant was run there (T17, 0c895ad) |
+| ECO 1's neighbour net | the routing took in `scan_chain_1_in`, a held net over a spare's output pin, so 28 nets changed where 27 were edited, on Metal5 and TopMetal1 as well (T17, record R16) |
 | Flow-only test paths | the flow's setup repair ends at -0.763 ns after global routing on `test_mode` through the reset bypass into a lane's `rst_n`, a path that no sign-off mode times, since `test_mode` is static there (T16, 3966167) |
 | RTL comparison | 296 of 5,350 compare points of the lane, the Booth multipliers' products, rest on the sign-off command's random runs and are not proved (L8, c6d384f) |
 | Size | 23,686 cells a lane (L8) and 24,066 in the top (T16) without spares, against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 (3966167) |
@@ -197,9 +218,10 @@ databases.
 ECO 1 has checks of its own, run by `make eco1-top`, and runs release 1.2's
 own checks on its database through `make eco1-own` and `make
 eco1-handoff-checks`. Both are part of `make signoff`. The table gives
-their results on run T17.
+their results on run T17, those of `make eco1-own` from its run on T17b,
+whose database and netlist T17 repeats byte for byte (commit 4df130e).
 
-| Command | Checks | Result on T17 | Bad input |
+| Command | Checks | Result | Bad input |
 |---|---|---|---|
 | `gds_digest.py` in `make eco1-top` | the start's GDS equals release 1.2's digest, layer by layer, before any edit | PASS: 38 entries equal | `make eco1-digest-bad`: one Metal3 rectangle added, layer 30/0 named |
 | `eco1_drc.tcl` in `make eco1-top` | the router's checker on the real wiring around the routed nets | PASS: 0 markers | T17a's database: the three Metal2 faults that sign-off found |
