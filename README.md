@@ -101,7 +101,7 @@ fast, against the goal of +0.05 ns (record R16).
 
 ## Status
 
-The design is signed off as release 1.2.1 (the commit "Release 1.2.1"), whose
+The design is signed off as release 1.2.1 (commit 1a786ed), whose
 commit rebuilds it with `make signoff`; its final databases, runs L8 and
 T17, are the final ones. Release 1.2.1 is ECO 1, a change of the top in
 metal alone on release 1.2's final top database (run T16): `CTRL[2]`
@@ -121,7 +121,7 @@ own commit. The table gives each release with its sign-off verdicts.
 | 1.1 | 0fd6ec0 | SIGNOFF PASS, 30 checks (commit af2c959) | SIGNOFF PASS, 31 checks (commit 67b402f) | R13 |
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 | 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
-| 1.2.1 | the commit "Release 1.2.1" | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
+| 1.2.1 | 1a786ed | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
 
 `make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder, started
 at commit 56d8b68 at 01:45 UTC, rebuilt both levels of release 1.2 and ECO 1
