@@ -243,7 +243,8 @@ eco1-handoff-checks`` on the final databases wrote 29 views and passed:
 
 The spare check with ECO 1's list passed on the final databases, 7 used
 spares as listed and 0 findings in either level. The run's own ``make
-eco1-own`` was still running when the release was committed. The recorded
+eco1-own`` was still running when the release was committed: its flat
+timing had passed (exit code 0), and its scan shift simulation was building. The recorded
 figures were committed (096e181), and the release runs gave SIGNOFF PASS
 with 30 checks for the lane (commit 0c895ad) and 32 for ``uic_top_eco1``
 (commit 096e181), with the mutant survivors of release 1.2 (5, 6, 9, 27 and
