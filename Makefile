@@ -94,8 +94,9 @@ include scripts/abstract.mk
 include scripts/model.mk
 include scripts/spare.mk
 
-# ECO 1 on release 1.2; a patched copy has no eco folder
+# ECO 1 on release 1.2 and ECO 2 on top of it; a patched copy has no eco folder
 -include eco/eco1/eco1.mk
+-include eco/eco2/eco2.mk
 
 # The hand-off views first, then the checks that read them. The full
 # hand-off empties its folder, so nothing else may write there meanwhile.
