@@ -235,7 +235,9 @@ At power-up all three resets are held low while ``clk`` and ``ring_clk`` run.
 then be released in any order, because each one acts on its own domain only.
 A ring request that arrives while the core is in reset is answered at once
 with an error and is never performed later, so requests to this node are sent
-only once ``rst_n`` has been released.
+only once ``rst_n`` has been released. A request whose last byte arrives up to
+the third rising edge of ``ring_clk`` after the core leaves reset may still be
+answered with an error (interface specification, section 7.2).
 
 4.2 Each reset
 --------------

@@ -268,7 +268,9 @@ Address  Name                  Fields                                         Re
 
 An apply sampled at the lane's edge a takes effect at edge a+1, and a write
 in the same clock as the apply is included. The new DC shift and notch
-enables first act on the pair sampled at edge a+1. At an apply, a channel
+enables first act on the pair sampled at edge a+1. A new step shift scales
+every weight step registered from edge a+2 on (``dr`` and ``di`` of a notch,
+and the predictor's update). At an apply, a channel
 whose clear bit is set starts from ``phi = 0`` and ``w = 0`` at edge a+1,
 and weight steps still in its pipeline are dropped. The first pair whose
 sample 0 uses phase 0 is therefore the pair sampled at edge a+3. An error registered at edge a+1, which used the
@@ -292,10 +294,15 @@ with ``NOTCH_INC`` of 0.
 The detector refreshes the spectrum of one port at a time, in the order 0, 1,
 2, 3, while ``CTRL.det_enable`` is 1. A refresh requests the port's newest
 complete capture block, loads it, runs the FFT, averages the power of every
-bin, finds the peaks and writes the port's notch settings. A refresh takes at
-most 6,000 clocks. Clearing ``det_enable`` abandons the refresh in progress at
-once. Setting it starts at port 0, and the next refresh of every port is a
-first refresh.
+bin, finds the peaks and writes the port's notch settings. The next port's
+block is requested when the real split of the port before starts, so its load
+overlaps that split. A refresh takes at most 6,000 clocks.
+
+Clearing ``det_enable`` abandons the refresh in progress at once. Setting it
+starts at port 0, and the next refresh of every port is a first refresh.
+Clearing ``det_enable`` and memory BIST leave ``ASSIGN`` and the lanes'
+settings as they are, so the notches and the predictor keep running on them.
+They change only at a refresh and at a core reset.
 
 6.2 Capture
 -----------
@@ -314,9 +321,7 @@ the grant is high. A BIST hold clears the lock, the grant and both flags, and wr
 with the pair sampled one edge before the edge that samples ``bist_hold`` low. After a core reset no block is complete, and a request
 waits until one is, at most 512 valid pairs later. Blocks therefore start at
 multiples of 512 valid pairs after reset. While no valid pairs arrive, the
-complete block stays complete, and every later request reads it again. The lane settings, the predictor's
-enable among them, change only at a refresh, so the predictor runs only while
-the detector is enabled.
+complete block stays complete, and every later request reads it again.
 
 6.3 FFT
 -------
@@ -369,14 +374,15 @@ On every later refresh::
 
 Peaks are taken from the new averages of bins 1 to 511 in the order in which
 the split produces them (0, 256, 1, 511, 2, 510, ... 255, 257). A bin is a
-candidate when its average exceeds ``THRESHOLD``. In the list, the average of
-a bin that is assigned to one of the port's channels (that exact bin, not its
-neighbours) counts twice in every comparison, ties included. This
+candidate when its average exceeds ``THRESHOLD``. A ``THRESHOLD`` write takes
+effect at the next bin compared, also within a port's search. In the list, the
+average of a bin that is assigned to one of the port's channels (that exact
+bin, not its neighbours) counts twice in every comparison, ties included. This
 hysteresis of 3 dB keeps a channel on its tone while another tone of similar
-power competes for it, which matters most with one channel per port. The detector keeps a list of
-at most ``NOTCH_CHANNELS`` peaks, ordered by average. For each candidate
-bin b with average a (a candidate's average is strictly greater than the
-threshold, and within 2 bins means a distance of at most 2):
+power competes for it, which matters most with one channel per port. The
+detector keeps a list of at most ``NOTCH_CHANNELS`` peaks, ordered by average.
+For each candidate bin b with average a (a candidate's average is strictly
+greater than the threshold, and within 2 bins means a distance of at most 2):
 
 1. If a listed peak lies within 2 bins of b, the candidate replaces the first
    such peak when a is larger, and is dropped otherwise.
@@ -388,28 +394,31 @@ equal average. After the last bin the list is assigned to the
 port's notch channels, strongest first:
 
 1. A channel that is assigned to bin c keeps its bin, its weight and its phase
-   while an unused peak lies within 2 bins of c. The first such peak, in list
-   order, is then used.
+   while an unused peak lies within 2 bins of c. Channels are taken in channel
+   order, and each uses the first such peak in list order.
 2. The remaining peaks go to the remaining channels in channel order. Every
    channel given a peak in this step is cleared (section 5.2), even if the
    peak lies on its old bin.
 3. A channel without a peak is disabled and cleared.
 
 The detector then writes every settings word of the lane and applies them.
-A channel keeps its tone while the tone stays among the peaks, so two tones
-of similar power never swap channels.
+Each word takes the port's step and the ``CTRL`` fields current when it is
+written. A channel keeps its tone while the tone stays among the peaks, so two
+tones of similar power never swap channels.
 
 6.6 Step trim
 -------------
 
 For each port the top accumulates ``(err * err) >> 12`` over 256 feedback
 words of that port. At the 256th word it compares the mean (the sum ``>> 8``)
-with ``TRIM_HI`` and ``TRIM_LO``. Above ``TRIM_HI`` the port's notch step shift
-falls by one, down to ``TRIM_CFG.min``. Below ``TRIM_LO`` it rises by one, up to
-``TRIM_CFG.max``. The comparisons are strict, and the sum restarts after each
-256th word. Each port's step takes ``TRIM_CFG.init`` at reset and whenever
-``det_enable`` is set, and a new step takes effect at the port's next
-refresh.
+with ``TRIM_HI`` and ``TRIM_LO``. Above ``TRIM_HI`` the port's notch step
+shift falls by one, and below ``TRIM_LO`` it rises by one. A step falls only
+from above ``TRIM_CFG.min`` and rises only from below ``TRIM_CFG.max``. When a
+mean meets both rules (``TRIM_HI`` below ``TRIM_LO``), the fall is taken where
+it can act, and otherwise the rise. The comparisons are strict, and the sum
+restarts after each 256th word. Each port's step takes ``TRIM_CFG.init`` at
+reset and whenever ``det_enable`` is set, and a new step takes effect at the
+port's next refresh.
 
 While ``CTRL.trim_hold`` is 1 the trim takes no feedback words. Each port's
 sum and word count stand still, so no step changes, and each window resumes
@@ -448,15 +457,16 @@ falls before its seventh byte) is dropped.
 7.2 Responses
 -------------
 
-Each request to this node is answered with one response frame that carries
-the node address, the register address and, for a read, the data (for a
-write, the data written). The response starts once the access has finished
-and no forwarded frame is in progress. The ring master keeps one request to
-this node outstanding at a time. A request that arrives while a response is
-pending or being sent is dropped.
+Each request to this node is answered with one response frame that carries the
+node address, the register address and, for a read, the data (for a write, the
+data as received). The ring master keeps one request to this node outstanding
+at a time. A request that arrives while a response is pending or being sent is
+dropped.
 
-A response starts only when both the ring input and the ring output are idle,
-so the gap between frames is kept. A frame whose header arrives in any clock
+A response starts once the access has finished and both the ring input and the
+ring output are idle, so the gap between frames is kept. It therefore waits,
+without bound, while frames for other nodes arrive one idle clock apart, and
+needs two idle clocks between them. A frame whose header arrives in any clock
 in which a response byte is on ``ring_tx_*``, the last byte included, is
 dropped whole, frames for other nodes included. A frame whose header arrives
 in the clock after the last byte or later is taken as at any other time. A
@@ -469,7 +479,10 @@ error response to a read is 0.
 The response carries the error command when the register address is not
 decoded, when a write targets a read-only register, or when the core is in
 reset. A request that arrives while the core is in reset is answered at once
-with an error and is never performed later. If the core enters reset during
+with an error and is never performed later. A request whose last byte is
+sampled up to the third rising edge of ``ring_clk`` after the core leaves
+reset, which is two ``clk`` edges after ``rst_n`` rises, may still be answered
+with an error, and is then not performed. If the core enters reset during
 an access, the response is an error, and the access has either been performed
 completely or not at all. ``rst_n`` must stay low for at least four
 ``ring_clk`` periods.
@@ -480,11 +493,12 @@ completely or not at all. ``rst_n`` must stay low for at least four
 While ``ring_rst_n`` is low, ``ring_tx_valid`` is 0 and input is dropped. The
 release passes a two-stage synchronizer, so the node leaves reset on the
 second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame
-whose first byte is sampled on that edge or earlier is ignored. After
-release, the node ignores ``ring_rx_*`` until it has seen ``ring_rx_valid`` low
-for one clock, so that a frame that straddles the release is never parsed from
-its middle. A ring reset alone leaves the core running and its registers
-unchanged.
+whose first byte is sampled on that edge or earlier is ignored. After release,
+the node ignores ``ring_rx_*`` until it has seen ``ring_rx_valid`` low for one
+clock, so that a frame that straddles the release is never parsed from its
+middle. A ring reset alone leaves the core running and its registers
+unchanged. A ring reset during an access to this node cancels its response,
+and a write then under way is performed completely or not at all.
 
 8. Registers
 ============
@@ -497,8 +511,12 @@ Address  Name             Acc  Fields                                           
 0x0000   ``ID``           RO   [31:8] 0x554943, [7:0] ``NOTCH_CHANNELS``               0x55494301
 0x0001   ``CTRL``         RW   [0] det_enable, [1] pred_enable, [2] trim_hold,        0x00000A80
                                [7:4] pred_step, [11:8] dc_shift
-0x0002   ``STATUS``       RO   [0] engine busy, [1] BIST running, [2] BIST done,       0
-                               [3] BIST failed, [7:4] port has a valid average
+0x0002   ``STATUS``       RO   [0] engine busy (det_enable set and no BIST running,    0
+                               including a wait for a block), [1] BIST running,
+                               [2] BIST done, [3] BIST failed, [7:4] port has a
+                               valid average (set by the port's refresh, cleared
+                               by ``rst_n``, by setting det_enable and by memory
+                               BIST)
 0x0003   ``THRESHOLD``    RW   [31:0] peak threshold                                   0x00010000
 0x0004   ``TRIM_CFG``     RW   [3:0] init, [7:4] min, [11:8] max                        0x00000A14
 0x0005   ``TRIM_HI``      RW   [15:0] upper error power                                0x00000400
@@ -523,9 +541,11 @@ after ``det_enable`` is set runs from the start of its block load.
 
 The detector has priority on the twiddle table and the power banks. A ring
 access to either waits for a clock in which the detector leaves that memory
-free, at most 520 clocks, and then completes. Both memories lose their
-contents in memory BIST, so the twiddle table must be written again before
-``det_enable`` is set.
+free, at most 520 clocks outside memory BIST, and then completes. During a
+BIST run the access waits until the functional enables are released and then
+completes, so a ``TWIDDLE`` write made then is performed after the run and
+holds. Both memories lose their contents in memory BIST, so the twiddle table
+must be written again before ``det_enable`` is set.
 
 9. Test access port
 ===================

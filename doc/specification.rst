@@ -390,16 +390,24 @@ on TopMetal2 along the north edge and five along the south edge, spread
 evenly and alternating. TopMetal2 is horizontal and carries supply only, so
 current flows north to south only on TopMetal1.
 
-A lane has Metal1 rails, horizontal Metal5 stripes that also cross its SRAM's
-Metal4 supply pins, and vertical TopMetal1 stripes that are its supply pins.
-Its TopMetal1 leaves one slot free under each tap position. The top runs its
-own full-height TopMetal1 trunks through these slots from the north taps to
-the south taps, so the lane stack does not cut the north-south path. The top
-also has Metal1 rails and TopMetal1 stripes in its own region, Metal5 stripes
-over its SRAMs, and TopMetal2 stripes over the whole die. Where a trunk
-crosses an SRAM, the SRAM grid's TopMetal1 stripes are left out of the
-trunk's path, so every trunk runs unbroken from its north tap to its south
-tap.
+A lane's Metal1 rails are tied directly to vertical TopMetal1 stripes, which
+are its supply pins. The lane's only Metal5 supply stripes belong to its
+SRAM's own grid, where horizontal stripes (2.2 um wide at a 30.24 um pitch)
+cross the SRAM's vertical Metal4 supply pins and are tied to the TopMetal1
+stripes above. The lane's grid therefore does not meet the requirement that a
+partition's grid lie on Metal5 and TopMetal1, and it is listed as a miss in
+the open items of the integration notes. The lane's TopMetal1 leaves one slot
+free under each tap position. The top runs its own full-height TopMetal1
+trunks through these slots from the north taps to the south taps, so the lane
+stack does not cut the north-south path.
+
+The top also has Metal1 rails and TopMetal1 stripes in its own region and
+TopMetal2 stripes over the whole die. Its SRAMs are turned so that their
+Metal4 supply pins run east to west. Over each of them, TopMetal1 stripes
+(4 um wide at a 22 um pitch) cross the pins and are joined to them by via
+stacks, with no Metal5 stripes. Where a trunk crosses an SRAM, the SRAM
+grid's TopMetal1 stripes are left out of the trunk's path, so every trunk
+runs unbroken from its north tap to its south tap.
 
 The rows in the channels beside and between the lanes hold clock, reset and
 port logic. Each channel is crossed by TopMetal1 teeth, eleven per two tap
