@@ -34,25 +34,27 @@ vectors-check:
 	git diff --exit-code --stat tests/cases
 
 # The test command of the README; make -j4 runs the benches beside the flow
-test: vectors-check bench bench-eco1 early early-eco1 check-floorplan xcheck xcheck-bad
+test: vectors-check bench bench-eco2 early early-eco2 check-floorplan xcheck xcheck-bad
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. Hours of work, outside CI; a failure here is the next job.
-SIGNOFF_OWN   = flat-timing physical-checks ir-shift scansim xcheck mbist-netlist spef-compare lane-view-check \
-                spare-check handoff-checks
+# checks. Hours of work, outside CI; a failure here is the next job. Release
+# 1.2.2's top is ECO 2's run of the patched copy, and its frozen start is
+# release 1.2's final top, which is built by its own flow. The lane is
+# release 1.2's.
+SIGNOFF_OWN   = lane-view-check
 SIGNOFF_CORES ?= 6
 
 # Each part keeps its exit code and runs on when another fails, so that with
-# make -j3 the lane is signed off beside the top's flow. A missing code fails.
-# The top's sign-off reads the lane's verdict and layout from the lane's
-# sign-off folder, so it starts only once the lane's run has ended, and not
-# at all when that run could not finish. The own checks and the hand-off
-# read both runs' output and come last.
+# make -j3 the lane is signed off beside the top's flows. A missing code
+# fails. The top's sign-off reads the lane's verdict and layout from the
+# lane's sign-off folder, so it starts only once the lane's run has ended,
+# and not at all when that run could not finish. The own checks and the
+# hand-off read both runs' output and come last.
 .PHONY: signoff-lane signoff-top signoff-own
 
-signoff: signoff-lane signoff-top signoff-eco1 signoff-own
+signoff: signoff-lane signoff-eco2 signoff-own
 	@status=0; \
-	for part in lane top eco1 own; do \
+	for part in lane eco2 own; do \
 	  code=$$(cat build/signoff/$$part.rc 2>/dev/null); \
 	  echo "make signoff, $$part: exit code $${code:-missing}"; \
 	  [ "$$code" = 0 ] || status=1; \
@@ -64,6 +66,7 @@ signoff-lane: lane-eco
 	rm -f build/signoff/lane.rc
 	signoff run signoff/uic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/lane.rc
 
+# Release 1.2's top, run by hand at release 1.2's commits
 signoff-top: top-eco signoff-lane
 	mkdir -p build/signoff
 	rm -f build/signoff/top.rc
@@ -74,10 +77,10 @@ signoff-top: top-eco signoff-lane
 	 fi
 	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/top.rc
 
-signoff-own: signoff-lane signoff-top signoff-eco1
+signoff-own: signoff-lane signoff-eco2
 	mkdir -p build/signoff
 	rm -f build/signoff/own.rc
-	$(MAKE) -j3 -k $(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1); echo $$? > build/signoff/own.rc
+	$(MAKE) -j3 -k $(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO2); echo $$? > build/signoff/own.rc
 
 include flow/uic_lane/lane.mk
 include scripts/parasitics.mk

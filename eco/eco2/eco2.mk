@@ -94,3 +94,18 @@ bench-eco2: $(ECO2_DESIGN)
 
 early-eco2: $(ECO2_SYNTH)
 	signoff run signoff/uic_top_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/uic_top_eco2.early
+
+# Like the top's, ECO 2's sign-off reads the lane's verdict and layout, so it
+# waits for the lane's run and is not run when that run could not finish. Its
+# frozen start is release 1.2's final top database.
+.PHONY: signoff-eco2
+
+signoff-eco2: eco2-top eco2-synth top-eco signoff-lane
+	mkdir -p build/signoff
+	rm -f build/signoff/eco2.rc
+	@code=$$(cat build/signoff/lane.rc 2>/dev/null); \
+	 if { [ "$$code" != 0 ] && [ "$$code" != 1 ]; } || [ ! -f build/signoff/uic_lane/report.json ]; then \
+	   echo "signoff-eco2: the lane's sign-off did not finish (exit code $${code:-missing}), ECO 2's is not run"; \
+	   exit 1; \
+	 fi
+	signoff run signoff/uic_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/eco2.rc

@@ -167,7 +167,7 @@
      end else begin
        bist_clear_enable <= 1'b0;
  
-@@ -325,13 +324,21 @@
+@@ -325,13 +324,22 @@
          bist_clear_enable <= 1'b1;
          bist_running      <= 1'b1;
          bist_done         <= 1'b0;
@@ -181,7 +181,8 @@
    end
  
 +  // The TAP takes the flags in its own clock once it has seen bist_done, so
-+  // a core reset must not clear them. The TAP shows them only while done.
++  // a core reset must not clear them. STATUS and the TAP show them only
++  // while done is set.
 +  always_ff @(posedge clk) begin
 +    if (state == STATE_IDLE && start) begin
 +      bist_fail <= '0;
@@ -260,6 +261,17 @@
  
    assign host_ack   = power_ack | tw_host_ack;
    assign host_rdata = power_ack ? power_rdata : tw_host_rdata;
+--- a/rtl/uic_regs.sv
++++ b/rtl/uic_regs.sv
+@@ -158,7 +158,7 @@
+           read_value[0]   = engine_busy;
+           read_value[1]   = bist_running;
+           read_value[2]   = bist_done;
+-          read_value[3]   = |bist_fail;
++          read_value[3]   = bist_done & (|bist_fail);
+           read_value[7:4] = port_valid;
+         end
+ 
 --- a/rtl/uic_ring_node.sv
 +++ b/rtl/uic_ring_node.sv
 @@ -168,13 +168,10 @@
