@@ -94,3 +94,5 @@ bench-eco2: $(ECO2_DESIGN)
 
 early-eco2: $(ECO2_SYNTH)
 	signoff run signoff/uic_top_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/uic_top_eco2.early
+
+include eco/eco2/checks.mk
