@@ -109,3 +109,6 @@ signoff-eco2: eco2-top eco2-synth top-eco signoff-lane
 	   exit 1; \
 	 fi
 	signoff run signoff/uic_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/eco2.rc
+
+# Own checks of ECO 2
+include eco/eco2/checks.mk
