@@ -34,7 +34,7 @@ vectors-check:
 	git diff --exit-code --stat tests/cases
 
 # The test command of the README; make -j4 runs the benches beside the flow
-test: vectors-check bench bench-eco2 early early-eco2 check-floorplan xcheck xcheck-bad
+test: vectors-check bench bench-eco2 early early-eco2 check-floorplan xcheck xcheck-bad eco2-reset-check eco2-reset-check-bad
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks. Hours of work, outside CI; a failure here is the next job. Release
