@@ -94,3 +94,6 @@ bench-eco2: $(ECO2_DESIGN)
 
 early-eco2: $(ECO2_SYNTH)
 	signoff run signoff/uic_top_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/uic_top_eco2.early
+
+# Bench against release 1.2's refresh count
+include eco/eco2/bench.mk
