@@ -31,15 +31,15 @@ det_first  after a core reset and the 256 ``TWIDDLE`` writes, ``CTRL`` is
            must not exceed the clocks from port 0's 512th pair to that read
 ========== ===============================================================
 
-The first refresh runs from the start of its block load, which comes after
-the edge that samples the block's 512th pair, and it ends before
-``REFRESH_CNT`` reads 1. A count that takes in the wait for the block
+The first refresh runs from the start of its block load (interface
+specification, section 8), which comes after the edge that samples the
+block's 512th pair (section 6.2), and it ends before ``REFRESH_CNT`` reads 1. A count that takes in the wait for the block
 therefore exceeds that span. The lower bound is the part of the cycle
 budget (design specification, section 3) that a first refresh cannot
 shorten: 512 clocks of load, 4,608 of the nine stages and 512 of the split,
 one working-bank access a clock. A count that starts later than the load
-falls below it. The patched copy reads 5,728 clocks, 5,783 clocks after
-port 0's 512th pair.
+falls below it. On the patched copy ``REFRESH_MAX`` reads 5,728, and
+``REFRESH_CNT`` reads 1 at 5,783 clocks after port 0's 512th pair.
 
 The expectations that the change alters are listed below with their
 reasons. No other check was weakened or removed.
@@ -71,4 +71,6 @@ patch, runs the sign-off command's bench alone on it (output in
 ``build/signoff/eco2.bench-bad``) and passes only when the sign-off fails
 with ``det_first`` as its one failed run, on the first refresh's
 ``REFRESH_MAX``. The patch changes the RTL alone, so the bench reads the
-patched copy's expected results.
+patched copy's expected results. With release 1.2's count, ``det_first``
+reads ``REFRESH_MAX`` 12,034 against the span of 5,783 clocks, which also
+exceeds the 6,000 of the limit, and the eleven other runs pass.
