@@ -112,3 +112,6 @@ signoff-eco2: eco2-top eco2-synth top-eco signoff-lane
 
 # Own checks of ECO 2
 include eco/eco2/checks.mk
+
+# Bench against release 1.2's refresh count
+include eco/eco2/bench.mk
