@@ -14,9 +14,11 @@ registers, and the arithmetic that the reference model reproduces bit for bit.
 The floorplan, clocking and implementation are given in the Pimpernel-UIC
 design specification.
 
-This edition describes release 1.2.1, a metal-only revision of release 1.2.
-The two releases differ in ``CTRL[2]`` (sections 6.6 and 8) and in the TAP's
-IDCODE (section 9) alone.
+This edition describes release 1.2.2. Release 1.2.1 differs from it in the
+first refresh's count (section 8) and in what a reset of one side does to an
+access or a memory write under way (sections 7.2, 7.3 and 11). Release 1.2
+differs further in ``CTRL[2]`` (sections 6.6 and 8) and in the TAP's IDCODE
+(section 9).
 
 1. Notation
 ===========
@@ -483,9 +485,11 @@ with an error and is never performed later. A request whose last byte is
 sampled up to the third rising edge of ``ring_clk`` after the core leaves
 reset, which is two ``clk`` edges after ``rst_n`` rises, may still be answered
 with an error, and is then not performed. If the core enters reset during
-an access, the response is an error, and the access has either been performed
-completely or not at all. ``rst_n`` must stay low for at least four
-``ring_clk`` periods.
+an access, the access has either been performed completely or not at all.
+The response is then an error, unless the reset is asserted less than one
+``ring_clk`` period before the edge on which the node takes the core's
+answer, in which case it may be the complete answer. ``rst_n`` must stay low
+for at least four ``ring_clk`` periods.
 
 7.3 Ring reset
 --------------
@@ -564,9 +568,8 @@ MBIST_STAT  1001   11 bits: [0] running, [1] done, [10:2] fail of memory 0 to 8
 BYPASS      1111   1 bit
 =========== ====== ============================================================
 
-The IDCODE's version field [31:28] marks the metal revision. It is 2 in
-release 1.2.1, and release 1.2 reads 0x10554943. The ``ID`` register is the
-same in both.
+The IDCODE's version field [31:28] is 2 from release 1.2.1 on, and release
+1.2 reads 0x10554943. The ``ID`` register is the same in every release.
 
 The TAP has no tristate output, so ``tdo`` is 0 outside Shift-IR and
 Shift-DR. Instructions and Update-DR take effect on the rising edge of ``tck``
@@ -606,10 +609,12 @@ Each reset affects its own domain only.
 Reset          Effect
 ============== =================================================================
 ``rst_n``      Core of the top and all lanes. Asynchronous assertion, release
-               synchronized to ``clk``. Memory contents, the twiddle table
-               among them, are kept. Outputs ``cln_*`` and ``fb_ready`` are 0,
-               registers take their reset values, capture blocks are invalid and
-               ``det_enable`` is 0. The ring node answers with an error.
+               synchronized to ``clk``. The top's memories, the twiddle
+               table among them, keep their contents, and a write that the
+               reset meets is performed completely or not at all. Outputs
+               ``cln_*`` and ``fb_ready`` are 0, registers take their reset
+               values, capture blocks are invalid and ``det_enable`` is 0.
+               The ring node answers with an error.
 ``ring_rst_n`` Ring node only. See section 7.3.
 ``trst_n``     TAP only: the controller enters Test-Logic-Reset and IDCODE is
                selected. A BIST already running completes.

@@ -382,6 +382,55 @@ again as well, which was the case for ``scan_chain_1_in`` at the output of
 the real wiring, and a held net in any marker joins the next round. No cell
 is added, removed, moved or resized, and the fill stays.
 
+6.3 ECO 2 (release 1.2.2)
+-------------------------
+
+Release 1.2.2 mends two faults of the top's RTL. The refresh count restarts
+until the first block load after ``det_enable`` rises has its grant, so
+``REFRESH_MAX`` counts the first refresh from the start of its block load and
+no wait for a block. Every register that another clock domain or one of the
+top's SRAMs samples is no longer cleared by its own side's reset, since a
+reset edge inside the sampler's setup and hold window could corrupt a ring
+access or a memory word. The table gives the registers.
+
+======================================= ========== =========================
+Registers                               Domain     Sampled by
+======================================= ========== =========================
+``u_ring_node`` ``req_write``,          ring       the core's copy into
+``req_addr``, ``req_data``                         ``reg_we``, ``reg_addr``,
+                                                   ``reg_wdata``
+``u_ring_node`` ``core_rdata``,         core       the ring node's response
+``core_err``
+``u_mbist`` ``bist_fail``               core       the TAP's ``MBIST_STAT``
+``u_fft`` ``tw_wen``, ``tw_ren``,       core       the twiddle table
+``tw_addr``, ``tw_din``
+``u_fft`` ``wb_wen``, ``wb_ren``,       core       the FFT working banks
+``wb_addr``, ``wb_din``
+``u_power`` ``pb_wen``, ``pb_ren``,     core       the power banks
+``pb_addr``, ``pb_din``
+======================================= ========== =========================
+
+The SRAMs' enables keep their asynchronous clear. A reset that meets an
+SRAM's clock edge then leaves address, data and write enable steady, so the
+access is made whole or not at all. ``STATUS[3]`` reads the fail flags only
+while BIST done is set, since a core reset no longer clears them. The
+waivers of these crossings in the sign-off configuration state that no reset
+clears the registers, and ``eco/eco2/reset_crossing.py`` holds the RTL to
+that rule.
+
+The change is not made in metal. Every flop of the kit has a reset pin, so a
+register without a reset takes that pin from a constant, and each of the 307
+register bits above would move its reset pin from the reset tree to a spare
+gate whose output is held at 1. A cluster has four such gates (two NORs, the
+AOI and the OAI, whose inputs are tied low) of eight loads each, so the
+change would take ten of the top's 24 clusters and route again every leaf of
+the reset tree that loses a pin. The first-refresh flag would need a spare
+flop spliced into the FFT's scan segment besides. The top is therefore laid out
+again from the patched copy by the frozen flow, in a build folder of its own,
+inside release 1.2's outline, pins and power masks. The lane is not changed.
+The patches are in ``eco/eco2/``, applied after ECO 1's, and ``make`` builds
+the copy under ``build/eco2``.
+
 7. Power grid
 =============
 
