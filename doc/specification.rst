@@ -431,6 +431,12 @@ inside release 1.2's outline, pins and power masks. The lane is not changed.
 The patches are in ``eco/eco2/``, applied after ECO 1's, and ``make`` builds
 the copy under ``build/eco2``.
 
+The copy's flow differs from release 1.2's in one step. After the tree is
+built, a chain of delay buffers that the tree builder's latency balancing put
+ahead of a lane gate is taken out, and the gate's clock input goes back to the
+chain's start, since the lanes' clocks are set against the top's mean by the
+ECO (section 5.5).
+
 7. Power grid
 =============
 
