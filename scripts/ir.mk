@@ -9,6 +9,7 @@ IR_TOP_ODB  ?= $(shell $(PYTHON) scripts/ir_shift.py --stage $(IR_STAGE) --datab
 IR_LANE_SPEF = $(if $(filter %/6_final.odb,$(IR_LANE_ODB)),$(dir $(IR_LANE_ODB))6_final.spef)
 IR_ACTIVITY  = build/ir-activity
 IR_VCD       = $(IR_ACTIVITY)/activity/shift.vcd
+IR_RANDOM    = $(IR_ACTIVITY)/random
 IR_WORK      = build/ir
 IR_BAD       = build/ir-bad
 
@@ -23,13 +24,27 @@ IR_ONE_PIN = read_db $(IR_LANE_ODB); \
   }; \
   write_db $(IR_BAD)/uic_lane.odb
 
-.PHONY: ir-shift ir-shift-bad ir-activity
+IR_SCANSIM = SCANSIM_WORK=$(IR_ACTIVITY) SCANSIM_NETLISTS=$(IR_ACTIVITY) SCANSIM_STAGE=$(IR_STAGE) \
+  SCANSIM_LANE_ODB=$(IR_LANE_ODB) SCANSIM_TOP_ODB=$(IR_TOP_ODB) SCANSIM_WINDOW=$(IR_WINDOW) scripts/scansim.sh --activity
 
-# Scan shift with a random pattern on the same databases. Its netlists and
-# build have a folder of their own, so that scansim can run beside it.
+.PHONY: ir-shift ir-shift-bad ir-activity ir-activity-bad
+
+# Scan shift on the same databases with every scan flop toggling on every
+# pulse, checked in the VCD. Its netlists and build have a folder of their
+# own, so that scansim can run beside it.
 ir-activity:
-	SCANSIM_WORK=$(IR_ACTIVITY) SCANSIM_NETLISTS=$(IR_ACTIVITY) SCANSIM_STAGE=$(IR_STAGE) SCANSIM_LANE_ODB=$(IR_LANE_ODB) SCANSIM_TOP_ODB=$(IR_TOP_ODB) \
-	  SCANSIM_WINDOW=$(IR_WINDOW) SCANSIM_VCD=$(IR_VCD) scripts/scansim.sh --activity
+	SCANSIM_VCD=$(IR_VCD) $(IR_SCANSIM)
+
+# Passes only when the toggle check fails on a window with a random fill.
+# It reuses the activity build, so it runs after ir-activity.
+ir-activity-bad: ir-activity
+	@mkdir -p $(IR_RANDOM)
+	@SCANSIM_FILL=random SCANSIM_VCD=$(IR_RANDOM)/shift.vcd $(IR_SCANSIM) 2>&1 | tee $(IR_RANDOM)/scansim.log; \
+	 status=$${PIPESTATUS[0]}; \
+	 if [ $$status -eq 1 ] && grep -q '^toggles: FAIL' $(IR_RANDOM)/scansim.log \
+	      && [ ! -f $(IR_RANDOM)/shift.vcd.cells ]; then \
+	   echo "ir-activity-bad: PASS, the random fill leaves scan flops without a toggle on some pulses"; \
+	 else echo "ir-activity-bad: FAIL, check returned $$status with the random fill"; exit 1; fi
 
 ir-shift: ir-activity
 	$(IR_RUN) --lane-odb $(IR_LANE_ODB) --out $(IR_WORK)

@@ -13,6 +13,7 @@ LANE_NETLIST=$NETLISTS/uic_lane.v
 THREADS=${NUM_CORES:-4}
 STAGE=${SCANSIM_STAGE:-final}
 WINDOW=${SCANSIM_WINDOW:-64}
+FILL=${SCANSIM_FILL:-alternate}
 SPLICE=${SCANSIM_SPLICE:-}
 
 export TMPDIR=${TMPDIR:-/tmp}
@@ -212,15 +213,20 @@ RUN_LIMIT=3600
 log=$WORK/run.log
 options=("+seed=$SEED")
 
-# The activity run fills the chains with a random pattern and dumps VCD over
-# the window of shift pulses that follows.
+# The activity run shifts bits that alternate from pulse to pulse through the
+# chains and dumps VCD over the window of shift pulses that follows, so every
+# scan flop toggles on every pulse. The random fill of earlier releases is
+# kept for ir-activity-bad. The run log lies beside the VCD, so that a second
+# window can run on the same build.
 if [[ $task == activity ]]; then
   [[ $WINDOW =~ ^[1-9][0-9]*$ ]] || fail 2 "window $WINDOW is not a count of shift pulses"
+  [[ $FILL == alternate || $FILL == random ]] || fail 2 "unknown fill $FILL, not alternate or random"
   VCD=${SCANSIM_VCD:-$WORK/activity/shift.vcd}
-  log=$WORK/activity/run.log
+  log=$(dirname "$VCD")/run.log
+  mkdir -p "$(dirname "$VCD")"
   rm -f "$VCD" "$VCD.cells"
-  options+=("+window=$WINDOW" "+activity=$VCD")
-  echo "scansim: running, seed $SEED, activity over $WINDOW shift pulses"
+  options+=("+window=$WINDOW" "+activity=$VCD" "+fill=$FILL")
+  echo "scansim: running, seed $SEED, activity over $WINDOW shift pulses, $FILL fill"
 else
   echo "scansim: running, seed $SEED"
 fi
@@ -235,12 +241,6 @@ if grep -q '^SCANSIM FAIL' "$log"; then
   fail 1 "$(grep -m1 '^SCANSIM FAIL' "$log" | cut -c14-)"
 fi
 grep -q '^SCANSIM PASS' "$log" || fail 2 "simulation ended without a result, see $log"
-if [[ $task == activity ]]; then
-  [[ -s $VCD ]] || fail 2 "no activity written to $VCD"
-  lane_cells=$(cat "$LANE_NETLIST.cells") && top_cells=$(cat "$TOP_NETLIST.cells") \
-    || fail 2 "no cell checksum beside the netlists"
-  printf 'uic_lane %s\nuic_top %s\n' "$lane_cells" "$top_cells" > "$VCD.cells"
-fi
 
 # -----------------------------------------------------------------------------
 # Lengths against the stitched flop counts
@@ -278,8 +278,26 @@ else
   echo "lengths: stitching logs not found, not compared"
 fi
 
+# -----------------------------------------------------------------------------
+# Toggles over the activity window
+# -----------------------------------------------------------------------------
+# The cell checksums go beside the VCD only once the window has passed,
+# because ir_shift.py refuses a VCD without them.
 if [[ $task == activity ]]; then
-  echo "scansim: PASS activity in $VCD (build $(( built - started )) s, run $(( finished - built )) s)"
+  [[ -s $VCD ]] || fail 2 "no activity written to $VCD"
+  chain_flops=$(awk '/^chain [0-9]+: length/ { sum += $4 } END { print sum + 0 }' "$log")
+  python3 scripts/shift_toggles.py --vcd "$VCD" --lane-netlist "$LANE_NETLIST" --top-netlist "$TOP_NETLIST" \
+    --pulses "$WINDOW" --chain-flops "$chain_flops"
+  status=$?
+  (( status == 1 )) && fail 1 "scan flops without a toggle on every shift pulse, see ${VCD%.vcd}.toggles.txt"
+  (( status != 0 )) && fail 2 "toggle check stopped with status $status"
+  checked=$(date +%s)
+
+  lane_cells=$(cat "$LANE_NETLIST.cells") && top_cells=$(cat "$TOP_NETLIST.cells") \
+    || fail 2 "no cell checksum beside the netlists"
+  printf 'uic_lane %s\nuic_top %s\n' "$lane_cells" "$top_cells" > "$VCD.cells"
+  echo "scansim: PASS activity in $VCD (build $(( built - started )) s, run $(( finished - built )) s," \
+       "toggle check $(( checked - finished )) s)"
 else
   echo "scansim: PASS lengths ${measured% } (build $(( built - started )) s, run $(( finished - built )) s)"
 fi

@@ -20,9 +20,10 @@ module uic_scansim_tb;
   localparam real CORE_PERIOD    = 9.765625;
   localparam real WATCHDOG_TIME  = 2.0e6;
 
-  localparam int PATTERN_ZEROS  = 0;
-  localparam int PATTERN_ONES   = 1;
-  localparam int PATTERN_RANDOM = 2;
+  localparam int PATTERN_ZEROS     = 0;
+  localparam int PATTERN_ONES      = 1;
+  localparam int PATTERN_RANDOM    = 2;
+  localparam int PATTERN_ALTERNATE = 3;
 
   localparam int STAGE_LENGTH  = 0;
   localparam int STAGE_FLUSH   = 1;
@@ -126,6 +127,9 @@ module uic_scansim_tb;
   int     current_stage;
   int     window_pulses;
   string  activity_file;
+  string  fill;
+  int     fill_kind;
+  logic   alternate_bit;
 
   always @(posedge scan_clk_out) begin
     clock_pulses++;
@@ -140,9 +144,13 @@ module uic_scansim_tb;
 
   function automatic logic [CHAINS-1:0] pattern_bits(input int kind);
     case (kind)
-      PATTERN_ZEROS: return '0;
-      PATTERN_ONES:  return '1;
-      default:       return CHAINS'($random(seed));
+      PATTERN_ZEROS:     return '0;
+      PATTERN_ONES:      return '1;
+      PATTERN_ALTERNATE: begin
+        alternate_bit = ~alternate_bit;
+        return {CHAINS{alternate_bit}};
+      end
+      default:           return CHAINS'($random(seed));
     endcase
   endfunction
 
@@ -358,10 +366,12 @@ module uic_scansim_tb;
   // ---------------------------------------------------------------------------
   // Activity window
   // ---------------------------------------------------------------------------
-  // Every chain is filled with a random pattern first, so every scan flop
-  // toggles in the window. The dump starts and ends on a falling core edge
-  // after a shift pulse, which makes the window exactly four core periods per
-  // pulse long.
+  // scan_in alternates from pulse to pulse through the fill and on into the
+  // window, so every flop holds a delayed copy of that stream and toggles on
+  // every pulse, even behind an inverting link. The random fill is kept for
+  // the bad case of the toggle check. The dump starts and ends on a falling
+  // core edge after a shift pulse, which makes the window exactly four core
+  // periods per pulse long.
   task automatic record_activity();
     int  checked_flush;
     int  checked_unload;
@@ -370,7 +380,7 @@ module uic_scansim_tb;
     real window_start;
 
     current_stage = STAGE_FLUSH;
-    load(PATTERN_RANDOM, longest);
+    load(fill_kind, longest);
 
 `ifdef SCANSIM_ACTIVITY
     $dumpfile(activity_file);
@@ -379,12 +389,12 @@ module uic_scansim_tb;
     $fatal(1, "activity window needs the build with SCANSIM_ACTIVITY");
 `endif
     window_start = $realtime;
-    load(PATTERN_RANDOM, window_pulses);
+    load(fill_kind, window_pulses);
 
     check_stream(checked_flush, checked_unload, wrong_flush, wrong_unload);
     $display("flush: %0d bits checked, %0d wrong", checked_flush, wrong_flush);
-    $display("window: %0d shift pulses, %0.4f ns from %0.4f ns", window_pulses,
-             $realtime - window_start, window_start);
+    $display("window: %0d shift pulses, %0.4f ns from %0.4f ns, %s fill", window_pulses,
+             $realtime - window_start, window_start, fill);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -400,6 +410,17 @@ module uic_scansim_tb;
     if (!$value$plusargs("activity=%s", activity_file)) begin
       activity_file = "shift.vcd";
     end
+    if (!$value$plusargs("fill=%s", fill)) begin
+      fill = "alternate";
+    end
+    case (fill)
+      "alternate": fill_kind = PATTERN_ALTERNATE;
+      "random":    fill_kind = PATTERN_RANDOM;
+      default: begin
+        $display("SCANSIM FAIL unknown fill %s", fill);
+        $finish;
+      end
+    endcase
 
     errors           = 0;
     pulses           = 0;
@@ -407,6 +428,7 @@ module uic_scansim_tb;
     captures         = 0;
     unknown_captured = 0;
     shift_starting   = 1'b0;
+    alternate_bit    = 1'b0;
     current_stage    = STAGE_LENGTH;
     test_mode        = 1'b1;
     scan_en          = 1'b0;
