@@ -1,0 +1,116 @@
+.. ============================================================================
+.. R17_release_1_2_2.rst : ECO 2, refresh count and reset crossings
+.. ============================================================================
+
+=====================================================
+R17 Release 1.2.2: ECO 2, a new run of the top
+=====================================================
+
+Release 1.2.1 had two faults in the top's RTL. ``REFRESH_MAX`` counted the
+wait of the first refresh after ``det_enable`` for its block, and registers
+that another clock domain or an SRAM samples were cleared asynchronously by
+their own side's reset. Two requirements had also been built weaker than
+written: the shift workload's activity and the lane's supply grid. ECO 2
+mends the faults in RTL patches on top of ECO 1's, lays the top out again
+from the patched copy, restores the shift workload and lists the lane's grid
+as a miss. The runs are T18a and T18 of the top. The lane is run L8.
+
+1. Faults and mends
+===================
+
+``REFRESH_MAX``. The count restarted only in the clock after
+``det_enable`` rose (``run`` with the engine idle), then ran on through
+``LOAD_REQUEST`` while the first load waited for its grant. The bench case
+of the fault (core reset, twiddle writes, ``det_enable`` with no valid
+pairs, 512 pairs on every port 5,746 clocks later) read 12,034. A flag now
+holds the restart until that first load reaches ``LOAD_READ``. The same case
+reads 5,728, against a span of 5,783 clocks from port 0's 512th pair to the
+read of ``REFRESH_CNT`` = 1.
+
+Reset crossings. ``eco/eco2/reset_crossing.py`` traces every flop's clock to
+a clock port and lists each flop with an asynchronous reset that reaches a
+flop of another domain (other than a synchronizer's first stage) or an
+input of one of the top's SRAMs other than its enable and BIST pins. On
+release 1.2.1's RTL (the ECO 1 copy) it fails:
+
+::
+
+  reset_crossing: FAIL, 22 registers (307 bits) with an asynchronous reset feed another clock
+    domain or an SRAM input; 8914 flop bits (8773 in clk, 81 in ring_clk, 60 in tck),
+    6 synchronizer first stages, 5 SRAMs (1.9 s)
+
+The registers are the ring node's request fields and the core's answer, the
+MBIST fail flags, and the address, data, read and write enables of the
+twiddle table, the FFT working banks and the power banks. ECO 2 moves them
+into processes without a reset. The SRAM enables keep their clear, so a
+reset that meets an SRAM edge leaves address and data steady and the access
+whole or absent. ``STATUS[3]`` now reads the fail flags only while BIST done
+is set, since the core reset no longer clears them. On ECO 2's copy the
+check passes with 0 registers. The crossing waivers of
+``signoff/uic_top_eco2.toml`` now state that no reset clears the registers
+they name.
+
+A core reset less than one ``ring_clk`` period before the edge that takes
+the core's answer still reaches the ring node's decision one edge late,
+through the retiming register, so that response can be the complete answer
+instead of the error. The interface specification states this. No
+synchronous design removes that window, since the reset is asynchronous to
+``ring_clk``.
+
+2. Why a new run
+================
+
+Every flop of the kit has a reset pin, so each of the 307 register bits
+would have to move its reset pin from the reset tree to a spare gate held
+at 1. Four spares of a cluster give a constant 1 (two NORs, the AOI and the
+OAI, whose inputs are tied low), 32 loads a cluster at the fanout limit of
+8, so the change needs ten of the top's 24 clusters, and every leaf of the
+reset tree that loses a pin is routed again. The first-refresh flag needs a
+spare flop on the FFT's scan segment besides. The top is therefore laid out
+again from the patched copy by the frozen flow (``make eco2-top``), in
+``build/eco2/work``, with the lane's views of L8. Its sign-off configuration
+holds the ports, pins, pin order, outline and the power masks (TopVia2 and
+TopMetal2) to release 1.2's final top database, which ECO 1 had left
+unchanged in all of them.
+
+The rebuild of release 1.2's top in the same build folder matched the
+digest of release 1.2's GDS:
+
+::
+
+  gds_digest: PASS, 38 entries equal
+
+3. Run T18a: lane 3's clock
+===========================
+
+The first run of the copy (T18a, commit 83e8140) passed every sign-off item
+but ``slack``, ``goals``, ``record`` and ``frozen`` (whose start was still
+being built):
+
+::
+
+  fail output_setup/func/slow_1p08V_125C: -2.0881 ns (at least 0), u_lane3/cln_data[23] to
+    cln_data_3[23]; 25 of 119 endpoints miss, by 36.02 ns in all
+  fail setup/func/slow_1p08V_125C: -0.35324 ns (at least 0), u_lane3/cap_rd_data[2] to
+    u_fft/wb_din[21]$_DFFE_PP_/D; 27 of 5083 endpoints miss, by 3.297 ns in all
+  fail hold/capture/fast_1p32V_m40C: -0.01825 ns (at least 0), scan_in[4] to u_lane3/scan_in[4]
+
+Every failing path runs through lane 3's clock, which reached ``u_lane3/clk``
+at 8.39 ns. The tree builder's latency balancing had put 33 delay buffers
+(``u_clkctl/u_lane_gate_3/delaybuf_40`` to ``_72``, 3.3 ns) ahead of lane 3's
+gate. Release 1.2's tree (T16) has none on any lane gate:
+
+======================== ======== ========
+Delay buffers            T16      T18a
+======================== ======== ========
+top level                120      72
+``u_clkctl``             12       24
+group gates              1        1
+lane gates               0        33
+======================== ======== ========
+
+The lanes' clocks are set against the top's mean by the ECO, which can only
+add delay ahead of a gate. ``eco/eco2/flow.patch`` therefore takes any such
+chain out of a lane gate's clock input after the tree step, in the flow's
+``cts.tcl`` of the copy. On T18a's tree it removes the 33 buffers of lane 3
+and none elsewhere. The run was taken up again from the tree step (T18).
