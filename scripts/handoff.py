@@ -399,7 +399,10 @@ def main():
     parser.add_argument("--release", help="release name, for the manifest")
     parser.add_argument("--eco", help="name of the ECO that the release was made by")
     parser.add_argument("--eco-file", action="append", default=[], help="script or patch of the ECO")
-    parser.add_argument("--base-release", help="release whose final top database the ECO was made on")
+    parser.add_argument("--eco-source", help="patched copy that the top was laid out again from, for an ECO "
+                                             "made as a new run of the top rather than on the base database")
+    parser.add_argument("--base-release", help="release whose final top database the ECO was made on, or for a "
+                                               "new run, whose outline, pins and abstract it keeps")
     parser.add_argument("--base-odb", help="that database")
     parser.add_argument("--abstract-reference", type=Path, help="abstract of the base release, to be kept")
     args = parser.parse_args()
@@ -421,6 +424,8 @@ def main():
             pins_only(top_database, args.out, logs)
             return 0
         release = {"release": args.release} if args.release else {}
+        if args.eco_source and not args.eco:
+            raise Failure("--eco-source belongs to an ECO's hand-off, which --eco names")
         if args.eco:
             if not (args.release and args.base_release and args.base_odb and args.abstract_reference
                     and args.eco_file):
@@ -432,6 +437,11 @@ def main():
                                         "sha256": sha256(require(args.base_odb, "base database"))},
                                "files": [{"file": name, "sha256": sha256(require(name, "ECO file"))}
                                          for name in args.eco_file]}}
+            if args.eco_source:
+                if not Path(args.eco_source).is_dir():
+                    raise Failure(f"no patched copy {args.eco_source}")
+                release["eco"]["run"] = {"kind": "new run of the top from the patched copy",
+                                         "source": args.eco_source}
 
         require(lane_database, "lane database")
         libraries = {"slow": args.libs_slow.split(), "fast": args.libs_fast.split()}
@@ -512,8 +522,11 @@ def main():
     for item in left_out:
         print(f"{item['view']:32s} not built, {item['reason']}")
     if "eco" in record:
-        print(f"handoff: release {record['release']}, {record['eco']['name']} on release "
-              f"{record['eco']['base']['release']}, abstract unchanged ({record['eco']['abstract']['result']})")
+        eco = record["eco"]
+        made = (f"a new run of the top from {eco['run']['source']}, kept to release {eco['base']['release']}'s pins"
+                if "run" in eco else f"on release {eco['base']['release']}")
+        print(f"handoff: release {record['release']}, {eco['name']} {made}, "
+              f"abstract unchanged ({eco['abstract']['result']})")
     print(f"handoff: {len(views)} views in {args.out} from commit {record['commit'][:12]} "
           f"({record['tree']} tree), stage {args.stage}")
     return 0

@@ -12,7 +12,13 @@ IR_VCD       = $(IR_ACTIVITY)/activity/shift.vcd
 IR_WORK      = build/ir
 IR_BAD       = build/ir-bad
 
-IR_RUN = $(PYTHON) scripts/ir_shift.py --top-odb $(IR_TOP_ODB) --vcd $(IR_VCD)
+# The top's taps from a sign-off configuration, held to a floorplan's file
+# when IR_GENERATED names one
+IR_SOURCES   ?= signoff/uic_top.toml
+IR_GENERATED ?=
+
+IR_RUN = $(PYTHON) scripts/ir_shift.py --top-odb $(IR_TOP_ODB) --vcd $(IR_VCD) --sources $(IR_SOURCES) \
+  $(if $(IR_GENERATED),--generated $(IR_GENERATED))
 
 # The lane copy keeps one supply pin shape per net, the first in the database
 IR_ONE_PIN = read_db $(IR_LANE_ODB); \

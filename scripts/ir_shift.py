@@ -359,6 +359,8 @@ def main():
     parser.add_argument("--top-spef", help="as for the lane")
     parser.add_argument("--vcd", default="build/ir-activity/activity/shift.vcd")
     parser.add_argument("--sources", default="signoff/uic_top.toml")
+    parser.add_argument("--generated", help="the floorplan's power_sources.toml, which the sources must equal; "
+                                            "by default the top flow's, for the default sources")
     parser.add_argument("--out", default="build/ir")
     parser.add_argument("--level", choices=["uic_lane", "all"], default="all",
                         help="uic_lane runs the lane alone")
@@ -385,7 +387,9 @@ def main():
 
         # The generated taps must still be the ones the sign-off command uses.
         generated = Path("build/uic_top/floorplan/power_sources.toml")
-        if args.sources == "signoff/uic_top.toml" and generated.is_file():
+        if args.generated:
+            generated = Path(require(args.generated, "generated source file"))
+        if (args.generated or args.sources == "signoff/uic_top.toml") and generated.is_file():
             with open(generated, "rb") as file, open(args.sources, "rb") as signoff:
                 if tomllib.load(file)["power"]["sources"] != tomllib.load(signoff)["power"]["sources"]:
                     raise Error(f"sources in {args.sources} differ from {generated}")

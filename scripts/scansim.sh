@@ -14,6 +14,8 @@ THREADS=${NUM_CORES:-4}
 STAGE=${SCANSIM_STAGE:-final}
 WINDOW=${SCANSIM_WINDOW:-64}
 SPLICE=${SCANSIM_SPLICE:-}
+LANE_LOGS=${SCANSIM_LANE_LOGS:-build/uic_lane/logs}
+TOP_LOGS=${SCANSIM_TOP_LOGS:-build/uic_top/logs}
 
 export TMPDIR=${TMPDIR:-/tmp}
 
@@ -88,6 +90,17 @@ done
 if [[ $task == netlists ]]; then
   exit 0
 fi
+
+# -----------------------------------------------------------------------------
+# Stitching logs
+# -----------------------------------------------------------------------------
+# The flow logs of each level give its stitched segments. A folder named by
+# SCANSIM_LANE_LOGS or SCANSIM_TOP_LOGS, for a run laid out elsewhere, must
+# hold its level's log, so that the lengths are not left unchecked.
+lane_log=$(grep -l 'FLW-0912' "$LANE_LOGS"/*.log 2>/dev/null | head -1)
+top_log=$(grep -l 'FLW-0932' "$TOP_LOGS"/*.log 2>/dev/null | head -1)
+[[ -z ${SCANSIM_LANE_LOGS:-} || -n $lane_log ]] || fail 2 "no lane stitching log (FLW-0912) in $LANE_LOGS"
+[[ -z ${SCANSIM_TOP_LOGS:-} || -n $top_log ]] || fail 2 "no top stitching log (FLW-0932) in $TOP_LOGS"
 
 # -----------------------------------------------------------------------------
 # Splices of a metal change
@@ -247,8 +260,6 @@ fi
 # -----------------------------------------------------------------------------
 # The stitching logs give each lane segment and each top group segment, so
 # chain j holds four lane segments j and its four top segments.
-lane_log=$(grep -l 'FLW-0912' build/uic_lane/logs/*.log 2>/dev/null | head -1)
-top_log=$(grep -l 'FLW-0932' build/uic_top/logs/*.log 2>/dev/null | head -1)
 measured=$(awk '/^chain [0-9]+: length/ { printf "%s ", $4 }' "$log")
 if [[ -n $lane_log && -n $top_log ]]; then
   expected=$(awk '

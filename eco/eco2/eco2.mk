@@ -94,3 +94,9 @@ bench-eco2: $(ECO2_DESIGN)
 
 early-eco2: $(ECO2_SYNTH)
 	signoff run signoff/uic_top_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/uic_top_eco2.early
+
+# Release 1.2's own checks on ECO 2
+include eco/eco2/own.mk
+
+# Timing models, abstract, pin order and hand-off of release 1.2.2
+include eco/eco2/handoff.mk
