@@ -3,23 +3,23 @@
 # -----------------------------------------------------------------------------
 # ECO 2's top is a new run inside the patched copy, so its database, plan,
 # taps and logs are the copy's. The lane is release 1.2's (run L8).
-ECO2_CHECKS        ?= $(ECO2)/checks
-ECO2_CONFIG         = signoff/uic_top_eco2.toml
-ECO2_TOP_DB        ?= $(ECO2_FINAL)/6_final.odb
-ECO2_TOP_GDS       ?= $(ECO2_FINAL)/6_final.gds
-ECO2_TOP_PLAN      ?= $(ECO2_WORK)/uic_top/floorplan/floorplan.json
-ECO2_TOP_TAPS      ?= $(ECO2_WORK)/uic_top/floorplan/power_sources.toml
-ECO2_TOP_LOGS      ?= $(ECO2_WORK)/uic_top/logs
-ECO2_LANE_DB       ?= build/uic_lane/eco/results/6_final.odb
-ECO2_LANE_LOGS     ?= build/uic_lane/logs
-ECO2_SIGNOFF       ?= uic_top_eco2
-ECO2_SIGNOFF_LANE  ?= uic_lane
-ECO2_SIGNOFF_DIR   ?= build/signoff/$(ECO2_SIGNOFF)
+ECO2_CHECKS           ?= $(ECO2)/checks
+ECO2_CONFIG            = signoff/uic_top_eco2.toml
+ECO2_TOP_DB           ?= $(ECO2_FINAL)/6_final.odb
+ECO2_TOP_GDS          ?= $(ECO2_FINAL)/6_final.gds
+ECO2_TOP_PLAN         ?= $(ECO2_WORK)/uic_top/floorplan/floorplan.json
+ECO2_TOP_TAPS         ?= $(ECO2_WORK)/uic_top/floorplan/power_sources.toml
+ECO2_TOP_LOGS         ?= $(ECO2_WORK)/uic_top/logs
+ECO2_LANE_DB          ?= build/uic_lane/eco/results/6_final.odb
+ECO2_LANE_LOGS        ?= build/uic_lane/logs
+ECO2_SIGNOFF          ?= uic_top_eco2
+ECO2_SIGNOFF_LANE     ?= uic_lane
+ECO2_SIGNOFF_DIR      ?= build/signoff/$(ECO2_SIGNOFF)
 ECO2_SIGNOFF_LANE_DIR ?= build/signoff/$(ECO2_SIGNOFF_LANE)
-ECO2_SIGNOFF_RC    ?= $(ECO2_SIGNOFF_DIR)/parasitics
-ECO2_PARASITICS    ?= $(ECO2_CHECKS)/spef-compare/parasitics
+ECO2_SIGNOFF_RC       ?= $(ECO2_SIGNOFF_DIR)/parasitics
+ECO2_PARASITICS       ?= $(ECO2_CHECKS)/spef-compare/parasitics
 
-ECO2_OWN = eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist eco2-spef-compare \
+ECO2_OWN               = eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist eco2-spef-compare \
            eco2-spare-check eco2-ir-shift eco2-release-check
 
 .PHONY: eco2-own eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist \
@@ -157,6 +157,7 @@ eco2-release-check:
 	   diff <(echo "$$recorded") <(echo "$$present") | sed -n 's/^[<>] /  /p'; exit 1; \
 	 fi
 	sha256sum --quiet -c $(ECO2_RELEASE_RECORD)
+	@test -f $(ECO2_TOP_GDS) || { echo "eco2-release-check: FAIL, no final GDS $(ECO2_TOP_GDS) of ECO 2's top"; exit 1; }
 	@test $(ECO2_TOP_GDS) -nt $(ECO2_RELEASE_RECORD) || \
 	  { echo "eco2-release-check: FAIL, $(ECO2_RELEASE_RECORD) is not older than $(ECO2_TOP_GDS)," \
 	         "so it was not taken before ECO 2's top run"; exit 1; }
