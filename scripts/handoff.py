@@ -396,6 +396,7 @@ def main():
     parser.add_argument("--top-config", default=f"signoff/{TOP}.toml",
                         help="the top's sign-off configuration, for its final files, sign-off folder and taps")
     parser.add_argument("--top-signoff", type=Path, help="sign-off folder of the top, by default its configuration's")
+    parser.add_argument("--lane-signoff", type=Path, help="sign-off folder of the lane, by default build/signoff/uic_lane")
     parser.add_argument("--release", help="release name, for the manifest")
     parser.add_argument("--eco", help="name of the ECO that the release was made by")
     parser.add_argument("--eco-file", action="append", default=[], help="script or patch of the ECO")
@@ -484,7 +485,7 @@ def main():
         views = abstract(lane_database, sources["uic_lane odb"]["sha256"], args.out)
         for level in (LANE, TOP) if final else (LANE,):
             names, spef_sources = parasitics(level, sources[f"{level} odb"]["sha256"], args.out,
-                                             top_signoff if level == TOP else None)
+                                             top_signoff if level == TOP else args.lane_signoff)
             views += names
             sources.update(spef_sources)
         top_spef = {corner: args.out / spef_name(TOP, corner) for corner in rc_corner.CORNER_FILE} if final else None

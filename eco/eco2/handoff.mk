@@ -102,7 +102,7 @@ ECO2_HANDOFF_FILES = eco/eco2/eco2.mk $(ECO2_PATCHES)
 eco2-handoff: eco2-abstract-base
 	$(PYTHON) scripts/handoff.py --out $(ECO2_HANDOFF) --jobs $(ECO2_JOBS) \
 	  --top-config $(ECO2_CONFIG) --top-odb $(ECO2_TOP_DB) --top-gds $(ECO2_TOP_GDS) --top-signoff $(ECO2_SIGNOFF_DIR) \
-	  --lane-odb $(ECO2_LANE_DB) --lane-gds $(ECO2_LANE_GDS) \
+	  --lane-odb $(ECO2_LANE_DB) --lane-gds $(ECO2_LANE_GDS) --lane-signoff $(ECO2_SIGNOFF_LANE_DIR) \
 	  --release $(ECO2_RELEASE) --eco "ECO 2" --eco-source $(ECO2_SRC) \
 	  $(foreach file,$(ECO2_HANDOFF_FILES),--eco-file $(file)) \
 	  --base-release 1.2 --base-odb $(ECO2_BASE_DB) --abstract-reference $(ECO2_ABSTRACT_BASE) \
