@@ -110,8 +110,17 @@ signoff-eco2: eco2-top eco2-synth top-eco signoff-lane
 	 fi
 	signoff run signoff/uic_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/eco2.rc
 
-# Own checks of ECO 2
+# Reset crossing check of ECO 2
 include eco/eco2/checks.mk
 
 # Bench against release 1.2's refresh count
 include eco/eco2/bench.mk
+
+# Release 1.2's own checks on ECO 2
+include eco/eco2/own.mk
+
+# Timing models, abstract, pin order and hand-off of release 1.2.2
+include eco/eco2/handoff.mk
+
+# ECO 2's own checks and hand-off, run by make signoff after every sign-off
+SIGNOFF_OWN_ECO2 = eco2-own eco2-handoff-checks
