@@ -115,3 +115,17 @@ eco2-handoff-checks:
 	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory -k eco2-pin-order eco2-abstract-check eco2-abstract-compare eco2-model-check \
 	  ECO2_MODEL_SDC=$(ECO2_HANDOFF) ECO2_MODEL_CHECKED=$(ECO2_HANDOFF) ECO2_MODEL_CHECK=$(ECO2_MODEL)/handoff-check
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The placed and routed top of ECO 2's run, as release 1.2's pictures are
+# drawn
+.PHONY: eco2-pictures
+
+eco2-pictures:
+	@mkdir -p $(PICTURES)
+	PICTURE_DB=$(ECO2_TOP_DB) PICTURE_DEF=$(PICTURES)/uic_top_eco2_placed.def \
+	  openroad -no_init -no_splash -exit scripts/placed_def.tcl > $(PICTURES)/uic_top_eco2_placed.log 2>&1
+	$(call picture,$(PICTURES)/uic_top_eco2_placed.def,uic_top_placed,-rd routing=0)
+	$(call picture,$(ECO2_FINAL)/6_final.def,uic_top_routed,-rd levels=1)
