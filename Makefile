@@ -41,7 +41,7 @@ test: vectors-check bench bench-eco2 early early-eco2 check-floorplan xcheck xch
 # 1.2.2's top is ECO 2's run of the patched copy, and its frozen start is
 # release 1.2's final top, which is built by its own flow. The lane is
 # release 1.2's.
-SIGNOFF_OWN   = lane-view-check
+SIGNOFF_OWN   =
 SIGNOFF_CORES ?= 6
 
 # Each part keeps its exit code and runs on when another fails, so that with

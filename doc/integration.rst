@@ -791,20 +791,10 @@ long wire, for which each cluster holds a ``sg13g2_buf_4``.
 The spares draw leakage only. Their outputs are unloaded, and every input is
 held by a tie cell.
 
-The table gives the spares that ECO 1 uses in the top (section 13). The
-other 449 spare cells of the top and all 285 of the lane are unused.
-
-==================== ===================== ================================================
-Spare                Cell                  Function in release 1.2.1
-==================== ===================== ================================================
-``spare_0_6_flop1``  ``sg13g2_sdfrbpq_1``  ``trim_hold``, on scan chain 2
-``spare_0_6_mux1``   ``sg13g2_mux2_2``     next state of ``trim_hold``
-``spare_0_6_nor1``   ``sg13g2_nor2_2``     CTRL address decode for the read
-``spare_0_6_mux0``   ``sg13g2_mux2_2``     read value of ``reg_rdata[2]``
-``spare_0_4_mux1``   ``sg13g2_mux2_2``     ``square_valid`` gated by ``trim_hold``
-``spare_1_6_mux1``   ``sg13g2_mux2_2``     IDCODE bit 28
-``spare_1_6_xor0``   ``sg13g2_xor2_1``     IDCODE bit 29
-==================== ===================== ================================================
+In release 1.2.2 every spare of both levels is unused. The top of run T18
+was laid out again from its RTL, so the function that ECO 1 had put on seven
+spares is now ordinary logic, and the top's 24 clusters stand at their grid
+points as in release 1.2.
 
 12. Open items
 ==============
@@ -850,38 +840,43 @@ The lane's timing views carry no derates on their delay arcs on purpose,
 because the top's constraints derate every cell delay, the lanes' arcs
 included. Their setup and hold arcs carry the lane's own 5% derates.
 
-13. Release 1.2.1
+13. Release 1.2.2
 =================
 
-Release 1.2.1 changes the top in metal alone. ``CTRL[2]`` ``trim_hold``
-stops the step trim from taking feedback words, and the TAP's IDCODE reads
-0x20554943 (interface specification, sections on registers and the TAP).
-No port, pin, cell or cell place changes, and the base layers, the fill and
-the power masks (TopVia2 and TopMetal2) are those of release 1.2, which
-sign-off's ``frozen`` item holds. The lane is release 1.2's (run L8).
+Release 1.2.2 mends two faults of the top. ``REFRESH_MAX`` counts the first
+refresh after ``det_enable`` from the start of its block load, so no wait for
+a block enters it, and a reset of one side no longer corrupts a ring access or
+a memory write under way on the other (interface specification, sections
+7.2, 7.3, 8 and 11). The top is laid out again from the patched RTL by the
+flow of release 1.2 with one added step (design specification, section 6.3),
+inside release 1.2's outline, pins, pin order, taps and power masks (TopVia2
+and TopMetal2), which sign-off's ``frozen`` item holds. The lane is release
+1.2's (run L8). The IDCODE stays 0x20554943, so software cannot tell release
+1.2.2 from release 1.2.1 by it.
 
-The chip takes the views below again from the hand-off of release 1.2.1
-(``make eco1-handoff``, ``build/eco1/handoff/``), whose manifest names the
-release, ECO 1's script and patches, and the start database.
+The chip takes the views below again from the hand-off of release 1.2.2
+(``make eco2-handoff``, ``build/eco2/handoff/``), whose manifest names the
+release, the patches and the new run.
 
 ============================================ ===============================================
-View                                         Release 1.2.1
+View                                         Release 1.2.2
 ============================================ ===============================================
-top GDS (``uic_top.gds``)                    taken again: Metal2 to TopMetal1 and their vias
-                                             changed on 28 nets
-top netlists (``uic_top.v``,                 taken again: 7 spares connected, 28 nets
-``uic_top_pg.v``)                            changed
+top GDS (``uic_top.gds``)                    taken again: every layer of the top's own cells
+                                             and wiring, the lanes and the power masks
+                                             unchanged
+top netlists (``uic_top.v``,                 taken again
+``uic_top_pg.v``)
 top SPEF of each RC corner                   taken again
-top Liberty models                           taken again, rebuilt from ECO 1's parasitics
+top Liberty models                           taken again
 top SDC of each mode                         unchanged in content
 top abstract (``uic_top.lef``)               unchanged: outline, 266 pins and taps equal to
-                                             release 1.2's (``make eco1-abstract-compare``)
+                                             release 1.2's (``make eco2-abstract-compare``)
 west-edge pin order                          unchanged
 lane GDS, LEF, Liberty, netlists and SPEF    unchanged, run L8
-IR drop results                              unchanged within the figures of section 9
+IR drop results                              taken again (section 9), with the shift
+                                             workload's activity restored
 ============================================ ===============================================
 
-Software that reads the IDCODE must accept version 2. Software that wrote
-``CTRL`` with bit 2 set on release 1.2, where the bit was ignored, now sets
-``trim_hold`` and must write 0 there to keep the trim running.
-
+Software that relied on ``REFRESH_MAX`` including the wait for the first
+block now reads a shorter first refresh. ``STATUS[3]`` reads 0 while BIST
+done is 0, as before.

@@ -19,7 +19,7 @@ ECO2_SIGNOFF_LANE_DIR ?= build/signoff/$(ECO2_SIGNOFF_LANE)
 ECO2_SIGNOFF_RC       ?= $(ECO2_SIGNOFF_DIR)/parasitics
 ECO2_PARASITICS       ?= $(ECO2_CHECKS)/spef-compare/parasitics
 
-ECO2_OWN               = eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist eco2-spef-compare \
+ECO2_OWN               = eco2-lane-view-check eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist eco2-spef-compare \
            eco2-spare-check eco2-ir-shift eco2-release-check
 
 .PHONY: eco2-own eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist \
@@ -178,3 +178,14 @@ eco2-release-check-bad:
 	 if [ $$status -ne 0 ] && grep -q "^$$file: FAILED$$" $(ECO2_RELEASE_BAD)/check.log; then \
 	   echo "eco2-release-check-bad: PASS, the changed sum of $$file was found"; \
 	 else echo "eco2-release-check-bad: FAIL, status $$status with the sum of $$file changed"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Lane views against the routed lane
+# -----------------------------------------------------------------------------
+# Release 1.2's check with the slews and loads of ECO 2's top, from the
+# database and parasitics that ECO 2's sign-off timed
+.PHONY: eco2-lane-view-check
+
+eco2-lane-view-check:
+	$(MAKE) --no-print-directory lane-view-check LANE_VIEW_CHECK_TOP_DB=$(ECO2_SIGNOFF_DIR)/layout/final.odb \
+	  LANE_VIEW_CHECK_TOP_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics LANE_VIEW_CHECK_OUT=$(ECO2_CHECKS)/lane-view-check
