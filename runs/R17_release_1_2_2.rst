@@ -13,7 +13,7 @@ their own side's reset. Two requirements had also been built weaker than
 written: the shift workload's activity and the lane's supply grid. ECO 2
 mends the faults in RTL patches on top of ECO 1's, lays the top out again
 from the patched copy, restores the shift workload and lists the lane's grid
-as a miss. The runs are T18a and T18 of the top. The lane is run L8.
+as a miss. The runs are T18a, T18a2, T18b and T18 of the top. The lane is run L8.
 
 1. Faults and mends
 ===================
@@ -83,7 +83,7 @@ digest of release 1.2's GDS:
 3. Run T18a: lane 3's clock
 ===========================
 
-The first run of the copy (T18a, commit 83e8140) passed every sign-off item
+The first run of the copy (T18a, commit 784668c) passed every sign-off item
 but ``slack``, ``goals``, ``record`` and ``frozen`` (whose start was still
 being built):
 
@@ -110,7 +110,35 @@ lane gates               0        33
 ======================== ======== ========
 
 The lanes' clocks are set against the top's mean by the ECO, which can only
-add delay ahead of a gate. ``eco/eco2/flow.patch`` therefore takes any such
-chain out of a lane gate's clock input after the tree step, in the flow's
-``cts.tcl`` of the copy. On T18a's tree it removes the 33 buffers of lane 3
-and none elsewhere. The run was taken up again from the tree step (T18).
+add delay ahead of a gate. ``eco/eco2/flow.patch`` first took any chain of
+the gate's own out of its clock input after the tree step (run T18a2, commit
+447350b). T18a2's ECO still set lane 3's registers at 6.35 ns against a mean of
+4.20 ns:
+
+::
+
+  lane clock: top mean 4.199 ns, lane insertion 1.516 ns
+  lane clock: lane 3 registers from 6.349 to 6.349 ns with 0 stages
+
+The tree builder had hung lane 3's gate on group gate 3's branch, below that
+group's balancing chain of 18 delay buffers. The patch now moves each lane
+gate's clock input up above every delay buffer of the balancing, to the tree
+net where release 1.2 has it (``clknet_1_1_3_clk``), and removes buffers left
+unloaded (commit c2201db). On the same tree it moved lane 3's gate above 51
+buffers and removed 33. That run, T18b, set lane 3 at 4.545 ns, and its
+sign-off passed every timing item but one:
+
+::
+
+  fail hold/shift/fast_1p32V_m40C: -0.43951 ns (at least 0), scan_in[0] to u_lane3/scan_in[0];
+    8 of 5079 endpoints miss, by 2.225 ns in all
+
+``scan_in`` is timed against ``scan_clk_out``, which forwards lane 3's
+clock. The placer had put lane 3's gate at the north edge in every run of the copy, so
+``gate_drivers.tcl`` gave scan_clk_out's port buffer the gate's driver and
+lane 3's pin the five repeaters, and ``scan_clk_out`` left 0.40 ns before
+lane 3's clock reached the lane. In release 1.2 the gate stood beside lane 3
+and the repeaters served ``scan_clk_out``. The patch now serves the lane's
+pin first and starts every other load of the gate from that pin, so the
+forwarded clock follows the lane's own wherever the gate is placed (commit
+4df82ab). The run was taken up again from the tree step (T18).
