@@ -142,3 +142,43 @@ and the repeaters served ``scan_clk_out``. The patch now serves the lane's
 pin first and starts every other load of the gate from that pin, so the
 forwarded clock follows the lane's own wherever the gate is placed (commit
 4df82ab). The run was taken up again from the tree step (T18).
+
+4. Shift workload
+=================
+
+Requirement item 6 asks for the shift workload with every scan flop
+toggling. The scan simulation's activity window had loaded a random
+pattern, so each scan flop toggled on about half the shift pulses. The
+window now shifts an alternating fill, loaded before the window and
+continued into it, so each flop takes the inverse of its value on every
+pulse. No chain link inverts (1,647 links a lane and 2,162 in the top
+traced), and the fill would stay right if one did. ``scripts/shift_toggles.py``
+counts every scan flop's changes in the VCD against the window's pulses and
+fails on any flop short of them. On release 1.2's databases (L8, T16) all
+8,678 scan flops changed 64 times in 64 pulses. ``make ir-activity-bad``
+repeats the window with the random fill, where no flop toggled on every
+pulse (17 to 44 changes, 32.0 on average) and the check fails.
+
+======================== =============== ===============
+Figure (L8, T16)         Random fill     Every flop
+======================== =============== ===============
+lane shift power         10.00 mW        13.09 mW
+lane drop, VDD / VSS     0.097 / 0.073%  0.104 / 0.133%
+top shift power          58.96 mW        75.70 mW
+top drop, VDD / VSS      0.357 / 0.256%  0.438 / 0.298%
+======================== =============== ===============
+
+The random fill run through the same analysis on the same databases gives
+the old figures exactly, so the rise comes from the fill alone.
+
+5. Lane supply grid
+===================
+
+Requirement item 5 puts a partition's grid on Metal5 and TopMetal1. The
+lane's Metal1 rails are tied to its TopMetal1 stripes directly, and Metal5
+runs only in its SRAM's own grid. Restoring the grid would mean a new lane
+layout, since the lane routes signals on Metal5, with its own sign-off,
+views and a top run on them. Release 1.2.2 keeps run L8 and lists the grid
+as a miss. The lane's drops stay within its 0.7% share: 0.059% and 0.048% in
+the functional workload (sign-off), and those of section 6 in the shift
+workload.
