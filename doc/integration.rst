@@ -15,13 +15,13 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L8 of the lane and run T17 of the top
-(release 1.2.1). Run T17 is ECO 1, a change in metal alone on release 1.2's
-top (run T16) that adds ``CTRL[2]`` ``trim_hold`` and IDCODE version 2 on
-spare cells (section 13). One ``make -j3 signoff`` from an empty build
-folder built both levels of release 1.2 and ECO 1 on them, and the lane,
-release 1.2's top and ECO 1 give SIGNOFF PASS with every own check passing
-(record R16). Section 12 lists what is still open. Every measured figure
+The final databases are run L8 of the lane and run T18 of the top
+(release 1.2.2). Run T18 lays the top out again from release 1.2's RTL with
+the patches of ECO 1 (``CTRL[2]`` ``trim_hold`` and IDCODE version 2) and of
+ECO 2 (the first refresh's count and the reset crossings), inside release
+1.2's outline, pins and power masks (section 13). Both levels were built from
+an empty build folder, and the lane and T18 give SIGNOFF PASS (record R17).
+Section 12 lists what is still open. Every measured figure
 names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
@@ -631,7 +631,7 @@ specification, section 7). Static drop scales with current, so the drop at
 this section is an estimate (e), because it is computed at the typical corner
 (1.20 V, 25 C) with the SRAMs' typical models, and the top's rests on the
 lanes' abstracts carrying their own run's power. The functional workload is
-sign-off's, and the shift workload is that of ``make ir-shift`` (64 shift
+sign-off's, and the shift workload is that of ``make eco2-ir-shift`` (64 shift
 pulses on the final netlists).
 
 The functional workload gives the following drops.
@@ -641,24 +641,25 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.30         0.059       0.074        0.7       (1,060.56, 139.35) um   L8
 uic_lane VSS      34.30         0.048       0.060        0.7       (400.08, 325.47) um     L8
-uic_top  VDD      169.43        0.563       0.704        0.9       (2,972.16, 1,130.22) um T16
-uic_top  VSS      169.43        0.448       0.560        0.9       (19.44, 1,670.76) um    T16
+uic_top  VDD      168.49        0.543       0.679        0.9       (1,165.79, 885.36) um   T18
+uic_top  VSS      168.49        0.443       0.554        0.9       (19.44, 1,443.96) um    T18
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
-The top's functional worst point on VDD lies in the SRAM column between
-the FFT banks, and on VSS in the west channel. Its power includes the four
-lanes.
+The top's functional worst point on VDD lies at lane 2's supply pin, and on
+VSS in the west channel. Its power includes the four lanes.
 
-The shift workload gives the following drops.
+The shift workload gives the following drops. Every scan flop toggles on
+every shift pulse of its window, which ``make eco2-ir-shift`` checks on the
+VCD (8,680 scan flops, 64 changes each in 64 pulses).
 
 ======== ======== ============= =========== ============ ========= ======================= ===
 Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst location          Run
 ======== ======== ============= =========== ============ ========= ======================= ===
-uic_lane VDD      10.00         0.097       0.121        0.7       (1,060.6, 139.4) um     L8
-uic_lane VSS      10.00         0.073       0.091        0.7       (404.2, 241.9) um       L8
-uic_top  VDD      58.96         0.357       0.446        0.9       (2,972.2, 1,130.2) um   T16
-uic_top  VSS      58.96         0.256       0.320        0.9       (2,263.8, 1,179.7) um   T16
+uic_lane VDD      13.09         0.104       0.130        0.7       (419.0, 132.5) um       L8
+uic_lane VSS      13.09         0.133       0.166        0.7       (2,199.1, 37.8) um      L8
+uic_top  VDD      74.78         0.345       0.431        0.9       (2,234.2, 1,190.2) um   T18
+uic_top  VSS      74.78         0.239       0.299        0.9       (2,394.2, 1,731.2) um   T18
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -668,16 +669,17 @@ different places, so they bound the drop at any lane cell from above.
 ========== ==== ================= ================ ========== ========= ======
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
-functional VDD  0.074             0.704            0.778      2.0       met
-functional VSS  0.060             0.560            0.620      2.0       met
-shift      VDD  0.121             0.446            0.567      2.0       met
-shift      VSS  0.091             0.320            0.411      2.0       met
+functional VDD  0.074             0.679            0.753      2.0       met
+functional VSS  0.060             0.554            0.614      2.0       met
+shift      VDD  0.130             0.431            0.561      2.0       met
+shift      VSS  0.166             0.299            0.465      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T16 both workloads meet the top's own share on both rails.
+In T18 both workloads meet the top's own share on both rails.
 ``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
-and the maps of both rails and both workloads in ``runs/img/`` are drawn
-from the final databases (runs L8 and T16).
+and the maps of both rails and both workloads in ``runs/img/`` are those of
+release 1.2 (runs L8 and T16), drawn before the shift workload's activity was
+restored.
 
 10. Hand-off views
 ==================
@@ -799,41 +801,60 @@ points as in release 1.2.
 12. Open items
 ==============
 
-Both levels give SIGNOFF PASS on their final databases at the release bars
-of release 1.2 (record R15). The pending list holds one row of the
-project's own checks, for the shift-mode model ports of section 8.2. The
-items below are still open.
+The lane and the top give SIGNOFF PASS on their final databases (record
+R17). The pending list holds one row of the project's own checks, for the
+shift-mode model ports of section 8.2. The items below are still open.
 
 ============================= ============================================================
 Item                          State
 ============================= ============================================================
+lane supply grid              a miss against the requirement of a partition grid on
+                              Metal5 and TopMetal1: the lane's Metal1 rails are tied to
+                              TopMetal1 directly, and Metal5 runs only in its SRAM's own
+                              grid (design specification, section 7); the lane's drops
+                              stay within its share, 0.059% and 0.048% in the functional
+                              workload and 0.104% and 0.133% in the shift workload (section 9);
+                              restoring the grid needs a new lane layout, since the lane
+                              routes signals on Metal5 (run L8)
 top models in shift mode      the ring and scan ports are pessimistic against the netlist
-                              by their common clock credit, up to 0.335 ns at slow and
-                              0.149 ns at fast (section 8.2)
-lane view transitions         the worst output transition, the rise of ``cap_rd_data[27]``
-                              at slow, is +19 ps against a limit of 20 ps (run T16)
-spare cells                   placed and checked, not yet used by a change; a change that
-                              uses a spare flop must splice it into a chain and run the
-                              scan shift simulation on its netlist (section 11)
+                              by their common clock credit (section 8.2), up to 0.326 ns
+                              at slow (ring in) and 0.144 ns at fast (run T18); listed in
+                              the pending list
+core reset against a ring     a core reset less than one ``ring_clk`` period before the
+answer                        edge that takes the core's answer may give the complete
+                              answer instead of the error (interface specification,
+                              section 7.2); no synchronous design removes that window
+IDCODE                        release 1.2.2 reads 0x20554943, as release 1.2.1 does
+first refresh count           the bench holds ``REFRESH_MAX`` of a first refresh between
+                              the specification's budget and the span from the 512th
+                              pair, not to the clock; no drawn mutant lies on the new
+                              lines of the count (record R17)
+lane view transitions         the lane's slow view gives ``cap_rd_data[27]`` a rising
+                              transition of 0.1301 ns at the 6.7 fF that lane 2 drives,
+                              where the routed lane gives 0.1100 ns, 20 ps over against a
+                              limit of 20 ps, the view pessimistic; listed in the pending
+                              list (runs L8 and T18)
+spare cells                   all unused; the top's port buffers in the west channel lie
+                              up to 2.43 mm from a spare, since the plain channels hold
+                              none (section 11)
 flow-only test paths          the flow's constraints leave ``test_mode`` free, and its
-                              path through the reset bypass into a lane's ``rst_n`` ends
-                              the flow's setup repair at -0.763 ns after global routing
-                              (run T16); ``test_mode`` is static in every sign-off mode,
-                              where the path is not timed
-size                          23,686 cells a lane and 24,066 in the top without spares,
-                              against estimates of 18,000 and 16,000, with
-                              ``NOTCH_CHANNELS`` at 1
+                              path through the reset bypass ends the flow's setup repair
+                              at -0.53 ns after global routing (run T18); ``test_mode``
+                              is static in every sign-off mode, where the path is not
+                              timed
+size                          23,686 cells a lane (L8) and 23,494 in the top (T18)
+                              without spares, against estimates of 18,000 and 16,000,
+                              with ``NOTCH_CHANNELS`` at 1
 RTL comparison                296 of 5,350 compare points of the lane, the Booth
                               multipliers' products, rest on the sign-off command's random
                               runs and are not proved
-mutants                       at the release bars, lane mutants 14 and 16 survive because
-                              they are not observable at the top's ports, and control
-                              mutants 95, 100 and 106 because a memory without a fault
-                              passes BIST with those port controls changed (the lane's
-                              own bench catches 95 and 100); the top's survivors are 5, 6, 9,
-                              27 and control mutant 107 (record R03)
-smallest margin               top hold +0.080 ns at fast in capture mode,
-                              ``ring_rx_valid`` into ``u_ring_node/armed`` (run T16)
+mutants                       lane mutants 14 and 16 survive because they are not
+                              observable at the top's ports, and control mutants 95, 100
+                              and 106 because a memory without a fault passes BIST with
+                              those port controls changed; the top's survivors are
+                              5, 6, 9 and 27 (record R03)
+smallest margins              top hold +0.066 ns at fast in capture mode (run T18); lane
+                              hold +0.073 ns (run L8)
 ============================= ============================================================
 
 The lane's timing views carry no derates on their delay arcs on purpose,

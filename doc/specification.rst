@@ -224,22 +224,25 @@ registers sit behind the delay chain that the tree builder puts ahead of
 them, at about 4.36 ns at the slow corner, while the lane gates hang ahead
 of that chain.
 The ECO puts delay cells in front of each lane's root gate until the lane's
-registers lie within 0.1 ns of the top's mean. The chain sits ahead of the
-gate, so ``scan_clk_out`` follows lane 3's clock.
+registers lie within 0.1 ns of the top's mean. It can only add delay, so a
+lane whose registers already lie later keeps its clock. The chain sits ahead
+of the gate, so ``scan_clk_out`` follows lane 3's clock.
 
 The following table gives the result for the final top database.
 
 ========= ====================== ====================== ============
 Lane      Registers before (ns)  Registers after (ns)   Stages
 ========= ====================== ====================== ============
-0         3.294                  4.288                  6
-1         3.710                  4.319                  4
-2         3.392                  4.329                  6
-3         3.800                  4.363                  4
+0         3.276                  4.198                  6
+1         3.695                  4.111                  3
+2         3.253                  4.178                  6
+3         4.544                  4.544                  0
 ========= ====================== ====================== ============
 
 The figures are from the ECO's own timing at the slow corner with maximum
-RC, with the top's mean at 4.359 ns (run T16).
+RC, with the top's mean at 4.190 ns (run T18). Lane 3's gate stands at the
+north edge in T18, and its repeaters to the lane put the lane's registers
+0.35 ns after the mean. Sign-off times that offset (record R17).
 
 6. Floorplan
 ============
@@ -584,7 +587,7 @@ lane SRAM                      east end, R0, pins to the      L8
                                south logic strip
 lane position in the top       x = 49.6 um                    T12
 top cells, synthesized         20,413                         T12
-top cells, routed              24,066, and 456 spares         T16
+top cells, routed              23,494, and 456 spares         T18
 die                            3,176.4 x 2,347.38 um          T12
 channels: west, between lanes  40.0 um, 39.9 um               T12
 top region east of the lanes   911.6 um, of which the logic   T12

@@ -182,3 +182,66 @@ views and a top run on them. Release 1.2.2 keeps run L8 and lists the grid
 as a miss. The lane's drops stay within its 0.7% share: 0.059% and 0.048% in
 the functional workload (sign-off), and those of section 6 in the shift
 workload.
+
+6. Sign-off and own checks
+==========================
+
+Every level was built from an empty build folder in this session: the lane
+(L8) and release 1.2's top (T16) by ``make``, then ECO 2's copy and its top.
+The sign-off runs and the own checks ran as separate make targets on that
+folder, not as one ``make signoff``. The lane's sign-off ran with
+``--record`` at commit e4e6c7f, and ECO 2's, with every own check, at commit
+7189348 on T18:
+
+::
+
+  SIGNOFF PASS uic_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS uic_top_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+The table gives the top's figures before and after, setup at slow and hold
+at fast.
+
+================================== ==================== ====================
+Figure (s)                         T17 (release 1.2.1)  T18 (release 1.2.2)
+================================== ==================== ====================
+setup, func, capture, mbist        +0.521 ns            +0.408 ns
+setup, shift                       +1.350 ns            +0.917 ns
+hold, capture                      +0.080 ns            +0.066 ns
+hold, shift                        +0.114 ns            +0.121 ns
+``frozen`` (ports, pins, pin       7 of 7, base layers  6 of 6, base layers
+order, outline, power masks)       kept                 not held
+cells without spares               24,066               23,494
+hold buffers                       3.33%                3.09%
+power, functional workload         169.44 mW            168.49 mW
+IR drop, functional, VDD / VSS     0.563 / 0.448%       0.543 / 0.443%
+bench, mutants                     12 runs, 26/30,      12 runs, 26/30,
+                                   19/20                20/20
+================================== ==================== ====================
+
+The own checks on L8 and T18 passed but one. ``make eco2-lane-view-check``
+found the lane's slow view 20 ps slow on the rising transition of
+``cap_rd_data[27]`` at the 6.7 fF that lane 2 drives in T18, against a limit
+of 20 ps (T16 had given +19 ps):
+
+::
+
+  slow  u_lane2  transition_rise cap_rd_data[27]  lane 0.1100 view 0.1301  +20 ps, +20 ps at ideal slews, limit 20 ps
+  lane-view-check slow: FAIL, 1 of 3056 values of 158 ports off (1 transitions)
+
+The view is pessimistic there, and the lane and its views are L8's, so the
+item is listed in ``signoff/pending``. The others:
+
+::
+
+  eco2-release-check: PASS, 26 files of release 1.2 unchanged since 2026-12-25 01:53:49, before ECO 2's top run
+  physical_checks: PASS (utilization, channels, hold)
+  spare_check: PASS (uic_lane, uic_top)
+  flat-timing: PASS, 8 sessions met timing (396 s)
+  scansim: PASS lengths 1079 1086 1086 1086 1084 1087 1085 1087 (build 502 s, run 585 s)
+  toggles: PASS every scan flop toggled on each of 64 shift pulses
+  ir-shift: PASS
+  mbist-netlist: PASS, all nine memories (build 752 s, run 20 s)
+  xcheck: PASS 0 findings in 11872 output samples, 48 clocks in reset and 800 after release (1 s)
+
+The shift workload on T18 gives 74.78 mW for the top with its lanes, and
+drops of 0.345% and 0.239%; the lane's figures are those of section 4.

@@ -99,6 +99,12 @@ T17b   0ddcadb    uic_top    ECO 1       +0.521s  0.000s   +0.080s  --         0
 T17    0c895ad    uic_top    ECO 1       +0.521s  0.000s   +0.080s  --         0, 0s  make -j3 signoff from an empty build folder, SIGNOFF PASS 31 (uic_top_eco1)
 L8     0c895ad    uic_lane   release     +0.664s  0.000s   +0.073s  --         0, 0s  release 1.2.1: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20
 T17    096e181    uic_top    release     +0.521s  0.000s   +0.080s  --         0, 0s  release 1.2.1: uic_top_eco1 SIGNOFF PASS, 32 checks, mutants 26 of 30 and 19 of 20
+L8     e4e6c7f    uic_lane   ECO, GDS    +0.664s  0.000s   +0.073s  0          0, 0s  rebuilt from an empty build folder, SIGNOFF PASS 29 with --record, see R17
+T16    784668c    uic_top    ECO, GDS    --       --       --       0          --     release 1.2's top rebuilt as ECO 2's frozen start, GDS digest PASS (38 entries)
+T18a   784668c    uic_top    ECO, GDS    -2.092s  --       -0.018s  0          0, 0s  ECO 2, new run of the patched copy; lane 3's gate 51 delay buffers deep, see R17
+T18a2  447350b    uic_top    ECO         --       --       --       0          --     lane gate's own 33 buffers removed; lane 3 registers still 6.35 ns, not signed off
+T18b   c2201db    uic_top    ECO, GDS    +0.470s  0.000s   -0.694s  0          0, 0s  gate moved up; scan_clk_out tapped ahead of lane 3's repeaters, shift hold fails
+T18    4df82ab    uic_top    ECO, GDS    +0.408s  0.000s   +0.066s  0          0, 0s  23,494 cells and 456 spares, 168.49 mW, hold buffers 3.09%; SIGNOFF PASS 31 (7189348)
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -133,3 +139,6 @@ Records:
 * ``R16_release_1_2_1.rst``: release 1.2.1, ECO 1 on spare cells of release
   1.2's top, the rebuild of release 1.2 and its GDS digest, the held-net
   routing and the patches it first missed (runs T17a to T17).
+* ``R17_release_1_2_2.rst``: release 1.2.2, ECO 2's mends of the first
+  refresh's count and the reset crossings, the new run of the top and its
+  lane 3 clock (runs T18a to T18), the shift workload and the lane's grid.

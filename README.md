@@ -10,109 +10,94 @@ the ports, averages the bin power, assigns the notch frequencies, trims the
 step sizes from the channel bank's decision error, and carries the register
 ring, a TAP and memory BIST for all nine SRAMs.
 
-![Routed top, run T17: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
+![Routed top, run T18: four lanes along the west edge, top logic and SRAM column to the east](runs/img/uic_top_routed.png)
 
-The picture shows the routed top of run T17 (3,176.4 x 2,347.4 um, release
-1.2.1): the four lanes stacked along the west edge as blocks under the top's
+The picture shows the routed top of run T18 (3,176.4 x 2,347.4 um, release
+1.2.2): the four lanes stacked along the west edge as blocks under the top's
 30 um supply trunks and TopMetal2 straps, the top's own cells east of them,
 and its five SRAMs in a column at the east edge. The routed lane (run L8) is
 in `runs/img/uic_lane_routed.png`, and the placed pictures of both levels
-and the drop maps of both rails and both workloads are beside it, all drawn
-from the final databases.
+are beside it. The drop maps there are those of release 1.2 (runs L8 and
+T16), drawn before the shift workload's activity was restored.
 
 ## Targets and measured results
 
 The table gives every target of the specification against its measured
 figure, with the run and commit that gave it. Figures marked (s) are the
-sign-off command's. The final databases are run L8 of the lane and run T17
-of the top (release 1.2.1, record R16). Run T17 is ECO 1, a change in metal
-alone on release 1.2's top (run T16) that adds `CTRL[2]` `trim_hold` and
-IDCODE version 2 on seven spare cells. L8, T16 and T17 come from one `make
--j3 signoff` from an empty build folder (commit 0c895ad, record R16), in
-which every figure of L8 and T16 came out as in release 1.2. Both levels
-carry spare cell clusters for metal-only changes, and every size figure
-below counts the design without them, with the spares beside it.
+sign-off command's. The final databases are run L8 of the lane and run T18
+of the top (release 1.2.2, record R17). Run T18 is ECO 2, a new run of the
+top from release 1.2's RTL with ECO 1's and ECO 2's patches, inside release
+1.2's outline, pins and power masks. All of them were built from an empty
+build folder in one session (record R17). Both levels carry spare cell
+clusters for metal-only changes, and every size figure below counts the
+design without them, with the spares beside it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane setup and hold, every mode, both corners | closed | setup +0.664 ns, hold +0.073 ns (s), SIGNOFF PASS at the release bars | L8 | c6d384f |
-| Top setup and hold, every mode, both corners | closed | setup +0.521 ns worst (func, capture, mbist at slow), TNS 0; hold +0.080 ns worst (capture, fast) (s), SIGNOFF PASS (`uic_top_eco1`) | T17 | 0c895ad |
-| Top hold and setup at sign-off (own goals) | hold at least +0.05 ns, setup at least +0.17 ns | +0.080 ns and +0.521 ns (s, `goals`) | T17 | 0c895ad |
-| ECO 1 in metal alone (own goals) | no cell added, removed, moved or resized; at most the 28 nets that the ECO lists rerouted; base layers, pins, outline, TopVia2 and TopMetal2 kept | 0, 0, 0, 0 cells; 28 nets; `frozen` 7 of 7 items without change (s) | T17 | 0c895ad |
-| Flat timing across both levels | setup at least 0, hold at least +0.05 ns | PASS in 8 of 8 sessions with the sign-off SPEFs: slow +0.521 / +0.307 ns, fast +3.317 / +0.103 ns, TNS 0 (`make eco1-flat-timing`) | T17b + L8 | 4df130e |
-| Hold buffers | under 8% of cell area per level | lane 0.97%, top 3.33% of the cells without spares (`physical_checks.py`) | L8, T16 | 3966167 |
-| Lane utilization | 52% +/- 1 point at the final database | 52.54% with the spares counted (`physical_checks.py`) | L8 | 3966167 |
-| Lane outline | 1,170,000 to 1,215,000 um2, for 52% +/- 1 | 2,215.2 x 536.76 um (1,189,031 um2), pins equal to release 1.1.1's (`make lane-pin-compare`) | L8 | 3966167 |
-| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T16 | 3966167 |
-| Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 4552aaf |
+| Lane setup and hold, every mode, both corners | closed | setup +0.664 ns, hold +0.073 ns (s), SIGNOFF PASS | L8 | e4e6c7f |
+| Top setup and hold, every mode, both corners | closed | setup +0.408 ns worst, TNS 0; hold +0.066 ns worst (s), SIGNOFF PASS (`uic_top_eco2`) | T18 | 7189348 |
+| Top hold and setup at sign-off (own goals) | hold at least +0.05 ns, setup at least +0.17 ns | +0.066 ns and +0.408 ns (s, `goals`) | T18 | 7189348 |
+| ECO 2 inside release 1.2's frame | ports, pins, pin order, outline, TopVia2 and TopMetal2 equal to release 1.2's final top | `frozen` 6 of 6 items without change (s) | T18 | 7189348 |
+| Flat timing across both levels | setup at least 0, hold at least +0.05 ns | PASS in 8 of 8 sessions with the sign-off SPEFs: slow +0.408 / +0.308 ns, fast +3.379 / +0.098 ns, TNS 0 (`make eco2-flat-timing`) | T18 + L8 | 7189348 |
+| Hold buffers | under 8% of cell area per level | lane 0.97%, top 3.09% of the cells without spares (`make eco2-physical-checks`) | L8, T18 | 7189348 |
+| Lane utilization | 52% +/- 1 point at the final database | 52.54% with the spares counted | L8 | 7189348 |
+| Lane outline | 1,170,000 to 1,215,000 um2, for 52% +/- 1 | 2,215.2 x 536.76 um (1,189,031 um2) | L8 | 3966167 |
+| Channels | at most 40 um | west 40.00 um, between lanes 39.90 um, lanes to logic 40.00 um | T18 | 7189348 |
+| Pin-to-pin latency | at most 9 clocks | 5 clocks (`FIGURE latency_cycles 5`) | bench workload | 7189348 |
 | Error to weight | at most 5 clocks | 3 clocks (bit-exact lane bench against the model) | lane bench | 4552aaf |
-| Refresh of one port | at most 6,000 clocks | 5,731 clocks (`FIGURE refresh_cycles 5731`) | bench workload | 4552aaf |
+| Refresh of one port | at most 6,000 clocks | 5,728 clocks in the workload (`FIGURE refresh_cycles 5728`); a first refresh after a wait for its block reads 5,728 (`det_first`) | bench | 7189348 |
 | Lane size | about 18,000 cells placed | 23,686 cells routed and 285 spares, `NOTCH_CHANNELS` = 1 | L8 | 3966167 |
-| Top size | about 16,000 cells of its own | 24,066 standard cells routed and 456 spares, 7 of them used by ECO 1, fill and decap excluded | T17 | 0c895ad |
-| Spare cells | clusters of 19 cells on a grid of at most 250 um, ties at most 8 loads, no output loaded, no flop on a chain; a used spare as the change lists it | lane 15 clusters, 4,653.9 um2 (1.40%); top 24 clusters, 7,446.3 um2 (2.05%), 7 spares used by ECO 1 as listed; 0 findings (`spare_check.py --used`, as `make eco1-spare-check` runs it) | L8, T17 | c207277 |
-| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.059% on VDD and 0.048% on VSS at 34.30 mW (s); top 0.563% on VDD and 0.448% on VSS (s) | L8, T16 | 3966167 |
-| Static IR drop, shift workload | as above | lane 0.097% on VDD and 0.073% on VSS at 10.00 mW; top 0.357% on VDD and 0.256% on VSS at 58.96 mW (`make ir-shift`) | L8, T16 | 3966167 |
-| Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.778% on VDD and 0.620% on VSS, shift 0.567% and 0.411% (sum of the worst points, `doc/integration.rst` section 9) | L8, T16 | 3966167 |
-| Coverage | 90% of lines and branches | top with ECO 1 98.90% / 97.96%, lane 99.79% / 98.74% with the top-level testbench alone (s) | release runs | 096e181, c6d384f |
-| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, as at a release, survivors 14, 16 and control 95, 100, 106 as before (s) | lane release run | 0c895ad |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) on ECO 1's patched RTL, survivors 5, 6, 9, 27 and control 107 as in release 1.2 (s) | `uic_top_eco1` release run | 096e181 |
-| DRC and LVS, lane | no violation | 0 and 0 (s) | L8 | c6d384f |
-| DRC and LVS, top | no violation | 0 and 0 (s) | T17 | 0c895ad |
-| Power, functional workload | measured | lane 34.30 mW, top with lanes 169.44 mW (s) | L8, T17 | 0c895ad |
-| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, chain 2 one flop longer with the spliced `trim_hold`, 0 wrong, final netlists (`make eco1-scansim`) | L8, T17b | 4df130e |
-| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass (`make eco1-mbist-netlist`) | L8, T17b | 4df130e |
-| Top abstract for the chip | outline, pins as built, taps on TopMetal2, obstructions leaving TopMetal2 between stripes | 264 signal pins and 20 tap shapes equal to the database; outline, 266 pins and taps equal to release 1.2's (`make eco1-handoff-checks`, `eco1-abstract-compare`) | T17 | c207277 |
-| Top timing models for the chip | every port arc, func at three corners, shift and capture at slow and fast, within 20 ps of the netlist with the corner's SPEF | 1,480 of 1,530 port results within 20 ps at slow and fast and 255 of 255 at typical; shift ring and scan ports pessimistic by their common clock credit, up to 0.335 ns at slow, pending (`make eco1-handoff-checks`) | T17 | c207277 |
-| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make eco1-handoff-checks`) | T17 | c207277 |
-| Port-register clock skew | within 0.5 ns of the mean | 0.400 ns (s) | T17 | 096e181 |
-| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, ECO 1's patched RTL, `make eco1-xcheck`) | xcheck | 4df130e |
-| Testbench simulation time | under 40 s for all runs | 5.77 s for the twelve top runs on ECO 1's patched bench (s) | `uic_top_eco1` release run | 096e181 |
+| Top size | about 16,000 cells of its own | 23,494 standard cells routed and 456 spares, fill and decap excluded | T18 | 7189348 |
+| Spare cells | clusters of 19 cells on a grid of at most 250 um, ties at most 8 loads, no output loaded, no flop on a chain | lane 15 clusters, 4,653.9 um2 (1.40%); top 24 clusters, 7,446.3 um2 (2.09%), all unused; 0 findings (`make eco2-spare-check`) | L8, T18 | 7189348 |
+| Static IR drop, functional workload | at most 0.7% (lane) and 0.9% (top) at the workload's power | lane 0.059% on VDD and 0.048% on VSS at 34.30 mW (s); top 0.543% on VDD and 0.443% on VSS at 168.49 mW with the lanes (s) | L8, T18 | 7189348 |
+| Static IR drop, shift workload (every scan flop toggling on every shift pulse) | as above | lane 0.104% on VDD and 0.133% on VSS at 13.09 mW; top 0.345% and 0.239% at 74.78 mW with the lanes; every scan flop toggled on each of 64 shift pulses (`make eco2-ir-shift`) | L8, T18 | 7189348 |
+| Static IR drop of both levels at 1.25 times | at most 2% per rail | functional 0.753% on VDD and 0.614% on VSS, shift 0.561% and 0.465% (sum of the worst points, `doc/integration.rst` section 9) | L8, T18 | 7189348 |
+| Partition supply grid | on Metal5 and TopMetal1 | **miss**: the lane's Metal1 rails are tied to TopMetal1 directly, and Metal5 runs only in its SRAM's own grid; the lane's drops above stay within its 0.7% share (see Status) | L8 | 3966167 |
+| Coverage | 90% of lines and branches | top with ECO 2 98.90% / 98.01%, lane 99.79% / 98.74% with the top-level testbench alone (s) | sign-off runs | 7189348, c6d384f |
+| Mutants, lane | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) with the top-level testbench alone, survivors 14, 16 and control 95, 100, 106 (s) | lane release run | 0c895ad |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 20 of 20 (100%), survivors 5, 6, 9 and 27 on ECO 2's patched RTL (s) | `uic_top_eco2` | 7189348 |
+| DRC and LVS, lane | no violation | 0 and 0 (s) | L8 | e4e6c7f |
+| DRC and LVS, top | no violation | 0 and 0 (s) | T18 | 7189348 |
+| Power, functional workload | measured | lane 34.30 mW, top with lanes 168.49 mW (s) | L8, T18 | 7189348 |
+| Scan shift through every chain | clean at the staggered timing | 8 chains of 1,079 to 1,087 flops, 35,032 bits flushed, 0 wrong, final netlists (`make eco2-scansim`) | L8, T18 | 7189348 |
+| Memory BIST on the final netlists | all nine SRAMs pass | all nine pass (`make eco2-mbist-netlist`) | L8, T18 | 7189348 |
+| Top abstract for the chip | outline, pins as built, taps on TopMetal2, obstructions leaving TopMetal2 between stripes | 264 signal pins and 20 tap shapes equal to the database; outline, 266 pins and taps equal to release 1.2's (`eco2-abstract-compare`) (`make eco2-handoff-checks`) | T18 | 7189348 |
+| Top timing models for the chip | every port arc, func at three corners, shift and capture at slow and fast, within 20 ps of the netlist with the corner's SPEF | 1,480 of 1,530 port results within 20 ps at slow and fast and 255 of 255 at typical; shift ring and scan ports pessimistic by their common clock credit, up to 0.326 ns at slow, pending (`make eco2-handoff-checks`) | T18 | 7189348 |
+| West-edge pin order as built | the specification's order | 220 pins in order, all on Metal3 (`make eco2-handoff-checks`) | T18 | 7189348 |
+| No control output unknown after reset | four-state simulation | 0 findings in 11,872 samples (Icarus, ECO 2's patched RTL, `make eco2-xcheck`) | xcheck | 7189348 |
+| No crossing or kept SRAM input cleared by its own side's reset | interface specification, sections 7.2, 7.3 and 11 | 0 registers on ECO 2's RTL, 22 registers (307 bits) on release 1.2.1's (`make eco2-reset-check`, `eco2-reset-check-bad`) | RTL | 7189348 |
+| Testbench simulation time | under 40 s for all runs | 4.52 s for the twelve top runs on ECO 2's patched bench (s) | `uic_top_eco2` | 7189348 |
 
-Release 1.2.1 against release 1.2 (runs L8 with T16, and L8 with T17) is
+Release 1.2.2 against release 1.2.1 (runs L8 with T17, and L8 with T18) is
 given below, from the sign-off runs and own checks of both. Setup is at slow
 and hold at fast, the worst of each mode. The lane is release 1.2's.
 
-| Figure | Release 1.2 (T16) | Release 1.2.1 (T17) |
+| Figure | Release 1.2.1 (T17) | Release 1.2.2 (T18) |
 |---|---|---|
-| `CTRL[2]` | reads 0, writes ignored | `trim_hold`, RW, reset 0 |
-| TAP IDCODE | 0x10554943 | 0x20554943 |
-| Top cells, without / with spares | 24,066 / 24,522 | 24,066 / 24,522 |
-| Top spares used | 0 | 7 (1 flop, 4 mux, 1 nor, 1 xor) |
-| Cells added, removed, moved, resized (s, `frozen`) | -- | 0, 0, 0, 0 |
-| Nets rerouted (s, `frozen`) | -- | 28, the 28 that the ECO lists |
-| Base layers, pins, outline, TopVia2, TopMetal2 (s, `frozen`) | -- | unchanged |
-| Layers changed | -- | Metal2, Metal3, Metal4, Metal5, TopMetal1 and vias |
-| Top setup / hold, func (ns, s) | +0.521 / +0.150 | +0.521 / +0.150 |
-| Top setup / hold, shift (ns, s) | +1.347 / +0.114 | +1.350 / +0.114 |
-| Top setup / hold, capture (ns, s) | +0.521 / +0.080 | +0.521 / +0.080 |
-| Top setup / hold, mbist (ns, s) | +0.521 / +0.150 | +0.521 / +0.150 |
-| Scan links of the splice, shift hold at fast (ns) | +0.230 (one link) | +0.246 and +0.329 |
-| Flat timing at slow, setup / hold (ns) | +0.521 / +0.307 | +0.521 / +0.307 |
-| Flat timing at fast, setup / hold (ns) | +3.316 / +0.103 | +3.317 / +0.103 |
-| Scan chain lengths (flops) | 1,079 to 1,087, chain 2 at 1,086 | 1,079 to 1,087, chain 2 at 1,087 |
-| Power, functional workload, top with lanes (mW, s) | 169.43 | 169.44 |
-| IR drop, functional, top, VDD / VSS (%, s) | 0.563 / 0.448 | 0.563 / 0.448 |
-| Mutants, top (s) | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-
-The change moves no cell, so every margin of release 1.2 stays within a few
-picoseconds. The new paths have several nanoseconds of setup, and the two
-scan links of the spliced flop keep +0.246 and +0.329 ns of hold in shift at
-fast, against the goal of +0.05 ns (record R16).
+| `REFRESH_MAX` after a first refresh that waited 5,746 clocks for its block (`det_first`) | 12,034 | 5,728 |
+| Registers cleared by their own side's reset while another domain or a kept SRAM samples them (`reset_crossing.py`) | 22 (307 bits) | 0 |
+| Top cells, without / with spares | 24,066 / 24,522 | 23,494 / 23,950 |
+| Top spares used | 7 | 0 |
+| Top setup / hold, worst (ns, s) | +0.521 / +0.080 | +0.408 / +0.066 |
+| Hold buffers, top | 3.33% | 3.09% |
+| Power, functional workload, top with lanes (mW, s) | 169.44 | 168.49 |
+| Shift workload power, lane / top with lanes (mW) | 10.00 / 58.96, random fill | 13.09 / 74.78, every scan flop toggling |
+| Mutants, top (s) | 26 of 30, 19 of 20 | 26 of 30, 20 of 20 |
 
 ## Status
 
-The design is signed off as release 1.2.1 (commit 1a786ed), whose
-commit rebuilds it with `make signoff`; its final databases, runs L8 and
-T17, are the final ones. Release 1.2.1 is ECO 1, a change of the top in
-metal alone on release 1.2's final top database (run T16): `CTRL[2]`
-`trim_hold` stops the step trim from taking feedback words, and the TAP's
-IDCODE carries version 2 (interface specification; design specification,
-section 6.2; integration notes, section 13). Release 1.2's RTL, testbench,
-model, constraints, flow scripts and design files are unchanged, and the
-change to them is a set of patches in `eco/eco1/` that `make` applies to a
-copy under `build/eco1/src`. The lane and release 1.2's top are rebuilt
-exactly by the same `make signoff`, and release 1.2 stays buildable at its
-own commit. The table gives each release with its sign-off verdicts.
+The design is signed off as release 1.2.2 (commit named "Release 1.2.2"): SIGNOFF
+PASS at both levels, every own check passing but the lane view check, which
+is listed in `signoff/pending`, and the lane's supply grid listed as a miss
+against the requirements. Its final databases, runs L8 and T18, are the
+final ones. Release 1.2.2 is ECO 2: `REFRESH_MAX` counts the first refresh
+after `det_enable` from the start of its block load, and no register that
+another clock domain or a kept SRAM samples is cleared by its own side's
+reset (interface specification; design specification, section 6.3;
+integration notes, section 13). The change needs new registers and the
+removal of 307 register bits' resets, so the top is laid out again from the
+patched copy instead of in metal. Release 1.2.1 stays buildable at its own
+commit. The table gives each release with its sign-off verdicts.
 
 | Release | Commit | `uic_lane --release` | top `--release` | Record |
 |---|---|---|---|---|
@@ -122,60 +107,45 @@ own commit. The table gives each release with its sign-off verdicts.
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 | 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
 | 1.2.1 | 1a786ed | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
+| 1.2.2 | "Release 1.2.2" | SIGNOFF PASS, 29 checks (commit e4e6c7f, with `--record`) | `uic_top_eco2`: SIGNOFF PASS, 31 checks (commit 7189348, with `--record`) | R17 |
 
-`make -j3 signoff SIGNOFF_ARGS=--record` from an empty build folder, started
-at commit 56d8b68 at 01:45 UTC, rebuilt both levels of release 1.2 and ECO 1
-on them. Its worktree was moved to commit 0c895ad during the top's flow,
-before any sign-off and before ECO 1, so that the own checks of ECO 1 and
-the used-spare rule of the spare check took part; no file that the flows of
-release 1.2 read changed in between. Release 1.2's top GDS matched its
-digest layer by layer, the lane's sign-off (29 checks), release 1.2's top
-(30) and ECO 1 (`uic_top_eco1`, 31) gave SIGNOFF PASS, and
-`eco1-release-check` found 26 files of release 1.2 unchanged. Release
-1.2's own checks passed in the same run. The recorded figures were
-committed (096e181), and `signoff run --release` then ran on the lane and
-on `uic_top_eco1`. ECO 1's database and netlist are byte for byte those of
-trial T17b, on which `make eco1-own` passed at commit 4df130e. In the final
-run `eco1-handoff` stopped on a variable that the own checks' makefile also
-set. After the fix (c207277) `make eco1-handoff-checks` wrote the hand-off
-of release 1.2.1 (29 views) and passed its pin order, abstract and model
-checks on the final databases. The final run's own `make eco1-own` was still
-running when this release was committed, and record R16 says what it
-reached.
+ECO 1's metal change of release 1.2.1 (`eco/eco1/eco1.tcl` and the
+routing, splice and comparison scripts beside it, `make eco1-top`,
+`eco1-own`, `eco1-handoff-checks`) is no longer part of `make signoff` or
+CI, since release 1.2.2 lays the top out again. It stays in the tree and
+runs at commit 1a786ed. ECO 1's patches are still applied, under ECO 2's, in
+the patched copy.
 
-The top carries 24 spare clusters and the lane 15. The table gives the
-spares left unused after ECO 1, by kind.
+Release 1.2.2 was built from an empty build folder in one session: the lane
+(L8) and release 1.2's top (T16, the start of the `frozen` comparison, whose
+GDS matched release 1.2's digest on 38 entries) by their flows, then ECO 2's
+patched copy and its top, with the sign-off runs and the own checks as
+separate make targets on the same folder (`signoff-lane` with `--record` at
+commit e4e6c7f, `uic_top_eco2` with `--record` and every own check at
+commit 7189348; record R17). The top's flow took four runs, T18a to T18,
+because the tree builder hung lane 3's clock gate below the top's balancing
+chains; the flow patch of ECO 2 now moves it back (record R17). The
+`--release` runs of both levels were not made for this release.
 
-| Kind | Cell | Lane | Top, of 24 clusters |
-|---|---|---|---|
-| flop | `sg13g2_sdfrbpq_1` | 30 | 47 |
-| mux | `sg13g2_mux2_2` | 30 | 44 |
-| nand | `sg13g2_nand2_2` | 30 | 48 |
-| nor | `sg13g2_nor2_2` | 30 | 47 |
-| aoi | `sg13g2_a22oi_1` | 15 | 24 |
-| oai | `sg13g2_o21ai_1` | 15 | 24 |
-| xor | `sg13g2_xor2_1` | 15 | 23 |
-| inv | `sg13g2_inv_2` | 30 | 48 |
-| buf | `sg13g2_buf_4` | 15 | 24 |
-
-The pending list (`signoff/pending`) holds one row of the project's own,
-`model-check`, for the shift-mode ports below, which differ from the netlist
-by more than 20 ps. The sign-off command has nothing pending. These items
-are still open, each with its run and commit, and section 12 of the
-integration notes gives them in full:
+The pending list (`signoff/pending`) holds two rows of the project's own
+checks, `model-check` and `lane-view-check`, below. The sign-off command has
+nothing pending. These items are still open, each with its run and commit,
+and section 12 of the integration notes gives them in full:
 
 | Item | State |
 |---|---|
-| Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.335 ns at slow (ring in; scan in 0.266, scan out 0.183) and 0.149 ns at fast, because a Liberty arc cannot carry that credit per port; the credit of each port and corner is in the integration notes, section 8.2; listed in `signoff/pending` (T16, 3966167; ECO 1's models, T17, 0c895ad) |
-| Lane view transitions | every output transition within its limit, the closest the rise of `cap_rd_data[27]` at slow, +19 ps against 20 ps (T16, 3966167) |
-| Spare cells | ECO 1 uses 7 of the top's 456 (table above); the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T16, c6d384f) |
-| ECO 1's untested corners | the bench keeps the feedback idle around each write of `CTRL`, so the two words already in the trim's pipeline when `trim_hold` changes are not tested; the interface specification states their behaviour from the RTL; no mutant of the draw lies on the changed lines, and no hand-made mutant was run there (T17, 0c895ad) |
-| ECO 1's neighbour net | the routing took in `scan_chain_1_in`, a held net over a spare's output pin, so 28 nets changed where 27 were edited, on Metal5 and TopMetal1 as well (T17, record R16) |
-| Flow-only test paths | the flow's setup repair ends at -0.763 ns after global routing on `test_mode` through the reset bypass into a lane's `rst_n`, a path that no sign-off mode times, since `test_mode` is static there (T16, 3966167) |
+| Lane supply grid | **miss** against requirement item 5 (grid on Metal5 and TopMetal1): the lane's Metal1 rails are tied to TopMetal1 directly, and Metal5 runs only in its SRAM's own grid; restoring it needs a new lane layout, since the lane routes signals on Metal5, and release 1.2.2 keeps run L8; the lane's drops stay within its 0.7% share, 0.059% / 0.048% functional (s) and 0.104% / 0.133% shift (L8, record R17) |
+| Lane view transition | the lane's slow view gives `cap_rd_data[27]` a rising transition of 0.1301 ns at the 6.7 fF that lane 2 drives in T18, where the routed lane gives 0.1100 ns, 20 ps over against 20 ps (the view pessimistic); listed in `signoff/pending` (`make eco2-lane-view-check`, L8 with T18, 7189348) |
+| Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.326 ns at slow (ring in) and 0.144 ns at fast, because a Liberty arc cannot carry that credit per port; listed in `signoff/pending` (T18, 7189348) |
+| Core reset against a ring answer | a core reset less than one `ring_clk` period before the edge that takes the core's answer may give the complete answer instead of the error (interface specification, section 7.2); no synchronous design removes that window |
+| IDCODE | release 1.2.2 reads 0x20554943, as release 1.2.1 does, so software cannot tell them apart by it |
+| First refresh count | the bench holds `REFRESH_MAX` of a first refresh between the specification's budget (5,632) and the span from the 512th pair (5,783), not to the clock; no drawn mutant lies on the new lines of the count (R17) |
+| Spare cells | all unused; the top's port buffers in the west channel lie up to 2.43 mm from a spare, since the plain channels hold none (T18) |
+| Flow-only test paths | the flow's setup repair ends at -0.53 ns after global routing on `test_mode` through the reset bypass, a path that no sign-off mode times, since `test_mode` is static there (T18) |
 | RTL comparison | 296 of 5,350 compare points of the lane, the Booth multipliers' products, rest on the sign-off command's random runs and are not proved (L8, c6d384f) |
-| Size | 23,686 cells a lane (L8) and 24,066 in the top (T16) without spares, against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 (3966167) |
-| Surviving mutants | at the release bars, lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes; the lane's own bench catches 95 and 100); top 5, 6, 9, 27 and control 107 (reasons in R03; release runs at c6d384f) |
-| Smallest margins | top hold +0.080 ns (s) in capture mode at fast, `ring_rx_valid` into `u_ring_node/armed`; lane hold +0.073 ns (s) (T16, L8, 3966167) |
+| Size | 23,686 cells a lane (L8) and 23,494 in the top (T18) without spares, against estimates of 18,000 and 16,000, with `NOTCH_CHANNELS` at 1 |
+| Surviving mutants | lane 14 and 16 (not observable at the top's ports) and control 95, 100 and 106 (BIST port controls that a memory without a fault passes); top 5, 6, 9 and 27 (reasons in R03) |
+| Smallest margins | top hold +0.066 ns (s) in capture mode at fast; lane hold +0.073 ns (s) (T18, L8) |
 
 The lane's timing views carry no derates on their delay arcs, since the
 top's constraints derate every cell delay, the lanes' arcs included (design
@@ -183,16 +153,20 @@ review A5). Their setup and hold arcs carry the lane's 5% derates, since
 the top's constraints derate delay arcs only, and every arc is a table over
 the slews and loads that the top gives.
 
-RTL is frozen at commit 11da9a2. Every run from L6 and T7 on used that RTL.
+Release 1.2's RTL, testbench, model, constraints, flow scripts and design
+files are unchanged, and the changes of both ECOs are patches in `eco/eco1/`
+and `eco/eco2/` that `make` applies to copies under `build/`.
 
 ## Own checks
 
 The sign-off command does not measure the items below, so the project has
-its own scripts. Each one has been seen to fail on a bad input. The table
-gives what each reported on the final databases of release 1.2 (lane L8,
-top T16, record R15) in `make -j3 signoff` at commit 3966167, and for the
-hand-off's checks and the comparisons with release 1.1.1 at commit
-c6d384f. The bad inputs of the older checks were run on earlier final
+its own scripts. Each one has been seen to fail on a bad input. The first
+table gives each check and what it reported on release 1.2's final
+databases (lane L8, top T16, record R15) at commit 3966167, and for the
+hand-off's checks and the comparisons with release 1.1.1 at commit c6d384f.
+The second gives the same checks as `make eco2-own` and `make
+eco2-handoff-checks` run them on release 1.2.2 (L8 and T18), with ECO 2's
+own checks. The bad inputs of the older checks were run on earlier final
 databases.
 
 | Command | Checks | Result | Bad input |
@@ -215,25 +189,26 @@ databases.
 | `make floorplan-trunk-bad` | both floorplan generators refuse a lane width whose edge meets a supply trunk or leaves one in the channel beside the lanes (in CI) | PASS: both refuse 2,015.2 um and 2,305.92 um | it is the bad input |
 | `make booth-count-bad` | synthesis stops when Booth maps another count of multipliers than planned | PASS: stops at 16 of 17 expected | it is the bad input |
 
-ECO 1 has checks of its own, run by `make eco1-top`, and runs release 1.2's
-own checks on its database through `make eco1-own` and `make
-eco1-handoff-checks`. Both are part of `make signoff`. The table gives
-their results on run T17, those of `make eco1-own` from its run on T17b,
-whose database and netlist T17 repeats byte for byte (commit 4df130e).
+Release 1.2.2's results, from `make eco2-own`'s targets and `make
+eco2-handoff-checks` on L8 and T18 at commit 7189348 (record R17):
 
 | Command | Checks | Result | Bad input |
 |---|---|---|---|
-| `gds_digest.py` in `make eco1-top` | the start's GDS equals release 1.2's digest, layer by layer, before any edit | PASS: 38 entries equal | `make eco1-digest-bad`: one Metal3 rectangle added, layer 30/0 named |
-| `eco1_drc.tcl` in `make eco1-top` | the router's checker on the real wiring around the routed nets | PASS: 0 markers | T17a's database: the three Metal2 faults that sign-off found |
-| `wiring_compare.py` in `make eco1-top` | every net but the routed ones, and every clock net but the chosen leaf, equal to release 1.2's wiring | PASS: 28 of 24,136 nets changed, all listed, 743 clock nets compared | a listed clock net that is not the chosen leaf, on the lane trial |
-| `cells_compare.py` in `make eco1-top` | no cell added, removed, moved or resized, fill included; every routed net 1 to 8 loads | PASS: 150,331 cells | -- |
-| `timing_table.py` in `make eco1-top` | both splice links in shift at fast and the clock leaf's sinks at or above +0.05 ns, changed cones at or above +0.17 ns of setup | PASS: links +0.246 and +0.329 ns | -- |
-| `make eco1-release-check` | release 1.2's synthesis, final databases and stage stamps unchanged after ECO 1 | PASS | -- |
-| `make eco1-scansim` | scan shift through all eight chains of ECO 1's netlist, the splice record adding one flop to chain 2 | PASS: 1,079 to 1,087 flops, chain 2 at 1,087 | an unspliced netlist with the record |
-| `make eco1-spare-check` | release 1.2's spare check, the used spares held to the ECO's list | PASS: 7 used spares as listed, 0 findings | `make eco1-spare-check-bad`: a used spare left out of the list, an unused one added |
-| `make eco1-flat-timing`, `eco1-mbist-netlist`, `eco1-spef-compare`, `eco1-xcheck` | release 1.2's checks on ECO 1's netlist, parasitics and patched RTL | PASS | release 1.2's bad inputs |
-| `make eco1-abstract-compare`, `eco1-model-check`, `eco1-pin-order` | release 1.2's checks on ECO 1's abstract, models and pins | PASS: abstract equal to release 1.2's | release 1.2's bad inputs |
-| `make eco1-bench-bad` | ECO 1's bench on the E1 first draft, which gates `mean_valid` | PASS: `wanted_channel` fails, every port at step 6 where the model gives 7 | it is the bad input |
+| `make eco2-reset-check` | no register with an asynchronous reset reaches a flop of another clock domain (other than a synchronizer's first stage) or an input of the top's SRAMs other than the enable and BIST pins, in ECO 2's RTL (in CI) | PASS: 0 registers of 8,915 flop bits | `make eco2-reset-check-bad`: release 1.2.1's RTL, 22 registers (307 bits) named (in CI) |
+| `make eco2-bench-bad` | ECO 2's bench on release 1.2's restart of the refresh count | PASS: `det_first` alone fails, `REFRESH_MAX` 12,034 against a span of 5,783 | it is the bad input |
+| `make eco2-release-check` | release 1.2's synthesis, final databases and stage stamps unchanged since before ECO 2's top run | PASS: 26 files | `make eco2-release-check-bad` |
+| `make eco2-physical-checks` | release 1.2's physical checks on T18 | PASS: 52.54%, channels at most 40.00 um, hold buffers 0.97% and 3.09% | release 1.2's |
+| `make eco2-spare-check` | release 1.2's spare check on both levels | PASS: 15 and 24 clusters, all unused, 0 findings | release 1.2's |
+| `make eco2-flat-timing` | both levels' sign-off netlists and SPEFs, every mode at both corners | PASS in 8 of 8 sessions: slow +0.408 / +0.308 ns, fast +3.379 / +0.098 ns | release 1.2's |
+| `make eco2-scansim` | scan shift through all eight chains of T18's netlist with L8's | PASS: 1,079 to 1,087 flops, 0 wrong | release 1.2's |
+| `make eco2-ir-shift` | shift workload with every scan flop toggling on every pulse (checked per flop on the VCD), drop of both levels | PASS: 8,680 flops at 64 of 64 pulses; lane 0.104% / 0.133%, top 0.345% / 0.239% | `make ir-activity-bad`: the random fill, no flop toggling on every pulse |
+| `make eco2-xcheck`, `eco2-mbist-netlist`, `eco2-spef-compare` | release 1.2's checks on ECO 2's RTL, netlist and parasitics | PASS: 0 findings; all nine memories; 23,784 nets equal at every corner | release 1.2's |
+| `make eco2-lane-view-check` | the lane views against the routed lane at the slews and loads of T18 | FAIL at slow, 1 of 3,056 values: `cap_rd_data[27]` transition +20 ps (pending); fast and typical PASS | release 1.2's |
+| `make eco2-handoff-checks` | the hand-off of release 1.2.2, then the models, the abstract against T18 and against release 1.2's, and the pin order | PASS: 29 views; models 1,480 of 1,530 within 20 ps and 255 of 255 at typical, 50 shift ports within their common clock credit (pending); abstract equal to T18 and to release 1.2's; 220 west pins in order | release 1.2's |
+
+ECO 1's own checks (`make eco1-own`, `eco1-handoff-checks` and the checks
+inside `make eco1-top`) run at commit 1a786ed, and record R16 gives their
+results.
 
 ## Repository
 
@@ -246,7 +221,7 @@ whose database and netlist T17 repeats byte for byte (commit 4df130e).
 | `constraints/` | SDC of both levels for the modes func, shift, capture and mbist   |
 | `flow/`        | ORFS configurations, Tcl hooks, the ECO script and the floorplan generators |
 | `signoff/`     | sign-off configurations, locked limits and the pending list       |
-| `eco/`         | metal-only changes: patches to a copy, the change script and its checks |
+| `eco/`         | changes after release 1.2: patches to a copy, ECO 1's metal-change scripts and ECO 2's checks |
 | `designs/`     | design descriptions of both levels                                |
 | `doc/`         | design specification, interface specification, integration notes, design review |
 | `runs/`        | run table, run records and the recorded sign-off figures          |
@@ -263,15 +238,15 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 ## Use
 
 The test command is `make test`. It runs the sign-off checks lock, design,
-bench, mutants and coverage on both levels and on ECO 1's patched copy, the
+bench, mutants and coverage on both levels and on ECO 2's patched copy, the
 lane's flow through placement, the early sign-off run of both levels and of
-the copy's synthesis, the floorplan check and the four-state check. `.ci/run`
-calls it.
+the copy's synthesis, the floorplan check, the four-state check and the
+reset crossing check with its bad case. `.ci/run` calls it.
 
 | Command               | Result                                                   |
 |-----------------------|----------------------------------------------------------|
 | `make test`           | the checks above                                         |
-| `make -j3 signoff`    | both levels to GDS with their ECOs, the sign-off command on each, and the own checks (hours); the lane's sign-off run goes beside the top's flow, and each part's exit code is in `build/signoff/*.rc` |
+| `make -j3 signoff`    | the lane, release 1.2's top and ECO 2's top to GDS, the sign-off command on the lane and on `uic_top_eco2`, and the own checks of release 1.2.2 (hours); each part's exit code is in `build/signoff/*.rc` |
 | `make lane-eco`       | lane from RTL to its final GDS, LEF and Liberty views come with `make lane-abstract` |
 | `make top-eco`        | top from RTL to its final GDS, with the lane's views      |
 | `make vectors`        | expected results from the reference model                |
@@ -281,10 +256,11 @@ calls it.
 | `make handoff-checks` | the hand-off, then `pin-order`, `abstract-check` and `model-check` on it (the last own check of `make signoff`) |
 | `make top-abstract`   | the top's LEF alone, in `build/handoff-abstract/`          |
 | `make top-models`     | the top's Liberty models alone, in `build/model/`, from the sign-off's SPEF of each corner and the resolved SDC |
-| `make eco1-src`       | release 1.2's sources copied to `build/eco1/src` and ECO 1's patches applied |
-| `make eco1-synth`     | the frozen synthesis of the patched copy, in `build/eco1/synth` |
-| `make eco1-top`       | ECO 1 on release 1.2's final top, in `build/eco1/top` |
-| `make eco1-handoff`   | the hand-off of release 1.2.1 in `build/eco1/handoff/` |
+| `make eco2-src`       | release 1.2's sources copied to `build/eco2/src`, ECO 1's and ECO 2's patches applied |
+| `make eco2-synth`     | the frozen synthesis of the patched copy, in `build/eco2/work` |
+| `make eco2-top`       | the top of release 1.2.2, laid out from the patched copy in `build/eco2/work` |
+| `make eco2-own`       | release 1.2's own checks on release 1.2.2, in `build/eco2/checks` |
+| `make eco2-handoff`   | the hand-off of release 1.2.2 in `build/eco2/handoff/` |
 
 `make handoff` writes the hand-off views into `build/handoff/`: the top GDS
 with the lanes merged and the lane's GDS, the netlists of both levels plain
