@@ -86,7 +86,7 @@ and hold at fast, the worst of each mode. The lane is release 1.2's.
 
 ## Status
 
-The design is signed off as release 1.2.2 (commit named "Release 1.2.2"): SIGNOFF
+The design is signed off as release 1.2.2 (commit 2baa573): SIGNOFF
 PASS at both levels, every own check passing but the lane view check, which
 is listed in `signoff/pending`, and the lane's supply grid listed as a miss
 against the requirements. Its final databases, runs L8 and T18, are the
@@ -107,7 +107,7 @@ commit. The table gives each release with its sign-off verdicts.
 | 1.1.1 | cbe25bf | SIGNOFF PASS, 30 checks (commit 71412fb) | SIGNOFF PASS, 31 checks (commit 71412fb) | R14 |
 | 1.2 | 3c99e41 | SIGNOFF PASS, 30 checks (commit c6d384f) | SIGNOFF PASS, 31 checks (commit c6d384f) | R15 |
 | 1.2.1 | 1a786ed | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
-| 1.2.2 | "Release 1.2.2" | SIGNOFF PASS, 29 checks (commit e4e6c7f, with `--record`) | `uic_top_eco2`: SIGNOFF PASS, 31 checks (commit 7189348, with `--record`) | R17 |
+| 1.2.2 | 2baa573 | SIGNOFF PASS, 29 checks (commit e4e6c7f, with `--record`) | `uic_top_eco2`: SIGNOFF PASS, 31 checks (commit 7189348, with `--record`) | R17 |
 
 ECO 1's metal change of release 1.2.1 (`eco/eco1/eco1.tcl` and the
 routing, splice and comparison scripts beside it, `make eco1-top`,
