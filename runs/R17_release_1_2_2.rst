@@ -245,3 +245,22 @@ item is listed in ``signoff/pending``. The others:
 
 The shift workload on T18 gives 74.78 mW for the top with its lanes, and
 drops of 0.345% and 0.239%; the lane's figures are those of section 4.
+
+``make eco2-handoff-checks`` ran again with a clean tree at commit e1cd4d2,
+which names the release commit 2baa573:
+
+::
+
+  handoff: 29 views in build/eco2/handoff from commit e1cd4d2886ac (clean tree), stage final
+  abstract-compare: PASS, outline and 266 pins with direction, use and every shape equal
+  model-check: PASS, 1480 of 1530 port results within 20 ps (6 runs), 50 pessimistic within their common clock credit (pending) (60 s)
+
+7. Not checked
+==============
+
+No single ``make signoff`` run and no ``--release`` run was made for this
+release. The drop maps in ``runs/img`` are release 1.2's. The bench holds
+the first refresh's ``REFRESH_MAX`` between the budget and the span, not to
+the clock, and no drawn mutant lies on the count's new lines. A reset edge
+inside a sampler's window cannot be simulated in two states, so the mends of
+the crossings rest on the structural check and on reading the RTL.
