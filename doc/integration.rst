@@ -802,8 +802,9 @@ points as in release 1.2.
 ==============
 
 The lane and the top give SIGNOFF PASS on their final databases (record
-R17). The pending list holds one row of the project's own checks, for the
-shift-mode model ports of section 8.2. The items below are still open.
+R17). The pending list holds three rows of the project's own: the shift-mode
+model ports of section 8.2, the lane view transition and the lane supply
+grid below. The items below are still open.
 
 ============================= ============================================================
 Item                          State

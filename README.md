@@ -127,14 +127,14 @@ because the tree builder hung lane 3's clock gate below the top's balancing
 chains; the flow patch of ECO 2 now moves it back (record R17). The
 `--release` runs of both levels were not made for this release.
 
-The pending list (`signoff/pending`) holds two rows of the project's own
-checks, `model-check` and `lane-view-check`, below. The sign-off command has
+The pending list (`signoff/pending`) holds three rows of the project's own,
+`model-check`, `lane-view-check` and `lane-supply-grid`, below. The sign-off command has
 nothing pending. These items are still open, each with its run and commit,
 and section 12 of the integration notes gives them in full:
 
 | Item | State |
 |---|---|
-| Lane supply grid | **miss** against requirement item 5 (grid on Metal5 and TopMetal1): the lane's Metal1 rails are tied to TopMetal1 directly, and Metal5 runs only in its SRAM's own grid; restoring it needs a new lane layout, since the lane routes signals on Metal5, and release 1.2.2 keeps run L8; the lane's drops stay within its 0.7% share, 0.059% / 0.048% functional (s) and 0.104% / 0.133% shift (L8, record R17) |
+| Lane supply grid | **miss** against requirement item 5 (grid on Metal5 and TopMetal1): the lane's Metal1 rails are tied to TopMetal1 directly, and Metal5 runs only in its SRAM's own grid; restoring it needs a new lane layout, since the lane routes signals on Metal5, and release 1.2.2 keeps run L8; listed in `signoff/pending`; the lane's drops stay within its 0.7% share, 0.059% / 0.048% functional (s) and 0.104% / 0.133% shift (L8, record R17) |
 | Lane view transition | the lane's slow view gives `cap_rd_data[27]` a rising transition of 0.1301 ns at the 6.7 fF that lane 2 drives in T18, where the routed lane gives 0.1100 ns, 20 ps over against 20 ps (the view pessimistic); listed in `signoff/pending` (`make eco2-lane-view-check`, L8 with T18, 7189348) |
 | Top models in shift mode | the ring and scan ports are pessimistic against the netlist by their common clock credit, up to 0.326 ns at slow (ring in) and 0.144 ns at fast, because a Liberty arc cannot carry that credit per port; listed in `signoff/pending` (T18, 7189348) |
 | Core reset against a ring answer | a core reset less than one `ring_clk` period before the edge that takes the core's answer may give the complete answer instead of the error (interface specification, section 7.2); no synchronous design removes that window |
