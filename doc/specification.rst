@@ -110,7 +110,6 @@ pipeline drain at each stage turn                         about 80
 real split, power average and peak tracking               512
 notch assignment and lane settings writes                 about 16
 total per port                                            about 5,730
-longest measured, testbench workload (``REFRESH_MAX``)    5,731
 limit                                                     6,000
 ========================================================= ========
 
