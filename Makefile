@@ -37,10 +37,10 @@ vectors-check:
 test: vectors-check bench bench-eco2 early early-eco2 check-floorplan xcheck xcheck-bad eco2-reset-check eco2-reset-check-bad
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. Hours of work, outside CI; a failure here is the next job. Release
-# 1.2.2's top is ECO 2's run of the patched copy, and its frozen start is
-# release 1.2's final top, which is built by its own flow. The lane is
-# release 1.2's.
+# checks. Hours of work, outside CI; a failure here is the next job. The top
+# is ECO 2's run of the patched copy, and its frozen start is release 1.2's
+# final top, which is built by its own flow. The lane is release 1.2's, and
+# its hand-off views are written by make lane-views.
 SIGNOFF_OWN   =
 SIGNOFF_CORES ?= 6
 
@@ -77,7 +77,7 @@ signoff-top: top-eco signoff-lane
 	 fi
 	signoff run signoff/uic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff/top.rc
 
-signoff-own: signoff-lane signoff-eco2
+signoff-own: signoff-lane signoff-eco2 lane-views
 	mkdir -p build/signoff
 	rm -f build/signoff/own.rc
 	$(MAKE) -j3 -k $(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO2); echo $$? > build/signoff/own.rc

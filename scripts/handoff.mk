@@ -28,7 +28,7 @@ HANDOFF_RUN = $(PYTHON) scripts/handoff.py --stage $(HANDOFF_STAGE) --out $(HAND
 # GDS, netlists, sign-off's SPEF of each RC corner, constraints of every
 # mode, the lane's abstract and Liberty, the west pins and a manifest. The
 # folder is emptied first.
-handoff:
+handoff: lane-views
 	$(HANDOFF_RUN) --libs-slow "$(TOP_LIBS_slow)" --libs-fast "$(TOP_LIBS_fast)"
 
 handoff-pins:

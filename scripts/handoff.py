@@ -31,7 +31,10 @@ RC_NAMES = {"max": "rcmax", "min": "rcmin", "nominal": "rcnom"}
 
 ABSTRACT       = Path("build/uic_lane/abstract")
 ABSTRACT_STAMP = Path("build/uic_top/stamps/lane_abstract")
-ABSTRACT_VIEWS = ("uic_lane.lef", "uic_lane_slow.lib", "uic_lane_typ.lib", "uic_lane_fast.lib")
+ABSTRACT_VIEWS = ("uic_lane.lef",)
+LIBERTY        = Path("build/uic_lane/views")
+LIBERTY_STAMP  = LIBERTY / "views"
+LIBERTY_VIEWS  = ("uic_lane_slow.lib", "uic_lane_typ.lib", "uic_lane_fast.lib")
 FLOORPLAN_DB   = "build/uic_top/results/2_floorplan.odb"
 PINS           = "uic_top_west_pins.csv"
 
@@ -266,22 +269,27 @@ def layouts(lane_gds, top_gds, lane_database, top_database, out):
 # -----------------------------------------------------------------------------
 # Lane abstract and Liberty
 # -----------------------------------------------------------------------------
-# The top flow's stamp holds the checksum of the lane database that the views
-# were written from. Its .sha file changes only with its inputs, so every view
-# must be newer than it.
-def abstract(lane_database, lane_sum, out):
-    inputs = require(ABSTRACT_STAMP.with_suffix(".inputs"), "lane view stamp")
-    stamp = require(ABSTRACT_STAMP.with_suffix(".sha"), "lane view stamp")
+# The abstract is the top flow's, and the Liberty views are the hand-off's
+# own (make lane-views). Each stamp holds the checksum of the lane database
+# that its views were written from. A .sha file changes only with its
+# inputs, so every view must be newer than it.
+def lane_views(folder, stamp_base, names, target, lane_database, lane_sum, out):
+    inputs = require(stamp_base.with_suffix(".inputs"), "lane view stamp")
+    stamp = require(stamp_base.with_suffix(".sha"), "lane view stamp")
     sums = [line.split()[0] for line in inputs.read_text().splitlines() if line.strip()]
     if lane_sum not in sums:
-        raise Failure(f"the lane views in {ABSTRACT} were not written from {lane_database} "
-                      f"(make lane-abstract)")
-    for name in ABSTRACT_VIEWS:
-        view = require(ABSTRACT / name, "lane view")
+        raise Failure(f"the lane views in {folder} were not written from {lane_database} (make {target})")
+    for name in names:
+        view = require(folder / name, "lane view")
         if view.stat().st_mtime < stamp.stat().st_mtime:
-            raise Failure(f"{view} is older than its stamp {stamp} (make lane-abstract)")
+            raise Failure(f"{view} is older than its stamp {stamp} (make {target})")
         shutil.copyfile(view, out / name)
-    return list(ABSTRACT_VIEWS)
+    return list(names)
+
+
+def abstract(lane_database, lane_sum, out):
+    return (lane_views(ABSTRACT, ABSTRACT_STAMP, ABSTRACT_VIEWS, "lane-abstract", lane_database, lane_sum, out)
+            + lane_views(LIBERTY, LIBERTY_STAMP, LIBERTY_VIEWS, "lane-views", lane_database, lane_sum, out))
 
 
 # -----------------------------------------------------------------------------

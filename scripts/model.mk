@@ -12,11 +12,12 @@ MODEL_SETS   = func_slow func_typ func_fast shift_slow shift_fast capture_slow c
 MODEL_EXEMPT = clk ring_clk tck rst_n ring_rst_n trst_n
 
 MODEL_CELLS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-MODEL_LIBS_slow = $(TOP_LIBS_slow)
-MODEL_LIBS_fast = $(TOP_LIBS_fast)
+# The lanes are timed with the hand-off's lane views (make lane-views)
+MODEL_LIBS_slow = $(filter-out %/uic_lane_slow.lib,$(TOP_LIBS_slow)) $(LANE_VIEWS_OUT)/uic_lane_slow.lib
+MODEL_LIBS_fast = $(filter-out %/uic_lane_fast.lib,$(TOP_LIBS_fast)) $(LANE_VIEWS_OUT)/uic_lane_fast.lib
 MODEL_LIBS_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
-                  $(LANE_ABSTRACT)/uic_lane_typ.lib
+                  $(LANE_VIEWS_OUT)/uic_lane_typ.lib
 MODEL_DRIVER_slow = $(MODEL_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib
 MODEL_DRIVER_fast = $(MODEL_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib
 MODEL_DRIVER_typ  = $(MODEL_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -3,10 +3,50 @@
 # -----------------------------------------------------------------------------
 PYTHON ?= python3
 
+# -----------------------------------------------------------------------------
+# Lane views for hand-off
+# -----------------------------------------------------------------------------
+# The top's flow reads the views of flow/uic_top/lane_abstract.tcl, as it did
+# when the top was laid out. The hand-off's views are measured again from the
+# same routed lane and parasitics, with each load in its own reduction of the
+# port nets and without a capacitance on the outputs. Each corner is written
+# in a session of its own.
+LANE_VIEWS_OUT     = build/uic_lane/views
+LANE_VIEWS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+LANE_VIEWS_THREADS = 4
+LANE_VIEWS_LIBS    = $(LANE_VIEWS_OUT)/uic_lane_slow.lib $(LANE_VIEWS_OUT)/uic_lane_fast.lib \
+                     $(LANE_VIEWS_OUT)/uic_lane_typ.lib
+LANE_VIEWS_INPUTS  = $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(LANE_VIEW_SDC_PARTS) $(LANE_VIEW_LIBS) \
+                     scripts/lane_views.tcl scripts/rc_corner.py
+
+.PHONY: lane-views
+
+lane-views: $(LANE_VIEWS_OUT)/views.done
+
+$(LANE_VIEWS_OUT)/views.sha: .top-always $(LANE_VIEW_DB) $(LANE_VIEW_RC)/slow_1p08V_125C.spef
+	@mkdir -p $(LANE_VIEWS_OUT)
+	@sha256sum $(LANE_VIEWS_INPUTS) > $(LANE_VIEWS_OUT)/views.inputs
+	@sha256sum < $(LANE_VIEWS_OUT)/views.inputs > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LANE_VIEWS_OUT)/views.done: $(LANE_VIEWS_OUT)/views.sha
+	rm -f $@ $(LANE_VIEWS_LIBS)
+	@printf '%s\n' $(LANE_VIEWS_CORNERS) | xargs -P 3 -I{} sh -c \
+	  'corner={}; LANE_DB=$(LANE_VIEW_DB) LANE_SDC=$(LANE_VIEW_SDC) LANE_VIEWS=$(LANE_VIEWS_OUT) \
+	     LANE_CORNER=$${corner%%:*} LANE_SPEF=$(LANE_VIEW_RC)/$${corner#*:}.spef \
+	     openroad -no_init -no_splash -threads $(LANE_VIEWS_THREADS) -exit scripts/lane_views.tcl \
+	     > $(LANE_VIEWS_OUT)/$${corner%%:*}.log 2>&1; \
+	   status=$$?; tail -1 $(LANE_VIEWS_OUT)/$${corner%%:*}.log; exit $$status'
+	@for lib in $(LANE_VIEWS_LIBS); do test -s $$lib || { echo "lane-views: no $$lib"; exit 1; }; done
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Check settings
+# -----------------------------------------------------------------------------
 LANE_VIEW_CHECK_DB       ?= build/uic_lane/eco/results/6_final.odb
 LANE_VIEW_CHECK_SDC      ?= constraints/uic_lane_func.sdc
 LANE_VIEW_CHECK_SPEF_DIR ?= build/signoff/uic_lane/parasitics
-LANE_VIEW_CHECK_VIEWS    ?= $(LANE_ABSTRACT)
+LANE_VIEW_CHECK_VIEWS    ?= $(LANE_VIEWS_OUT)
 LANE_VIEW_CHECK_OUT      ?= build/lane-view-check
 LANE_VIEW_CHECK_BAD      ?= build/lane-view-check-bad
 LANE_VIEW_CHECK_SCALED   ?= build/lane-view-check-transition-bad
@@ -67,7 +107,7 @@ lane_view_check = $(PYTHON) scripts/lane_view_check.py --db $(LANE_VIEW_CHECK_DB
 # -----------------------------------------------------------------------------
 # Setup, hold, clock-to-output and output transition of each lane port
 # -----------------------------------------------------------------------------
-lane-view-check:
+lane-view-check: $(if $(filter $(LANE_VIEWS_OUT),$(LANE_VIEW_CHECK_VIEWS)),lane-views)
 	$(lane_view_check) --corners "$(LANE_VIEW_CHECK_CORNERS)" --out $(LANE_VIEW_CHECK_OUT) \
 	  $(foreach c,slow fast typ,--view $(c)=$(LANE_VIEW_CHECK_LIB_$(c)))
 

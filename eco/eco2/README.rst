@@ -165,8 +165,9 @@ The own checks are listed in the table below.
 ====================== ================================ ================================================
 Target                 Check                            Runs on
 ====================== ================================ ================================================
-eco2-lane-view-check   ``lane-view-check``              L8's views against L8, at the slews and loads
-                                                        of the ``uic_top_eco2`` sign-off's database
+eco2-lane-view-check   ``lane-view-check``              the lane views of ``make lane-views`` against
+                                                        L8, at the slews and loads of the
+                                                        ``uic_top_eco2`` sign-off's database
 eco2-flat-timing       ``flat-timing``, every mode at   netlists and corner SPEFs of the sign-off runs
                        both corners                     ``uic_top_eco2`` and ``uic_lane``
 eco2-physical-checks   ``physical-checks``: lane        ECO 2's final top database with the new run's

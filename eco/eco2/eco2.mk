@@ -119,7 +119,7 @@ include eco/eco2/bench.mk
 # Release 1.2's own checks on ECO 2
 include eco/eco2/own.mk
 
-# Timing models, abstract, pin order and hand-off of release 1.2.2
+# Timing models, abstract, pin order and hand-off of ECO 2's top
 include eco/eco2/handoff.mk
 
 # ECO 2's own checks and hand-off, run by make signoff after every sign-off

@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# handoff.mk : hand-off of release 1.2.2, made by ECO 2
+# handoff.mk : hand-off of ECO 2's top
 # -----------------------------------------------------------------------------
 # Release 1.2's targets run here on the database of ECO 2's new top run,
 # each with its own output folder under build/eco2. The lane is release
-# 1.2's (run L8), so its views are handed off as that release hands them.
-ECO2_RELEASE   = 1.2.2
+# 1.2's (run L8), with the Liberty views of make lane-views.
+ECO2_RELEASE   = 1.2.3
 ECO2_LANE_GDS ?= build/uic_lane/eco/results/6_final.gds
 ECO2_JOBS     ?= 4
 
@@ -37,7 +37,7 @@ eco2-model-constraints:
 	  --top-config $(ECO2_CONFIG) --top-odb $(ECO2_TOP_DB) --top-signoff $(ECO2_SIGNOFF_DIR) \
 	  --lane-odb $(ECO2_LANE_DB) --libs-slow "$(TOP_LIBS_slow)" --libs-fast "$(TOP_LIBS_fast)"
 
-eco2-models: eco2-model-constraints
+eco2-models: eco2-model-constraints lane-views
 	$(MAKE) --no-print-directory top-models $(ECO2_MODEL_VARIABLES) MODEL_OUT=$(ECO2_MODEL) \
 	  MODEL_SDC_DIR=$(ECO2_MODEL_SDC)
 
@@ -91,7 +91,7 @@ eco2-pin-order:
 	$(MAKE) --no-print-directory pin-order HANDOFF_OUT=$(ECO2_HANDOFF) HANDOFF_TOP_ODB=$(ECO2_TOP_DB)
 
 # -----------------------------------------------------------------------------
-# Hand-off of release 1.2.2
+# Hand-off
 # -----------------------------------------------------------------------------
 # The manifest names the release, ECO 2 as a new run of the top from the
 # patched copy, the patches and the make file that built the copy and the
@@ -99,7 +99,7 @@ eco2-pin-order:
 # A differing abstract stops the hand-off.
 ECO2_HANDOFF_FILES = eco/eco2/eco2.mk $(ECO2_PATCHES)
 
-eco2-handoff: eco2-abstract-base
+eco2-handoff: eco2-abstract-base lane-views
 	$(PYTHON) scripts/handoff.py --out $(ECO2_HANDOFF) --jobs $(ECO2_JOBS) \
 	  --top-config $(ECO2_CONFIG) --top-odb $(ECO2_TOP_DB) --top-gds $(ECO2_TOP_GDS) --top-signoff $(ECO2_SIGNOFF_DIR) \
 	  --lane-odb $(ECO2_LANE_DB) --lane-gds $(ECO2_LANE_GDS) --lane-signoff $(ECO2_SIGNOFF_LANE_DIR) \

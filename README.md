@@ -86,11 +86,12 @@ and hold at fast, the worst of each mode. The lane is release 1.2's.
 
 ## Status
 
-The design is signed off as release 1.2.2 (commit 2baa573): SIGNOFF
-PASS at both levels, every own check passing but the lane view check, which
-is listed in `signoff/pending`, and the lane's supply grid listed as a miss
-against the requirements. Its final databases, runs L8 and T18, are the
-final ones. Release 1.2.2 is ECO 2: `REFRESH_MAX` counts the first refresh
+Release 1.2.2 (commit 2baa573) is not signed off. No single `make
+signoff` run and no `--release` run were made for it, and its lane view
+check fails at slow. Release 1.2.3 keeps its layout, runs L8 and T18, and
+hands off lane Liberty views measured again from the routed lane (record
+R18). The verdicts of one `make signoff` at the release bars for release
+1.2.3 are not yet given here. Release 1.2.2 is ECO 2 of release 1.2. Release 1.2.2 is ECO 2: `REFRESH_MAX` counts the first refresh
 after `det_enable` from the start of its block load, and no register that
 another clock domain or a kept SRAM samples is cleared by its own side's
 reset (interface specification; design specification, section 6.3;
