@@ -15,14 +15,15 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L8 of the lane and run T18 of the top
-(release 1.2.2). Run T18 lays the top out again from release 1.2's RTL with
+The final databases are run L8 of the lane and run T18 of the top (releases
+1.2.2 and 1.2.3). Run T18 lays the top out again from release 1.2's RTL with
 the patches of ECO 1 (``CTRL[2]`` ``trim_hold`` and IDCODE version 2) and of
 ECO 2 (the first refresh's count and the reset crossings), inside release
-1.2's outline, pins and power masks (section 13). Both levels were built from
-an empty build folder, and the lane and T18 give SIGNOFF PASS (record R17).
-Section 12 lists what is still open. Every measured figure
-names the run that gave it. Figures marked (e) are
+1.2's outline, pins and power masks (section 13). Release 1.2.3 hands off
+new lane Liberty views (section 14). One ``make signoff`` at the release
+bars built both levels from an empty build folder, and the lane and T18 give
+SIGNOFF PASS (record R18). Section 12 lists what is still open. Every
+measured figure names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
 
@@ -563,8 +564,9 @@ Check                          Result
 8.3 Lane abstract
 -----------------
 
-The lane abstract is written from the lane's final database (run L8). It
-contains and omits the items below.
+The lane abstract is written from the lane's final database (run L8). Its
+Liberty views are written by ``make lane-views``, and they contain and omit
+the items below together with the LEF.
 
 ======== ========= ========================================================================
 View     Item      Content
@@ -588,7 +590,10 @@ Liberty  contains  Setup and hold of every input as tables over six clock slews 
                    0.6 ns) and six data slews (0.01 to 2.0 ns), with the lane's 5%
                    derates. Clock-to-output and output transition of every output as
                    tables over the same clock slews and ten loads (0.001 to 0.6 pF),
-                   without derates. Each value is measured on the routed lane.
+                   without derates. Each value is measured on the routed lane, with the
+                   port nets' parasitics reduced again for each load.
+Liberty  omits     Capacitance on output pins. The output tables are indexed by the load
+                   outside the lane, and the lane's own wire to each pin is inside them.
 Liberty  omits     Paths inside the lane. The top's sign-off times each lane by its Liberty
                    alone, and the flat timing of both levels covers the rest.
 Liberty  omits     Derates on delay arcs. The top's constraints derate every cell delay,
@@ -601,22 +606,25 @@ LEF      omits     Antenna gate area. Every lane input but the clock has a diode
 ======== ========= ========================================================================
 
 ``make lane-view-check`` times each view against the routed lane with the
-parasitics and derates of its corner, for every port of every lane
-instance, at the input slew and output load that the port sees in the top.
-It also compares the output transition of every output, within 10% of the
-lane's value or 20 ps, whichever is larger. On run T16 the setup, hold and
-clock-to-output values of all 158 ports agree within 20 ps at every corner,
-and all 536 transitions within their limit. The worst value is the
-clock-to-output of ``cln_data[23]`` at u_lane3 (-16 ps at slow, -12 ps at
-fast, -15 ps at typical), where the view gives less delay than the lane
-into the pin's load. The worst transition is the rise of
-``cap_rd_data[27]`` at u_lane2, +19 ps (16%) at slow, against a limit of
-20 ps. ``make lane-view-check-transition-bad`` scales the rise transition
-of ``cln_data[5]`` by 1.5 in a copy of the slow view, and the check names
-that pin at all four lane instances. ``make lane-pin-compare`` holds the
-lane's LEF to release 1.1.1's: outline and 163 pins with direction, use and
-every shape equal. ``make lane-pin-compare-bad`` moves ``cln_data[5]`` one
-Metal3 track in a copy, and the comparison names it.
+parasitics and derates of its corner, for every port of every lane instance,
+at the input slew and output load that the port sees in the top. It also
+compares the output transition of every output, within 10% of the lane's
+value or 20 ps, whichever is larger. On runs L8 and T18 the setup, hold and
+clock-to-output values of all 158 ports agree within 9 ps at every corner,
+and all 536 transitions within 9 ps (record R18). The worst values are the
+setup of ``scan_in[1]`` at u_lane1 at slow (-9 ps) and the transition of
+``scan_out[5]`` at u_lane1 at slow (-9 ps, 6%), where the view gives less
+than the lane. The top's flow reads views of its own, measured with one
+reduction for all loads and with the lane's wire as output capacitance
+(``flow/uic_top/lane_abstract.tcl``), and the top was laid out with them.
+Against T18 they are 20 ps over on the rise transition of
+``cap_rd_data[27]`` at slow, and they are not handed off. ``make lane-view-check-transition-bad`` scales
+the rise transition of ``cln_data[5]`` by 1.5 in a copy of the slow view,
+and the check names that pin at all four lane instances. ``make
+lane-pin-compare`` holds the lane's LEF to release 1.1.1's: outline and 163
+pins with direction, use and every shape equal. ``make
+lane-pin-compare-bad`` moves ``cln_data[5]`` one Metal3 track in a copy, and
+the comparison names it.
 
 The top's DRC and LVS run on its GDS with the lanes' GDS merged, not on the
 abstract.
@@ -801,10 +809,9 @@ points as in release 1.2.
 12. Open items
 ==============
 
-The lane and the top give SIGNOFF PASS on their final databases (record
-R17). The pending list holds three rows of the project's own: the shift-mode
-model ports of section 8.2, the lane view transition and the lane supply
-grid below. The items below are still open.
+The pending list holds two rows of the project's own: the shift-mode model
+ports of section 8.2 and the lane supply grid below. The items below are
+still open.
 
 ============================= ============================================================
 Item                          State
@@ -825,16 +832,12 @@ core reset against a ring     a core reset less than one ``ring_clk`` period bef
 answer                        edge that takes the core's answer may give the complete
                               answer instead of the error (interface specification,
                               section 7.2); no synchronous design removes that window
-IDCODE                        release 1.2.2 reads 0x20554943, as release 1.2.1 does
+IDCODE                        releases 1.2.2 and 1.2.3 read 0x20554943, as release 1.2.1
+                              does
 first refresh count           the bench holds ``REFRESH_MAX`` of a first refresh between
                               the specification's budget and the span from the 512th
                               pair, not to the clock; no drawn mutant lies on the new
                               lines of the count (record R17)
-lane view transitions         the lane's slow view gives ``cap_rd_data[27]`` a rising
-                              transition of 0.1301 ns at the 6.7 fF that lane 2 drives,
-                              where the routed lane gives 0.1100 ns, 20 ps over against a
-                              limit of 20 ps, the view pessimistic; listed in the pending
-                              list (runs L8 and T18)
 spare cells                   all unused; the top's port buffers in the west channel lie
                               up to 2.43 mm from a spare, since the plain channels hold
                               none (section 11)
@@ -902,3 +905,28 @@ IR drop results                              taken again (section 9), with the s
 Software that relied on ``REFRESH_MAX`` including the wait for the first
 block now reads a shorter first refresh. ``STATUS[3]`` reads 0 while BIST
 done is 0, as before.
+
+14. Release 1.2.3
+=================
+
+Release 1.2.3 keeps the layout of release 1.2.2 (runs L8 and T18) and
+replaces the lane's Liberty views with those of section 8.3. The top's
+timing models are computed with the new views. The IDCODE stays
+0x20554943.
+
+The chip takes the views below again from the hand-off (``make
+eco2-handoff``, ``build/eco2/handoff/``), whose manifest names release
+1.2.3.
+
+============================================ ===============================================
+View                                         Release 1.2.3
+============================================ ===============================================
+lane Liberty (``uic_lane_<corner>.lib``)     taken again: output tables measured with each
+                                             load's own reduction, outputs without
+                                             capacitance
+top Liberty models                           taken again, computed with the new lane views
+top and lane GDS, netlists, SPEF, LEF, SDC   unchanged from release 1.2.2
+and west-edge pin order
+IR drop results                              unchanged from release 1.2.2
+============================================ ===============================================
+

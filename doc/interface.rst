@@ -14,11 +14,11 @@ registers, and the arithmetic that the reference model reproduces bit for bit.
 The floorplan, clocking and implementation are given in the Pimpernel-UIC
 design specification.
 
-This edition describes release 1.2.2. Release 1.2.1 differs from it in the
-first refresh's count (section 8) and in what a reset of one side does to an
-access or a memory write under way (sections 7.2, 7.3 and 11). Release 1.2
-differs further in ``CTRL[2]`` (sections 6.6 and 8) and in the TAP's IDCODE
-(section 9).
+This edition describes releases 1.2.2 and 1.2.3, which are the same at the
+ports and registers. Release 1.2.1 differs from them in the first refresh's
+count (section 8) and in what a reset of one side does to an access or a
+memory write under way (sections 7.2, 7.3 and 11). Release 1.2 differs further
+in ``CTRL[2]`` (sections 6.6 and 8) and in the TAP's IDCODE (section 9).
 
 1. Notation
 ===========

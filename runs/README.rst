@@ -105,6 +105,9 @@ T18a   784668c    uic_top    ECO, GDS    -2.092s  --       -0.018s  0          0
 T18a2  447350b    uic_top    ECO         --       --       --       0          --     lane gate's own 33 buffers removed; lane 3 registers still 6.35 ns, not signed off
 T18b   c2201db    uic_top    ECO, GDS    +0.470s  0.000s   -0.694s  0          0, 0s  gate moved up; scan_clk_out tapped ahead of lane 3's repeaters, shift hold fails
 T18    4df82ab    uic_top    ECO, GDS    +0.408s  0.000s   +0.066s  0          0, 0s  23,494 cells and 456 spares, 168.49 mW, hold buffers 3.09%; SIGNOFF PASS 31 (7189348)
+L8     046f617    uic_lane   release     +0.664s  0.000s   +0.073s  0          0, 0s  release 1.2.3: make -j3 signoff --release from a clean clone, SIGNOFF PASS 29, lock N/A, see R18
+T16    046f617    uic_top    ECO, GDS    --       --       --       0          --     release 1.2's top rebuilt in the same run as ECO 2's frozen start
+T18    046f617    uic_top    release     +0.408s  0.000s   +0.066s  0          0, 0s  release 1.2.3: uic_top_eco2 SIGNOFF PASS 31 at the release bars, every own check passed, see R18
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -142,3 +145,6 @@ Records:
 * ``R17_release_1_2_2.rst``: release 1.2.2, ECO 2's mends of the first
   refresh's count and the reset crossings, the new run of the top and its
   lane 3 clock (runs T18a to T18), the shift workload and the lane's grid.
+* ``R18_release_1_2_3.rst``: release 1.2.3, the lane's Liberty views
+  measured again for hand-off, and one ``make signoff`` at the release bars
+  from a clean clone.

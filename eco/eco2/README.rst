@@ -204,7 +204,7 @@ added or removed, and when any sum differs. ``make eco2-release-check-bad``
 changes one sum in a copy of the record, and the check must fail on it and
 name the file.
 
-The hand-off of release 1.2.2 is written by ``make eco2-handoff-checks``,
+The hand-off of release 1.2.3 is written by ``make eco2-handoff-checks``,
 which then checks the hand-off's own files with ``make -k``. The new run
 keeps release 1.2's ports, pins, outline and power masks (the frozen table
 of ``uic_top_eco2``), so its abstract must equal release 1.2's, and a
@@ -214,9 +214,10 @@ below.
 ====================== ================================================ ==============================
 Target                 Runs                                             Output
 ====================== ================================================ ==============================
-eco2-handoff           ``handoff.py`` for release 1.2.2 on ECO 2's      ``build/eco2/handoff``
+eco2-handoff           ``handoff.py`` for release 1.2.3 on ECO 2's      ``build/eco2/handoff``
                        final top database and GDS, the ``uic_top_eco2``
-                       sign-off's parasitics and L8's views; the
+                       sign-off's parasitics, L8's abstract and the
+                       Liberty views of ``make lane-views``; the
                        manifest names ECO 2 as a new run of the top
                        from ``build/eco2/src``, its patches and
                        ``eco2.mk``, and release 1.2's final top
