@@ -20,8 +20,9 @@ ECO2_SIGNOFF_RC       ?= $(ECO2_SIGNOFF_DIR)/parasitics
 ECO2_PARASITICS       ?= $(ECO2_CHECKS)/spef-compare/parasitics
 
 ECO2_OWN               = eco2-lane-view-check eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist eco2-spef-compare \
-           eco2-spare-check eco2-ir-shift eco2-release-check
+           eco2-spare-check eco2-ir-shift eco2-release-check eco2-antenna-check eco2-tm2-spacing
 
+.PHONY: eco2-antenna-check eco2-antenna-check-bad eco2-tm2-spacing eco2-tm2-spacing-bad
 .PHONY: eco2-own eco2-flat-timing eco2-physical-checks eco2-scansim eco2-xcheck eco2-mbist-netlist \
         eco2-spef-compare eco2-top-parasitics eco2-spare-check eco2-ir-shift eco2-release-check \
         eco2-release-check-bad
@@ -189,3 +190,44 @@ eco2-release-check-bad:
 eco2-lane-view-check:
 	$(MAKE) --no-print-directory lane-view-check LANE_VIEW_CHECK_TOP_DB=$(ECO2_SIGNOFF_DIR)/layout/final.odb \
 	  LANE_VIEW_CHECK_TOP_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics LANE_VIEW_CHECK_OUT=$(ECO2_CHECKS)/lane-view-check
+
+# -----------------------------------------------------------------------------
+# Antennas on the final GDS
+# -----------------------------------------------------------------------------
+# Sign-off's antenna item reads the database, where the lanes and SRAMs are
+# abstracts without their own metal and gates. The kit's antenna deck runs on
+# the final GDS with both inside, counting a diffusion only from the layers
+# that join it (scripts/antenna_gds.sh). It takes about half an hour.
+ECO2_ANTENNA         ?= $(ECO2_CHECKS)/antenna
+ECO2_ANTENNA_BAD     ?= $(ECO2_CHECKS)/antenna-bad
+ECO2_ANTENNA_THREADS  = 8
+
+eco2-antenna-check:
+	scripts/antenna_gds.sh $(ECO2_TOP_GDS) uic_top $(ECO2_ANTENNA) $(ECO2_ANTENNA_THREADS)
+
+# Release 1.2's top, laid out without diodes at the lanes' and SRAMs' pins,
+# is the bad input, and must fail on some gate
+eco2-antenna-check-bad: top-eco
+	@mkdir -p $(ECO2_CHECKS)
+	@scripts/antenna_gds.sh $(TOP_FINAL)/6_final.gds uic_top $(ECO2_ANTENNA_BAD) $(ECO2_ANTENNA_THREADS) \
+	   | tee $(ECO2_CHECKS)/antenna-bad.txt; \
+	 if grep -Eq "^antenna: FAIL, .*, [1-9][0-9]* gates over 10%" $(ECO2_CHECKS)/antenna-bad.txt; then \
+	   echo "eco2-antenna-check-bad: PASS, gates over the ratio found on release 1.2's top"; \
+	 else echo "eco2-antenna-check-bad: FAIL, no gate over the ratio found on release 1.2's top"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# -----------------------------------------------------------------------------
+# Sign-off's DRC leaves the kit's recommended rules out, among them TM2.bR
+# (5 um beside a TopMetal2 line wider than 5 um over a run of more than
+# 50 um). Release 1.2's top, whose south strip has its two straps 2 um apart,
+# is the bad input.
+eco2-tm2-spacing:
+	$(PYTHON) scripts/tm2_spacing.py $(ECO2_TOP_GDS) uic_top
+
+eco2-tm2-spacing-bad: top-eco
+	@mkdir -p $(ECO2_CHECKS)
+	@$(PYTHON) scripts/tm2_spacing.py $(TOP_FINAL)/6_final.gds uic_top | tee $(ECO2_CHECKS)/tm2-spacing-bad.txt; \
+	 if grep -q "^tm2-spacing: FAIL, .* [1-9][0-9]* beside a line wider" $(ECO2_CHECKS)/tm2-spacing-bad.txt; then \
+	   echo "eco2-tm2-spacing-bad: PASS, TM2.bR found on release 1.2's top"; \
+	 else echo "eco2-tm2-spacing-bad: FAIL, TM2.bR not found on release 1.2's top"; exit 1; fi
