@@ -13,12 +13,15 @@ gds   = "build/eco2/work/uic_top/eco/results/6_final.gds"
 
 # A new run of the top from the patched copy, against release 1.2's final top
 # database, whose ports, pins, outline and power masks release 1.2.1 kept
-# unchanged. The chip's grid meets the power masks, so they stay as drawn.
+# unchanged. The chip's grid meets the power masks, so they stay as drawn,
+# but for the south strip's VSS strap, which moves 3 um south for TM2.bR.
+# The start is release 1.2's database with that strap moved by the copy's
+# own script (eco/eco2/frozen_start.tcl), so every other shape is held.
 [frozen]
-start  = "build/uic_top/eco/results/6_final.odb"
+start  = "build/eco2/frozen_start.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
-reason = "ECO 2 changes registers that no spare cell can replace, so the top is laid out again inside the outline, pins and power masks that the chip has taken"
+reason = "ECO 2 changes registers that no spare cell can replace, so the top is laid out again inside the outline, pins and power masks that the chip has taken, with release 1.2's south VSS strap moved 3 um for the kit's TM2.bR"
 
 # Supply taps: five per rail on TopMetal2 at the north and south edges, from
 # flow/top_floorplan.py for the die of the current floorplan

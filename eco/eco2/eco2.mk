@@ -95,12 +95,22 @@ bench-eco2: $(ECO2_DESIGN)
 early-eco2: $(ECO2_SYNTH)
 	signoff run signoff/uic_top_eco2.toml --early $(ECO2_SYNTH) --out build/signoff/uic_top_eco2.early
 
+# The frozen start is release 1.2's final top database with the south strip's
+# VSS strap moved for TM2.bR by the copy's own script, which the copy's grid
+# runs too.
+ECO2_FROZEN_START = $(ECO2)/frozen_start.odb
+
+$(ECO2_FROZEN_START): $(TOP_FINAL)/6_final.odb eco/eco2/frozen_start.tcl $(ECO2_DESIGN)
+	set -o pipefail; \
+	FROZEN_DB=$(TOP_FINAL)/6_final.odb FROZEN_SPACING=$(ECO2_SRC)/flow/uic_top/tm2_spacing.tcl FROZEN_OUT=$@ \
+	  openroad -no_init -no_splash -exit eco/eco2/frozen_start.tcl 2>&1 | tee $(ECO2)/frozen_start.log
+	grep -q "^TopMetal2 rows moved: 1," $(ECO2)/frozen_start.log
+
 # Like the top's, ECO 2's sign-off reads the lane's verdict and layout, so it
-# waits for the lane's run and is not run when that run could not finish. Its
-# frozen start is release 1.2's final top database.
+# waits for the lane's run and is not run when that run could not finish.
 .PHONY: signoff-eco2
 
-signoff-eco2: eco2-top eco2-synth top-eco signoff-lane
+signoff-eco2: eco2-top eco2-synth top-eco $(ECO2_FROZEN_START) signoff-lane
 	mkdir -p build/signoff
 	rm -f build/signoff/eco2.rc
 	@code=$$(cat build/signoff/lane.rc 2>/dev/null); \

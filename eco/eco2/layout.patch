@@ -30,121 +30,12 @@ diff -ruN a/flow/uic_top/config.mk b/flow/uic_top/config.mk
 diff -ruN a/flow/uic_top/pdn.tcl b/flow/uic_top/pdn.tcl
 --- a/flow/uic_top/pdn.tcl
 +++ b/flow/uic_top/pdn.tcl
-@@ -266,6 +266,118 @@
+@@ -266,6 +266,9 @@
  source flow/uic_top/pad_clearance.tcl
  clear_tap_pads $block $top_taps $top_tap_size
  
-+# -----------------------------------------------------------------------------
-+# Wide TopMetal2 pairs
-+# -----------------------------------------------------------------------------
-+# In the strip south of the lanes the grid generator lays a VSS and a VDD
-+# strap of 10 um 2 um apart, against the kit's 5 um beside a line wider than
-+# 5 um over a run of more than 50 um (TM2.bR). Each row of such a pair that
-+# lies nearer the die's edge moves toward it until the two are 5 um apart,
-+# with its TopVia2 cuts, which must still land on TopMetal1 of their net.
-+set wide_run  [expr {round(50.0 * $dbu)}]
-+set wide      [expr {round(5.0 * $dbu)}]
-+set rows      {}
-+foreach supply {VDD VSS} {
-+  foreach wire [[$block findNet $supply] getSWires] {
-+    foreach shape [$wire getWires] {
-+      if {![$shape isVia] && [$shape getTechLayer] eq $tm2 && [$shape getDX] > [$shape getDY]} {
-+        dict lappend rows [list $supply [$shape yMin] [$shape yMax]] $shape
-+      }
-+    }
-+  }
-+}
-+set shifts {}
-+dict for {row shapes} $rows {
-+  lassign $row net low high
-+  dict for {other others} $rows {
-+    lassign $other other_net other_low other_high
-+    if {$other_net eq $net || $other_low < $high} {
-+      continue
-+    }
-+    set gap [expr {$other_low - $high}]
-+    if {$gap >= $wide || max($high - $low, $other_high - $other_low) <= $wide} {
-+      continue
-+    }
-+    set run 0
-+    foreach a $shapes {
-+      foreach b $others {
-+        set run [expr {max($run, min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]))}]
-+      }
-+    }
-+    if {$run <= $wide_run} {
-+      continue
-+    }
-+    # The row nearer the die's edge moves
-+    if {$low - [$die yMin] < [$die yMax] - $other_high} {
-+      dict set shifts $row [expr {$gap - $wide}]
-+    } else {
-+      dict set shifts $other [expr {$wide - $gap}]
-+    }
-+  }
-+}
-+
-+set moved_vias 0
-+dict for {row shift} $shifts {
-+  lassign $row net low high
-+  set net_obj [$block findNet $net]
-+  set lands {}
-+  foreach wire [$net_obj getSWires] {
-+    foreach shape [$wire getWires] {
-+      if {![$shape isVia] && [$shape getTechLayer] eq $tm1} {
-+        lappend lands [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-+      }
-+    }
-+  }
-+  set cuts {}
-+  foreach wire [$net_obj getSWires] {
-+    foreach cut [$wire getWires] {
-+      if {![$cut isVia] || [$cut yMin] < $low || [$cut yMax] > $high} {
-+        continue
-+      }
-+      set via [expr {[$cut getTechVia] ne "NULL" ? [$cut getTechVia] : [$cut getBlockVia]}]
-+      if {[$via getTopLayer] ne $tm2} {
-+        continue
-+      }
-+      foreach shape [dict get $rows $row] {
-+        if {[$cut xMin] >= [$shape xMin] && [$cut xMax] <= [$shape xMax]} {
-+          lappend cuts [list $wire $cut $via]
-+          break
-+        }
-+      }
-+    }
-+  }
-+  foreach item $cuts {
-+    lassign $item wire cut via
-+    set new_y1 [expr {[$cut yMin] + $shift}]
-+    set new_y2 [expr {[$cut yMax] + $shift}]
-+    set landed 0
-+    foreach land $lands {
-+      lassign $land lx1 ly1 lx2 ly2
-+      if {$lx1 <= [$cut xMin] && $lx2 >= [$cut xMax] && $ly1 <= $new_y1 && $ly2 >= $new_y2} {
-+        set landed 1
-+      }
-+    }
-+    if {!$landed} {
-+      error "TopVia2 of $net at [expr {[$cut xMin] / double($dbu)}] um leaves its TopMetal1 when moved"
-+    }
-+    set centre_x [expr {([$cut xMin] + [$cut xMax]) / 2}]
-+    set centre_y [expr {([$cut yMin] + [$cut yMax]) / 2 + $shift}]
-+    set cut_type [$cut getWireShapeType]
-+    odb::dbSBox_destroy $cut
-+    odb::dbSBox_create $wire $via $centre_x $centre_y $cut_type
-+    incr moved_vias
-+  }
-+  foreach shape [dict get $rows $row] {
-+    set wire [$shape getSWire]
-+    set type [$shape getWireShapeType]
-+    lassign [list [$shape xMin] [$shape xMax]] x1 x2
-+    odb::dbSBox_destroy $shape
-+    odb::dbSBox_create $wire $tm2 $x1 [expr {$low + $shift}] $x2 [expr {$high + $shift}] $type
-+  }
-+  puts [format "TopMetal2 %s row at %.2f um: moved %.2f um" $net [expr {$low / double($dbu)}] [expr {$shift / double($dbu)}]]
-+}
-+puts "TopMetal2 rows moved: [dict size $shifts], TopVia2 arrays with them: $moved_vias"
++# The strip south of the lanes keeps TM2.bR
++source flow/uic_top/tm2_spacing.tcl
 +
  # A second pass of the grid generator adds the vias where the trunks meet
  # TopMetal2.
@@ -369,9 +260,138 @@ diff -ruN a/flow/uic_top/pin_diodes_grt.tcl b/flow/uic_top/pin_diodes_grt.tcl
 +source flow/uic_top/pin_diodes.tcl
 +global_route -end_incremental
 +write_guides $::env(RESULTS_DIR)/route.guide
+diff -ruN a/flow/uic_top/tm2_spacing.tcl b/flow/uic_top/tm2_spacing.tcl
+--- a/flow/uic_top/tm2_spacing.tcl
++++ b/flow/uic_top/tm2_spacing.tcl
+@@ -0,0 +1,116 @@
++# -----------------------------------------------------------------------------
++# tm2_spacing.tcl : wide TopMetal2 straps kept 5 um apart
++# -----------------------------------------------------------------------------
++# In the strip south of the lanes the grid generator lays a VSS and a VDD
++# strap of 10 um 2 um apart, against the kit's 5 um beside a line wider than
++# 5 um over a run of more than 50 um (TM2.bR). Each row of such a pair that
++# lies nearer the die's edge moves toward it until the two are 5 um apart,
++# with its TopVia2 cuts, which must still land on TopMetal1 of their net.
++set block     [ord::get_db_block]
++set dbu       [$block getDbUnitsPerMicron]
++set die       [$block getDieArea]
++set tm1       [[ord::get_db_tech] findLayer TopMetal1]
++set tm2       [[ord::get_db_tech] findLayer TopMetal2]
++set wide_run  [expr {round(50.0 * $dbu)}]
++set wide      [expr {round(5.0 * $dbu)}]
++set rows      {}
++foreach supply {VDD VSS} {
++  foreach wire [[$block findNet $supply] getSWires] {
++    foreach shape [$wire getWires] {
++      if {![$shape isVia] && [$shape getTechLayer] eq $tm2 && [$shape getDX] > [$shape getDY]} {
++        dict lappend rows [list $supply [$shape yMin] [$shape yMax]] $shape
++      }
++    }
++  }
++}
++set shifts {}
++dict for {row shapes} $rows {
++  lassign $row net low high
++  dict for {other others} $rows {
++    lassign $other other_net other_low other_high
++    if {$other_net eq $net || $other_low < $high} {
++      continue
++    }
++    set gap [expr {$other_low - $high}]
++    if {$gap >= $wide || max($high - $low, $other_high - $other_low) <= $wide} {
++      continue
++    }
++    set run 0
++    foreach a $shapes {
++      foreach b $others {
++        set run [expr {max($run, min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]))}]
++      }
++    }
++    if {$run <= $wide_run} {
++      continue
++    }
++    # The row nearer the die's edge moves
++    if {$low - [$die yMin] < [$die yMax] - $other_high} {
++      dict set shifts $row [expr {$gap - $wide}]
++    } else {
++      dict set shifts $other [expr {$wide - $gap}]
++    }
++  }
++}
++
++set moved_vias 0
++dict for {row shift} $shifts {
++  lassign $row net low high
++  set net_obj [$block findNet $net]
++  set lands {}
++  foreach wire [$net_obj getSWires] {
++    foreach shape [$wire getWires] {
++      if {![$shape isVia] && [$shape getTechLayer] eq $tm1} {
++        lappend lands [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
++      }
++    }
++  }
++  set cuts {}
++  foreach wire [$net_obj getSWires] {
++    foreach cut [$wire getWires] {
++      if {![$cut isVia] || [$cut yMin] < $low || [$cut yMax] > $high} {
++        continue
++      }
++      set via [expr {[$cut getTechVia] ne "NULL" ? [$cut getTechVia] : [$cut getBlockVia]}]
++      if {[$via getTopLayer] ne $tm2} {
++        continue
++      }
++      foreach shape [dict get $rows $row] {
++        if {[$cut xMin] >= [$shape xMin] && [$cut xMax] <= [$shape xMax]} {
++          lappend cuts [list $wire $cut $via]
++          break
++        }
++      }
++    }
++  }
++  foreach item $cuts {
++    lassign $item wire cut via
++    set new_y1 [expr {[$cut yMin] + $shift}]
++    set new_y2 [expr {[$cut yMax] + $shift}]
++    set landed 0
++    foreach land $lands {
++      lassign $land lx1 ly1 lx2 ly2
++      if {$lx1 <= [$cut xMin] && $lx2 >= [$cut xMax] && $ly1 <= $new_y1 && $ly2 >= $new_y2} {
++        set landed 1
++      }
++    }
++    if {!$landed} {
++      error "TopVia2 of $net at [expr {[$cut xMin] / double($dbu)}] um leaves its TopMetal1 when moved"
++    }
++    set centre_x [expr {([$cut xMin] + [$cut xMax]) / 2}]
++    set centre_y [expr {([$cut yMin] + [$cut yMax]) / 2 + $shift}]
++    set cut_type [$cut getWireShapeType]
++    odb::dbSBox_destroy $cut
++    odb::dbSBox_create $wire $via $centre_x $centre_y $cut_type
++    incr moved_vias
++  }
++  foreach shape [dict get $rows $row] {
++    set wire [$shape getSWire]
++    set type [$shape getWireShapeType]
++    lassign [list [$shape xMin] [$shape xMax]] x1 x2
++    odb::dbSBox_destroy $shape
++    odb::dbSBox_create $wire $tm2 $x1 [expr {$low + $shift}] $x2 [expr {$high + $shift}] $type
++  }
++  puts [format "TopMetal2 %s row at %.2f um: moved %.2f um" $net [expr {$low / double($dbu)}] [expr {$shift / double($dbu)}]]
++}
++puts "TopMetal2 rows moved: [dict size $shifts], TopVia2 arrays with them: $moved_vias"
 diff -ruN a/flow/uic_top/top.mk b/flow/uic_top/top.mk
 --- a/flow/uic_top/top.mk
 +++ b/flow/uic_top/top.mk
+@@ -20,7 +20,7 @@
+ TOP_SDC       = constraints/uic_top_flow.sdc
+ LANE_VIEW_SDC = constraints/uic_lane_func.sdc
+ TOP_FLOORPLAN_HOOKS = $(addprefix flow/uic_top/,tracks.tcl fastroute.tcl scan_replace.tcl tapcell.tcl pdn.tcl \
+-                        pad_clearance.tcl)
++                        pad_clearance.tcl tm2_spacing.tcl)
+ TOP_PLACE_HOOKS     = $(addprefix flow/uic_top/,global_place.tcl macro_front.tcl scan_stitch.tcl place_repair.tcl) \
+                       flow/spare_cells.tcl
+ TOP_RC              = flow/uic_top/layer_rc.tcl scripts/cut_resistance.tcl
 @@ -128,6 +128,7 @@
  # -----------------------------------------------------------------------------
  TOP_ROUTE_CORES = 8
