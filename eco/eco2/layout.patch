@@ -43,7 +43,7 @@ diff -ruN a/flow/uic_top/pdn.tcl b/flow/uic_top/pdn.tcl
 diff -ruN a/flow/uic_top/pin_diodes.tcl b/flow/uic_top/pin_diodes.tcl
 --- a/flow/uic_top/pin_diodes.tcl
 +++ b/flow/uic_top/pin_diodes.tcl
-@@ -0,0 +1,196 @@
+@@ -0,0 +1,198 @@
 +# -----------------------------------------------------------------------------
 +# pin_diodes.tcl : diodes beside the lanes' and SRAMs' pins
 +# -----------------------------------------------------------------------------
@@ -54,7 +54,9 @@ diff -ruN a/flow/uic_top/pin_diodes.tcl b/flow/uic_top/pin_diodes.tcl
 +# gate only from the layers that join it, so each such gate gets a diode of
 +# its own beside the pin: every lane and SRAM input that no tie cell drives,
 +# and every top gate that a lane output drives. A diode is named after its
-+# pin, so that a later pass finds it again.
++# pin, in letters, digits and underscores alone, since the SPEF reader took
++# a name with escaped brackets for a syntax error, so that a later pass finds
++# it again.
 +#
 +# Sourced with ::pin_diode_step set to "attach" (the default) or "detach".
 +# The resizer counts a diode as a load, and repair_design would buffer a
@@ -135,7 +137,7 @@ diff -ruN a/flow/uic_top/pin_diodes.tcl b/flow/uic_top/pin_diodes.tcl
 +      set pin [$iterm getBBox]
 +      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 +      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-+      set name [string map {/ _ [ _ ] _} "pin_diode_[$inst getName]_[[$iterm getMTerm] getName]"]
++      set name [regsub -all {[^A-Za-z0-9_]} "pin_diode_[$inst getName]_[[$iterm getMTerm] getName]" _]
 +      lappend targets [list $iterm $name {*}[in_front $box $x $y $reach]]
 +    } elseif {$io eq "OUTPUT" && $master eq "uic_lane"} {
 +      foreach load [$net getITerms] {
@@ -145,7 +147,7 @@ diff -ruN a/flow/uic_top/pin_diodes.tcl b/flow/uic_top/pin_diodes.tcl
 +          continue
 +        }
 +        lassign [$gate getLocation] x y
-+        set name [string map {/ _ [ _ ] _} "pin_diode_[$gate getName]_[[$load getMTerm] getName]"]
++        set name [regsub -all {[^A-Za-z0-9_]} "pin_diode_[$gate getName]_[[$load getMTerm] getName]" _]
 +        lappend targets [list $load $name [expr {$x - [$diode getWidth]}] $y]
 +      }
 +    }
