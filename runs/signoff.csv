@@ -45,16 +45,16 @@ uic_top_eco1,timed_endpoints,29592
 uic_top_eco1,wire_length_um,1.69526e+06
 uic_top_eco2,bench_latency_cycles,5
 uic_top_eco2,bench_refresh_cycles,5728
-uic_top_eco2,cell_area_um2,363800
+uic_top_eco2,cell_area_um2,370261
 uic_top_eco2,core_area_um2,7.36285e+06
 uic_top_eco2,die_area_um2,7.45622e+06
-uic_top_eco2,excepted_endpoints,8560
+uic_top_eco2,excepted_endpoints,8576
 uic_top_eco2,exceptions,30
-uic_top_eco2,hold_slack_ns,0.06555
+uic_top_eco2,hold_slack_ns,0.068136
 uic_top_eco2,max_delays_ns,9.76562
 uic_top_eco2,period_ns,9.76562
-uic_top_eco2,power_mw,168.488
-uic_top_eco2,setup_slack_ns,0.408228
+uic_top_eco2,power_mw,168.486
+uic_top_eco2,setup_slack_ns,0.449314
 uic_top_eco2,synth_cells,19842
-uic_top_eco2,timed_endpoints,28376
-uic_top_eco2,wire_length_um,1.67966e+06
+uic_top_eco2,timed_endpoints,28384
+uic_top_eco2,wire_length_um,1.68365e+06

@@ -30,7 +30,10 @@ for file in "$gds" "$decks/antenna.drc"; do
 done
 command -v klayout > /dev/null || { echo "antenna: FAIL, klayout not found"; exit 1; }
 
+# KLayout writes a relative report path beside the input, so the folder is
+# made absolute
 mkdir -p "$out"
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log"
 
 # Run-time copy of the deck
