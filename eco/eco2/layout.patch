@@ -40,6 +40,48 @@ diff -ruN a/flow/uic_top/pdn.tcl b/flow/uic_top/pdn.tcl
  # A second pass of the grid generator adds the vias where the trunks meet
  # TopMetal2.
  pdngen -reset
+diff -ruN a/flow/uic_top/pin_diode_drivers.tcl b/flow/uic_top/pin_diode_drivers.tcl
+--- a/flow/uic_top/pin_diode_drivers.tcl
++++ b/flow/uic_top/pin_diode_drivers.tcl
+@@ -0,0 +1,38 @@
++# -----------------------------------------------------------------------------
++# pin_diode_drivers.tcl : drivers of nets whose diodes sat out the repair
++# -----------------------------------------------------------------------------
++# The ECO's repair sizes a net of more than eight loads without its diodes
++# (pin_diodes_detach.tcl). A leaf of eight SRAM BIST data pins then kept its
++# sg13g2_buf_1, and with the eight diodes back its pins reached 0.652 ns of
++# slew at sign-off against the SRAM's 0.595 ns (run T19, first ECO). Such a
++# net's single-strength buffer becomes a double-strength one.
++set block    [ord::get_db_block]
++set upsized  0
++set kept     {}
++foreach net [$block getNets] {
++  set loads  0
++  set diodes 0
++  set driver ""
++  foreach iterm [$net getITerms] {
++    if {[$iterm isOutputSignal]} {
++      set driver $iterm
++    } elseif {[$iterm isInputSignal]} {
++      incr loads
++      if {[string match pin_diode_* [[$iterm getInst] getName]]} {
++        incr diodes
++      }
++    }
++  }
++  if {$diodes == 0 || $loads <= 8 || $driver eq ""} {
++    continue
++  }
++  set inst [$driver getInst]
++  set cell [[$inst getMaster] getName]
++  if {$cell eq "sg13g2_buf_1"} {
++    replace_cell [$inst getName] sg13g2_buf_2
++    incr upsized
++  } else {
++    lappend kept $cell
++  }
++}
++puts "pin diode drivers: $upsized buffers doubled, [llength $kept] nets kept their drivers ([lsort -unique $kept])"
 diff -ruN a/flow/uic_top/pin_diodes.tcl b/flow/uic_top/pin_diodes.tcl
 --- a/flow/uic_top/pin_diodes.tcl
 +++ b/flow/uic_top/pin_diodes.tcl
@@ -421,7 +463,7 @@ diff -ruN a/flow/uic_top/top.mk b/flow/uic_top/top.mk
 +                 flow/uic_top/port_buffers.tcl
 +TOP_ECO_CLOCK_STEPS = flow/uic_top/pin_diodes_detach.tcl flow/uic_top/lane_clock.tcl
  TOP_ECO_POST_STEPS  = flow/uic_top/sram_inputs.tcl
-+TOP_ECO_LAST_STEPS  = flow/uic_top/pin_diodes.tcl
++TOP_ECO_LAST_STEPS  = flow/uic_top/pin_diodes.tcl flow/uic_top/pin_diode_drivers.tcl
  
  # Run T10's first ECO passed the FFT's bank write data at +0.38 ns on the
  # flow's nominal SPEF, which sign-off's maximum RC read as -0.13 ns, and left
@@ -439,7 +481,7 @@ diff -ruN a/flow/uic_top/top.mk b/flow/uic_top/top.mk
  $(TOP_STAMPS)/eco.sha: .top-always $(TOP_RESULTS)/6_final.gds
  	$(call top_stamp,eco,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(TOP_CONFIG) \
  	  flow/eco.tcl flow/uic_top/fastroute.tcl flow/uic_top/supply_patch.tcl $(TOP_ECO_STEPS) $(TOP_ECO_CLOCK_STEPS) $(TOP_ECO_POST_STEPS) \
-+	  $(TOP_PIN_DIODES) \
++	  $(TOP_PIN_DIODES) $(TOP_ECO_LAST_STEPS) \
  	  flow/uic_top/macro_front.tcl \
  	  flow/uic_top/lane_insertion.tcl $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(TOP_SDC) \
  	  $(TOP_RC) $(PARASITICS_TOOLS) \
