@@ -15,14 +15,14 @@ in the top. It runs from one 102.4 MHz clock on one supply, ``VDD`` and
 Pimpernel-UIC interface specification, and the floorplan and clocking in the
 Pimpernel-UIC design specification.
 
-The final databases are run L8 of the lane and run T18 of the top (releases
-1.2.2 and 1.2.3). Run T18 lays the top out again from release 1.2's RTL with
-the patches of ECO 1 (``CTRL[2]`` ``trim_hold`` and IDCODE version 2) and of
+The final databases are run L8 of the lane and run T19 of the top (release
+1.2.4). Run T19 lays the top out again from release 1.2's RTL with the
+patches of ECO 1 (``CTRL[2]`` ``trim_hold`` and IDCODE version 2) and of
 ECO 2 (the first refresh's count and the reset crossings), inside release
-1.2's outline, pins and power masks (section 13). Release 1.2.3 hands off
-new lane Liberty views (section 14). One ``make signoff`` at the release
-bars built both levels from an empty build folder, and the lane and T18 give
-SIGNOFF PASS (record R18). Section 12 lists what is still open. Every
+1.2's outline, pins and power masks (section 13), with a diode beside every
+lane and SRAM pin and one TopMetal2 strap moved 3 um (section 15). Release
+1.2.3 handed off new lane Liberty views (section 14), which release 1.2.4
+keeps. The lane and T19 give SIGNOFF PASS at the release bars (record R19). Section 12 lists what is still open. Every
 measured figure names the run that gave it. Figures marked (e) are
 estimates, because they rest on the lane's abstract or on typical-corner
 models alone, the SRAMs' included.
@@ -126,7 +126,10 @@ as an ideal source and assume no other feed.
 The block occupies every metal layer over its whole outline. Signals are
 routed on Metal2 to TopMetal1, the top signal layer of the sign-off
 configuration. TopMetal2 carries supply only, as the tap pads and as 10 um
-stripes of both nets at a 57.665 um pitch over the whole die. Metal1 to
+stripes of both nets at a 57.665 um pitch over the whole die, with a strap
+of each net in the strips north and south of the lanes (south VSS at y = 10
+to 20 um and VDD at 25 to 35 um, north 5 um wide at 2,319.5 and 2,327.5 um,
+run T19). Metal1 to
 TopMetal1 are left to no chip wiring over the block. TopMetal2 is free
 between the stripes (gaps of about 18.8 um, two thirds of the area), and the
 abstract of section 8.1 obstructs only the stripes there. Chip supply wiring
@@ -602,7 +605,8 @@ Liberty  omits     Derates on delay arcs. The top's constraints derate every cel
                    hold arcs carry the lane's own.
 Liberty  omits     Power. The top's power and drop count each lane with its own run's
                    power.
-LEF      omits     Antenna gate area. Every lane input but the clock has a diode instead.
+LEF      omits     Antenna gate area. Every lane input but the clock has a diode inside the
+                   lane, and the top places its own diode beside every lane pin (section 15).
 ======== ========= ========================================================================
 
 ``make lane-view-check`` times each view against the routed lane with the
@@ -649,8 +653,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      34.30         0.059       0.074        0.7       (1,060.56, 139.35) um   L8
 uic_lane VSS      34.30         0.048       0.060        0.7       (400.08, 325.47) um     L8
-uic_top  VDD      168.49        0.543       0.679        0.9       (1,165.79, 885.36) um   T18
-uic_top  VSS      168.49        0.443       0.554        0.9       (19.44, 1,443.96) um    T18
+uic_top  VDD      168.48        0.543       0.679        0.9       (1,165.79, 885.36) um   T19
+uic_top  VSS      168.48        0.445       0.556        0.9       (19.44, 1,443.96) um    T19
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 The lane's worst points come from the voltage files of its sign-off run.
@@ -666,8 +670,8 @@ Level    Rail     Power (mW, e) Drop (%, e) x1.25 (%, e) Limit (%) Worst locatio
 ======== ======== ============= =========== ============ ========= ======================= ===
 uic_lane VDD      13.09         0.104       0.130        0.7       (419.0, 132.5) um       L8
 uic_lane VSS      13.09         0.133       0.166        0.7       (2,199.1, 37.8) um      L8
-uic_top  VDD      74.78         0.345       0.431        0.9       (2,234.2, 1,190.2) um   T18
-uic_top  VSS      74.78         0.239       0.299        0.9       (2,394.2, 1,731.2) um   T18
+uic_top  VDD      74.84         0.355       0.444        0.9       (2,969.3, 1,122.7) um   T19
+uic_top  VSS      74.84         0.249       0.311        0.9       (2,394.2, 1,731.2) um   T19
 ======== ======== ============= =========== ============ ========= ======================= ===
 
 A lane cell sees the top's drop at the lane's supply pins plus the lane's own
@@ -678,12 +682,12 @@ different places, so they bound the drop at any lane cell from above.
 Workload   Rail Lane x1.25 (%, e) Top x1.25 (%, e) Sum (%, e) Limit (%) Result
 ========== ==== ================= ================ ========== ========= ======
 functional VDD  0.074             0.679            0.753      2.0       met
-functional VSS  0.060             0.554            0.614      2.0       met
-shift      VDD  0.130             0.431            0.561      2.0       met
-shift      VSS  0.166             0.299            0.465      2.0       met
+functional VSS  0.060             0.556            0.616      2.0       met
+shift      VDD  0.130             0.444            0.574      2.0       met
+shift      VSS  0.166             0.311            0.477      2.0       met
 ========== ==== ================= ================ ========== ========= ======
 
-In T18 both workloads meet the top's own share on both rails.
+In T19 both workloads meet the top's own share on both rails.
 ``scripts/drop_map.py`` draws the voltage file of either analysis as a map,
 and the maps of both rails and both workloads in ``runs/img/`` are those of
 release 1.2 (runs L8 and T16), drawn before the shift workload's activity was
@@ -801,8 +805,8 @@ long wire, for which each cluster holds a ``sg13g2_buf_4``.
 The spares draw leakage only. Their outputs are unloaded, and every input is
 held by a tie cell.
 
-In release 1.2.2 every spare of both levels is unused. The top of run T18
-was laid out again from its RTL, so the function that ECO 1 had put on seven
+From release 1.2.2 on every spare of both levels is unused. The tops of
+runs T18 and T19 were laid out again from their RTL, so the function that ECO 1 had put on seven
 spares is now ordinary logic, and the top's 24 clusters stand at their grid
 points as in release 1.2.
 
@@ -826,13 +830,13 @@ lane supply grid              a miss against the requirement of a partition grid
                               routes signals on Metal5 (run L8)
 top models in shift mode      the ring and scan ports are pessimistic against the netlist
                               by their common clock credit (section 8.2), up to 0.326 ns
-                              at slow (ring in) and 0.144 ns at fast (run T18); listed in
+                              at slow (ring in) and 0.144 ns at fast (run T19); listed in
                               the pending list
 core reset against a ring     a core reset less than one ``ring_clk`` period before the
 answer                        edge that takes the core's answer may give the complete
                               answer instead of the error (interface specification,
                               section 7.2); no synchronous design removes that window
-IDCODE                        releases 1.2.2 and 1.2.3 read 0x20554943, as release 1.2.1
+IDCODE                        releases 1.2.2 to 1.2.4 read 0x20554943, as release 1.2.1
                               does
 first refresh count           the bench holds ``REFRESH_MAX`` of a first refresh between
                               the specification's budget and the span from the 512th
@@ -843,12 +847,16 @@ spare cells                   all unused; the top's port buffers in the west cha
                               none (section 11)
 flow-only test paths          the flow's constraints leave ``test_mode`` free, and its
                               path through the reset bypass ends the flow's setup repair
-                              at -0.53 ns after global routing (run T18); ``test_mode``
+                              at -0.53 ns after global routing (run T19); ``test_mode``
                               is static in every sign-off mode, where the path is not
                               timed
-size                          23,686 cells a lane (L8) and 23,494 in the top (T18)
-                              without spares, against estimates of 18,000 and 16,000,
-                              with ``NOTCH_CHANNELS`` at 1
+size                          23,686 cells a lane (L8) and 24,706 in the top (T19)
+                              without spares, 1,398 of them diodes, against estimates
+                              of 18,000 and 16,000, with ``NOTCH_CHANNELS`` at 1
+antenna and TM2.bR checks     sign-off reads neither; the project's own checks on the
+                              final GDS stand in (section 15), and the kit's own TM2.bR
+                              rule, as KLayout runs it, flags none of the pairs that the
+                              rule describes (record R19)
 RTL comparison                296 of 5,350 compare points of the lane, the Booth
                               multipliers' products, rest on the sign-off command's random
                               runs and are not proved
@@ -857,7 +865,7 @@ mutants                       lane mutants 14 and 16 survive because they are no
                               and 106 because a memory without a fault passes BIST with
                               those port controls changed; the top's survivors are
                               5, 6, 9 and 27 (record R03)
-smallest margins              top hold +0.066 ns at fast in capture mode (run T18); lane
+smallest margins              top hold +0.069 ns at fast in capture mode (run T19); lane
                               hold +0.073 ns (run L8)
 ============================= ============================================================
 
@@ -930,3 +938,47 @@ and west-edge pin order
 IR drop results                              unchanged from release 1.2.2
 ============================================ ===============================================
 
+
+15. Release 1.2.4
+=================
+
+Release 1.2.4 lays the top out again (run T19) with two changes to the copy's
+flow of release 1.2.2 (design specification, section 6.4). A diode stands
+beside every lane and SRAM input that no tie cell drives and beside every
+top gate that a lane output drives, 1,288 diodes in all, so that no gate
+inside a lane or an SRAM is charged by the top's wiring beyond the kit's
+antenna ratio. The VSS strap of the strip south of the lanes moves 3 um
+south on TopMetal2, with its TopVia2 arrays, so that it keeps the kit's 5 um
+beside the VDD strap (TM2.bR). The RTL, the lane (run L8), the outline, the
+pins, the pin order and the taps are those of release 1.2.3, and the IDCODE
+stays 0x20554943.
+
+The chip takes the views below again from the hand-off (``make
+eco2-handoff``, ``build/eco2/handoff/``), whose manifest names release
+1.2.4.
+
+============================================ ===============================================
+View                                         Release 1.2.4
+============================================ ===============================================
+top GDS (``uic_top.gds``)                    taken again: the top's own cells and wiring,
+                                             with the diodes, and the south VSS strap and
+                                             its TopVia2 arrays 3 um further south
+top netlists, SPEF of each RC corner and     taken again
+Liberty models
+top abstract (``uic_top.lef``)               outline, 266 pins and taps unchanged; the
+                                             TopMetal2 obstruction of the south VSS strap
+                                             lies 3 um further south
+top SDC of each mode and west-edge pin       unchanged
+order
+lane GDS, LEF, Liberty, netlists and SPEF    unchanged, run L8
+IR drop results                              taken again (section 9)
+============================================ ===============================================
+
+On the final GDS the project's antenna check finds no gate over the kit's
+ratio, with the lanes' and SRAMs' own metal and gates counted, and no
+TopMetal2 pair breaks TM2.bR (record R19).
+
+The chip's own wiring to the top's ports is not covered by these diodes. The
+top's inputs reach port buffers, whose gates the chip's antenna check must
+count with the chip's own wire, since the top's abstract carries no antenna
+values (section 8.1).

@@ -14,7 +14,7 @@ registers, and the arithmetic that the reference model reproduces bit for bit.
 The floorplan, clocking and implementation are given in the Pimpernel-UIC
 design specification.
 
-This edition describes releases 1.2.2 and 1.2.3, which are the same at the
+This edition describes releases 1.2.2 to 1.2.4, which are the same at the
 ports and registers. Release 1.2.1 differs from them in the first refresh's
 count (section 8) and in what a reset of one side does to an access or a
 memory write under way (sections 7.2, 7.3 and 11). Release 1.2 differs further

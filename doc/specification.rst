@@ -439,6 +439,39 @@ ahead of a lane gate is taken out, and the gate's clock input goes back to the
 chain's start, since the lanes' clocks are set against the top's mean by the
 ECO (section 5.5).
 
+6.4 Pin diodes and the south strip (release 1.2.4)
+--------------------------------------------------
+
+The lanes' abstract and the SRAMs' LEFs show the router neither the gates
+behind a block's input pins nor the block's own metal, so the flow's antenna
+repair passes a long top wire that ends on a lane input, and a lane's wire
+that reaches a top gate. A driver's or a diode's diffusion also protects a
+gate only from the layers that join it. Release 1.2's top (run T16), laid
+out by the same flow as release 1.2.3's, had 26 gates inside the lanes over
+the ratio of 200, the worst at 1,273 on Metal3, all within 63 um of a
+lane's east edge, behind lane inputs reached over the channels (record
+R19).
+
+The copy's flow therefore places a diode (``sg13g2_antennanp``) beside every
+lane and SRAM input that no tie cell drives and beside every top gate that a
+lane output drives, 1,288 diodes in run T19. The diodes are placed after
+the global route's repairs, so that the resizer never buffers a net for
+their load, and legalized with every other cell held. The ECO takes the diodes off each net of more than
+eight loads ahead of its repair and puts every diode back beside its pin
+after its last repair, where a single-strength buffer that drives more than
+eight loads with its diodes is doubled in strength, since the repair sized
+it for the pins alone. Sign-off does not count a diode against the kit's
+fanout limit of 8.
+
+The strip south of the lanes carries a VSS and a VDD strap on TopMetal2,
+each 10 um wide, which the grid generator lays 2 um apart. The kit's
+recommended rule TM2.bR asks for 5 um beside a line wider than 5 um over a
+run of more than 50 um, so the VSS strap moves 3 um south with its TopVia2
+arrays, which still land on the VSS teeth below
+(``flow/uic_top/tm2_spacing.tcl`` in the copy). The straps north of the
+lanes are 5 um wide and 3 um apart, which the rule allows. The taps and
+every other supply shape stay as in release 1.2.
+
 7. Power grid
 =============
 
@@ -586,7 +619,8 @@ lane SRAM                      east end, R0, pins to the      L8
                                south logic strip
 lane position in the top       x = 49.6 um                    T12
 top cells, synthesized         20,413                         T12
-top cells, routed              23,494, and 456 spares         T18
+top cells, routed              24,706, of them 1,398 diodes,  T19
+                               and 456 spares
 die                            3,176.4 x 2,347.38 um          T12
 channels: west, between lanes  40.0 um, 39.9 um               T12
 top region east of the lanes   911.6 um, of which the logic   T12

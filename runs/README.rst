@@ -108,6 +108,11 @@ T18    4df82ab    uic_top    ECO, GDS    +0.408s  0.000s   +0.066s  0          0
 L8     046f617    uic_lane   release     +0.664s  0.000s   +0.073s  0          0, 0s  release 1.2.3: make -j3 signoff --release from a clean clone, SIGNOFF PASS 29, lock N/A, see R18
 T16    046f617    uic_top    ECO, GDS    --       --       --       0          --     release 1.2's top rebuilt in the same run as ECO 2's frozen start
 T18    046f617    uic_top    release     +0.408s  0.000s   +0.066s  0          0, 0s  release 1.2.3: uic_top_eco2 SIGNOFF PASS 31 at the release bars, every own check passed, see R18
+L8     84c12cc    uic_lane   release     +0.664s  0.000s   +0.073s  0          0, 0s  rebuilt from an empty build folder on a new machine, SIGNOFF PASS 30 at the release bars, see R19
+T16    38b3576    uic_top    ECO, GDS    --       --       --       0          --     release 1.2's top rebuilt as ECO 2's frozen start; 26 gates over the antenna ratio, 7 TM2.bR pairs
+T19a   ff40d59    uic_top    route       --       --       --       0          0      1,289 pin diodes; final report stopped on a diode name with escapes, see R19
+T19b   4c3754b    uic_top    ECO, GDS    +0.449s  0.000s   +0.068s  0          0, 0s  antenna and TM2.bR clean; 8 SRAM BIST pins at 0.652 ns slew (electrical), see R19
+T19    baf2a50    uic_top    release     +0.443s  0.000s   +0.069s  0          0, 0s  24,706 cells (1,398 diodes) and 456 spares, 168.48 mW; SIGNOFF PASS 32 at the release bars, see R19
 ====== ========== ========== =========== ======== ======== ======== ========== ====== ======================================
 
 Records:
@@ -148,3 +153,6 @@ Records:
 * ``R18_release_1_2_3.rst``: release 1.2.3, the lane's Liberty views
   measured again for hand-off, and one ``make signoff`` at the release bars
   from a clean clone.
+* ``R19_release_1_2_4.rst``: release 1.2.4, diodes beside the lanes' and
+  SRAMs' pins, the south TopMetal2 strap moved for TM2.bR, and the own
+  checks that show both on the GDS (runs T19a to T19).

@@ -4,7 +4,7 @@
 # Release 1.2's targets run here on the database of ECO 2's new top run,
 # each with its own output folder under build/eco2. The lane is release
 # 1.2's (run L8), with the Liberty views of make lane-views.
-ECO2_RELEASE   = 1.2.3
+ECO2_RELEASE   = 1.2.4
 ECO2_LANE_GDS ?= build/uic_lane/eco/results/6_final.gds
 ECO2_JOBS     ?= 4
 
