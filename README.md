@@ -151,11 +151,11 @@ table gives each release with its sign-off verdicts.
 | 1.2.1 | 1a786ed | SIGNOFF PASS, 30 checks (commit 0c895ad) | `uic_top_eco1`: SIGNOFF PASS, 32 checks (commit 096e181) | R16 |
 | 1.2.2 | 2baa573 | not run; with `--record` SIGNOFF PASS, 29 checks (commit e4e6c7f) | not run; `uic_top_eco2` with `--record` SIGNOFF PASS, 31 checks (commit 7189348) | R17 |
 | 1.2.3 | 046f617 | SIGNOFF PASS, 29 checks, `lock` not applicable (one `make signoff` at 046f617) | `uic_top_eco2`: SIGNOFF PASS, 31 checks, `lock` not applicable (same run) | R18 |
-| 1.2.4 | see below | SIGNOFF PASS, 30 checks (at commit 84c12cc, whose lane inputs are those of 1.2.4) | `uic_top_eco2`: SIGNOFF PASS, 32 checks (commit baf2a50) | R19 |
+| 1.2.4 | aa9f2f7 | SIGNOFF PASS, 30 checks (at commit 84c12cc, whose lane inputs are those of 1.2.4) | `uic_top_eco2`: SIGNOFF PASS, 32 checks (commit baf2a50) | R19 |
 
 The 1.2.4 verdicts come from two sign-off runs at the release bars on the
-databases that `make` built from an empty build folder; the commit named
-"Release 1.2.4" holds the same build inputs as commit baf2a50. The 1.2.3
+databases that `make` built from an empty build folder. The release commit
+aa9f2f7 holds the same build inputs as commit baf2a50, at which they ran. The 1.2.3
 verdicts come from the one `make signoff` run, whose own checks all passed. In the clean checkout the `lock` check found no lock to compare
 and counted as not applicable. `signoff run --only lock` on both
 configurations in the project's usual checkout at the same commit passed
